@@ -176,7 +176,8 @@ LEN field and the HCS follows the extended header.
    ==================== ======= ============= =============================
 
 Every other FC value is outside the subset. Such a frame is stepped over by
-6 + LEN when its HCS passes, and is dropped and counted as unsupported. This
+6 + LEN when its HCS passes (unless walk rule 3 ends the burst), and is
+dropped and counted as unsupported. This
 covers ATM cells, reserved PDU types, the timing, management, fragmentation
 and every other MAC-specific header. A request frame, a queue-depth request
 or a concatenation header with EHDR_ON set is unsupported and its length
@@ -231,13 +232,15 @@ one ends.
    burst is discarded. The walk resumes at the next start of burst. No frame
    or request after a failed HCS in the same burst is ever delivered, because
    its position came from an untrusted length.
-3. A frame whose LEN exceeds 1,762 (ELEN 240 plus a 1,522-byte PDU) is
-   handled like an HCS failure, because the walk cannot step over it. It is
-   counted as a length error when it is a packet PDU and as unsupported
-   otherwise.
+3. A frame whose LEN exceeds 1,762 (ELEN 240 plus a 1,522-byte PDU), or
+   whose extended header runs past its own end (EHDR_ON set and MAC_PARM
+   above LEN), is handled like an HCS failure once its HCS has passed,
+   because the walk cannot step over it. It is counted as a length error
+   when it is a packet PDU and as unsupported otherwise. A piggybacked
+   request in its extended header is still delivered.
 4. A packet PDU with a good HCS is dropped and counted as a length error when
-   ELEN exceeds 240 or LEN, or when its PDU length (LEN minus ELEN) is
-   outside 64 to 1,522 bytes. The walk steps over it.
+   ELEN exceeds 240, or when its PDU length (LEN minus ELEN) is outside 64
+   to 1,522 bytes. The walk steps over it.
 5. A packet PDU whose CRC-32 fails is dropped and counted. Its header was
    good, so the walk continues after it.
 6. A segment with EOB set ends the burst. A frame still open at its end is
@@ -439,13 +442,13 @@ A request word may interrupt a data record, so no record in flight adds to
 this budget. The figures other than the FIFO and segment terms are design
 estimates until the testbench measures them.
 
-The budget does not hold for a request that lies inside the extended header
-of a frame whose ELEN exceeds its LEN (walk rule 4). Whether that request is
-delivered depends on the outer frame's HCS, which arrives up to 259 bytes
-into the outer frame and possibly in a later segment of the channel, so the
-request cannot leave before it. The lane then walks the channel again from
-the step-back point, which adds up to about 60 core cycles (0.64 µs). Such a
-header is malformed, and the case ``length_elen_over_len`` measures 1,281 ns.
+The budget holds for every request the walk can deliver, because a header
+is judged by its own HCS and nothing walked after it waits for a later check.
+That is the reason for the second half of walk rule 3. When ELEN exceeds LEN
+the HCS lies beyond 6 + LEN, up to 255 bytes on and possibly in a later
+segment of the channel, which can arrive any time later. A request that LEN
+placed inside the extended header could then be trusted only after that
+HCS, with no bound on its latency, so the burst ends there instead.
 
 Host port
 ---------

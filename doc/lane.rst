@@ -30,8 +30,7 @@ Stages
    Stage Module             Work
    ===== ================== ============================================================
    P     ``lane_issue``     segment port and its two-entry queue
-   T     ``lane_issue``     take a segment, a replayed segment or a marker, issue one
-                            beat a cycle, history of the segments taken
+   T     ``lane_issue``     take a segment or a marker, issue one beat a cycle
    R0    ``lane_issue``     read registers to staging, beat token
    R1-R2 ``lane_window``    staging read latency
    C     ``lane_window``    capture the beat, read and write the tail store
@@ -63,8 +62,7 @@ T alternates between the two links when both have a segment and takes the
 next one from the queue in the cycle the current segment's last beat is
 issued. It takes nothing while ``desc_almost_full``, ``request_almost_full``
 or the event queue backlog is asserted, and nothing from taking a flush marker
-until that flush is done. An owed replay (see Replays) goes ahead of the
-queue.
+until that flush is done.
 
 ``segment_ready`` is a register, raised for one link at a time in the cycle
 before T can use the descriptor: when the queue will be empty and the segment
@@ -120,9 +118,8 @@ length from the FC byte (6, 7, or 6 + LEN, see Accepted frame types), whether
 the start is complete (six bytes present, seven for C8 and C9) and below the
 segment's end in this beat, its successor position, and whether that successor
 lies in the same beat. A packet or unsupported header with EHDR_ON and ELEN
-above LEN is given the length 6 + ELEN, so the walk reaches its HCS before the
-next start, and the channel is walked again from 6 + LEN once that HCS has
-passed (see Replays).
+above LEN is given the length 6 + ELEN, so no start inside its extended header
+is walked before its HCS, which then ends the burst.
 
 A chain from ``i`` leaves the beat at one of three places: a successor at or
 beyond the limit, a start that is not complete (the walk parks there), or a
@@ -182,13 +179,11 @@ set a cycle before the read.
            the channel's next segment walks
    S       HCS residue, CRC-32 residue, header pending,           60
            header end relative to the beat, rewound
-   Z2      walking, open, skip, parked, data frame, the header's  141
+   Z2      walking, open, skip, parked, data frame, the header's  124
            outcome once its HCS passes, start, LEN, ELEN,
            EHDR_ON, SID, request fields (amount, SID, bytes, SID
-           bytes missing), walked end, SID of the last segment,
-           waiting for a replay, step-back position
-   Z3      released up to the open frame, clean, step-back        17
-           position of a channel waiting for a replay
+           bytes missing), walked end, SID of the last segment
+   Z3      released up to the open frame, clean                   2
    ======= ===================================================== ======
 
 A channel not written since reset starts with a clean state at its segment's
@@ -255,12 +250,10 @@ length cannot be stepped over. Every outcome after it in the beat is dropped.
    packet, lengths good              piggybacked request if any, data frame open
    packet, ELEN over 240 or PDU      piggybacked request if any, length error,
    outside 64 to 1,522               stepped over
-   packet, LEN over 1,762            piggybacked request if any, length error,
-                                     burst ends
-   packet, ELEN over LEN with        piggybacked request if any, length error,
-   EHDR_ON                           walked again from 6 + LEN (see Replays)
-   other FC                          unsupported, stepped over, burst ends or
-                                     walked again under the same length rules
+   packet, LEN over 1,762, or ELEN   piggybacked request if any, length error,
+   over LEN with EHDR_ON             burst ends
+   other FC                          unsupported, stepped over, or burst ends
+                                     under the same length rules
    ================================= ===================================================
 
 A data frame is delivered when its CRC-32 passes at its end and the channel is
@@ -272,8 +265,7 @@ beat's first two bytes.
 Z3 keeps two flags per channel: whether the last release stopped at the frame
 that is still open, and whether everything walked is released. They decide
 whether a release is owed at the end of a segment and whether a flush must
-release. Z3 also keeps the step-back position of a channel waiting for a
-replay (see Replays).
+release.
 
 A beat can report up to eleven outcomes. Rows of outcomes wait in a 32-entry
 queue, ranked so that three leave each cycle, and T takes no segment in the
@@ -323,99 +315,8 @@ state. After the eighth channel the arbiter resumes, and ``flush_done`` goes
 through the event queue as a row of its own, so it pulses behind the link's
 last outcomes.
 
-Replays
--------
-
-A header with EHDR_ON whose ELEN exceeds its LEN (a packet PDU, or another FC
-outside the accepted types) has its next start at 6 + LEN, inside its own
-extended header and ahead of its HCS at 4 + ELEN. The walk may use that start
-only once the HCS has passed, and the HCS starts up to 259 bytes after the
-frame's start, possibly in a later segment of the channel. The lane therefore
-checks the HCS first and then walks the channel again from the step-back
-point, reading the bytes from staging a second time. Holding the outcomes of
-the frames inside the header instead would need a second HCS residue per
-channel, room for about 40 requests and three descriptors per channel, and one
-more level of holding for every nested header of the same kind.
-
-The walk treats such a header as 6 + ELEN bytes long, so the header is checked
-like any long header. While it is open its start counts as needed, so the
-releases stop there. When its HCS passes, Z2 emits its piggybacked request and
-its outcome, stops the walk of the channel and marks the channel as waiting
-for a replay. Z2 sends the link, the channel, the step-back position and the
-history index of the segment holding the HCS to T, and Z3 keeps the step-back
-position of the channel, where its releases stop while it waits. A waiting
-channel ignores every beat, including the first beat of a SOB or gap segment,
-until the first beat of its replay arrives. If the HCS fails, the burst ends
-as for any HCS failure, and a burst that ends (EOB, SOB, gap or a flush)
-before the HCS is complete reports the header as a partial frame. Neither owes
-a replay.
-
-T keeps a history of the last 64 segments it took (link, channel, SID, SOB,
-EOB, gap, channel table bit, start and length), and each token carries the
-index of its segment. A replay request waits in a queue of 16, one per
-channel, because a waiting channel asks for nothing more. While a request
-waits or a replay runs, T takes nothing from the segment port. A replay
-issues, in stream order:
-
-1. the bytes from the step-back position to the end of the segment holding the
-   HCS, as a segment with SOB set whose first beat is marked as a replay. It
-   takes the SID, EOB flag and channel table bit of the segment holding the
-   HCS. These bytes span at most 510 bytes (up to 255 before the end of the HCS
-   and 255 of its segment after it), so beyond 256 bytes they are issued as a
-   second, continuing segment.
-2. every later segment of the same link and channel in the history, up to the
-   last one taken before the replay started, with its own flags, SID and
-   channel table bit.
-
-The replay's first beat is walked like the start of a burst. W loads the start
-from the token, S starts with no residue, and Z2 clears the waiting flag
-without a partial event, because nothing is open while a channel waits.
-Segments with SOB, gap or EOB that arrived while the channel waited are walked
-again in their place, so walk rules 6 to 8 apply in stream order. A header of
-the same kind found by the replay asks for another replay of its own, so
-nested headers need no more state.
-
-The walk loop is unchanged and no stage gains a look-up level. The cost is the
-replayed beats, seven cycles to start a replay and two cycles for each history
-entry the replay looks at (the history is read through a register), while no
-segment is taken from the port. The first beat of a replay is issued once T
-has finished the segment it is walking, up to 18 cycles after the request
-arrives.
-
-T takes a flush marker only after 31 cycles without an issued beat or an owed
-replay. The request for a replay reaches T 20 cycles after the read of the
-beat holding the HCS, so every replay of the link is issued ahead of the
-marker and the flush finds no channel waiting. Markers come with link cuts
-only, so the wait costs no rate.
-
-The history covers every replay the lane can owe at once. The request for a
-replay reaches T about 40 cycles after T took the segment holding the HCS (17
-more beats of that segment and 21 cycles to the request), so about 22
-segments are taken behind it, at one a cycle, and T takes no new segment
-while a replay is owed. Every replay owed at once starts from one of those
-segments or from a replay, and a replay adds at most two parts and copies of
-its channel's later segments. With all 16 channels of the lane owing a
-replay, an entry still to be replayed therefore lies at most about 22 + 2 x
-16 = 54 entries back, inside the 64. This is an argument, not a proof; the
-lane testbench checks every history read.
-
 Limits
 ------
-
-A stream of headers whose ELEN exceeds LEN walks part of the channel twice and
-stops the segment port for every replay. When every frame is such a header
-the lane takes 0.19 beats a cycle of new data, below the 0.4 that two links
-at line rate need.
-
-A request found by a replay leaves 19 cycles after the replay's read of its
-HCS beat, which comes up to about 60 cycles (0.64 µs) after the first read of
-the beat holding the outer HCS (20 cycles to the request for the replay, up to
-18 to finish the segment in T, seven to start the replay and up to 17 beats).
-The outer HCS can lie up to 259 bytes after the request, in a later segment,
-so the interface document's request latency budget does not cover these
-requests. The frames of the first replayed part take the SID of the segment
-holding the outer HCS, which differs from the model only when the SID changes
-inside a burst.
 
 A continuing segment that starts in the first six bytes of a beat takes one
 cycle more than its beats, for its rewind beat. The specification asks for
@@ -456,9 +357,7 @@ segment). A segment boundary among them costs at least five byte positions
 byte 6 or later, or it adds a rewind beat), so more segments give no more. A
 piggybacked request whose
 SID lies in the next segment leaves from that segment's head beat, whose bytes
-then belong to the frame's PDU and give no other request. A replayed part is
-taken under the same rule as a segment and is at most 256 bytes, and a channel
-waiting for its replay emits nothing, so the table holds with replays.
+then belong to the frame's PDU and give no other request.
 
 The merge raises ``request_almost_full`` from its next count when more than
 24 of its 128 entries are stored, so in the first cycle the flag is high at
@@ -496,8 +395,7 @@ The scenarios cover request, queue-depth, concatenation, packet, untrusted
 split over segments, parks and rewind beats, walk and residue bypasses, the
 event queue under a dense stream of outcomes, a flush with frames open,
 six-byte segments at full rate, a header whose ELEN exceeds its LEN with its
-HCS two segments on and the channel's next burst walked again behind the
-replay, and the queues' almost-full flags, including
+HCS two segments on, and the queues' almost-full flags, including
 the requests that still leave after ``request_almost_full`` rises (see Queue
 room) and a descriptor that waits in the port queue behind the flag. The
 testbench prints how often the harder paths were taken and fails when one was

@@ -390,13 +390,14 @@ The rules of the interface document are applied as follows.
    any length field is used.
 2. An HCS failure counts an HCS error and discards the rest of the burst.
    The channel waits for the next segment with SOB.
-3. A packet PDU (FC 0x00 or 0x01) with a good HCS and LEN above 1,762
-   counts a length error and discards the rest of the burst.
-4. A packet PDU with a good HCS and ELEN above 240, ELEN above LEN, or
-   LEN minus ELEN outside 64 to 1,522 counts a length error, and the walk
-   steps 6 + LEN bytes from the frame start. When ELEN exceeds LEN this
-   lands inside the frame's own extended header, and the walk goes on from
-   there.
+3. A packet PDU (FC 0x00 or 0x01) or an unsupported frame with a good HCS
+   discards the rest of the burst when its LEN is above 1,762, or when
+   EHDR_ON is set and MAC_PARM is above LEN. It counts a length error when
+   it is a packet PDU and an unsupported frame otherwise.
+4. A packet PDU with a good HCS and ELEN above 240 or LEN minus ELEN
+   outside 64 to 1,522 counts a length error, and the walk steps 6 + LEN
+   bytes from the frame start. Rule 3 is checked first, so a frame whose
+   ELEN is above both 240 and LEN ends its burst.
 5. A packet PDU whose CRC-32 over bytes 6 + ELEN to 6 + LEN - 1 fails
    counts a CRC-32 error, and the walk goes on after it.
 6. At the end of a segment with EOB an open frame counts a partial frame.
@@ -414,8 +415,8 @@ The rules of the interface document are applied as follows.
 
 Request frames, queue-depth requests and concatenation headers are judged at
 their HCS. An unsupported frame with a good HCS counts once and is stepped
-over by 6 + LEN (or ends its burst when LEN is above 1,762). FC values 0xC5,
-0xC9 and 0xF9 count as unsupported and end the burst without an HCS check.
+over by 6 + LEN, unless rule 3 ends its burst. FC values 0xC5, 0xC9 and 0xF9
+count as unsupported and end the burst without an HCS check.
 
 A piggybacked request is taken when a packet PDU with FC 0x01 has ELEN of at
 least 4 and byte 4 equal to 0x13. It is delivered as soon as the HCS passes,
@@ -576,7 +577,6 @@ them as stated.
   towards the CRC error limit, and a cut clears the count.
 * FC 0xC5, 0xC9 and 0xF9 count as unsupported, not as HCS errors, and are
   judged when their 6 or 7 fixed header bytes have arrived.
-* An unsupported frame with LEN above 1,762 ends its burst like rule 3.
 * A piggybacked request is delivered when the HCS passes even if the frame
   then fails rule 3 or rule 4. It needs ELEN of at least 4.
 * With EHDR_ON clear, MAC_PARM is ignored and ELEN is 0.
@@ -631,7 +631,8 @@ least 58,000 words of traffic (about 390 µs).
    * - ``unsupported``
      - Frames outside the subset and bad lengths
    * - ``length_elen_over_len``
-     - ELEN above LEN, the walk stepping back into the header
+     - ELEN above LEN, which ends the burst before a request hidden at
+       6 + LEN and the frames after it
    * - ``disabled_channel``
      - Channels disabled and enabled again through CHANNEL_TABLE
    * - ``link_cut_clock``

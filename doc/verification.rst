@@ -418,8 +418,8 @@ Cases
    open_at_eob                bursts ending with a frame open
    sob_mid_frame              start of burst inside an open frame
    unsupported                frames outside the subset and bad lengths
-   length_elen_over_len       a length error whose step lands in its own
-                              extended header
+   length_elen_over_len       a length error whose extended header runs
+                              past its end, which ends the burst
    disabled_channel           CHANNEL_TABLE writes before and during traffic
    link_cut_clock             forwarded clock stops at several points, rejoin
                               (finding 6)

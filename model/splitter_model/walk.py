@@ -200,16 +200,20 @@ class ChannelWalk:
                 continue
 
             length = (data[start + 2] << 8) | data[start + 3]
+
+            # rule 3, a frame that cannot be stepped over
+            overrun = length > MAX_LEN or (fc & 1 and mac_parm > length)
+
             if fc in (FC_PDU, FC_PDU_EHDR):
                 elen = mac_parm if fc == FC_PDU_EHDR else 0
                 if elen >= 4 and data[start + 4] == EH_REQUEST_FIRST:
                     sid = ((data[start + 6] << 8) | data[start + 7]) & SID_MASK
                     self.request(sid, data[start + 5], False, last_word, enabled)
-                if length > MAX_LEN:
+                if overrun:
                     self.count(LENGTH_ERRORS, start)
                     self.discard_burst()
                     return
-                if elen > MAX_ELEN or elen > length or not MIN_PDU <= length - elen <= MAX_PDU:
+                if elen > MAX_ELEN or not MIN_PDU <= length - elen <= MAX_PDU:
                     self.count(LENGTH_ERRORS, start)
                     self.skip_end = start + 6 + length
                     continue
@@ -217,7 +221,7 @@ class ChannelWalk:
                 continue
 
             self.count(UNSUPPORTED, start)
-            if length > MAX_LEN:
+            if overrun:
                 self.discard_burst()
                 return
             self.skip_end = start + 6 + length

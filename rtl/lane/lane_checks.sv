@@ -35,7 +35,6 @@ module lane_checks
   typedef struct packed {
     frame_kind_t         kind;
     logic                ends_burst;
-    logic                steps_back;
     logic                fixed;
     logic                packet;
     logic                named;
@@ -110,8 +109,7 @@ module lane_checks
       if (header.too_long || header.over || bad_pdu) result.kind = KIND_LENGTH;
       else                                           result.kind = KIND_DATA;
     end
-    result.ends_burst = !header.fixed && header.too_long;
-    result.steps_back = !header.fixed && header.over;
+    result.ends_burst = !header.fixed && (header.too_long || header.over);
     return result;
   endfunction
 
@@ -381,17 +379,10 @@ module lane_checks
   hcs_parts_t                       hcs_part_4;
   fcs_parts_t                       fcs_part_4;
   logic [1:0][7:0]                  lo_bytes_4;
-  logic [SLOTS-1:0][POS_BITS-1:0]   back_4;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) token_4 <= '0;
     else            token_4 <= token_3;
-  end
-
-  // where the walk steps back to when ELEN exceeds LEN, inside the frame's own extended header
-  for (genvar number = 0; number < SLOTS; number++) begin : g_back
-    always_ff @(posedge core_clk)
-      back_4[number] <= {token_3.beat, index_3[number]} + POS_BITS'(header_3[number].len[7:0]) + POS_BITS'(6);
   end
 
   always_ff @(posedge core_clk) begin
@@ -461,8 +452,6 @@ module lane_checks
       slots_5[number].present     <= any_4[number];
       slots_5[number].kind        <= header_4[number].kind;
       slots_5[number].ends_burst  <= header_4[number].ends_burst;
-      slots_5[number].steps_back  <= header_4[number].steps_back;
-      slots_5[number].back        <= back_4[number];
       slots_5[number].resolves    <= resolves_4[number];
       slots_5[number].hcs_ok      <= 1'b0;
       slots_5[number].request     <= header_4[number].request;
@@ -481,7 +470,6 @@ module lane_checks
     last_5.len        <= header_4[last_number_4].len;
     last_5.elen       <= header_4[last_number_4].elen;
     last_5.ehdr_on    <= header_4[last_number_4].ehdr_on;
-    last_5.back       <= back_4[last_number_4];
     any_slot_5        <= |any_4;
     last_resolves_5   <= resolves_4[last_number_4];
     last_header_end_5 <= header_4[last_number_4].header_end;

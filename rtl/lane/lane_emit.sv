@@ -33,13 +33,7 @@ module lane_emit
   output logic [SLOTS-1:0][POS_BITS-1:0] row_slot_start,
   output logic [SID_BITS-1:0]    row_open_sid,
   output logic [POS_BITS-1:0]    row_open_start,
-  output logic                   flush_complete,
-
-  output logic                   replay_valid,
-  output logic                   replay_link,
-  output logic [2:0]             replay_channel,
-  output logic [POS_BITS-1:0]    replay_from,
-  output logic [HISTORY_BITS-1:0] replay_taken
+  output logic                   flush_complete
 );
 
   // event sources of one beat, in stream order
@@ -58,9 +52,6 @@ module lane_emit
     outcome_t            header_outcome;
     logic                header_skips;
     logic                header_stops;
-    logic                header_replay;
-    logic                holding;
-    logic [POS_BITS-1:0] back;
     logic [POS_BITS-1:0] start;
     logic [10:0]         len;
     logic [7:0]          elen;
@@ -84,7 +75,6 @@ module lane_emit
     outcome_t kind_outcome;
     logic     skip;
     logic     stop;
-    logic     replay;
   } verdict_t;
 
   // what a header does once its check sequence has passed
@@ -93,12 +83,9 @@ module lane_emit
     outcome_t outcome;
     logic     skip;
     logic     stop;
-    logic     replay;
   } passed_t;
 
-  // a header whose ELEN exceeds LEN stops this pass of the walk, and the channel is walked
-  // again from 6 + LEN once its hcs has passed
-  function automatic passed_t passed(input frame_kind_t kind, input logic ends_burst, input logic steps_back);
+  function automatic passed_t passed(input frame_kind_t kind, input logic ends_burst);
     passed_t result;
     result = '0;
     case (kind)
@@ -112,21 +99,20 @@ module lane_emit
         result.event_due = 1'b1;
         if (kind == KIND_LENGTH) result.outcome = OUTCOME_LENGTH;
         else                     result.outcome = OUTCOME_UNSUPPORTED;
-        result.skip      = !ends_burst && !steps_back;
-        result.stop      = ends_burst || steps_back;
-        result.replay    = steps_back;
+        result.skip      = !ends_burst;
+        result.stop      = ends_burst;
       end
       default: ;
     endcase
     return result;
   endfunction
 
-  function automatic verdict_t judge(input frame_kind_t kind, input logic ends_burst, input logic steps_back,
-                                     input logic hcs_ok, input logic carries_request, input logic enable);
+  function automatic verdict_t judge(input frame_kind_t kind, input logic ends_burst, input logic hcs_ok,
+                                     input logic carries_request, input logic enable);
     verdict_t verdict;
     passed_t  result;
     verdict = '0;
-    result  = passed(kind, ends_burst, steps_back);
+    result  = passed(kind, ends_burst);
     if (kind == KIND_UNTRUSTED) begin
       verdict.kind_event   = 1'b1;
       verdict.kind_outcome = OUTCOME_UNSUPPORTED;
@@ -144,7 +130,6 @@ module lane_emit
       verdict.kind_outcome    = result.outcome;
       verdict.skip            = result.skip;
       verdict.stop            = result.stop;
-      verdict.replay          = result.replay;
     end
     return verdict;
   endfunction
@@ -183,8 +168,8 @@ module lane_emit
 
   for (genvar number = 0; number < SLOTS; number++) begin : g_slot
     assign verdict_1[number] = (slots_1[number].resolves || slots_1[number].kind == KIND_UNTRUSTED)
-                             ? judge(slots_1[number].kind, slots_1[number].ends_burst, slots_1[number].steps_back,
-                                     slots_1[number].hcs_ok, slots_1[number].request, token_1.enable)
+                             ? judge(slots_1[number].kind, slots_1[number].ends_burst, slots_1[number].hcs_ok,
+                                     slots_1[number].request, token_1.enable)
                              : '0;
     assign fails_1[number]   = slots_1[number].present && verdict_1[number].stop;
   end
@@ -206,9 +191,6 @@ module lane_emit
     outcome_t            header_outcome;
     logic                header_skips;
     logic                header_stops;
-    logic                header_replay;
-    logic                replay;
-    logic [POS_BITS-1:0] replay_from;
     logic                request;
     logic                bytes;
     logic [15:0]         amount;
@@ -229,21 +211,12 @@ module lane_emit
     plan_1.open        = !parked_1 && !at_limit_1 && !(|fails_1);
     plan_1.skip        = verdict_1[last_number_1].skip;
     // what the last start's header will do when its hcs passes in a later beat
-    last_passed_1         = passed(slots_1[last_number_1].kind, slots_1[last_number_1].ends_burst,
-                                   slots_1[last_number_1].steps_back);
+    last_passed_1         = passed(slots_1[last_number_1].kind, slots_1[last_number_1].ends_burst);
     plan_1.data           = slots_1[last_number_1].kind == KIND_DATA;
     plan_1.header_event   = last_passed_1.event_due;
     plan_1.header_outcome = last_passed_1.outcome;
     plan_1.header_skips   = last_passed_1.skip;
     plan_1.header_stops   = last_passed_1.stop;
-    plan_1.header_replay  = last_passed_1.replay;
-    // a replay stops the walk, so at most one slot of the beat asks for it
-    for (int number = 0; number < SLOTS; number++) begin
-      if (counts_1[number] && verdict_1[number].replay) begin
-        plan_1.replay      = 1'b1;
-        plan_1.replay_from = plan_1.replay_from | slots_1[number].back;
-      end
-    end
     plan_1.request     = slots_1[last_number_1].request;
     plan_1.bytes       = slots_1[last_number_1].bytes;
     plan_1.amount      = slots_1[last_number_1].amount;
@@ -292,7 +265,7 @@ module lane_emit
   logic                      continuing_resolves, continuing_hcs_ok, continuing_ends, crc_ok;
   logic [1:0][7:0]           lo_bytes;
   logic [POS_BITS-1:0]       walked_to;
-  logic                      restart, replay_start, burst_end, segment_end, parks;
+  logic                      restart, burst_end, segment_end, parks;
   logic [SLOTS-1:0][3:0]     slot_index;
   logic [SLOTS-1:0]          slot_early;
 
@@ -316,7 +289,6 @@ module lane_emit
     lo_bytes            <= lo_bytes_1;
     walked_to           <= {token_1.beat, 4'd0} + POS_BITS'(token_1.hi);
     restart             <= token_1.valid && token_1.first && (token_1.sob || token_1.gap);
-    replay_start        <= token_1.valid && token_1.first && token_1.replay;
     burst_end           <= token_1.valid && token_1.last && token_1.eob;
     segment_end         <= token_1.valid && token_1.last;
     parks               <= token_1.valid && parked_1;
@@ -383,7 +355,6 @@ module lane_emit
   verdict_t               verdict;
   logic                   walking_0, open_0, skip_0, parked_0;
   logic                   continuing, judged, stopped, walking_1, ended, walking_2, slots_apply;
-  logic                   resumes, asks_replay;
   logic                   open_end, skip_end;
   logic                   changed, filling, rewind_applied;
 
@@ -395,13 +366,11 @@ module lane_emit
 
   assign entry = state_q;
 
-  // rules 7 and 8 at the first beat. A channel that waits for its replay ignores every
-  // segment until the replay's first beat, because those segments are walked again behind it.
-  assign resumes   = restart && (!entry.holding || replay_start);
-  assign walking_0 = resumes ? token.sob : entry.walking;
-  assign open_0    = !resumes && entry.open;
-  assign skip_0    = !resumes && entry.skip;
-  assign parked_0  = !resumes && entry.parked;
+  // rules 7 and 8 at the first beat
+  assign walking_0 = restart ? token.sob : entry.walking;
+  assign open_0    = !restart && entry.open;
+  assign skip_0    = !restart && entry.skip;
+  assign parked_0  = !restart && entry.parked;
 
   // the frame carried in from earlier beats
   assign continuing  = token.valid && walking_0 && open_0 && !parked_0;
@@ -417,7 +386,6 @@ module lane_emit
     else                   verdict.kind_outcome = OUTCOME_HCS_ERROR;
     verdict.skip            = judged && continuing_hcs_ok && entry.header_skips;
     verdict.stop            = judged && (!continuing_hcs_ok || entry.header_stops);
-    verdict.replay          = judged && continuing_hcs_ok && entry.header_replay;
   end
   assign stopped     = verdict.stop;
   assign walking_1   = walking_0 && !stopped;
@@ -427,7 +395,6 @@ module lane_emit
   // frames starting in this beat
   assign walking_2   = walking_1 && !(token.valid && plan.stops);
   assign slots_apply = token.valid && walking_1 && !plan.stops && !parks && plan.present;
-  assign asks_replay = verdict.replay || (token.valid && walking_1 && plan.replay);
 
   // the state is formed as if the carried frame went on, and closed afterwards when its
   // header stopped the walk, to keep the stop decision off the field selects
@@ -460,8 +427,6 @@ module lane_emit
       s.header_outcome = plan.header_outcome;
       s.header_skips   = plan.header_skips;
       s.header_stops   = plan.header_stops;
-      s.header_replay  = plan.header_replay;
-      s.back           = last.back;
       s.request        = plan.request;
       s.bytes          = plan.bytes;
       s.amount         = plan.amount;
@@ -483,7 +448,6 @@ module lane_emit
       s.skip    = 1'b0;
       s.parked  = 1'b0;
     end
-    s.holding = (entry.holding && !replay_start) || asks_replay;
     open_end = s.open;
     skip_end = s.skip;
     if (burst_end) s.open = 1'b0;
@@ -504,13 +468,12 @@ module lane_emit
     // staging may be freed up to the first byte an open frame still needs
     changed = slots_apply || (walking_2 && parks);
     needed  = s.walking && s.open && !s.skip && (s.parked || s.data);
-    needed  = needed || s.holding || (s.walking && s.open && !s.skip && s.header_replay);
   end
 
   always_comb begin
     events   = '0;
     outcomes = '0;
-    events[PARTIAL_FIRST]   = resumes && entry.walking && entry.open && !entry.skip;
+    events[PARTIAL_FIRST]   = restart && entry.walking && entry.open && !entry.skip;
     outcomes[PARTIAL_FIRST] = OUTCOME_PARTIAL;
     events[CARRIED]         = verdict.request_event;
     outcomes[CARRIED]       = verdict.request_outcome;
@@ -575,7 +538,7 @@ module lane_emit
   end
 
   // ---- releases (own context of two flags, same read and write rule)
-  logic                  needed_3, changed_3, deliver_3, segment_end_3, holding_3;
+  logic                  needed_3, changed_3, deliver_3, segment_end_3;
   logic [POS_BITS-1:0]   start_3, walked_3;
   frame_desc_t           delivered_3;
   logic [CONTEXTS-1:0]   released_store, clean_store;
@@ -595,7 +558,6 @@ module lane_emit
     deliver_3     <= deliver;
     segment_end_3 <= segment_end;
     start_3       <= s.start;
-    holding_3     <= s.holding;
     walked_3      <= walked_to;
     delivered_3   <= delivered;
   end
@@ -620,29 +582,6 @@ module lane_emit
     end
   end
 
-  // the replay owed by a header whose ELEN exceeds LEN
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) replay_valid <= 1'b0;
-    else            replay_valid <= asks_replay;
-  end
-
-  always_ff @(posedge core_clk) begin
-    replay_link    <= token.link;
-    replay_channel <= token.channel;
-    replay_from    <= verdict.replay ? entry.back : plan.replay_from;
-    replay_taken   <= token.taken;
-  end
-
-  // the step-back position of every waiting channel, where its releases stop
-  logic [POS_BITS-1:0] hold_point [CONTEXTS];
-  logic [POS_BITS-1:0] kept_3;
-
-  always_ff @(posedge core_clk) begin
-    if (replay_valid) hold_point[{replay_link, replay_channel}] <= replay_from;
-  end
-
-  assign kept_3 = !holding_3 ? start_3 : replay_valid ? replay_from : hold_point[context_index(token_3)];
-
   // link flush: one channel a cycle
   walk_state_t cleared;
   logic        flush_partial, flush_release, flush_last;
@@ -653,7 +592,6 @@ module lane_emit
     cleared.open     = 1'b0;
     cleared.skip     = 1'b0;
     cleared.parked   = 1'b0;
-    cleared.holding  = 1'b0;
   end
 
   assign flush_partial = flushing && known[read_index] && stored.walking && stored.open && !stored.skip;
@@ -725,13 +663,13 @@ module lane_emit
       desc.release_to <= stored.walked_end;
     end else if (deliver_3) begin
       desc            <= delivered_3;
-      desc.release_to <= needed_3 ? kept_3 : walked_3;
+      desc.release_to <= needed_3 ? start_3 : walked_3;
     end else begin
       desc            <= '0;
       desc.kind       <= DESC_RELEASE;
       desc.link       <= token_3.link;
       desc.channel    <= token_3.channel;
-      desc.release_to <= needed_3 ? kept_3 : walked_3;
+      desc.release_to <= needed_3 ? start_3 : walked_3;
     end
     if (flushing) begin
       row_link        <= flush_link;

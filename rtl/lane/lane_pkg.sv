@@ -9,8 +9,6 @@ package lane_pkg;
   localparam int SLOTS    = 3;
   localparam int CONTEXTS = 2 * CHANNELS_PER_LINK;
   localparam int SOURCES  = 11;
-  localparam int HISTORY  = 64;
-  localparam int HISTORY_BITS = 6;
 
   localparam logic [15:0] HCS_POLY = 16'h8408;
   localparam logic [31:0] FCS_POLY = 32'hEDB88320;
@@ -35,8 +33,6 @@ package lane_pkg;
     logic                     gap;
     logic                     enable;
     logic [SID_BITS-1:0]      sid;
-    logic                     replay;
-    logic [HISTORY_BITS-1:0]  taken;
   } beat_t;
 
   typedef enum logic [2:0] {
@@ -54,8 +50,6 @@ package lane_pkg;
     logic                present;
     frame_kind_t         kind;
     logic                ends_burst;
-    logic                steps_back;
-    logic [POS_BITS-1:0] back;
     logic                resolves;
     logic                hcs_ok;
     logic                request;
@@ -74,7 +68,6 @@ package lane_pkg;
     logic [10:0]         len;
     logic [7:0]          elen;
     logic                ehdr_on;
-    logic [POS_BITS-1:0] back;
   } last_t;
 
   // lint: only the link and channel of the token are read

@@ -34,11 +34,6 @@ module splitter_lane
 
   logic hold, backlog, flush_complete;
 
-  logic                    replay_valid, replay_link;
-  logic [2:0]              replay_channel;
-  logic [POS_BITS-1:0]     replay_from;
-  logic [HISTORY_BITS-1:0] replay_taken;
-
   assign hold = desc_almost_full || request_almost_full || backlog;
 
   // segment arbiter and beat issue
@@ -48,7 +43,6 @@ module splitter_lane
     .core_clk, .core_reset,
     .segment_valid, .segment_ready, .segment_desc, .channel_enable,
     .hold, .flush_complete,
-    .replay_valid, .replay_link, .replay_channel, .replay_from, .replay_taken,
     .read_en, .read_channel, .read_beat,
     .issued
   );
@@ -159,8 +153,7 @@ module splitter_lane
     .desc_valid, .desc, .request_valid, .request,
     .row_valid, .row_link, .row_channel, .row_events, .row_outcome, .row_flush,
     .row_carried_sid, .row_carried_start, .row_slot_sid, .row_slot_start, .row_open_sid, .row_open_start,
-    .flush_complete,
-    .replay_valid, .replay_link, .replay_channel, .replay_from, .replay_taken
+    .flush_complete
   );
 
   lane_events event_queue (

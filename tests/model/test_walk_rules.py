@@ -126,6 +126,38 @@ def test_rule_3_len_above_1762_ends_the_burst():
     assert counters(walk)[REQUESTS] == 1
 
 
+def test_rule_3_extended_header_past_the_end_ends_the_burst():
+    # a request frame placed where 6 + LEN points, inside the extended header
+    ehdr = frames.extended_header(Rng(1), 8, (7, 0x0ABC)) + request(3, 0x0303) + bytes(6)
+    frame = pdu(64, ehdr=ehdr, length=6)
+    walk = Stream().burst(frame + request() + pdu(64)).burst(request(4) + pdu(64)).walk()
+    assert counters(walk) == [1, 2, 0, 0, 0, 1, 0, 0]
+    assert [slot["amount"] for slot in slots(walk)] == [7, 4]
+    assert [error.value() for error in walk.errors] == [(0x15, 0, 0x155, 0)]
+
+
+@pytest.mark.parametrize("fc", [0x03, 0x41, 0xC3, 0xC7])
+def test_rule_3_unsupported_header_past_the_end_ends_the_burst(fc):
+    frame = frames.mac_frame(Rng(), fc, 20, 6, bytes(8) + request(3, 0x0303) + bytes(6))
+    walk = Stream().burst(frame + request() + pdu(64)).burst(request(4)).walk()
+    assert counters(walk) == [0, 1, 0, 0, 1, 0, 0, 0]
+    assert [slot["amount"] for slot in slots(walk)] == [4]
+
+
+def test_rule_3_comes_before_rule_4():
+    walk = Stream().burst(pdu(64, ehdr=bytes(241), length=200) + request()).burst(request(4)).walk()
+    assert counters(walk) == [0, 1, 0, 0, 0, 1, 0, 0]
+    assert [slot["amount"] for slot in slots(walk)] == [4]
+
+
+@pytest.mark.parametrize("fc, counter", [(0x01, LENGTH_ERRORS), (0xC3, UNSUPPORTED)])
+def test_extended_header_filling_len_is_stepped_over(fc, counter):
+    frame = frames.mac_frame(Rng(), fc, 20, 20, bytes(20))
+    walk = Stream().burst(frame + request() + pdu(64)).walk()
+    assert counters(walk)[:2] == [1, 1]
+    assert counters(walk)[counter] == 1
+
+
 @pytest.mark.parametrize("frame", [
     lambda: pdu(64, ehdr=bytes(241)),
     lambda: pdu(63),
@@ -143,15 +175,6 @@ def test_rule_4_largest_good_frame():
     walk = Stream().burst(pdu(1522, ehdr=bytes(240)) + pdu(64)).walk()
     assert counters(walk)[DELIVERED] == 2
     assert len(walk.data[0].data) == 6 + 1762
-
-
-def test_rule_4_elen_above_len_steps_back_into_the_header():
-    inner = request(3, 0x0303)
-    frame = pdu(64, ehdr=bytes(8) + inner + bytes((0xF9,)) + bytes(5), length=6)
-    walk = Stream().burst(frame).burst(request(4)).walk()
-    assert counters(walk)[LENGTH_ERRORS] == 1
-    assert [slot["amount"] for slot in slots(walk)] == [3, 4]
-    assert counters(walk)[UNSUPPORTED] == 1
 
 
 def test_rule_5_crc_failure_continues_the_walk():

@@ -125,9 +125,10 @@ class Frames:
             offset += len(frame.data)
         return Frame(header + inner, [] if corrupt_hcs or fc != 0xF8 else expects)
 
-    def mac(self, fc, body_size, ehdr=b"", length=None):
+    def mac(self, fc, body_size, ehdr=b"", length=None, mac_parm=None):
         body = self.fill(body_size)
-        mac_parm = len(ehdr) if fc & 1 else 0
+        if mac_parm is None:
+            mac_parm = len(ehdr) if fc & 1 else 0
         length = len(ehdr) + body_size if length is None else length
         return Frame(self.with_hcs(bytes([fc, mac_parm, length >> 8, length & 0xFF]) + ehdr) + body)
 
@@ -294,8 +295,9 @@ def case_frames():
 
 def case_walk():
     case = Case("spec_walk", "HCS failures on every header type, a forged request behind a shrunk "
-                "LEN, lengths above 1,762, rule 4 length errors, CRC-32 failures, bursts ending inside "
-                "a frame, unsupported frames and concatenations.")
+                "LEN, lengths above 1,762, extended headers that run past their frame's end, rule 4 "
+                "length errors, CRC-32 failures, bursts ending inside a frame, unsupported frames and "
+                "concatenations.")
     f = case.frames
 
     # rule 2 on a packet PDU
@@ -311,8 +313,10 @@ def case_walk():
     case.burst(0, 1, 0x0101, [f.concat([f.request(3, 0x14), f.pdu(64)], corrupt_hcs=True)])
     case.burst(0, 1, 0x0101, [f.pdu(100, request=(4, 0x15), corrupt_hcs=True), f.pdu(64).lost()])
     case.burst(0, 1, 0x0101, [forged_request(f), f.pdu(64).lost()])
+    case.burst(0, 1, 0x0101, [f.pdu(64, request=(5, 0x16), ehdr=f.fill(16), length=10, corrupt_hcs=True),
+                              f.pdu(64).lost()])
     case.burst(0, 1, 0x0101, [f.pdu(64)])
-    case.expect(1, hcs=5)
+    case.expect(1, hcs=6)
 
     # rule 3
     case.burst(0, 2, 0x0102, [f.pdu(64), f.pdu(64, length=1763), f.request(6, 0x21).lost(),
@@ -320,15 +324,22 @@ def case_walk():
     case.burst(0, 2, 0x0102, [f.pdu(64, request=(5, 0x77), length=1800), f.pdu(64).lost()])
     case.burst(0, 2, 0x0102, [f.pdu(1522, ehdr=b"\x00" + f.fill(239))])
     case.burst(0, 2, 0x0102, [f.pdu(1600, ehdr=b"\x00" + f.fill(240)), f.pdu(64).lost()])
-    case.expect(2, length=3)
+
+    # rule 3 on ELEN above LEN
+    case.burst(0, 2, 0x0102, [f.pdu(64), ehdr_past_end(f), f.request(7, 0x22).lost(), f.pdu(64).lost()])
+    case.burst(0, 2, 0x0102, [ehdr_past_end(f, request=(11, 0x0B0B)), f.queue_depth(9, 0x23).lost(),
+                              f.pdu(64).lost()])
+    case.burst(0, 2, 0x0102, [f.pdu(64, ehdr=b"\x00" + f.fill(19), length=19), f.pdu(64).lost()])
+    case.burst(0, 2, 0x0102, [f.pdu(64, ehdr=b"\x00" + f.fill(240), length=200), f.pdu(64).lost()])
+    case.expect(2, length=7)
 
     # rule 4
     case.burst(0, 3, 0x0103, [f.pdu(63), f.pdu(64)])
     case.burst(0, 3, 0x0103, [f.pdu(1523), f.pdu(64)])
     case.burst(0, 3, 0x0103, [f.pdu(64, ehdr=b"\x00" + f.fill(240)), f.pdu(64)])
     case.burst(0, 3, 0x0103, [f.pdu(63, request=(8, 0x31)), f.pdu(64)])
-    case.burst(0, 3, 0x0103, [elen_over_len(f), f.pdu(64).lost()])
-    case.expect(3, length=5, hcs=1)
+    case.burst(0, 3, 0x0103, [f.pdu(ehdr=b"\x00" + f.fill(19), pdu_bytes=b""), f.pdu(64)])
+    case.expect(3, length=5)
 
     # rule 5
     case.burst(0, 4, 0x0104, [f.pdu(64), f.pdu(100, corrupt_crc=True), f.pdu(64)])
@@ -351,7 +362,10 @@ def case_walk():
     case.burst(0, 6, 0x0106, [f.queue_depth(1, 0x62, fc=0xC9), f.pdu(64).lost()])
     case.burst(0, 6, 0x0106, [f.concat([f.pdu(64)], fc=0xF9).lost(), f.pdu(64).lost()])
     case.burst(0, 6, 0x0106, [f.pdu(64)])
-    case.expect(6, unsupported=7)
+    case.burst(0, 6, 0x0106, [f.pdu(64), ehdr_past_end(f, fc=0xC3), f.pdu(64).lost()])
+    case.burst(0, 6, 0x0106, [ehdr_past_end(f, fc=0x03, request=(12, 0x0C0C)), f.request(2, 0x63).lost()])
+    case.burst(0, 6, 0x0106, [f.mac(0xC2, 10, mac_parm=200), f.pdu(64)])
+    case.expect(6, unsupported=10)
 
     # concatenations, with MAC_PARM and LEN left wrong in the first
     case.burst(0, 7, 0x0107, [f.concat([f.request(1, 0x10), f.pdu(64), f.queue_depth(100, 0x20),
@@ -406,17 +420,23 @@ def forged_request(frames):
     return Frame(forged)
 
 
-def elen_over_len(frames):
-    """ELEN 20 with LEN 10: the walk steps to frame byte 16, inside the extended header."""
+def ehdr_past_end(frames, fc=0x01, request=None):
+    """MAC_PARM 20 with LEN 10, and a good request at 6 + LEN inside the extended header."""
     inner = frames.request(6, 0x0606)
     ehdr = bytearray(frames.fill(20))
     ehdr[0] = 0x00
+    if request is not None:
+        ehdr[0:4] = bytes([0x13, request[0], request[1] >> 8, request[1] & 0xFF])
     ehdr[12:18] = inner.data
     ehdr[18:20] = bytes([0xC4, 0x01])
-    header = bytes([0x01, 20, 0x00, 10]) + bytes(ehdr)
-    frame = Frames.with_hcs(header) + frames.ethernet(64)
+    body = frames.ethernet(64) if fc in (0x00, 0x01) else frames.fill(64)
+    frame = Frames.with_hcs(bytes([fc, 20, 0x00, 10]) + bytes(ehdr)) + body
     assert frame[16:22] == inner.data and not hcs_ok(frame[22:28])
-    return Frame(frame, inner.shifted(16))
+
+    expects = []
+    if fc == 0x01 and request is not None:
+        expects.append({"kind": "request", "sid": request[1], "amount": request[0], "type": 0, "last": 25})
+    return Frame(frame, expects)
 
 
 def case_sequence():

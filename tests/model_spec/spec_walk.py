@@ -162,17 +162,17 @@ class Walker:
                         sid = (data[start + 6] << 8) | data[start + 7]
                         self.request(number, state, link, data[start + 5], sid, 0,
                                      start + header_length - 1)
-                    if length > MAX_LEN:
+                    if length > MAX_LEN or elen > length:
                         self.count(number, LENGTH)
                         self.discard(number, state, start + header_length - 1)
                         return
-                    if elen > MAX_ELEN or elen > length or not MIN_PDU <= length - elen <= MAX_PDU:
+                    if elen > MAX_ELEN or not MIN_PDU <= length - elen <= MAX_PDU:
                         self.count(number, LENGTH)
                         state.position = start + 6 + length
                         continue
                 else:
                     self.count(number, UNSUPPORTED)
-                    if length > MAX_LEN:
+                    if length > MAX_LEN or (fc & 1 and data[start + 1] > length):
                         self.discard(number, state, start + header_length - 1)
                         return
                     state.position = start + 6 + length

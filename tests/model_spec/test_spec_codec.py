@@ -1,6 +1,6 @@
 import pytest
 
-from spec_cases import Frames
+from spec_cases import Frames, ehdr_past_end
 from spec_codec import (IDLE, MARKER, SYNC, DecodeError, LinkDecoder, build_header, build_segment,
                         bytes_to_words, check_marker_spacing, check_training_run, crc8, crc16_ccitt,
                         crc32, fcs_bytes, fcs_ok, hcs_bytes, hcs_ok, header_problem, make_slot,
@@ -356,6 +356,24 @@ def test_walk_length_and_crc_rules():
     walker = walk([(stream[:200], True, False), (stream[200:], False, True)])
     assert walker.counters[0][DATA] == 1 and walker.counters[0][LENGTH] == 2
     assert walker.counters[0][CRC32] == 1
+
+
+def test_walk_extended_header_past_its_end_ends_burst():
+    frames = Frames("unit")
+    stream = ehdr_past_end(frames, request=(3, 0x33)).data + frames.request(1, 2).data + frames.pdu(64).data
+    walker = walk([(stream, True, True), (frames.pdu(64).data, True, True)])
+    assert walker.counters[0][:3] == [1, 1, 0] and walker.counters[0][LENGTH] == 1
+    assert parse_slot_hex(walker.records[0]["slot"])["sid"] == 0x33
+    assert len(walker.burst_ends) == 1
+
+    stream = ehdr_past_end(frames, fc=0xC3, request=(4, 0x44)).data + frames.pdu(64).data
+    walker = walk([(stream, True, True)])
+    assert walker.counters[0][:3] == [0, 0, 0] and walker.counters[0][UNSUPPORTED] == 1
+
+    stream = frames.pdu(ehdr=bytes(20), pdu_bytes=b"").data + frames.pdu(64).data
+    walker = walk([(stream, True, True)])
+    assert walker.counters[0][DATA] == 1 and walker.counters[0][LENGTH] == 1
+    assert walker.burst_ends == []
 
 
 def test_walk_partial_and_unsupported():

@@ -35,7 +35,7 @@ def test_rule_2_nothing_after_failed_hcs(outputs):
     assert counters(out, 0)["hcs"] == 1 and counters(out, 0)["partial"] == 0
 
     assert slots(out, 1) == [] and len(lines(out, 1, "data")) == 2
-    assert counters(out, 1)["hcs"] == 5
+    assert counters(out, 1)["hcs"] == 6
     forged = slot(0x0F0F, 9, 0, 1)
     assert all(line.get("slot") != forged for line in out.lines)
 
@@ -47,17 +47,27 @@ def test_rule_2_nothing_after_failed_hcs(outputs):
 
 def test_rule_3_len_above_1762_ends_burst(outputs):
     out = outputs("spec_walk")
-    assert counters(out, 2)["length"] == 3
-    assert slots(out, 2) == [slot(0x77, 5, 0, 2)]
+    assert slots(out, 2)[0] == slot(0x77, 5, 0, 2)
     records = [parse_record(bytes.fromhex(line["bytes"])) for line in lines(out, 2, "data")]
-    assert len(records) == 2 and records[1]["len"] == 1762 and records[1]["elen"] == 240
+    assert len(records) == 3 and records[1]["len"] == 1762 and records[1]["elen"] == 240
+
+
+def test_rule_3_extended_header_past_its_end_ends_burst(outputs):
+    out = outputs("spec_walk")
+    assert counters(out, 2)["length"] == 7 and counters(out, 2)["hcs"] == 0
+    assert slots(out, 2) == [slot(0x77, 5, 0, 2), slot(0x0B0B, 11, 0, 2)]
+    assert counters(out, 6)["unsupported"] == 10 and counters(out, 6)["hcs"] == 0
+    assert slots(out, 6) == [] and len(lines(out, 6, "data")) == 8
+    inside = slot(0x0606, 6, 0, 2), slot(0x0606, 6, 0, 6)
+    assert all(line.get("slot") not in inside for line in out.lines)
+    spec_checks.check_nothing_after_burst_end(CASES["spec_walk"], out)
 
 
 def test_rule_4_length_errors_are_stepped_over(outputs):
     out = outputs("spec_walk")
-    assert counters(out, 3)["length"] == 5 and len(lines(out, 3, "data")) == 4
-    assert slots(out, 3) == [slot(0x31, 8, 0, 3), slot(0x0606, 6, 0, 3)]
-    assert counters(out, 3)["hcs"] == 1
+    assert counters(out, 3)["length"] == 5 and len(lines(out, 3, "data")) == 5
+    assert slots(out, 3) == [slot(0x31, 8, 0, 3)]
+    assert counters(out, 3)["hcs"] == 0
 
 
 def test_rule_5_crc32_failure_continues_walk(outputs):
