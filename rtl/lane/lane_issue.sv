@@ -101,12 +101,13 @@ module lane_issue
   logic [4:0]               last_end;
   logic [4:0]               left;
 
-  logic active, at_last, pop;
+  logic active, at_last, can_pop, pop;
 
   assign head    = queued[read_slot];
   assign active  = left != 5'd0;
   assign at_last = left == 5'd1;
-  assign pop     = count != 2'd0 && !marker_pending && !flushing && !hold && (!active || at_last);
+  assign can_pop = count != 2'd0 && !marker_pending && !flushing && (!active || at_last);
+  assign pop     = can_pop && !hold;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -165,26 +166,33 @@ module lane_issue
 
   // ready rises for one link a cycle before the beat stage can use the entry, so the port
   // takes descriptors at the rate segments start. hold reaches this register a cycle late,
-  // and the second entry keeps the descriptor that lets in.
-  logic [1:0] count_next;
-  logic       next_one_cycle, open_next, left_next_low, taken_next, want_link;
+  // and the second entry keeps the descriptor that lets in. hold comes from other units'
+  // flags, so the register is worked out for both outcomes of the pop and hold picks last.
+  logic [1:0] ready_after;
+  logic       want_link;
 
-  assign count_next     = count + 2'(taking) - 2'(pop);
-  assign next_one_cycle = (pop ? count == 2'd2 : count != 2'd0) ? queued[read_slot ^ pop].one_cycle
-                                                                : incoming.one_cycle;
-  assign open_next      = !marker_pending && !(flushing && !flush_complete) && !(pop && head.marker) && !hold;
-  assign left_next_low  = pop ? head.within_two : left <= 5'd3;
-  assign taken_next     = pop ? head.one_cycle : left <= 5'd2;
-  assign want_link      = (segment_valid[0] == segment_valid[1]) ? (taking ? !take_link : prefer) : segment_valid[1];
+  for (genvar popped = 0; popped < 2; popped++) begin : g_ready
+    logic [1:0] count_next;
+    logic       next_one_cycle, open_next, left_next_low, taken_next;
+
+    assign count_next     = count + 2'(taking) - 2'(popped);
+    assign next_one_cycle = (popped ? count == 2'd2 : count != 2'd0) ? queued[read_slot ^ 1'(popped)].one_cycle
+                                                                     : incoming.one_cycle;
+    assign open_next      = !marker_pending && !(flushing && !flush_complete) && !(popped && head.marker);
+    assign left_next_low  = popped ? head.within_two : left <= 5'd3;
+    assign taken_next     = popped ? head.one_cycle : left <= 5'd2;
+    assign ready_after[popped] = open_next && ((count_next == 2'd0 && left_next_low)
+                                               || (count_next == 2'd1 && next_one_cycle && taken_next));
+  end
+
+  assign want_link = (segment_valid[0] == segment_valid[1]) ? (taking ? !take_link : prefer) : segment_valid[1];
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       segment_ready <= '0;
     end else begin
       segment_ready <= '0;
-      if (open_next && ((count_next == 2'd0 && left_next_low)
-                        || (count_next == 2'd1 && next_one_cycle && taken_next)))
-        segment_ready[want_link] <= 1'b1;
+      if (!hold && ready_after[can_pop]) segment_ready[want_link] <= 1'b1;
     end
   end
 

@@ -67,9 +67,17 @@ module rx_fabric
   logic [71:0] fifo_write_data;
   logic [9:0]  fifo_write_level;
 
+  // the aligner sits at the pins, away from the deframer and the fifo, so it
+  // takes a copy of the reset that can be placed between them
+  logic align_reset;
+
+  reset_copy align_copy (
+    .clk(rx_sclk), .async_reset(rx_reset), .reset_in(rx_reset), .reset(align_reset)
+  );
+
   rx_align align (
     .clk     (rx_sclk),
-    .reset   (rx_reset),
+    .reset   (align_reset),
     .capture (capture),
     .word    (word),
     .trained (trained)

@@ -61,20 +61,26 @@ module tx_link
   // an edge clock period of margin both ways. The reset is also applied on
   // that edge, so a core reset never cuts a word at the pins. Every gearbox
   // has its own pair of reset registers, a rising edge one and then a falling
-  // edge one, so both half-cycle hops stay next to its pin although the fifo
-  // reset comes from the middle of the device. keep stops synthesis from
-  // merging the copies.
+  // edge one, so both half-cycle hops stay next to its pin. The fifo reset
+  // comes from the middle of the device, a route as long as the slow clock
+  // period, so each side first takes it through one register of its own
+  // that can be placed on the way. keep stops synthesis from merging the
+  // copies.
   localparam int RIGHT_GEARS = RIGHT_PAIRS + 2;
 
   logic [RIGHT_GEARS-1:0] right_gear_reset;
   logic [LEFT_PAIRS-1:0]  left_gear_reset;
+  logic                   right_reset_on_way, left_reset_on_way;
+
+  /* verilator lint_off SYNCASYNCNET */
+  (* keep *) always_ff @(posedge tx_sclk) right_reset_on_way <= right_read_reset;
+  (* keep *) always_ff @(posedge tx_left_sclk) left_reset_on_way <= left_read_reset;
+  /* verilator lint_on SYNCASYNCNET */
 
   for (genvar g = 0; g < RIGHT_GEARS; g++) begin : g_right_reset
     logic held, gear_reset;
 
-    /* verilator lint_off SYNCASYNCNET */
-    (* keep *) always_ff @(posedge tx_sclk) held <= right_read_reset;
-    /* verilator lint_on SYNCASYNCNET */
+    (* keep *) always_ff @(posedge tx_sclk) held <= right_reset_on_way;
     (* keep *) always_ff @(negedge tx_sclk) gear_reset <= held;
 
     assign right_gear_reset[g] = gear_reset;
@@ -83,9 +89,7 @@ module tx_link
   for (genvar g = 0; g < LEFT_PAIRS; g++) begin : g_left_reset
     logic held, gear_reset;
 
-    /* verilator lint_off SYNCASYNCNET */
-    (* keep *) always_ff @(posedge tx_left_sclk) held <= left_read_reset;
-    /* verilator lint_on SYNCASYNCNET */
+    (* keep *) always_ff @(posedge tx_left_sclk) held <= left_reset_on_way;
     (* keep *) always_ff @(negedge tx_left_sclk) gear_reset <= held;
 
     assign left_gear_reset[g] = gear_reset;
