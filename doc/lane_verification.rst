@@ -136,18 +136,9 @@ Checks
    reset                                no segment is taken and no output is
                                         active while ``core_reset`` is asserted
    queue overflow                       see `Sinks`_
-   replay history                       every history entry that a replay reads
-                                        has had at most 63 later entries written
-                                        since its own
    ==================================== ==========================================
 
-The replay history check is the only one that looks inside the lane. It
-follows the issue stage's history writes, replay requests and job phases
-(``dut.issue``), because an entry overwritten before its replay reads it
-would replay the wrong bytes with nothing to show for it at the ports. Each
-run reports the replays, the most owed at once and the cycles over which
-they were asked for, the worst history distance (entries written since the
-one being read, plus one) and the longest stretch with a replay owed.
+All the checks work at the lane's ports.
 
 The 20-cycle latency limit is the interface document's 0.22 µs for the lane
 walk pipeline at 93.75 MHz. That term was first estimated at 0.08 µs, and
@@ -200,69 +191,50 @@ name through the model's generator, with no training between segments.
                         and requests, run in throughput mode
    ``replay_crowd_C``   C channels, half on each link of the lane, in six
                         rounds of interleaved bursts of 6-byte segments, each
-                        burst four replay headers, a 64-byte PDU and a
+                        burst four overrun headers, a 64-byte PDU and a
                         request, run with the sinks never busy and staging
                         admitting in every cycle
    ``rate_replay_N``    16 groups per link of two to eight channels, each a
-                        burst of two to eight replay headers, a 64-byte PDU
+                        burst of two to eight overrun headers, a 64-byte PDU
                         and a request, in segments of 17 to 256, 64 or 6 to 40
                         bytes, run in throughput mode
    ==================== =======================================================
 
-A replay header is a packet PDU with EHDR_ON, LEN 2 and a good HCS, whose
-extended header starts with a piggybacked request element. The walk steps
-back to byte 8, where a request frame, any nested replay headers and an
-unsupported header (FC 0x02, good HCS) lie inside the extended header. The
-unsupported header's LEN reaches the end of the frame, so the burst goes on
-with its next frame. Without nesting the header is 27 bytes (ELEN 16 and a
-5-byte PDU). The name ``replay_crowd_C_S_H_E_N_R`` also sets the segment
-bytes (6), headers per burst (4), the smallest ELEN (16), the nested headers
-in each extended header (2) and the rounds (6).
+An overrun header is a packet PDU with EHDR_ON, LEN 2 and a good HCS, whose
+extended header starts with a piggybacked request element. Its ELEN exceeds
+its LEN, so by walk rule 3 of the interface document the first one of each
+burst ends the burst, with its request delivered and a length error counted.
+The rest of the burst is never walked. A request frame, any nested overrun
+headers and an unsupported header (FC 0x02, good HCS) are placed in the
+extended header from byte 8 (6 + LEN) on, so a lane that walks on from there
+delivers frames that the model does not. Without nesting the header is 27
+bytes (ELEN 16 and a 5-byte PDU). The name ``replay_crowd_C_S_H_E_N_R`` also
+sets the segment bytes (6), headers per burst (4), the smallest ELEN (16),
+the nested headers in each extended header (2) and the rounds (6).
 
-Replay results
-~~~~~~~~~~~~~~
+Throughput results
+~~~~~~~~~~~~~~~~~~
 
-The lane's history holds the last 64 segments taken. The replay cases
-check the lane document's argument (Replays) that no entry still to be
-replayed is overwritten. The argument rests on the segment port stopping as
-soon as the first replay request arrives. Every replay owed at once therefore comes from
-a segment taken in the 20 cycles or so after the first outer HCS was read,
-or from a replay, and each replay adds one or two parts and copies of its
-own channel's later segments only.
+Two links at 300 MB/s fill 0.4 beats a cycle.
 
-.. table:: Replay cases, seed 1
+.. table:: Throughput cases, seed 1
 
-   ===================== ==== ======== ========== =========== ========= ========
-   Case                  Lane Replays  Most       Asked       History   Longest
-                                       queued at  within      distance  stretch
-                                       once       (cycles)    (of 64)   (cycles)
-   ===================== ==== ======== ========== =========== ========= ========
-   ``replay_crowd_8``    0    576      8          55          20        847
-   ``replay_crowd_8``    1    576      8          28          20        847
-   ``replay_crowd_12``   0    864      12         27          20        1,409
-   ``replay_crowd_12``   1    864      12         27          18        1,321
-   ``replay_crowd_16``   0    1,152    16         27          16        1,777
-   ``replay_crowd_16``   1    1,152    15         29          15        1,576
-   ``rate_replay_1``     0    777      6          14          11        197
-   ``rate_replay_1``     1    752      6          22          12        187
-   ===================== ==== ======== ========== =========== ========= ========
+   ================== ==== ======== ========= ============ ===================
+   Case               Lane Segments Beats a   Intervals    Result
+                                    cycle     over the
+                                              allowance
+   ================== ==== ======== ========= ============ ===================
+   ``rate_min_1``     0    3,038    0.791     0            pass
+   ``rate_min_1``     1    3,400    0.789     0            pass
+   ``rate_line_1``    0    2,208    0.974     755          fail, listed miss
+   ``rate_line_1``    1    1,845    0.975     592          fail, listed miss
+   ``rate_replay_1``  0    756      0.917     198          fail, listed miss
+   ``rate_replay_1``  1    746      0.924     179          fail, listed miss
+   ================== ==== ======== ========= ============ ===================
 
-Outside the suite, 474 variants of ``replay_crowd`` were run on lane 0: 2 to
-16 channels, segments of 6 to 256 bytes, ELEN of 16, 60 and 240, up to four
-nested headers, seeds 1 to 4, and the default, never-busy and throughput
-settings. None differed from the model or read a history entry that had
-been overwritten. The throughput runs failed only their throughput check.
-At most 16 replays were queued at once (asked for within 29 cycles), and 15
-within 19 cycles. The worst history distance was 25 of 64, with four
-channels and 8-byte segments, where fewer replays are queued but each
-copies more of its own channel's segments. An overwrite needs a distance
-above 64, which was never approached.
-
-``rate_replay_1`` fails its throughput check and is a listed miss. While a
-replay is owed the lane takes no segment, so with every frame a replay
-header it took new data at 0.190 beats a cycle on lane 0 and 0.191 on lane
-1. ``rate_line_1`` reaches 0.974, and two links at 300 MB/s fill 0.4 beats a
-cycle.
+In both failing cases every interval over the allowance is exactly one cycle
+over, and follows a segment of two to 17 beats. ``rate_replay_1`` therefore
+fails in the same way as ``rate_line_1``.
 
 Running
 ~~~~~~~
@@ -282,9 +254,7 @@ the descriptor queue fills to its threshold.
 
 The target also runs ``lane-model-bad-expectation``, which raises LEN in the
 first expected deliver descriptor of ``smoke`` and passes only when the
-testbench fails on exactly that frame, and ``lane-model-bad-history``, which
-runs ``replay_crowd_16`` with ``+history_entries=8`` and passes only when
-the replay history check fails.
+testbench fails on exactly that frame.
 
 .. table:: Testbench plusargs
 
@@ -306,14 +276,12 @@ the replay history check fails.
                                 request, event and ``flush_done``
    ``+trace_from=n``,           the same for cycles n to m only
    ``+trace_to=m``
-   ``+history_entries=n``       history entries the replay history check
-                                allows (64)
    ============================ ==============================================
 
 Every error line is ``ERROR <case>/<lane>: <kind>: <message>``, and at most
 eight lines of each kind are printed. The kinds are deliver, request,
 request order, latency, event, release, release safety, release end,
-released page, flush, reset, overflow, throughput, history, progress and harness (the
+released page, flush, reset, overflow, throughput, progress and harness (the
 descriptor taken is not the one the staging model offered). The result line
 is ``PASS <case>/<lane>`` or ``FAIL <case>/<lane> (N errors, <kind> <count>,
 ...)``. A message names the lane, the link, the channel (8 x link +

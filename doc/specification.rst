@@ -80,6 +80,13 @@ synchronizer's output as data, so all units leave reset in the same cycle,
 one after the synchronizer. The testbench takes the host port's copy as the
 end of the core reset.
 
+Two other resets reach logic far from where they are made, and take the
+same kind of register on the way. A receive link's aligner at the pins
+takes its own copy of the link reset, so it leaves reset one rx_sclk cycle
+after the deframer. Each transmit side takes its word FIFO's read reset
+through one register before the pair of registers at each gearbox, so a
+gearbox reset is applied and released one slow clock cycle after its FIFO's.
+
 .. table:: What each reset does
 
    ================== ======================== ===============================

@@ -282,6 +282,30 @@ seed 3 (seven endpoints, 11.37 ns). The release run of b8b47f8 without this
 change met core_clk on seeds 1 and 4 and missed it on seeds 2 and 3, so the
 change moves which seeds meet, and seed 1 no longer does.
 
+Run at beb18eb
+--------------
+
+Commit beb18eb gives each transmit side one register between its word
+FIFO's read reset and the reset registers at its gearboxes, in
+``tx_link``, which the out-of-context top leaves out with the gearboxes.
+The merge and word path were run again with ``make ooc-merge-tx`` from one
+synthesis on four seeds, to record their figures at the release.
+
+.. table:: Maximum frequency, MHz, commit beb18eb
+
+   ==== ======== ======= ============
+   Seed core_clk tx_sclk tx_left_sclk
+   ==== ======== ======= ============
+   1    140.88   336.13  239.12
+   2    126.76   326.26  236.63
+   3    136.07   310.27  246.24
+   4    138.01   317.36  249.00
+   ==== ======== ======= ============
+
+Every clock keeps its margin of a third. The long route that the new
+register splits is seen only in the whole design (``runs/pnr_closure.rst``,
+twelfth run).
+
 Not covered
 -----------
 

@@ -146,6 +146,37 @@ the full flag and write enable into the block RAM (four look-up tables,
 runs from the manager's state through the read decision and the FIFO's empty
 flag into the block RAM read enable.
 
+Run at the release of beb18eb
+-----------------------------
+
+The table above was made before the link had its unit boundary registers,
+its reset copies and the registered full flag of ``async_fifo``, and no
+later run of the link alone was recorded. The link was run again on four
+seeds at commit beb18eb, in which the aligner takes its own copy of the
+link reset, and at commit 340770f just before it, with the same targets.
+
+.. table:: Maximum frequency, MHz, targets 125 and 200
+
+   ==== ================= =================
+   Seed 340770f           beb18eb
+        core_clk rx_sclk  core_clk rx_sclk
+   ==== ================= =================
+   1    173.67   191.86   173.22   189.79
+   2    175.35   183.08   171.23   212.00
+   3    177.65   198.10   180.41   208.68
+   4    167.90   213.13   175.47   190.33
+   ==== ================= =================
+
+core_clk keeps its margin, but rx_sclk misses 200 MHz on three seeds before
+the reset copy and on two after it, so the margin of a third over 150 MHz
+is not met. The worst rx_sclk path of seeds 1 and 4 runs in
+``async_fifo`` from the write pointer through the decoded read pointer and
+the level subtraction into the write step register (1.99 ns of logic and
+3.28 ns of routing, 5.27 ns of 5.00). Inside the whole design rx_sclk meets
+150 MHz on seeds 1 to 3 with 11 to 45 MHz in hand (``runs/pnr_closure.rst``,
+twelfth run). The link takes 1,491 TRELLIS_COMB and 1,128 TRELLIS_FF out of
+context at beb18eb.
+
 Resources
 ---------
 

@@ -59,6 +59,8 @@ Results
    36    135.50, 128.39, 125.85, 143.97     16,883 11,465 222   0    W state through the selection to the W spot
    37    138.27, 119.35, 143.72, 145.67     16,872 11,465 222   0    X4 slot check to the slot carry register
    38    143.68, 133.69, 136.18, 136.20     17,259 11,768 230   0    X4 check end to the slot carry register
+   39    125.23, 135.41, 137.85, 134.14     15,994 11,011 166   0    Z2 store read through the state to the row valid flag
+   40    132.75, 140.21, 138.35, 141.30     15,989 11,011 166   0    event queue rank total to the ranked row
    ===== ================================== ====== ====== ===== ==== ===================================================
 
 Before run 1 the lane tried every start position from six bytes before the
@@ -615,8 +617,54 @@ to the flags of the events ahead of the first error, is eight LUTs; a
 version with seven timed worse on the eight seeds (mean 127.9 against 133.4
 MHz) and was not kept.
 
+Run 39: no replays
+------------------
+
+Run 39 is run 38 without the replays. A header whose extended header runs
+past its own end now ends its burst once its HCS passes, as the interface
+document's walk rule 3 requires, so the issue stage's segment history, the
+replay queue and jobs, the waiting state of a channel, the step-back
+positions and the flush marker's quiet wait were taken out. Synthesis gives
+13,394 LUT4, 545 CCU2C, 11,011 FFs and 166 DPR16X4 (15,994 logic cells after
+packing, 1,265 fewer than run 38).
+
+.. table:: core_clk out of context (MHz), eight seeds
+
+   ======= ======================================== ========================================
+   Run     Seeds 1 to 4                             Seeds 5 to 8
+   ======= ======================================== ========================================
+   38      143.68, 133.69, 136.18, 136.20           121.95, 132.68, 136.95, 125.94
+   39      125.23, 135.41, 137.85, 134.14           139.49, 130.74, 134.35, 135.30
+   40      132.75, 140.21, 138.35, 141.30           131.84, 133.56, 136.20, 127.83
+   ======= ======================================== ========================================
+
+Every seed meets 125 MHz, and the median is 134.83 MHz against 134.94. The
+path that failed seed 5 of run 38 (``backlog`` through the hold into
+``segment_ready``) is no longer the worst of any seed. Seed 1 is the closest,
+at 0.02 ns of slack, on a path from the Z2 store's read address through the
+state read and the event flags to ``row_valid`` (1.65 ns of logic and 6.33 ns
+of routing). The other seeds end in the S residue state, the Z1 request
+packing, the X4 masks, the walk context and the event queue rank, each with
+more than 0.5 ns in hand::
+
+  Info: Max frequency for clock 'core_clk': 125.23 MHz (PASS at 125.00 MHz)
+  Info: 1.65 ns logic, 6.33 ns routing
+
+Run 40 changes only how ``segment_ready`` is formed. The release run of
+run 39's commit missed core_clk on one seed by 0.02 ns on the path of run
+38's seed 5, from a unit's almost-full flag through ``hold``, the pop and
+the queue count into ``segment_ready``. The register is now worked out for
+both values of the pop without ``hold``, and ``hold`` picks between them
+and gates the result at the last level, so the value is the same in every
+cycle. The worst seed rose from 125.23 to 127.83 MHz, and the worst path
+of seeds 5 and 8 is now in the event queue's ranking (2.68 ns of logic and
+5.14 ns of routing on seed 8).
+
 Not checked
 -----------
+
+Runs 39 and 40 were timed inside the whole design by the release runs of
+their commits (``runs/pnr_closure.rst``, eleventh and twelfth runs).
 
 Runs 32 to 37 were not timed inside the whole design, so whether the paths
 listed at the head of that section now meet there is not known. The spread of

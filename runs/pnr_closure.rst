@@ -482,4 +482,100 @@ estimate does not tell which seeds will meet. The steps beside the
 seeds passed: 8 of 8 full-rate cases, worst request latency 1,926.7 ns
 over 81,600 requests, staging peak 13,312 bytes, coverage 96.2%,
 four-state, gate level and 61 Murphi checks. The picture
+``pnr_closure_seed2.png`` showed the seed-2 placement of this run until the
+twelfth run.
+
+Eleventh run: no replays
+------------------------
+
+``make release`` on a clean clone of commit 2911b2a, in which a header
+whose extended header runs past its own end ends its burst and the lane's
+replays are gone (``runs/ooc_splitter_lane.rst``, run 39). Synthesis gave
+46,601 LUT4, 3,030 CCU2C, 1,044 TRELLIS_DPR16X4, 38,916 flip-flops and 114
+DP16KD; placement used 61,675 of 83,640 logic cells (73%).
+
+.. table:: Maximum frequency after routing (MHz), commit 2911b2a
+
+   ============== ========== ======= ======= ======= =======
+   Clock          Constraint Seed 1  Seed 2  Seed 3  Seed 4
+   ============== ========== ======= ======= ======= =======
+   core_clk       93.76      96.93   93.60   96.39   99.14
+   rx_sclk[0]     150.01     193.46  167.50  186.36  139.28
+   rx_sclk[1]     150.01     176.83  163.61  172.09  130.68
+   rx_sclk[2]     150.01     176.09  161.21  170.74  175.50
+   rx_sclk[3]     150.01     188.32  170.77  188.68  182.25
+   tx_sclk        150.01     264.83  200.16  251.13  238.61
+   tx_left_sclk   150.01     192.75  148.81  172.65  173.07
+   ============== ========== ======= ======= ======= =======
+
+Seeds 1 and 3 met every clock, but the committed seed 2 did not, so the
+target packed nothing::
+
+  seeds that met every clock: 1 3  of 1 2 3 4
+  bitstream exit 1 (seed 2 and at least one other must meet every clock)
+
+Every other step passed, and every seed passed the crossing check (216
+endpoints) and the hold check (91,709 endpoints, worst slack +0.327 ns
+with no skew allowance). The three failures had two causes:
+
+* Seed 2 core_clk (93.60 MHz): the aligner's almost-full flag, 2.17 ns of
+  routing away, through the lane's ``hold``, the pop and the queue count
+  into ``segment_ready``, the path that failed seed 5 of run 38 of the lane
+  alone.
+* Seed 2 tx_left_sclk (148.81 MHz): ``left_read_reset`` at (79,74) routed
+  6.32 ns to a gearbox reset register at (8,81). Seed 4 rx_sclk[1] (130.68
+  MHz): a receive link's reset register routed 6.97 ns to the bit aligners
+  at the pins. Both are single reset nets that span most of the die.
+
+Twelfth run: hold picked last, registers on the long reset routes
+-----------------------------------------------------------------
+
+``make release`` on a clean clone of commit beb18eb. ``segment_ready`` is
+worked out for both outcomes of the pop and ``hold`` picks between them at
+the last level (run 40 of the lane alone). Each transmit side takes its
+word FIFO's read reset through one more register before the pair at each
+gearbox, and each receive aligner takes its own copy of the link reset.
+Synthesis gave 46,633 LUT4, 3,030 CCU2C, 1,044 TRELLIS_DPR16X4, 38,922
+flip-flops and 114 DP16KD; placement used 61,707 of 83,640 logic cells
+(73%).
+
+.. table:: Maximum frequency after routing (MHz), commit beb18eb
+
+   ============== ========== ======= ======= ======= =======
+   Clock          Constraint Seed 1  Seed 2  Seed 3  Seed 4
+   ============== ========== ======= ======= ======= =======
+   core_clk       93.76      96.68   99.53   94.63   92.58
+   rx_sclk[0]     150.01     180.15  168.24  187.93  189.72
+   rx_sclk[1]     150.01     186.53  173.85  189.83  147.65
+   rx_sclk[2]     150.01     161.42  178.00  194.51  155.59
+   rx_sclk[3]     150.01     176.65  184.67  191.98  178.86
+   tx_sclk        150.01     292.40  265.39  246.67  235.29
+   tx_left_sclk   150.01     195.77  190.84  192.20  177.34
+   ============== ========== ======= ======= ======= =======
+
+Seeds 1, 2 and 3 meet every clock, and the target packed the committed
+seed 2 (1,520,244 bytes). Every step passed::
+
+  seeds that met every clock: 1 2 3  of 1 2 3 4
+  bitstream from seed 2 exit 0
+
+Every seed passed the crossing check (216 endpoints) and the hold check
+(91,719 endpoints, worst slack +0.327 ns with no skew allowance, 20
+gearbox reset inputs held to the database's largest figure). tx_left_sclk
+now has 27 to 46 MHz in hand on every seed, against 148.81 MHz on seed 2
+of the eleventh run. The worst core_clk path of seed 2 runs from lane 1's
+aligner to the merge's record choice (10.05 ns, 8.21 ns of it routing).
+
+Seed 4 misses two clocks. core_clk (92.58 MHz) fails from lane 0's S read
+address through the residue store to a mask register, 10.80 ns with 9.15
+ns of routing. rx_sclk[1] (147.65 MHz) fails on the link reset, which now
+reaches the deframer instead of the aligner by a 6.09 ns route from (40,77)
+to (25,67). Giving the deframer and the FIFO write side copies of their own
+would be the next step for that path; it was not made in this run.
+
+The placement estimates of core_clk were 93.78, 87.62, 106.83 and 94.83
+MHz on seeds 1 to 4, and again do not tell which seeds meet after routing.
+The steps beside the seeds passed: 8 of 8 full-rate cases, worst request
+latency 1,926.7 ns over 81,600 requests, staging peak 13,312 bytes,
+coverage 96.6%, four-state, gate level and 61 Murphi checks. The picture
 ``pnr_closure_seed2.png`` now shows the seed-2 placement of this run.

@@ -38,11 +38,11 @@ MUTATIONS = [
     ("resume beat ignores rewind", "lane_walk.sv",
      "token_in.hi < 5'd6 ? token_in.beat - 1'b1 : token_in.beat;", "token_in.beat;"),
     ("ready ignores the almost-full flags", "lane_issue.sv",
-     "&& !(pop && head.marker) && !hold;", "&& !(pop && head.marker);"),
+     "if (!hold && ready_after[can_pop])", "if (ready_after[pop])"),
     ("take writes over the head entry", "lane_issue.sv",
      "if (taking) queued[write_slot] <= incoming;", "if (taking) queued[read_slot] <= incoming;"),
     ("segments start while a queue is almost full", "lane_issue.sv",
-     "!flushing && !hold && (!active || at_last);", "!flushing && (!active || at_last);"),
+     "assign pop     = can_pop && !hold;", "assign pop     = can_pop;"),
     ("read one cycle early", "lane_window.sv",
      "read_2   <= read_1;", "read_2   <= issued;"),
     ("residue loop not advanced", "lane_checks.sv",
@@ -51,10 +51,9 @@ MUTATIONS = [
      ": token.hi >= 5'd6;", ": 1'b1;"),
     ("slot step ignores rewind", "lane_checks.sv",
      "step_slot    <= token_4.rewind ?", "step_slot    <= 1'b0 ?"),
-    ("no replay after an elen over len header", "lane_emit.sv",
-     "assign asks_replay = verdict.replay ||", "assign asks_replay = 1'b0 ||"),
-    ("replay leaves out the channel's later segments", "lane_issue.sv",
-     "found.link == job.link && found.channel == job.channel;", "1'b0;"),
+    ("elen over len does not end the burst", "lane_checks.sv",
+     "result.ends_burst = !header.fixed && (header.too_long || header.over);",
+     "result.ends_burst = !header.fixed && header.too_long;"),
 ]
 
 

@@ -316,7 +316,7 @@ module tb_splitter_lane;
 
   // the bound rests on the beat stage starting no segment while a flag is high
   always @(posedge core_clk)
-    if (!core_reset && (desc_almost_full || request_almost_full) && (dut.issue.pop || dut.issue.replay_pop))
+    if (!core_reset && (desc_almost_full || request_almost_full) && dut.issue.pop)
       fail("a segment started while a queue was almost full");
 
   // the marked place holds an error outcome, and no lower place of the cycle does
@@ -341,7 +341,7 @@ module tb_splitter_lane;
 
   // how often the harder paths were taken
   int rewind_resumes = 0, mid_beat_resumes = 0, walk_bypasses = 0, sid_fills = 0, parks = 0;
-  int rows_waiting = 0, residue_forwards = 0, replays = 0, held_restarts = 0;
+  int rows_waiting = 0, residue_forwards = 0;
 
   always @(posedge core_clk) begin
     if (dut.checks.token_5.valid && dut.checks.token_5.rewind && dut.checks.any_slot_5) rewind_resumes++;
@@ -351,8 +351,6 @@ module tb_splitter_lane;
     if (dut.emit.token.valid && dut.emit.token.head && dut.emit.state_q.walking && dut.emit.state_q.open
         && dut.emit.state_q.missing != 0) sid_fills++;
     if (dut.emit.parks && dut.emit.token.last) parks++;
-    if (dut.emit.replay_valid) replays++;
-    if (dut.emit.restart && dut.emit.entry.holding && !dut.emit.replay_start) held_restarts++;
     if (int'(dut.event_queue.count) > rows_waiting) rows_waiting = int'(dut.event_queue.count);
     if (dut.checks.load_store && dut.checks.forward) residue_forwards++;
   end
@@ -764,9 +762,10 @@ module tb_splitter_lane;
     wait_idle();
 
     // 1.3 again: a packet header whose ELEN exceeds its LEN, with its hcs two segments on between
-    // six-byte segments of 1.2. The walk steps back into the extended header, to a request, a
-    // queue-depth request and an unsupported frame that reaches the end of the outer frame. The
-    // channel's next burst is taken before the hcs is judged and is walked again behind the replay.
+    // six-byte segments of 1.2. It ends its burst, so only its piggybacked request and a length error
+    // come out. Neither the frames at 6 + LEN inside its extended header nor the request and pdu
+    // behind it are walked. The next burst starts with an unsupported header whose extended header
+    // also runs past its LEN, and the burst after that is walked as usual.
     write_position[1][3] = segment_position[1][3];
     ehdr = '{8'h13, 8'd9, 8'h01, 8'h23};
     part = request_frame(7, 301);
@@ -783,21 +782,26 @@ module tb_splitter_lane;
     void'(append(1, 3, frame));
     expect_request(1, 3, 9, 14'h0123);
     expect_outcome(1, 3, OUTCOME_LENGTH);
-    expect_request(1, 3, 7, 301);
-    expect_request(1, 3, 500, 302, 1);
-    expect_outcome(1, 3, OUTCOME_UNSUPPORTED);
     void'(append(1, 3, request_frame(8, 303)));
-    expect_request(1, 3, 8, 303);
-    frame = pdu_frame(64, '{});
-    start = append(1, 3, frame);
-    expect_delivery(1, 3, start, frame, 14'h155);
+    void'(append(1, 3, pdu_frame(64, '{})));
     begin
       automatic int sizes [6] = '{20, 20, 30, 60, 6, 70};
       foreach (sizes[number]) segment(1, 3, sizes[number], number == 0, number == 5, 0, 14'h155);
     end
+    ehdr = '{noise(), noise(), noise(), noise()};
+    part = request_frame(11, 306);
+    foreach (part[index]) ehdr.push_back(part[index]);
+    while (ehdr.size() < 16) ehdr.push_back(noise());
+    frame = '{8'h03, 8'd16, 8'h00, 8'h02};
+    foreach (ehdr[index]) frame.push_back(ehdr[index]);
+    void'(append(1, 3, with_hcs(frame)));
+    expect_outcome(1, 3, OUTCOME_UNSUPPORTED);
+    void'(append(1, 3, request_frame(10, 305)));
+    segment(1, 3, 10, 1, 0, 0, 14'h156);
+    segment(1, 3, 18, 0, 1, 0, 14'h156);
     void'(append(1, 3, request_frame(9, 304)));
     expect_request(1, 3, 9, 304);
-    segment(1, 3, 6, 1, 1, 0, 14'h156);
+    segment(1, 3, 6, 1, 1, 0, 14'h157);
     for (int number = 0; number < 12; number++) begin
       void'(append(1, 2, request_frame(number, 220 + number)));
       expect_request(1, 2, number, 220 + number);
@@ -829,11 +833,10 @@ module tb_splitter_lane;
     $display("at most %0d rows of outcomes waiting, %0d residues taken from the registered write",
              rows_waiting, residue_forwards);
     $display("%0d requests left after the request flag rose, room %0d", late_requests, REQUEST_ROOM);
-    $display("%0d replays, %0d bursts started while their channel waited for a replay", replays, held_restarts);
     $display("%0d error places marked", marked_errors);
     if (rewind_resumes < 3 || mid_beat_resumes < 2 || sid_fills < 2 || walk_bypasses < 3 || residue_forwards < 2
-        || replays < 1 || held_restarts < 1 || marked_errors < 1)
-      fail("a park, resume, bypass or replay path was not exercised");
+        || marked_errors < 1)
+      fail("a park, resume or bypass path was not exercised");
     if (trace != 0) $fclose(trace);
     if (errors == 0) $display("PASS");
     else             $display("FAIL: %0d errors", errors);

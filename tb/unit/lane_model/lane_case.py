@@ -346,12 +346,12 @@ def random_case(name, seed):
     return {"description": f"random lane traffic {name}", "seed": seed, "links": links}
 
 
-# headers whose ELEN exceeds LEN, each owing the lane a replay
+# headers whose ELEN exceeds LEN, each ending its burst
 
 def replay_header(rng, elen=16, nested=0, pdu_bytes=5):
-    # the walk steps back to 6 + LEN = 8, inside the extended header, where a request frame, any
-    # nested headers of the same kind and an unsupported header wait. The unsupported header's LEN
-    # carries the walk to the end of the frame, so the burst goes on instead of failing an HCS.
+    # a request frame, any nested headers of the same kind and an unsupported header are placed in
+    # the extended header from 6 + LEN = 8 on, so a lane that walks on from there delivers frames
+    # the model never does. The unsupported header's LEN reaches the end of the frame.
     minislots, sid = rng.randint(1, 255), rng.randint(1, 0x3FFF)
     chain = bytes((frames.EH_REQUEST_FIRST, minislots, sid >> 8, sid & 0xFF))
     chain += frames.request_frame(rng.randint(1, 255), rng.randint(1, 0x3FFF))

@@ -22,7 +22,7 @@ LANE_MODEL_RTL ?= $(LANE_MODEL_PACKAGES) $(filter-out $(LANE_MODEL_PACKAGES),$(s
 LANE_MODEL_TB := tb/unit/lane_model/tb_lane_model.sv
 LANE_MODEL_SCRIPT := tb/unit/lane_model/lane_case.py
 
-.PHONY: lane-model-test lane-model-bad-expectation lane-model-bad-history
+.PHONY: lane-model-test lane-model-bad-expectation
 
 $(LANE_MODEL_DIR)/obj/Vtb_lane_model: $(LANE_MODEL_RTL) $(LANE_MODEL_TB)
 	@mkdir -p $(LANE_MODEL_DIR)/obj
@@ -65,27 +65,12 @@ lane-model-bad-expectation: $(LANE_MODEL_DIR)/obj/Vtb_lane_model
 	  echo "FAIL lane-model bad_expectation (the wrong descriptor went unreported)" | tee $$dir/result; exit 1; \
 	fi
 
-# the history check must fail when it allows fewer entries than replay_crowd_16 needs
-lane-model-bad-history: $(LANE_MODEL_DIR)/obj/Vtb_lane_model
-	@dir=$(LANE_MODEL_DIR)/cases/bad_history; rm -rf $$dir; mkdir -p $$dir; \
-	PYTHONPATH=$(CURDIR)/model $(PYTHON) $(LANE_MODEL_SCRIPT) replay_crowd_16 --lane 0 \
-	  --seed $(LANE_MODEL_SEED) --out $$dir > /dev/null || exit 1; \
-	timeout $(LANE_MODEL_TIMEOUT) $(LANE_MODEL_DIR)/obj/Vtb_lane_model +case=$$dir/lane.txt +name=bad_history +lane=0 \
-	  +seed=$(LANE_MODEL_SEED) +busy=0 +admit=100 +history_entries=8 > $$dir/sim.log 2>&1; \
-	if grep -q '^FAIL bad_history (.*history' $$dir/sim.log && \
-	   grep -qE '^ERROR bad_history: history: .* replay reads history entry ' $$dir/sim.log; then \
-	  echo "PASS lane-model bad_history (the short history is reported)" | tee $$dir/result; \
-	else \
-	  echo "FAIL lane-model bad_history (the short history went unreported)" | tee $$dir/result; exit 1; \
-	fi
-
 lane-model-test: $(LANE_MODEL_DIR)/obj/Vtb_lane_model
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(LANE_MODEL_PARALLEL) \
-	  lane-model-bad-expectation lane-model-bad-history $(addprefix lane-model-run-,$(LANE_MODEL_ALL)) \
-	  > $(LANE_MODEL_DIR)/test.log 2>&1; \
+	  lane-model-bad-expectation $(addprefix lane-model-run-,$(LANE_MODEL_ALL)) > $(LANE_MODEL_DIR)/test.log 2>&1; \
 	code=$$?; \
 	grep -E '^(ERROR|NOTE)' $(LANE_MODEL_DIR)/test.log | head -n 200; \
-	for case in bad_expectation bad_history $(LANE_MODEL_ALL); do \
+	for case in bad_expectation $(LANE_MODEL_ALL); do \
 	  cat $(LANE_MODEL_DIR)/cases/$$case/result 2>/dev/null || echo "FAIL lane-model $$case (no result)"; \
 	done | tee $(LANE_MODEL_DIR)/results; \
 	echo "lane-model-test: $$(grep -c '^PASS' $(LANE_MODEL_DIR)/results) pass, $$(grep -c '^FAIL' $(LANE_MODEL_DIR)/results) fail"; \

@@ -247,15 +247,6 @@ module tb_lane_model;
   int     desc_fill_peak = 0, request_fill_peak = 0;
   bit     finished = 1'b0;
 
-  // replay history, watched inside the lane
-  int     history_entries = 64;
-  longint history_written = 0;
-  longint job_index[$], job_arrival[$];
-  longint running_index = 0;
-  bit     job_running = 1'b0;
-  int     replay_count = 0, queued_peak = 0, history_distance_worst = 0;
-  longint queued_span = 0, busy_start = -1, busy_worst = 0;
-
   function automatic int pages_held(int link);
     int held = 0;
     for (int channel = 0; channel < 8; channel++)
@@ -550,50 +541,6 @@ module tb_lane_model;
     end
   endtask
 
-  // every history read is checked against the number of entries written since its own, because
-  // an overwritten entry would be replayed without any sign at the lane's ports
-  task automatic watch_replays();
-    int     phase = int'(dut.issue.phase);
-    longint head = history_written;
-    if (dut.issue.replay_valid) begin
-      int back = int'((dut.issue.history_head - dut.issue.replay_taken - 1'b1) & 6'h3f) + 1;
-      job_index.push_back(head - back);
-      job_arrival.push_back(cycle);
-      replay_count++;
-    end
-    if (dut.issue.job_start) begin
-      running_index = job_index.pop_front();
-      void'(job_arrival.pop_front());
-      job_running = 1'b1;
-    end else if (phase == 0) begin
-      job_running = 1'b0;
-    end
-
-    if (job_index.size() > queued_peak) begin
-      queued_peak = job_index.size();
-      queued_span = job_arrival[$] - job_arrival[0];
-    end
-    if ((job_running || job_index.size() > 0) && busy_start < 0) busy_start = cycle;
-    if (!job_running && job_index.size() == 0 && busy_start >= 0) begin
-      if (cycle - busy_start > busy_worst) busy_worst = cycle - busy_start;
-      busy_start = -1;
-    end
-
-    // job read, scan and check phases
-    if (job_running && (phase == 1 || phase == 7 || phase == 8)) begin
-      int     offset = int'((dut.issue.history_address - dut.issue.job.taken) & 6'h3f);
-      longint read_index = running_index + offset;
-      int     distance = int'(head - read_index);
-      if (distance > history_distance_worst) history_distance_worst = distance;
-      if (distance > history_entries)
-        fail("history", $sformatf("%s: replay reads history entry %0d after %0d later entries were written, %0d fit",
-                       where(int'(dut.issue.job.link), int'(dut.issue.job.channel)), read_index, distance - 1,
-                       history_entries - 1));
-    end
-
-    if (dut.issue.takes && !dut.issue.taken.marker) history_written++;
-  endtask
-
   // sinks drain at random and assert almost full from their fill or at random
 
   task automatic drive_sinks();
@@ -715,9 +662,6 @@ module tb_lane_model;
              latency_where, request_latency_limit);
     $display("NOTE %s: descriptor queue peak %0d of %0d, request queue peak %0d of %0d, concatenation events %0d",
              name, desc_fill_peak, DESC_CAPACITY, request_fill_peak, REQUEST_CAPACITY, concatenations);
-    if (replay_count > 0)
-      $display("NOTE %s: %0d replays, at most %0d queued at once (asked for within %0d cycles), history distance worst %0d of %0d, longest replay stretch %0d cycles",
-               name, replay_count, queued_peak, queued_span, history_distance_worst, history_entries, busy_worst);
   endtask
 
   task automatic stuck(string why);
@@ -737,7 +681,6 @@ module tb_lane_model;
     if (!$value$plusargs("drain=%d", drain_percent)) drain_percent = 70;
     if (!$value$plusargs("admit=%d", admit_percent)) admit_percent = 60;
     void'($value$plusargs("request_latency_limit=%d", request_latency_limit));
-    void'($value$plusargs("history_entries=%d", history_entries));
     throughput = $test$plusargs("throughput");
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
@@ -785,7 +728,6 @@ module tb_lane_model;
         check_descriptor();
         count_events();
         check_flushes();
-        watch_replays();
       end
       serve_reads();
       drive_sinks();

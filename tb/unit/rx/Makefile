@@ -6,6 +6,7 @@ SEEDS ?= 1 2 3 4
 RTL := $(ROOT)/rtl/pkg/splitter_pkg.sv \
        $(ROOT)/rtl/common/sync_bit.sv \
        $(ROOT)/rtl/common/reset_sync.sv \
+       $(ROOT)/rtl/common/reset_copy.sv \
        $(ROOT)/rtl/common/cross_reset.sv \
        $(ROOT)/rtl/common/async_fifo.sv \
        $(ROOT)/rtl/rx/rx_align.sv \

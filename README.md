@@ -51,103 +51,99 @@ Full-size runs are outside CI:
 ## Status
 
 Release figures come from `make release` on a clean clone of commit
-`064e3a4` (`runs/pnr_closure.rst`, tenth run), which met every clock on
-the committed seed 2 and on seeds 3 and 4, passed every other step and
+`beb18eb` (`runs/pnr_closure.rst`, twelfth run), which met every clock on
+the committed seed 2 and on seeds 1 and 3, passed every other step and
 packed the image itself. The commits after it change no design, constraint
-or flow input; they add testbench checks and cases, records and documents.
-CI figures come from `.ci/run` on a clean clone of `fd0736b`
+or flow input; they bring the lane testbenches, records and documents in
+line. CI figures come from `.ci/run` on a clean clone of `@CI_COMMIT@`
 (`runs/verification_release.rst`), with an empty HOME and no standard
-input: it ended `88 passed, 0 failed` with two listed misses and 16 error
-capture checks not run for want of an expectation, in 1,287 s. Its place
-and route of the committed seed 2 met every clock.
+input: @CI_RESULT@
+
+A header whose extended header runs past its own end (EHDR_ON with ELEN
+above LEN) ends its burst once its HCS passes (walk rule 3 of
+`doc/interface.rst`). Its HCS lies beyond the frame's end, so the frames
+that LEN would place inside the extended header could be trusted only
+after it, with no bound against the 3 µs request limit. The lane no longer
+walks such a channel a second time.
 
 ### Met
 
 | Check | Result | Run |
 |---|---|---|
-| every clock met on the committed seed and on at least one of the three others | seeds 2 (committed), 3 and 4; seed 2: core_clk 99.50 MHz against 93.76, rx_sclk 159.77-172.83 against 150.01, tx_sclk 184.98, tx_left_sclk 177.62; seeds 3 and 4: core_clk 100.17 and 98.26; seed 1 misses tx_left_sclk (see known issue 1) | release |
-| release target packing the committed seed unattended | packed from seed 2 by `make release` (1,559,466 bytes), every step passing | release |
+| every clock met on the committed seed and on at least one of the three others | seeds 1, 2 (committed) and 3; seed 2: core_clk 99.53 MHz against 93.76, rx_sclk 168.24-184.67 against 150.01, tx_sclk 265.39, tx_left_sclk 190.84; seeds 1 and 3: core_clk 96.68 and 94.63; seed 4 misses core_clk and rx_sclk[1] (see known issue 1) | release |
+| release target packing the committed seed unattended | packed from seed 2 by `make release` (1,520,244 bytes), every step passing | release |
 | edge clocks (seven at 300 MHz) | each reaches only gearboxes, its ECLKSYNCB and its divider, so there is no fabric path to time (checked on the netlist) | release, CI |
-| hold | 97,113 endpoints of every seed hold against the Trellis speed-8 hold figures, worst slack +0.327 ns, with no clock skew allowance (see known issue 2) | release, CI |
+| hold | 91,719 endpoints of every seed hold against the Trellis speed-8 hold figures, worst slack +0.327 ns, with no clock skew allowance (see known issue 2) | release, CI |
 | routed clock-domain crossings | 216 crossing endpoints on every seed, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | release, CI |
 | no core_clk path with logic in two units | 0 nets (44 before the unit boundaries) | CI, `runs/cross_unit.rst` |
 | lint (`verilator -Wall`, waivers with reasons) | clean | CI |
-| reference model tests, own and independent | 378 pass | CI |
+| reference model tests, own and independent | 387 pass | CI |
 | pin plan against the Trellis database, bad LPFs rejected | 67 pass | CI |
 | flow checkers on good and bad inputs | 23 pass | CI |
 | top-level testbench, 30 cases against the model, with boundary checks | 30 pass | tb-ci |
 | host port, register bank and statistics testbench, three seeds, with the capture's SID, position, priority, re-arm and timing; a planted counter fault caught | pass | CI |
-| error capture registers against the model | valid, code, channel, SID and stream position match in the 14 cases with an expectation; 16 have none, each with its reason (known issue 6) | tb-ci |
+| error capture registers against the model | valid, code, channel, SID and stream position match in the 14 cases with an expectation; 16 have none, each with its reason (known issue 5) | tb-ci |
 | protocol counterexamples as top-level cases | 3 of 3 pass (`flush_behind_last_beat`, `release_behind_record`, `partial_frames_hold_pages`) | CI |
 | request burst with the merge stopped | 4,096 requests emitted and delivered in order (`request_burst`) | CI |
-| lane testbench, 29 cases against the model, a history check on every replay, and two checks that must fail | 27 pass, 2 listed misses (`rate_line_1`, `rate_replay_1`); both failing checks fail | lane-model-test |
+| lane testbench, 28 cases against the model, and a check that must fail | 26 pass, 2 listed misses (`rate_line_1`, `rate_replay_1`); the failing check fails | lane-model-test |
+| lane smoke testbench, its four-state replay and 22 planted lane faults | pass, pass, 22 of 22 caught | `tb/unit/lane` |
 | planted bugs (LPF frequency, two sign swaps, an inverted reset) | 4 of 4 caught | CI |
 | full-rate Verilator cases at 1.2 GB/s | 8 of 8 pass, nothing lost | release |
 | worst request latency, 3,000 ns limit | 1,926.7 ns over 81,600 requests (`full_rate_requests`) | release |
 | peak staging occupancy, 32 KB per link | 13,312 bytes (`full_rate_occupancy`) | release |
-| line coverage of the RTL over the CI cases, bar 90% | 96.2% | release |
+| line coverage of the RTL over the CI cases, bar 90% | 96.6% | release |
 | four-state smoke run (Icarus), no unknown control output after reset | pass | release |
 | smoke case on the synthesized netlist | pass | release |
 | Murphi message, pipeline and context store models, 61 checks with their expected verdicts | pass | release |
-| out-of-context timing at a third over each clock, except the lane | staging 149.6-155.7, aligner 156.5-163.6, receive link rx_sclk 238.7-242.0 and core side 178.1-190.3, merge and transmit word path core_clk 126.8-140.9, tx_sclk 310.3-336.1, tx_left_sclk 236.6-249.0, statistics 143.3-152.3 (three seeds), register bank 178.5-189.9 (four seeds each otherwise) | `runs/ooc_*.rst` |
-| resources (synthesis) | 47,974 LUT4, 3,210 CCU2C, 1,172 distributed RAMs, 40,430 FFs, 114 of 208 EBRs; 64,340 logic cells placed (76%) | release |
+| out-of-context timing at a third over each clock | lane 127.83-141.30 on eight seeds (median 134.88), staging 149.6-155.7, aligner 156.5-163.6, receive link core side 171.23-180.41, merge and transmit word path core_clk 126.76-140.88, tx_sclk 310.27-336.13, tx_left_sclk 236.63-249.00, statistics 143.3-152.3 (three seeds), register bank 178.5-189.9 (four seeds each otherwise) | `runs/ooc_*.rst` |
+| resources (synthesis) | 46,633 LUT4, 3,030 CCU2C, 1,044 distributed RAMs, 38,922 FFs, 114 of 208 EBRs; 61,707 logic cells placed (73%) | release |
 
 ### Open
 
 | Target | Result | Run |
 |---|---|---|
-| lane out of context at 125 MHz on every seed | 143.68, 133.69, 136.18 and 136.20 MHz on seeds 1 to 4, 121.95 MHz on seed 5 of eight, median 134.94 (known issue 15) | `runs/ooc_splitter_lane.rst` |
-| lane rate of one beat a cycle | 0.974 beats a cycle on long segments at full line rate (`lane-model rate_line_1`, known issue 4); 0.19 on a stream of headers whose ELEN exceeds LEN (`lane-model rate_replay_1`, known issue 3) | lane-model-test |
-| request latency of 3 µs for every request | not bounded for a request inside the extended header of a frame whose ELEN exceeds LEN; 1,281 ns measured (known issue 3) | tb-ci |
+| lane rate of one beat a cycle | 0.974 beats a cycle on long segments at full line rate (`lane-model rate_line_1`) and 0.92 on a stream of headers whose ELEN exceeds LEN (`lane-model rate_replay_1`), both from the rewind beat (known issue 3) | lane-model-test |
+| receive link out of context at 200 MHz (a third over rx_sclk) | 189.79, 212.00, 208.68 and 190.33 MHz on seeds 1 to 4, on the segment FIFO's write level (known issue 15) | `runs/ooc_rx_link.rst` |
+| every clock on all four seeds | seed 4 misses core_clk (92.58 MHz) and rx_sclk[1] (147.65 MHz) (known issue 1) | release |
 
 ## Known issues
 
 Each entry is a missed target, a failing test, an unbuilt part or a
 weakness, with its reason.
 
-1. **One seed of four misses a clock.** Seeds 2, 3 and 4 meet every
-   clock, core_clk with 0.62, 0.68 and 0.49 ns to spare. Seed 1 misses
-   tx_left_sclk (142.57 MHz) on the transmit reset register
-   `left_read_reset`, routed 6.62 ns across the die to the reset hold
-   register of a gearbox at the left edge. Across the last runs one to
-   three seeds of four met every clock, on paths that move between the
-   lanes' check and decision stages, the receive links at the crowded left
-   edge and the transmit reset registers, and one seed of the ninth run did
-   not route at all.
+1. **One seed of four misses a clock.** Seeds 1, 2 and 3 meet every
+   clock, core_clk with 0.32, 0.62 and 0.10 ns to spare. Seed 4 misses
+   core_clk (92.58 MHz) on lane 0's S read address through the residue
+   store to a mask register, 9.15 of its 10.80 ns routing, and rx_sclk[1]
+   (147.65 MHz) on the receive link reset, routed 6.09 ns from its register
+   to the deframer. The reset registers added in the twelfth run removed
+   the long reset routes to the transmit gearboxes and the receive aligners
+   that failed earlier runs; the deframer and the FIFO write side still
+   share one copy of the link reset. Across the last runs one to three
+   seeds of four met every clock, on paths that move between the lanes'
+   check and decision stages, the receive links at the crowded left edge
+   and the reset nets, and one seed of the ninth run did not route at all.
 2. **Hold without clock skew.** nextpnr-ecp5 does not check hold and models
    no skew within a clock network. `flow/check_hold.py` holds every
    same-clock endpoint to the Trellis hold figures with no skew allowance;
    a skew above 0.327 ns between two flip-flops of one clock would break the
    tightest endpoint. The 20 gearbox reset inputs have no hold figure and
    are held to the database's largest, with half a period in hand.
-3. **Replays into an extended header.** A frame whose ELEN exceeds its LEN
-   is walked again from start + 6 + LEN once its HCS passes, from a history
-   of the last 64 segments each lane took. The lane takes no new segment
-   while a replay is owed, so every replay owed at once starts from a
-   segment taken within about 20 cycles of the first, or from a replay. The
-   lane testbench checks every history read; with up to 16 replays queued
-   within 29 cycles it found no overwrite and at most 25 of the 64 entries
-   in use (`replay_crowd_*` and 474 variants outside the suite), but no
-   bound is proved. A stream of such headers stops the segment port for
-   every replay: with every frame such a header the lane took 0.19 beats a
-   cycle of new data, below the 0.4 that two links at line rate need
-   (listed miss `lane-model rate_replay_1`). A request found by a replay
-   leaves up to about 0.64 µs after the outer HCS, outside the interface's
-   latency derivation (1,281 ns measured in `length_elen_over_len`). Frames
-   in the first replayed part take the SID and table bit of the segment
-   that holds the outer HCS, in their records and in the error capture.
-   Every flush marker waits 31 quiet cycles before the lane takes it.
-4. **Lane bubble on long segments.** A continuing segment that starts in the
-   first six bytes of a beat takes a cycle for its rewind beat (0.974 beats a
-   cycle at full line rate). Its 40% load absorbs it, so the full-rate cases
-   pass, but the specification asks for one beat a cycle. Removing it needs
-   six more start positions and a fourth start slot. Listed miss `lane-model
-   rate_line_1`.
-5. **Request bound by argument.** The lane emits at most 97 requests after
+3. **Lane bubble on long segments.** A continuing segment that starts in the
+   first six bytes of a beat takes a cycle for its rewind beat: 0.974 beats a
+   cycle at full line rate, and 0.92 on a stream of headers whose ELEN exceeds
+   LEN, where each burst ends early and the next continuing segment often
+   starts low in a beat. The 40% load of two links absorbs it, so the
+   full-rate cases pass, but the specification asks for one beat a cycle.
+   Removing it needs six more start positions and a fourth start slot; a
+   lane that tried all 22 positions took 23,278 LUT4 alone and was not
+   placed (`runs/ooc_splitter_lane.rst`). Listed misses `lane-model
+   rate_line_1` and `lane-model rate_replay_1`.
+4. **Request bound by argument.** The lane emits at most 97 requests after
    `request_almost_full` rises, against 104 entries of room in the merge's
    128-entry queue. The bound is a hand argument in `doc/lane.rst`, not a
    proof; `request_burst` measured 59 after the flag and 86 waiting.
-6. **Error capture corners.** SID and position read zero if the capture is
+5. **Error capture corners.** SID and position read zero if the capture is
    re-armed while the outcomes of one beat are still leaving a lane and the
    error captured is not that beat's first. The host testbench checks that
    rule at the statistics unit's ports, with the two rounds hundreds of
@@ -156,45 +152,48 @@ weakness, with its reason.
    cannot order errors less than 12 µs apart or the discards around a cut
    or reset, and the 32 KB wrap of the position is exercised by a model
    test only.
-7. **Resources over the plan.** 76% of logic cells placed against the plan's 56%,
-   the lanes about 25,000 placed cells each. Staging takes 17 EBRs and
+6. **Resources over the plan.** 73% of logic cells placed against the plan's 56%,
+   the lanes 26,740 and 26,607 placed cells (`flow/draw_placement.py`, seed 2
+   of the twelfth run). Staging takes 17 EBRs and
    statistics 14 against the plan's 16 and 12; the left word FIFO is in
    distributed RAM, so the total is the plan's 114.
-8. **Assumed device facts.** The GDDRX2 setup, hold and output figures are
+7. **Assumed device facts.** The GDDRX2 setup, hold and output figures are
    taken at their 400 MHz values, the IDDRX2F Q0..Q3 order from public PHY
    code rather than the vendor's waveform, and the ODDRX2F order and PLL
    phase rule from the vendor's simulation model. The DP16KD model's output
    enable and reset behaviour with its output register is assumed; the
    design ties both enables high and both resets low. They are marked in
    `doc/timing_budget.rst` and `doc/ecp5_models.rst`.
-9. **Dropped segments.** A segment the receive FIFO cannot take is dropped
+8. **Dropped segments.** A segment the receive FIFO cannot take is dropped
    whole and shows only as a sequence gap of its channel.
-10. **Per-SID drop filter.** Not started; it follows the first release.
-11. **Context store model simplifications.** The context store model
+9. **Per-SID drop filter.** Not started; it follows the first release.
+10. **Context store model simplifications.** The context store model
     (`formal/murphi/lane_stores.m`) lines the five stores up on one stream
     of four tokens, walks two channels in a flush instead of eight, leaves
     out start of burst, gaps and descriptors, and ties `hold` low in two of
     its passing runs to stay under five minutes.
-12. **Word FIFO latency seen only by its unit test.** A right word FIFO
+11. **Word FIFO latency seen only by its unit test.** A right word FIFO
     that reads a cycle late, or without the block RAM's output register,
     passes the top-level cases, because the merge's idle fill keeps the next
     word written and the stream only shifts by two words inside training.
     `make tx-fifo-test` (in CI) runs the FIFO dry and catches both.
-13. **Boundary checks in Verilator only.** The testbench's unit-boundary
+12. **Boundary checks in Verilator only.** The testbench's unit-boundary
     checks read internal signals and are compiled out of the four-state and
     gate-level runs.
-14. **Transmit receiver discards are not shown to be tight.** The
+13. **Transmit receiver discards are not shown to be tight.** The
     testbench's receiver drops the last four words before a transmit clock
     stop, as the interface allows. A receiver that dropped five would still
     pass, because the model marks everything near a reset as possibly lost,
     over windows of microseconds.
-15. **Out-of-context lane margin.** Out of context the lane reaches 143.68,
-    133.69, 136.18 and 136.20 MHz on seeds 1 to 4 and 121.95, 132.68, 136.95
-    and 125.94 MHz on seeds 5 to 8 (median 134.94), so one seed of eight
-    misses 125 MHz, on an unchanged path from the event queue's backlog flag
-    into the issue stage. Its worst paths are mostly routing and move
-    between the walk loop, the residue, check, decision and event stages
-    from seed to seed. A version with shorter cones raised the median to
-    143.33 MHz but lowered the worst seed to 119.35 MHz and met core_clk on
-    fewer seeds of the whole design, so it was taken back out
-    (`runs/ooc_splitter_lane.rst`, runs 32 to 38).
+14. **Lane smoke testbench at its floor for bypasses.** `tb/unit/lane/run.sh`
+   requires at least three walk bypasses and now sees exactly three, all
+   from one scenario, since the replays that gave three more were removed.
+   The model-driven lane cases take the bypass as well, but a change to that
+   scenario could drop the smoke testbench below its own requirement.
+15. **Receive link margin out of context.** Alone, the receive link reaches
+    189.79 to 212.00 MHz on rx_sclk against the 200 MHz that a third of
+    margin asks, on the path from the segment FIFO's write pointer through
+    the decoded read pointer and the level subtraction. The earlier record
+    of 238.66 to 241.96 MHz was made before the unit boundary registers and
+    was not repeated until this run, so the README quoted it past its time.
+    Inside the whole design rx_sclk meets on seeds 1 to 3.
