@@ -34,12 +34,11 @@ module async_fifo #(
   endfunction
 
   // write side
-  logic [DEPTH_LOG2:0] write_pointer, write_gray, write_gray_next;
+  logic [DEPTH_LOG2:0] write_pointer, write_gray, write_gray_ahead;
   logic [DEPTH_LOG2:0] read_gray_at_write, read_pointer_at_write;
   logic                write_step;
 
-  assign write_step      = write_en && !write_full;
-  assign write_gray_next = write_step ? to_gray(write_pointer + 1'b1) : write_gray;
+  assign write_step = write_en && !write_full;
 
   always_ff @(posedge write_clk) begin
     if (write_step) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
@@ -47,11 +46,13 @@ module async_fifo #(
 
   always_ff @(posedge write_clk or posedge write_reset) begin
     if (write_reset) begin
-      write_pointer <= '0;
-      write_gray    <= '0;
+      write_pointer    <= '0;
+      write_gray       <= '0;
+      write_gray_ahead <= to_gray((DEPTH_LOG2 + 1)'(1));
     end else if (write_step) begin
-      write_pointer <= write_pointer + 1'b1;
-      write_gray    <= write_gray_next;
+      write_pointer    <= write_pointer + 1'b1;
+      write_gray       <= write_gray_ahead;
+      write_gray_ahead <= to_gray(write_pointer + (DEPTH_LOG2 + 1)'(2));
     end
   end
 
@@ -71,11 +72,19 @@ module async_fifo #(
 
   // full is registered from the next gray code against a read pointer a
   // cycle old, which can only overstate it, so the compare stays off the
-  // block RAM's write port
+  // block RAM's write port. The gray code one step on is kept in a register
+  // and both compares are made before the write enable picks one, so the
+  // increment stays off the write enable's path.
+  logic [DEPTH_LOG2:0] full_gray;
+  logic                full_if_step, full_if_still;
+
+  assign full_gray     = {~read_gray_at_write[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_at_write[DEPTH_LOG2-2:0]};
+  assign full_if_step  = write_gray_ahead == full_gray;
+  assign full_if_still = write_gray == full_gray;
+
   always_ff @(posedge write_clk or posedge write_reset) begin
     if (write_reset) write_full <= 1'b0;
-    else             write_full <= (write_gray_next == {~read_gray_at_write[DEPTH_LOG2:DEPTH_LOG2-1],
-                                                        read_gray_at_write[DEPTH_LOG2-2:0]});
+    else             write_full <= write_step ? full_if_step : full_if_still;
   end
 
   // read side

@@ -83,9 +83,16 @@ module rx_fabric
     .trained (trained)
   );
 
+  // the deframer takes a copy of its own for the same reason
+  logic deframer_reset;
+
+  reset_copy deframer_copy (
+    .clk(rx_sclk), .async_reset(rx_reset), .reset_in(rx_reset), .reset(deframer_reset)
+  );
+
   rx_deframer deframer (
     .clk         (rx_sclk),
-    .reset       (rx_reset),
+    .reset       (deframer_reset),
     .trained     (trained),
     .word        (word),
     .lost        (lost),
