@@ -177,6 +177,31 @@ the level subtraction into the write step register (1.99 ns of logic and
 twelfth run). The link takes 1,491 TRELLIS_COMB and 1,128 TRELLIS_FF out of
 context at beb18eb.
 
+Run at 6d55ae7
+--------------
+
+The path above compared the next gray code, an increment of the write
+pointer away, with the full code after the write enable had picked it. The
+FIFO now keeps the gray code one step on in a register and compares both
+codes with the full code, and the write enable picks between the two
+results. The deframer also takes its own copy of the link reset.
+
+.. table:: Maximum frequency, MHz, commit 6d55ae7, targets 125 and 200
+
+   ==== ======== =======
+   Seed core_clk rx_sclk
+   ==== ======== =======
+   1    168.49   265.75
+   2    172.89   250.63
+   3    173.37   271.15
+   4    171.73   261.10
+   ==== ======== =======
+
+Every seed now meets both targets. The worst rx_sclk path of seed 1 starts
+at the aligner's word register and that of seed 2 at the FIFO's read
+pointer synchronizer, each under 4 ns. The link takes 1,506 TRELLIS_COMB
+and 1,139 TRELLIS_FF out of context.
+
 Resources
 ---------
 

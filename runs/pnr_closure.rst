@@ -578,4 +578,56 @@ MHz on seeds 1 to 4, and again do not tell which seeds meet after routing.
 The steps beside the seeds passed: 8 of 8 full-rate cases, worst request
 latency 1,926.7 ns over 81,600 requests, staging peak 13,312 bytes,
 coverage 96.6%, four-state, gate level and 61 Murphi checks. The picture
-``pnr_closure_seed2.png`` now shows the seed-2 placement of this run.
+``pnr_closure_seed2.png`` showed the seed-2 placement of this run until the
+thirteenth run.
+
+Thirteenth run: the segment FIFO's full flag and the deframer's reset
+---------------------------------------------------------------------
+
+``make release`` on a clean clone of commit 6d55ae7. The segment FIFO keeps
+the gray code one step on in a register and makes both full compares before
+the write enable picks one, and the deframer takes its own copy of the link
+reset (``runs/ooc_rx_link.rst``). Synthesis gave 46,650 LUT4, 3,050 CCU2C,
+1,044 TRELLIS_DPR16X4, 38,966 flip-flops and 114 DP16KD; placement used
+61,780 of 83,640 logic cells (73%).
+
+.. table:: Maximum frequency after routing (MHz), commit 6d55ae7
+
+   ============== ========== ======= ======= ======= =======
+   Clock          Constraint Seed 1  Seed 2  Seed 3  Seed 4
+   ============== ========== ======= ======= ======= =======
+   core_clk       93.76      105.29  98.99   103.84  102.61
+   rx_sclk[0]     150.01     184.03  205.89  163.75  167.36
+   rx_sclk[1]     150.01     174.31  176.90  183.86  175.90
+   rx_sclk[2]     150.01     176.87  199.44  206.65  173.49
+   rx_sclk[3]     150.01     188.25  220.99  200.24  179.05
+   tx_sclk        150.01     230.73  243.13  247.10  257.33
+   tx_left_sclk   150.01     195.58  195.89  195.01  200.76
+   ============== ========== ======= ======= ======= =======
+
+Every seed meets every clock, the first run in which all four do, and the
+target packed the committed seed 2 (1,522,448 bytes)::
+
+  seeds that met every clock: 1 2 3 4  of 1 2 3 4
+  bitstream from seed 2 exit 0
+
+core_clk has 0.56 to 1.17 ns in hand. The worst core_clk path of seed 2
+runs in lane 0's S stage, from the remaining-header flags to the residue
+state (10.10 ns, 8.81 ns of it routing). The hold check passed on every
+seed (91,853 endpoints, worst slack +0.327 ns with no skew allowance, 20
+gearbox reset inputs held to the database's largest figure), and so did
+the crossing check, with 210 crossing endpoints against 216 before. The
+six missing endpoints are the asynchronous resets of link 2's write
+release synchronizer. They are driven by a look-up table that ORs the
+core_clk reset request with the synchronized rx_sclk flag, and nextpnr's
+report names one clock per net, rx_sclk for that net in this run and
+core_clk in the others, so the check counted them as same-clock. The
+crossing is in the design as before; the check sees it only through the
+clock that the report names.
+
+The placement estimates of core_clk were 95.96, 108.72, 100.02 and 94.83
+MHz on seeds 1 to 4. The steps beside the seeds passed: 8 of 8 full-rate
+cases, worst request latency 1,926.7 ns over 81,600 requests, staging peak
+13,312 bytes, coverage 96.6%, four-state, gate level and 61 Murphi checks.
+The picture ``pnr_closure_seed2.png`` now shows the seed-2 placement of
+this run.

@@ -202,3 +202,23 @@ closed with::
 The new miss ``rate_replay_1`` is a stream of headers whose ELEN exceeds
 LEN, which holds the lane to 0.19 beats a cycle of new data. The three
 ``replay_crowd`` cases and the history check's failing run passed.
+
+CI at commit 9792498
+--------------------
+
+``.ci/run`` on a clean clone of commit 9792498, in which a header whose
+extended header runs past its end ends its burst and the lane's replays
+and their history check are gone, took 1,108 s beside a release run and
+closed with::
+
+  PASS pack (synthesized, routed and packed)
+  PASS timing (every clock met)
+  MISS lane-model rate_line_1 [listed: ...]
+  MISS lane-model rate_replay_1 [listed: ...]
+  ci: 2 listed misses, each in the README's known issues
+  ci: 16 checks not run for want of an expectation, each with its reason in build/ci/results
+  87 passed, 0 failed
+
+One check fewer than at fd0736b, the history check's failing run, whose
+logic was deleted. ``rate_replay_1`` now fails on the rewind beat alone
+(0.92 beats a cycle, was 0.19), and the three ``replay_crowd`` cases pass.

@@ -51,13 +51,15 @@ Full-size runs are outside CI:
 ## Status
 
 Release figures come from `make release` on a clean clone of commit
-`beb18eb` (`runs/pnr_closure.rst`, twelfth run), which met every clock on
-the committed seed 2 and on seeds 1 and 3, passed every other step and
-packed the image itself. The commits after it change no design, constraint
-or flow input; they bring the lane testbenches, records and documents in
-line. CI figures come from `.ci/run` on a clean clone of `@CI_COMMIT@`
+`6d55ae7` (`runs/pnr_closure.rst`, thirteenth run), which met every clock
+on all four seeds, the committed seed 2 among them, passed every other step
+and packed the image itself. The commits after it change no design,
+constraint or flow input; they add records and documents. The last CI
+figures come from `.ci/run` on a clean clone of `9792498`, one commit
+before the release commit's receive link change
 (`runs/verification_release.rst`), with an empty HOME and no standard
-input: @CI_RESULT@
+input: it ended `87 passed, 0 failed` with two listed misses and 16 error
+capture checks not run for want of an expectation, in 1,108 s.
 
 A header whose extended header runs past its own end (EHDR_ON with ELEN
 above LEN) ends its burst once its HCS passes (walk rule 3 of
@@ -70,11 +72,11 @@ walks such a channel a second time.
 
 | Check | Result | Run |
 |---|---|---|
-| every clock met on the committed seed and on at least one of the three others | seeds 1, 2 (committed) and 3; seed 2: core_clk 99.53 MHz against 93.76, rx_sclk 168.24-184.67 against 150.01, tx_sclk 265.39, tx_left_sclk 190.84; seeds 1 and 3: core_clk 96.68 and 94.63; seed 4 misses core_clk and rx_sclk[1] (see known issue 1) | release |
-| release target packing the committed seed unattended | packed from seed 2 by `make release` (1,520,244 bytes), every step passing | release |
+| every clock met on the committed seed and on at least one of the three others | all four seeds; seed 2 (committed): core_clk 98.99 MHz against 93.76, rx_sclk 176.90-220.99 against 150.01, tx_sclk 243.13, tx_left_sclk 195.89; seeds 1, 3 and 4: core_clk 105.29, 103.84 and 102.61, rx_sclk 163.75 at worst (see known issue 1) | release |
+| release target packing the committed seed unattended | packed from seed 2 by `make release` (1,522,448 bytes), every step passing | release |
 | edge clocks (seven at 300 MHz) | each reaches only gearboxes, its ECLKSYNCB and its divider, so there is no fabric path to time (checked on the netlist) | release, CI |
-| hold | 91,719 endpoints of every seed hold against the Trellis speed-8 hold figures, worst slack +0.327 ns, with no clock skew allowance (see known issue 2) | release, CI |
-| routed clock-domain crossings | 216 crossing endpoints on every seed, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | release, CI |
+| hold | 91,853 endpoints of every seed hold against the Trellis speed-8 hold figures, worst slack +0.327 ns, with no clock skew allowance (see known issue 2) | release, CI |
+| routed clock-domain crossings | 210 crossing endpoints on every seed (see known issue 15), each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | release, CI |
 | no core_clk path with logic in two units | 0 nets (44 before the unit boundaries) | CI, `runs/cross_unit.rst` |
 | lint (`verilator -Wall`, waivers with reasons) | clean | CI |
 | reference model tests, own and independent | 387 pass | CI |
@@ -95,34 +97,27 @@ walks such a channel a second time.
 | four-state smoke run (Icarus), no unknown control output after reset | pass | release |
 | smoke case on the synthesized netlist | pass | release |
 | Murphi message, pipeline and context store models, 61 checks with their expected verdicts | pass | release |
-| out-of-context timing at a third over each clock | lane 127.83-141.30 on eight seeds (median 134.88), staging 149.6-155.7, aligner 156.5-163.6, receive link core side 171.23-180.41, merge and transmit word path core_clk 126.76-140.88, tx_sclk 310.27-336.13, tx_left_sclk 236.63-249.00, statistics 143.3-152.3 (three seeds), register bank 178.5-189.9 (four seeds each otherwise) | `runs/ooc_*.rst` |
-| resources (synthesis) | 46,633 LUT4, 3,030 CCU2C, 1,044 distributed RAMs, 38,922 FFs, 114 of 208 EBRs; 61,707 logic cells placed (73%) | release |
+| out-of-context timing at a third over each clock | lane 127.83-141.30 on eight seeds (median 134.88), staging 149.6-155.7, aligner 156.5-163.6, receive link rx_sclk 250.63-271.15 and core side 168.49-173.37, merge and transmit word path core_clk 126.76-140.88, tx_sclk 310.27-336.13, tx_left_sclk 236.63-249.00, statistics 143.3-152.3 (three seeds), register bank 178.5-189.9 (four seeds each otherwise) | `runs/ooc_*.rst` |
+| resources (synthesis) | 46,650 LUT4, 3,050 CCU2C, 1,044 distributed RAMs, 38,966 FFs, 114 of 208 EBRs; 61,780 logic cells placed (73%) | release |
 
 ### Open
 
 | Target | Result | Run |
 |---|---|---|
 | lane rate of one beat a cycle | 0.974 beats a cycle on long segments at full line rate (`lane-model rate_line_1`) and 0.92 on a stream of headers whose ELEN exceeds LEN (`lane-model rate_replay_1`), both from the rewind beat (known issue 3) | lane-model-test |
-| receive link out of context at 200 MHz (a third over rx_sclk) | 189.79, 212.00, 208.68 and 190.33 MHz on seeds 1 to 4, on the segment FIFO's write level (known issue 15) | `runs/ooc_rx_link.rst` |
-| every clock on all four seeds | seed 4 misses core_clk (92.58 MHz) and rx_sclk[1] (147.65 MHz) (known issue 1) | release |
 
 ## Known issues
 
 Each entry is a missed target, a failing test, an unbuilt part or a
 weakness, with its reason.
 
-1. **One seed of four misses a clock.** Seeds 1, 2 and 3 meet every
-   clock, core_clk with 0.32, 0.62 and 0.10 ns to spare. Seed 4 misses
-   core_clk (92.58 MHz) on lane 0's S read address through the residue
-   store to a mask register, 9.15 of its 10.80 ns routing, and rx_sclk[1]
-   (147.65 MHz) on the receive link reset, routed 6.09 ns from its register
-   to the deframer. The reset registers added in the twelfth run removed
-   the long reset routes to the transmit gearboxes and the receive aligners
-   that failed earlier runs; the deframer and the FIFO write side still
-   share one copy of the link reset. Across the last runs one to three
-   seeds of four met every clock, on paths that move between the lanes'
-   check and decision stages, the receive links at the crowded left edge
-   and the reset nets, and one seed of the ninth run did not route at all.
+1. **Seed margin.** All four seeds of the thirteenth run meet every clock,
+   core_clk with 0.56 to 1.17 ns to spare, but one to three seeds of four
+   met every clock in the runs before it, on paths that move between the
+   lanes' check and decision stages, the receive links at the crowded left
+   edge and, until the twelfth and thirteenth runs, long reset routes. Most
+   of each worst core_clk path is routing (8.81 of 10.10 ns on seed 2), so
+   a small change to the design can move which seeds meet.
 2. **Hold without clock skew.** nextpnr-ecp5 does not check hold and models
    no skew within a clock network. `flow/check_hold.py` holds every
    same-clock endpoint to the Trellis hold figures with no skew allowance;
@@ -153,8 +148,8 @@ weakness, with its reason.
    or reset, and the 32 KB wrap of the position is exercised by a model
    test only.
 6. **Resources over the plan.** 73% of logic cells placed against the plan's 56%,
-   the lanes 26,740 and 26,607 placed cells (`flow/draw_placement.py`, seed 2
-   of the twelfth run). Staging takes 17 EBRs and
+   the lanes 26,655 and 26,618 placed cells (`flow/draw_placement.py`, seed 2
+   of the thirteenth run). Staging takes 17 EBRs and
    statistics 14 against the plan's 16 and 12; the left word FIFO is in
    distributed RAM, so the total is the plan's 114.
 7. **Assumed device facts.** The GDDRX2 setup, hold and output figures are
@@ -190,10 +185,11 @@ weakness, with its reason.
    from one scenario, since the replays that gave three more were removed.
    The model-driven lane cases take the bypass as well, but a change to that
    scenario could drop the smoke testbench below its own requirement.
-15. **Receive link margin out of context.** Alone, the receive link reaches
-    189.79 to 212.00 MHz on rx_sclk against the 200 MHz that a third of
-    margin asks, on the path from the segment FIFO's write pointer through
-    the decoded read pointer and the level subtraction. The earlier record
-    of 238.66 to 241.96 MHz was made before the unit boundary registers and
-    was not repeated until this run, so the README quoted it past its time.
-    Inside the whole design rx_sclk meets on seeds 1 to 3.
+15. **Crossing count follows nextpnr's clock naming.** `flow/check_crossings.py`
+    takes each net's clock from the single clock that nextpnr's report
+    names for it. The reset of a write release synchronizer is an OR of the
+    core_clk request and an rx_sclk flag, and the report named rx_sclk for
+    that net on link 2 in the thirteenth run, so its six reset endpoints
+    were not counted as a crossing (210 endpoints against 216). A data
+    crossing driven through such a gate would be missed the same way; the
+    check does not trace a net's driver back to its own inputs.
