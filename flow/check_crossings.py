@@ -15,6 +15,12 @@ Into the asynchronous reset input logic is allowed, because only the
 assertion is asynchronous there and the release leaves through the
 synchronizer's own chain.
 
+nextpnr names one clock for each net. A net driven by look-up tables or
+carry cells is therefore traced back through them in the netlist to the
+flip-flops and other clocked cells that feed it, and each of their clocks
+counts as a source of the net, so a gate that merges two clocks is seen
+whichever clock the report names.
+
 Exits 0 when every crossing passes, 1 when one fails, 2 when the report
 has no detailed net timing or no crossing at all.
 """
@@ -26,6 +32,44 @@ import sys
 from report_names import clock_of
 
 SYNCHRONIZER_SOURCES = ("rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv")
+GATE_TYPES = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}
+
+
+def source_clocks(cells, nets):
+    """For each gate of the netlist, the clocks of the clocked cells that reach it."""
+    driver = {}
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    driver[bit] = name
+    launched = collections.defaultdict(set)
+    for net in nets:
+        clock = clock_of(net.get("event"))
+        if clock is not None:
+            launched[net["driver"]].add(clock)
+
+    found = {}
+
+    def clocks(name):
+        if name in found:
+            return found[name]
+        cell = cells.get(name)
+        if cell is None or cell["type"] not in GATE_TYPES:
+            found[name] = set(launched.get(name, ()))
+            return found[name]
+        found[name] = set()
+        result = set()
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) != "input":
+                continue
+            for bit in bits:
+                if bit in driver:
+                    result |= clocks(driver[bit])
+        found[name] = result
+        return result
+
+    return clocks
 DATA_PORTS = {"DI", "M"}
 RESET_PORTS = {"LSR"}
 
@@ -62,16 +106,21 @@ def main():
     for name, value in report.get("fmax", {}).items():
         period[name.replace("$glbnet$", "")] = 1000.0 / value["constraint"]
 
+    clocks = source_clocks(cells, nets)
     crossings = []
     for net in nets:
-        source = clock_of(net.get("event"))
-        if source is None:
+        named = clock_of(net.get("event"))
+        if named is None:
             continue
+        sources = {named}
+        if net.get("port") != "Q":
+            sources |= clocks(net["driver"])
         for endpoint in net.get("endpoints", []):
             sink = clock_of(endpoint.get("event"))
-            if sink is None or sink == source:
+            if sink is None:
                 continue
-            crossings.append((net, endpoint, source, sink))
+            for source in sorted(sources - {sink}):
+                crossings.append((net, endpoint, source, sink))
 
     if len(crossings) < args.expect_crossings:
         print(f"check_crossings: {len(crossings)} crossing endpoints found, "

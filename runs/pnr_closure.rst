@@ -622,8 +622,12 @@ release synchronizer. They are driven by a look-up table that ORs the
 core_clk reset request with the synchronized rx_sclk flag, and nextpnr's
 report names one clock per net, rx_sclk for that net in this run and
 core_clk in the others, so the check counted them as same-clock. The
-crossing is in the design as before; the check sees it only through the
-clock that the report names.
+crossing is in the design as before; the check saw it only through the
+clock that the report names. ``flow/check_crossings.py`` now traces a net
+driven by look-up tables back through the netlist to the clocked cells that
+feed it and counts each of their clocks as a source. Run again on the four
+reports of this run, it counts 216 crossing endpoints on every seed with
+none failing, and two new flow tests fail on the check as it was.
 
 The placement estimates of core_clk were 95.96, 108.72, 100.02 and 94.83
 MHz on seeds 1 to 4. The steps beside the seeds passed: 8 of 8 full-rate

@@ -222,3 +222,14 @@ closed with::
 One check fewer than at fd0736b, the history check's failing run, whose
 logic was deleted. ``rate_replay_1`` now fails on the rewind beat alone
 (0.92 beats a cycle, was 0.19), and the three ``replay_crowd`` cases pass.
+
+CI at commit af6a009
+--------------------
+
+``.ci/run`` on a clean clone of commit af6a009, whose design is that of the
+thirteenth release run (6d55ae7), took 1,077 s and closed with
+``87 passed, 0 failed``, the listed misses ``lane-model rate_line_1`` and
+``lane-model rate_replay_1`` and 16 capture checks not run for want of an
+expectation. Its place and route of the committed seed 2 met every clock
+(core_clk 98.99 MHz), as in the release run, because the netlist and the
+seed are the same.

@@ -86,3 +86,41 @@ def test_missing_section_or_crossings_fails(tmp_path):
     assert run(write(tmp_path / "local.json", GOOD[1:]))[0] == 2
     assert run(tmp_path / "absent.json")[0] == 2
     assert run(write(tmp_path / "good.json", GOOD), tmp_path / "no_netlist.json")[0] == 2
+
+
+# a gate that merges a core_clk register with a tx_sclk register, whose net the
+# report names by tx_sclk, the sink's own clock
+def gated_netlist(path):
+    cells = {name: {"type": "TRELLIS_FF", "attributes": {"src": f"{source}:11.3"}}
+             for name, source in SYNCHRONIZERS.items()}
+    cells["request_TRELLIS_FF_Q"] = {"type": "TRELLIS_FF", "attributes": {"src": "rtl/common/cross_reset.sv:5.3"},
+                                     "port_directions": {"Q": "output"}, "connections": {"Q": [10]}}
+    cells["seen_TRELLIS_FF_Q"] = {"type": "TRELLIS_FF", "attributes": {"src": "rtl/common/sync_bit.sv:11.3"},
+                                  "port_directions": {"Q": "output"}, "connections": {"Q": [11]}}
+    cells["merge_LUT4_Z"] = {"type": "LUT4", "attributes": {},
+                             "port_directions": {"A": "input", "B": "input", "Z": "output"},
+                             "connections": {"A": [10], "B": [11], "Z": [12]}}
+    path.write_text(json.dumps({"modules": {"splitter_top": {"cells": cells}}}))
+    return path
+
+
+GATED = GOOD + [
+    net("request", "request_TRELLIS_FF_Q", "Q", "core_clk", [("merge_LUT4_Z", "A", "core_clk", 0.5)]),
+    net("seen", "seen_TRELLIS_FF_Q", "Q", "tx_sclk", [("merge_LUT4_Z", "B", "tx_sclk", 0.5)]),
+]
+
+
+def test_gated_reset_counts_whichever_clock_is_named(tmp_path):
+    netlist = gated_netlist(tmp_path / "gated_netlist.json")
+    nets = GATED + [net("merged", "merge_LUT4_Z", "F", "tx_sclk",
+                        [("link.release.chain_TRELLIS_FF_Q", "LSR", "tx_sclk", 3.0)])]
+    code, out = run(write(tmp_path / "gated.json", nets), netlist)
+    assert code == 0 and "core_clk -> tx_sclk: 1 asynchronous reset inputs" in out, out
+
+
+def test_gated_data_named_by_the_sink_clock_fails(tmp_path):
+    netlist = gated_netlist(tmp_path / "gated_netlist.json")
+    nets = GATED + [net("merged", "merge_LUT4_Z", "F", "tx_sclk",
+                        [("fifo.write_gray_sync.meta_TRELLIS_FF_Q_1", "DI", "tx_sclk", 1.0)])]
+    code, out = run(write(tmp_path / "gated_data.json", nets), netlist)
+    assert code == 1 and "logic between the clocks" in out, out

@@ -54,7 +54,9 @@ Release figures come from `make release` on a clean clone of commit
 `6d55ae7` (`runs/pnr_closure.rst`, thirteenth run), which met every clock
 on all four seeds, the committed seed 2 among them, passed every other step
 and packed the image itself. The commits after it change no design,
-constraint or flow input; they add records and documents. The last CI
+constraint or place-and-route input. They add records and documents, and
+make the crossing check trace each net through its gates, which was run
+again on the release's reports. The last CI
 figures come from `.ci/run` on a clean clone of `9792498`, one commit
 before the release commit's receive link change
 (`runs/verification_release.rst`), with an empty HOME and no standard
@@ -76,12 +78,12 @@ walks such a channel a second time.
 | release target packing the committed seed unattended | packed from seed 2 by `make release` (1,522,448 bytes), every step passing | release |
 | edge clocks (seven at 300 MHz) | each reaches only gearboxes, its ECLKSYNCB and its divider, so there is no fabric path to time (checked on the netlist) | release, CI |
 | hold | 91,853 endpoints of every seed hold against the Trellis speed-8 hold figures, worst slack +0.327 ns, with no clock skew allowance (see known issue 2) | release, CI |
-| routed clock-domain crossings | 210 crossing endpoints on every seed (see known issue 15), each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | release, CI |
+| routed clock-domain crossings | 216 crossing endpoints on every seed, counted through the gates in front of each, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | release, CI |
 | no core_clk path with logic in two units | 0 nets (44 before the unit boundaries) | CI, `runs/cross_unit.rst` |
 | lint (`verilator -Wall`, waivers with reasons) | clean | CI |
 | reference model tests, own and independent | 387 pass | CI |
 | pin plan against the Trellis database, bad LPFs rejected | 67 pass | CI |
-| flow checkers on good and bad inputs | 23 pass | CI |
+| flow checkers on good and bad inputs | 25 pass | CI |
 | top-level testbench, 30 cases against the model, with boundary checks | 30 pass | tb-ci |
 | host port, register bank and statistics testbench, three seeds, with the capture's SID, position, priority, re-arm and timing; a planted counter fault caught | pass | CI |
 | error capture registers against the model | valid, code, channel, SID and stream position match in the 14 cases with an expectation; 16 have none, each with its reason (known issue 5) | tb-ci |
@@ -185,11 +187,3 @@ weakness, with its reason.
    from one scenario, since the replays that gave three more were removed.
    The model-driven lane cases take the bypass as well, but a change to that
    scenario could drop the smoke testbench below its own requirement.
-15. **Crossing count follows nextpnr's clock naming.** `flow/check_crossings.py`
-    takes each net's clock from the single clock that nextpnr's report
-    names for it. The reset of a write release synchronizer is an OR of the
-    core_clk request and an rx_sclk flag, and the report named rx_sclk for
-    that net on link 2 in the thirteenth run, so its six reset endpoints
-    were not counted as a crossing (210 endpoints against 216). A data
-    crossing driven through such a gate would be missed the same way; the
-    check does not trace a net's driver back to its own inputs.
