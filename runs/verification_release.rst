@@ -233,3 +233,12 @@ thirteenth release run (6d55ae7), took 1,077 s and closed with
 expectation. Its place and route of the committed seed 2 met every clock
 (core_clk 98.99 MHz), as in the release run, because the netlist and the
 seed are the same.
+
+CI at commit eeb475d
+--------------------
+
+``.ci/run`` on a clean clone of commit eeb475d, which makes the crossing
+check trace nets through their gates, took 917 s and closed with
+``87 passed, 0 failed``, the same two listed misses and 16 capture checks
+not run. The flow tests are 25, two more than before, and the crossing
+check of the committed seed counted 216 endpoints with none failing.
