@@ -33,6 +33,8 @@ from report_names import clock_of
 
 SYNCHRONIZER_SOURCES = ("rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv")
 GATE_TYPES = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}
+DATA_PORTS = {"DI", "M"}
+RESET_PORTS = {"LSR"}
 
 
 def source_clocks(cells, nets):
@@ -70,8 +72,6 @@ def source_clocks(cells, nets):
         return result
 
     return clocks
-DATA_PORTS = {"DI", "M"}
-RESET_PORTS = {"LSR"}
 
 
 def main():

@@ -110,17 +110,18 @@ GATED = GOOD + [
 ]
 
 
-def test_gated_reset_counts_whichever_clock_is_named(tmp_path):
+def run_gated(tmp_path, cell, port):
+    """The merged net into one endpoint, named by the sink's clock tx_sclk."""
     netlist = gated_netlist(tmp_path / "gated_netlist.json")
-    nets = GATED + [net("merged", "merge_LUT4_Z", "F", "tx_sclk",
-                        [("link.release.chain_TRELLIS_FF_Q", "LSR", "tx_sclk", 3.0)])]
-    code, out = run(write(tmp_path / "gated.json", nets), netlist)
+    nets = GATED + [net("merged", "merge_LUT4_Z", "F", "tx_sclk", [(cell, port, "tx_sclk", 1.0)])]
+    return run(write(tmp_path / "gated.json", nets), netlist)
+
+
+def test_gated_reset_counts_whichever_clock_is_named(tmp_path):
+    code, out = run_gated(tmp_path, "link.release.chain_TRELLIS_FF_Q", "LSR")
     assert code == 0 and "core_clk -> tx_sclk: 1 asynchronous reset inputs" in out, out
 
 
 def test_gated_data_named_by_the_sink_clock_fails(tmp_path):
-    netlist = gated_netlist(tmp_path / "gated_netlist.json")
-    nets = GATED + [net("merged", "merge_LUT4_Z", "F", "tx_sclk",
-                        [("fifo.write_gray_sync.meta_TRELLIS_FF_Q_1", "DI", "tx_sclk", 1.0)])]
-    code, out = run(write(tmp_path / "gated_data.json", nets), netlist)
+    code, out = run_gated(tmp_path, "fifo.write_gray_sync.meta_TRELLIS_FF_Q_1", "DI")
     assert code == 1 and "logic between the clocks" in out, out
