@@ -21,7 +21,8 @@ expectation. The RTL is never the reference.
    File                     Content
    ======================== ===================================================
    ``lane_case.py``         model run, segment view and expectation of one lane,
-                            and the random traffic drawn from a case name
+                            the random traffic drawn from a case name, and the
+                            count of parked starts
    ``tb_lane_model.sv``     staging models, sinks, checkers and the result line
    ``lane_model.mk``        ``lane-model-test`` and the bad-expectation check
    ``Makefile``             runs the fragment from the repository root
@@ -29,10 +30,11 @@ expectation. The RTL is never the reference.
 
 ``lane_case.py`` writes ``lane.txt`` for the testbench, ``trace.txt`` with
 the model's decisions in order (every segment with the release point after
-it, every outcome, frame and request) and ``summary.json``. The traced walk
-is checked against the model's own counters and records before anything is
-written, so a tracing error cannot pass unnoticed. A case with a core reset
-is rejected, because a core reset also resets the lane.
+it, every outcome, frame and request), ``parked.txt`` (see Parked starts)
+and ``summary.json``. The traced walk is checked against the model's own
+counters and records before anything is written, so a tracing error cannot
+pass unnoticed. A case with a core reset is rejected, because a core reset
+also resets the lane.
 
 Stream positions
 ~~~~~~~~~~~~~~~~
@@ -40,9 +42,11 @@ Stream positions
 Each channel's stream starts at a position drawn from the case name and the
 lane. Even channels start anywhere in the 32 KB, and odd channels start at
 most 3,000 bytes below the wrap, so every case crosses position 0 on several
-channels. Consecutive committed segments of a channel follow each other in
-the stream, across bursts, gaps and cuts, as in channel staging. The
-testbench keeps positions without the wrap and compares the low 15 bits.
+channels. A ``rate_parked_N`` case rounds each start down to a multiple of
+16 (``--positions aligned``), so the beat offsets set in its description are
+kept. Consecutive committed segments of a channel follow each other in the
+stream, across bursts, gaps and cuts, as in channel staging. The testbench
+keeps positions without the wrap and compares the low 15 bits.
 
 Staging models
 ~~~~~~~~~~~~~~
@@ -198,6 +202,10 @@ name through the model's generator, with no training between segments.
                         burst of two to eight overrun headers, a 64-byte PDU
                         and a request, in segments of 17 to 256, 64 or 6 to 40
                         bytes, run in throughput mode
+   ``rate_parked_N``    headers parked at segment ends, of nine kinds, with
+                        every count of bytes held and the channel's next
+                        segment at every offset of its beat, run in
+                        throughput mode
    ==================== =======================================================
 
 An overrun header is a packet PDU with EHDR_ON, LEN 2 and a good HCS, whose
@@ -211,6 +219,55 @@ delivers frames that the model does not. Without nesting the header is 27
 bytes (ELEN 16 and a 5-byte PDU). The name ``replay_crowd_C_S_H_E_N_R`` also
 sets the segment bytes (6), headers per burst (4), the smallest ELEN (16),
 the nested headers in each extended header (2) and the rounds (6).
+
+Parked starts
+~~~~~~~~~~~~~
+
+A parked start is a frame start that has fewer than six of its header bytes
+(seven for FC 0xC8 and 0xC9) in a segment that does not end its burst. The
+walk cannot pass it until the channel's next segment arrives. When that
+segment starts at offset 0 to 5 of its beat, the lane walks it from a rewind
+beat (Splitter lane, Beats and the rewind beat).
+
+``rate_parked_N`` builds one parked start for each kind of header, each
+count of bytes held from one to five and each offset 0 to 15 of the next
+segment, and one with six bytes held for a queue-depth request, a corrupt
+queue-depth header and FC 0xC9 at each offset. The kinds are a request, a
+queue-depth request, a concatenation header, a packet PDU with and without
+an extended header, a packet PDU with a piggybacked request (its SID bytes
+are then in the next segment), a header with a corrupt HCS, an untrusted FC
+(0xC5, 0xC9 or 0xF9) and an unsupported FC. Most parked headers other than
+packet PDUs are followed by three request frames, so that with the next
+segment at offset 0 to 2 four headers touch its first beat. Request frames
+or a PDU placed ahead of each parked header set its offset. The segments on
+either side of a boundary are 6 bytes or 7 to 256 bytes, and the channel's
+next segment follows directly on its link or comes after other channels'
+segments. The first link of each lane carries three fifths of the
+boundaries, so the other link runs out first.
+
+``lane_case.py`` takes every parked start from the traced walk at the end of
+the segment walked, and names its kind from the header bytes that the walk
+holds. ``parked.txt`` gives their counts by bytes held, kind, offset,
+segment size, whether the next segment followed directly, and the number of
+headers in the next segment's first beat. For a ``rate_parked_N`` case the
+script exits with an error, before writing ``lane.txt``, when any count of
+bytes held is missing at any offset, or when at offsets 0 to 5 any kind with
+any count of bytes held, a direct or a later next segment, a 6-byte or a
+longer segment on either side, or (at offsets 0 to 2) four headers in the
+beat is missing. With ``--positions spread`` it exits with 84 of them
+missing on lane 0 of seed 1.
+
+.. table:: Parked starts in ``rate_parked_1``
+
+   ==== ======= ========== ============== ========== ===========
+   Lane Parked  Next       Fewest in one  Next       Four
+        starts  segment at bytes-held and directly   headers in
+                offset 0   offset cell    after, at  the beat
+                to 5       (six held)     0 to 5
+   ==== ======= ========== ============== ========== ===========
+   0    1,776   664        14 (6)         207        43
+   1    1,768   642        14 (7)         192        44
+   ==== ======= ========== ============== ========== ===========
 
 Throughput results
 ~~~~~~~~~~~~~~~~~~
@@ -230,11 +287,23 @@ Two links at 300 MB/s fill 0.4 beats a cycle.
    ``rate_line_1``    1    1,845    0.975     592          fail, listed miss
    ``rate_replay_1``  0    756      0.917     198          fail, listed miss
    ``rate_replay_1``  1    746      0.924     179          fail, listed miss
+   ``rate_parked_1``  0    3,740    0.893     456          fail, listed miss
+   ``rate_parked_1``  1    3,599    0.893     441          fail, listed miss
    ================== ==== ======== ========= ============ ===================
 
-In both failing cases every interval over the allowance is exactly one cycle
-over, and follows a segment of two to 17 beats. ``rate_replay_1`` therefore
+In ``rate_line_1`` and ``rate_replay_1`` every interval over the allowance
+is exactly one cycle over, and follows a segment of two to 17 beats. ``rate_replay_1`` therefore
 fails in the same way as ``rate_line_1``.
+
+``rate_parked_1`` fails on throughput alone. Its deliver, request, event and
+release checks pass, and so do all checks in a run of the same expectation
+without ``+throughput``. A run with ``+trace`` shows that each of its 897
+intervals over the allowance is one cycle over and follows a continuing
+segment of two or more beats that starts at offset 0 to 5, 453 of them the
+next segment after a parked start. Such segments of one beat stay within the
+two-cycle allowance. A lane that walks the parked start in the head beat
+itself passes all three cases at 1.000 beats a cycle, but does not fit the
+device (``runs/ooc_splitter_lane.rst``, runs 41 to 45).
 
 Running
 ~~~~~~~

@@ -810,6 +810,29 @@ module tb_splitter_lane;
     release_segments(1);
     wait_idle();
 
+    // 1.0 again: a segment that fills its last beat inside a pdu, and the channel's next segment,
+    // after segments of the other link, starting with the pdu's last bytes and a request frame, so
+    // the walk state is stored with the next start beyond the segment's last beat
+    write_position[1][0] = segment_position[1][0];
+    frame = pdu_frame(100, '{});
+    start = append(1, 0, frame);
+    length = 106 - ((start + 106) & 15);
+    if (((start + 106) & 15) == 0) length -= 16;
+    expect_delivery(1, 0, start, frame, sid_of(1, 0, 1));
+    void'(append(1, 0, request_frame(13, 313)));
+    expect_request(1, 0, 13, 313);
+    segment(1, 0, length, 1, 0);
+    segment(1, 0, 106 - length + 6, 0, 1);
+    write_position[0][2] = segment_position[0][2];
+    for (int number = 0; number < 3; number++) begin
+      void'(append(0, 2, request_frame(number, 420 + number)));
+      expect_request(0, 2, number, 420 + number);
+      segment(0, 2, 6, 1, 1);
+    end
+    release_segments(1);
+    release_segments(0);
+    wait_idle();
+
     // results
     for (int link = 0; link < 2; link++)
       for (int channel = 0; channel < 8; channel++) begin

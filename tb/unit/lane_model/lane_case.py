@@ -5,15 +5,17 @@ import os
 import random
 import sys
 
-from splitter_model import frames
+from splitter_model import crc, frames
 from splitter_model.errors import DescriptionError
-from splitter_model.frames import FC_QUEUE_DEPTH, FC_REQUEST
+from splitter_model.frames import (EH_REQUEST_FIRST, FC_CONCATENATION, FC_PDU, FC_PDU_EHDR, FC_QUEUE_DEPTH,
+                                   FC_REQUEST, UNTRUSTED_LENGTH)
 from splitter_model.generator import Case
 from splitter_model.link import CHANNELS_PER_LINK
 from splitter_model.outputs import Prediction
 from splitter_model.walk import ChannelWalk, LinkWalk, Staging
 
 POSITIONS = 1 << 15
+BEAT_BYTES = 16
 
 
 class CaseError(Exception):
@@ -31,6 +33,8 @@ class TracedChannel(ChannelWalk):
     def clear(self):
         super().clear()
         self.positions = []
+        self.parked = None
+        self.watched = []
 
     def trim(self):
         cut = self.start
@@ -38,6 +42,13 @@ class TracedChannel(ChannelWalk):
         super().trim()
 
     def segment(self, segment, gap, enabled):
+        parked, self.parked = self.parked, None
+        if parked is not None and not gap and not segment.sob:
+            parked.update(offset=segment.stream_start % BEAT_BYTES, next_bytes=len(segment.payload),
+                          direct=self.owner.previous == self.channel,
+                          beat=segment.stream_start - segment.stream_start % BEAT_BYTES)
+            self.owner.parks.append(parked)
+            self.watched.append(parked)
         self.current = segment
         super().segment(segment, gap, enabled)
 
@@ -48,6 +59,16 @@ class TracedChannel(ChannelWalk):
             self.positions += range(first, first + missing)
         super().walk(enabled)
 
+        # a start left without its fixed header bytes at the segment end
+        if not self.active or self.skip_end is not None or self.pending is not None:
+            return
+        held = len(self.data) - self.start
+        fc = self.data[self.start] if held else None
+        if 0 < held < (7 if fc in (FC_QUEUE_DEPTH, FC_QUEUE_DEPTH | 1) else 6):
+            self.parked = {"held": held, "fc": fc, "position": self.positions[self.start],
+                           "held_bytes": len(self.current.payload), "data": self.data,
+                           "positions": self.positions, "headers": 1}
+
     def request(self, sid, amount, in_bytes, last_word, enabled):
         fc = self.data[self.start]
         if fc == FC_QUEUE_DEPTH:
@@ -57,6 +78,11 @@ class TracedChannel(ChannelWalk):
         else:
             header_length = 6 + self.data[self.start + 1]
         super().request(sid, amount, in_bytes, last_word, enabled)
+        frame_start = self.positions[self.start]
+        self.watched = [parked for parked in self.watched if frame_start < parked["beat"] + BEAT_BYTES]
+        for parked in self.watched:
+            if parked["position"] < frame_start:
+                parked["headers"] += 1
         if enabled:
             self.owner.trace.append(("request", self.channel, {
                 "bytes": int(in_bytes), "sid": sid, "amount": amount,
@@ -84,6 +110,8 @@ class TracedLink(LinkWalk):
         self.staging = RecordingStaging()
         self.channels = [TracedChannel(self, channel) for channel in range(CHANNELS_PER_LINK)]
         self.trace = []
+        self.parks = []
+        self.previous = None
         self.origin = list(stream_starts)
         self.write = list(stream_starts)
 
@@ -117,7 +145,9 @@ class TracedLink(LinkWalk):
                 super().run([event])
                 item[2]["gap"] = int(self.staging.last)
                 item[2]["release"] = self.channels[segment.channel].release_point(self.write[segment.channel])
+                self.previous = segment.channel
             elif event.kind == "cut":
+                self.previous = None
                 self.trace.append(("marker", None, {}))
                 super().run([event])
                 self.trace.append(("flushed", None, self.snapshot()))
@@ -136,6 +166,8 @@ def stream_starts(rng, spread):
             starts.append(POSITIONS - rng.randint(1, 3000))
         else:
             starts.append(rng.randrange(POSITIONS))
+    if spread == "aligned":
+        starts = [start - start % BEAT_BYTES for start in starts]
     return starts
 
 
@@ -214,7 +246,106 @@ def trace_lines(walks):
     return lines
 
 
-def summary(walks, name, lane):
+# parked starts, taken from the traced walk
+
+PARKED_KINDS = ("request", "queue depth", "concatenation", "packet", "extended header", "piggyback",
+                "hcs error", "untrusted", "unsupported")
+PARKED_NAMED = {FC_REQUEST: "request", FC_QUEUE_DEPTH: "queue depth", FC_CONCATENATION: "concatenation",
+                FC_PDU: "packet"}
+
+
+def parked_kind(parked):
+    positions = parked["positions"]
+    index = parked["position"] - positions[0]
+    header = bytes(parked["data"][index:]) if index >= 0 else b""
+    fc = parked["fc"]
+    if fc in UNTRUSTED_LENGTH:
+        return "untrusted"
+    if len(header) < 2:
+        return "incomplete"
+    if fc == FC_QUEUE_DEPTH:
+        length = 7
+    elif fc in (FC_REQUEST, FC_CONCATENATION) or not fc & 1:
+        length = 6
+    else:
+        length = 6 + header[1]
+    if len(header) < length:
+        return "incomplete"
+    if not crc.hcs_passes(header[:length]):
+        return "hcs error"
+    if fc in PARKED_NAMED:
+        return PARKED_NAMED[fc]
+    if fc == FC_PDU_EHDR:
+        return "piggyback" if header[1] >= 4 and header[4] == EH_REQUEST_FIRST else "extended header"
+    return "unsupported"
+
+
+def parked_starts(walks):
+    parks = [parked for walk in walks for parked in walk.parks]
+    for parked in parks:
+        parked["kind"] = parked_kind(parked)
+    return parks
+
+
+def parked_count(parks, **fields):
+    return sum(1 for parked in parks if all(test(parked[key]) if callable(test) else parked[key] == test
+                                            for key, test in fields.items()))
+
+
+def parked_lines(parks, name, lane):
+    offsets = range(BEAT_BYTES)
+    rewind = range(6)
+    lines = [f"{name} lane {lane}: {len(parks)} parked starts, "
+             f"{parked_count(parks, offset=lambda value: value < 6)} with the next segment at offset 0 to 5",
+             "", "bytes held by offset of the next segment",
+             "held " + " ".join(f"{offset:4}" for offset in offsets)]
+    for held in range(1, 7):
+        lines.append(f"{held:4} " + " ".join(f"{parked_count(parks, held=held, offset=offset):4}" for offset in offsets))
+    lines += ["", "kind by offset 0 to 5, and at 6 to 15",
+              f"{'':16}" + " ".join(f"{offset:4}" for offset in rewind) + "  6-15"]
+    for kind in PARKED_KINDS + ("incomplete",):
+        counts = [parked_count(parks, kind=kind, offset=offset) for offset in rewind]
+        later = parked_count(parks, kind=kind, offset=lambda value: value >= 6)
+        if kind in PARKED_KINDS or sum(counts) + later:
+            lines.append(f"{kind:16}" + " ".join(f"{count:4}" for count in counts) + f"  {later:4}")
+    rows = [("directly after", {"direct": True}), ("others between", {"direct": False}),
+            ("parked in 6", {"held_bytes": 6}), ("parked in more", {"held_bytes": lambda value: value > 6}),
+            ("next 6", {"next_bytes": 6}), ("next more", {"next_bytes": lambda value: value > 6})]
+    rows += [(f"{headers} header{'s' if headers > 1 else ''}", {"headers": headers}) for headers in range(1, 5)]
+    lines += ["", "next segment of the channel, segment bytes and headers in its first beat, by offset",
+              f"{'':16}" + " ".join(f"{offset:4}" for offset in offsets)]
+    for label, fields in rows:
+        lines.append(f"{label:16}" + " ".join(f"{parked_count(parks, offset=offset, **fields):4}" for offset in offsets))
+    return lines
+
+
+def parked_missing(parks):
+    missing = []
+    for held in range(1, 7):
+        for offset in range(BEAT_BYTES):
+            if not parked_count(parks, held=held, offset=offset):
+                missing.append(f"{held} held, offset {offset}")
+    for offset in range(6):
+        for kind in PARKED_KINDS:
+            for held in range(1, 7):
+                if held == 6 and kind not in ("queue depth", "hcs error", "untrusted"):
+                    continue
+                if not parked_count(parks, kind=kind, held=held, offset=offset):
+                    missing.append(f"{kind}, {held} held, offset {offset}")
+        checks = [("directly after", {"direct": True}), ("others between", {"direct": False}),
+                  ("parked in a 6-byte segment", {"held_bytes": 6}),
+                  ("parked in a longer segment", {"held_bytes": lambda value: value > 6}),
+                  ("a 6-byte next segment", {"next_bytes": 6}),
+                  ("a longer next segment", {"next_bytes": lambda value: value > 6})]
+        if offset < 3:
+            checks.append(("four headers in the beat", {"headers": 4}))
+        for label, fields in checks:
+            if not parked_count(parks, offset=offset, **fields):
+                missing.append(f"{label} at offset {offset}")
+    return missing
+
+
+def summary(walks, name, lane, parks):
     segments = [sum(1 for item in walk.trace if item[0] == "segment") for walk in walks]
     return {
         "case": name, "lane": lane, "segments": segments,
@@ -224,6 +355,7 @@ def summary(walks, name, lane):
         "events": sum(sum(row) for walk in walks for row in walk.channel_counters),
         "six_byte_segments": sum(1 for walk in walks for item in walk.trace
                                  if item[0] == "segment" and len(item[2]["segment"].payload) == 6),
+        "parked": [parked_count(parks, offset=offset) for offset in range(BEAT_BYTES)],
     }
 
 
@@ -234,26 +366,40 @@ def expect(arguments):
         case = Case(random_case(arguments.case, arguments.seed), arguments.case)
     elif arguments.case.startswith(("replay_crowd_", "rate_replay_")):
         case = Case(replay_case(arguments.case, arguments.seed), arguments.case)
+    elif arguments.case.startswith("rate_parked_"):
+        case = Case(parked_case(arguments.case, arguments.seed), arguments.case)
     else:
         raise CaseError("not a .json description nor a drawn case name (random_*, rate_min*, rate_line*, "
-                        "replay_crowd_*, rate_replay_*)")
+                        "replay_crowd_*, rate_replay_*, rate_parked_*)")
     name = os.path.basename(arguments.case).removesuffix(".json")
     prediction = Prediction(case)
     rng = random.Random(f"{name}/{arguments.lane}/{arguments.seed}")
-    walks = lane_walks(prediction, arguments.lane, rng, arguments.positions)
+    positions = arguments.positions or ("aligned" if name.startswith("rate_parked_") else "spread")
+    walks = lane_walks(prediction, arguments.lane, rng, positions)
     os.makedirs(arguments.out, exist_ok=True)
+
+    # the parked case is built on beat-aligned stream starts, so check that its boundaries landed
+    parks = parked_starts(walks)
+    with open(os.path.join(arguments.out, "parked.txt"), "w") as handle:
+        handle.write("\n".join(parked_lines(parks, name, arguments.lane)) + "\n")
+    if name.startswith("rate_parked_"):
+        missing = parked_missing(parks)
+        if missing:
+            raise CaseError(f"lane {arguments.lane}: {len(missing)} parked starts missing ({positions} positions), "
+                            f"first {'; '.join(missing[:8])}")
+
     with open(os.path.join(arguments.out, "lane.txt"), "w") as handle:
         handle.write("\n".join(lane_lines(walks)) + "\n")
     with open(os.path.join(arguments.out, "trace.txt"), "w") as handle:
         handle.write("\n".join(trace_lines(walks)) + "\n")
     with open(os.path.join(arguments.out, "summary.json"), "w") as handle:
-        json.dump(summary(walks, name, arguments.lane), handle, indent=1)
+        json.dump(summary(walks, name, arguments.lane, parks), handle, indent=1)
         handle.write("\n")
     if not arguments.case.endswith(".json"):
         with open(os.path.join(arguments.out, "case.json"), "w") as handle:
             json.dump(case.description, handle, indent=1)
             handle.write("\n")
-    print(json.dumps(summary(walks, name, arguments.lane)))
+    print(json.dumps(summary(walks, name, arguments.lane, parks)))
 
 
 # random traffic at full segment rate, built from the generator's own items
@@ -412,14 +558,179 @@ def replay_case(name, seed):
     return {"description": f"replay traffic {name}", "seed": seed, "links": links}
 
 
+# headers parked at a segment end, with the channel's next segment at each offset of its beat
+
+ENDS_BURST = ("hcs error", "untrusted")
+UNSUPPORTED_FC = (0x02, 0x04, 0x40, 0x80, 0xC0, 0xC2, 0x03, 0xC3)
+
+
+def frame_bytes(spec):
+    kind = spec["type"]
+    if kind == "request":
+        size = 6
+    elif kind == "queue_depth":
+        size = 7
+    elif kind == "concat":
+        size = 6 + sum(frame_bytes(inner) for inner in spec["frames"])
+    elif kind == "pdu":
+        size = 6 + spec.get("elen", 4 if spec.get("request") else 0) + spec["size"]
+    else:
+        size = 6 + spec.get("elen", 0) + spec["body"]
+    return size * spec.get("repeat", 1)
+
+
+def parked_frames(rng, kind, held):
+    # the parked header and the frames behind it
+    follow = [{"type": "request", "repeat": 3}] if rng.random() < 0.7 else []
+    pdu_size = rng.choice([64, 64, 65, 67, rng.randint(64, 300)])
+    if kind == "request":
+        return [{"type": "request"}] + follow
+    if kind == "queue depth":
+        return [{"type": "queue_depth"}] + follow
+    if kind == "concatenation":
+        return [{"type": "concat", "frames": follow or [{"type": "queue_depth", "repeat": 2},
+                                                        {"type": "pdu", "size": 64}]}]
+    if kind == "packet":
+        return [{"type": "pdu", "size": pdu_size}]
+    if kind == "extended header":
+        return [{"type": "pdu", "size": pdu_size, "elen": rng.choice([1, 2, 4, 12, 40, 240])}]
+    if kind == "piggyback":
+        return [{"type": "pdu", "size": pdu_size, "request": True, "elen": rng.choice([4, 4, 5, 9, 24])}]
+    if kind == "hcs error":
+        if held == 6:
+            return [{"type": "queue_depth", "corrupt_hcs": True}] + follow
+        header = rng.choice([{"type": "request"}, {"type": "queue_depth"}, {"type": "pdu", "size": pdu_size},
+                             {"type": "pdu", "size": pdu_size, "request": True},
+                             {"type": "concat", "frames": [{"type": "request", "repeat": 3}]}])
+        return [dict(header, corrupt_hcs=True)] + follow
+    if kind == "untrusted":
+        if held == 6:
+            return [{"type": "queue_depth", "fc": "0xC9"}] + follow
+        return [rng.choice([{"type": "request", "fc": "0xC5"}, {"type": "queue_depth", "fc": "0xC9"},
+                            {"type": "mac", "fc": "0xF9", "body": 0}])] + follow
+    fc = rng.choice(UNSUPPORTED_FC)
+    header = {"type": "mac", "fc": hex(fc), "body": 0 if follow else rng.randint(0, 80)}
+    if fc & 1:
+        header["elen"] = rng.choice([0, 2, 4])
+    return [header] + follow
+
+
+def filler_frames(rng, size):
+    # requests of 6 and 7 bytes make every size from 30 on, a pdu every size from 70 to 1,524
+    if 70 <= size <= 1524 and rng.random() < 0.8:
+        return [{"type": "pdu", "size": size - 6}]
+    for queue_depth in range(6):
+        if size >= 7 * queue_depth and (size - 7 * queue_depth) % 6 == 0:
+            specs = [{"type": "queue_depth"}] * queue_depth + [{"type": "request"}] * ((size - 7 * queue_depth) // 6)
+            rng.shuffle(specs)
+            return specs
+    return None
+
+
+def segment_size(rng):
+    return rng.choice([6, 6, rng.randint(7, 40), rng.randint(41, 256)])
+
+
+def free_sizes(rng, total):
+    sizes = []
+    while total:
+        size = min(segment_size(rng), total)
+        if 0 < total - size < 6:
+            size = total if total <= 256 else total - 6
+        sizes.append(size)
+        total -= size
+    return sizes
+
+
+def parked_burst(rng, channel, instances, offset):
+    # offset is the channel's stream position modulo 16 at the burst's first byte
+    specs, length, boundary, sizes, after = [], 0, 0, [], 0
+    for kind, held, beat_offset in instances:
+        before = segment_size(rng)
+        for filler in range(2000):
+            end = length + filler + held
+            middle = end - boundary - after - before
+            if (offset + end) % BEAT_BYTES == beat_offset and (middle == 0 or middle >= 6):
+                fill = filler_frames(rng, filler)
+                if fill is not None:
+                    break
+        else:
+            raise CaseError(f"no filler puts a parked start at offset {beat_offset}")
+        sizes += ([after] if after else []) + free_sizes(rng, middle) + [before]
+        header = parked_frames(rng, kind, held)
+        specs += fill + header
+        length += sum(frame_bytes(spec) for spec in fill + header)
+        boundary, after = end, segment_size(rng)
+
+    # close the burst behind the last parked start
+    for filler in range(2000):
+        rest = length + filler - boundary - after
+        fill = filler_frames(rng, filler) if rest == 0 or rest >= 6 else None
+        if fill is not None:
+            break
+    else:
+        raise CaseError(f"channel {channel}: no filler closes the burst")
+    specs += fill
+    length += filler
+    sizes += [after] + free_sizes(rng, rest)
+    if sum(sizes) != length or sum(frame_bytes(spec) for spec in specs) != length:
+        raise CaseError(f"channel {channel}: segments of {sum(sizes)} bytes for a burst of {length}")
+    return {"channel": channel, "frames": specs, "segment_bytes": {"cycle": sizes}}, length
+
+
+def parked_link(rng, instances):
+    written = [0] * CHANNELS_PER_LINK
+    items = []
+    while instances:
+        if rng.random() < 0.4:
+            channels = [rng.randrange(CHANNELS_PER_LINK)]
+        else:
+            channels = rng.sample(range(CHANNELS_PER_LINK), rng.randint(2, 8))
+        streams = []
+        for channel in channels:
+            chosen = []
+            while instances and len(chosen) < rng.randint(1, 4):
+                chosen.append(instances.pop())
+                if chosen[-1][0] in ENDS_BURST:
+                    break
+            if not chosen:
+                break
+            burst, length = parked_burst(rng, channel, chosen, written[channel] % BEAT_BYTES)
+            written[channel] += length
+            streams.append(burst)
+        if len(streams) == 1:
+            items.append({"burst": streams[0]})
+        else:
+            items.append({"interleave": streams, "order": rng.choice(["random", "round_robin"])})
+    return items
+
+
+def parked_case(name, seed):
+    rng = random.Random(f"{name}/{seed}")
+    links = []
+    for _ in range(2):
+        instances = [(kind, held, offset) for kind in PARKED_KINDS for held in range(1, 6)
+                     for offset in range(BEAT_BYTES)]
+        instances += [(kind, 6, offset) for kind in ("queue depth", "hcs error", "untrusted")
+                      for offset in range(BEAT_BYTES)]
+        rng.shuffle(instances)
+
+        # the lane's first link carries more, so its last segments run with the other link idle
+        share = len(instances) * 3 // 5
+        links.append(parked_link(rng, instances[:share]))
+        links.append(parked_link(rng, instances[share:]))
+    return {"description": f"parked headers at segment ends {name}", "seed": seed, "links": links}
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="lane_case.py")
     parser.add_argument("case", help="a traffic description, or a drawn case name (random_*, rate_min*, rate_line*, "
-                        "replay_crowd_*, rate_replay_*)")
+                        "replay_crowd_*, rate_replay_*, rate_parked_*)")
     parser.add_argument("--lane", type=int, choices=(0, 1), required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--positions", choices=("spread", "zero"), default="spread")
+    parser.add_argument("--positions", choices=("spread", "aligned", "zero"),
+                        help="stream starts, aligned to the beat for rate_parked_* and spread otherwise")
     arguments = parser.parse_args(argv)
     try:
         expect(arguments)

@@ -14,7 +14,7 @@ LANE_MODEL_CASES ?= smoke split_frames concat_requests piggyback corrupt_hcs cor
                     link_cut_clock link_cut_alignment link_cut_crc link_disable corrupt_segment \
                     request_latency
 LANE_MODEL_RANDOM ?= random_1 random_2 random_slow_3 random_slow_4 rate_min_1 rate_line_1 \
-                     replay_crowd_8 replay_crowd_12 replay_crowd_16 rate_replay_1
+                     replay_crowd_8 replay_crowd_12 replay_crowd_16 rate_replay_1 rate_parked_1
 LANE_MODEL_ALL := $(LANE_MODEL_CASES) $(LANE_MODEL_RANDOM)
 
 LANE_MODEL_PACKAGES := rtl/pkg/splitter_pkg.sv $(sort $(wildcard rtl/lane/*_pkg.sv))
