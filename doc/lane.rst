@@ -323,9 +323,11 @@ cycle more than its beats, for its rewind beat. The specification asks for
 one beat a cycle. At 300 MB/s of link bytes per link the worst case is 12-byte
 segments (22 link bytes each) starting at byte 5 of a beat, three cycles each,
 which keeps the lane busy 87% of the cycles at 93.75 MHz instead of 80%.
-Walking the parked start inside the head beat instead would need six more
-start positions in the successor table and a fourth start slot through the
-check and decision stages.
+A lane that walks the parked start in the head beat instead, with six more
+start positions in the successor table and the header before the beat
+checked as the header carried into it, ran every lane case at one beat a
+cycle but took 31% more cells, and the whole design with it did not route
+(``runs/ooc_splitter_lane.rst``, runs 41 to 45).
 
 Queue room
 ----------
@@ -395,7 +397,8 @@ The scenarios cover request, queue-depth, concatenation, packet, untrusted
 split over segments, parks and rewind beats, walk and residue bypasses, the
 event queue under a dense stream of outcomes, a flush with frames open,
 six-byte segments at full rate, a header whose ELEN exceeds its LEN with its
-HCS two segments on, and the queues' almost-full flags, including
+HCS two segments on, a walk context stored with the next start beyond a
+segment that fills its last beat, and the queues' almost-full flags, including
 the requests that still leave after ``request_almost_full`` rises (see Queue
 room) and a descriptor that waits in the port queue behind the flag. The
 testbench prints how often the harder paths were taken and fails when one was

@@ -660,6 +660,56 @@ cycle. The worst seed rose from 125.23 to 127.83 MHz, and the worst path
 of seeds 5 and 8 is now in the event queue's ranking (2.68 ns of logic and
 5.14 ns of routing on seed 8).
 
+Runs 41 to 45: the header before the head beat, not kept
+--------------------------------------------------------
+
+The rewind beat costs a cycle on every continuing segment that starts in the
+first six bytes of a beat (0.974 beats a cycle in ``lane-model
+rate_line_1``). Runs 41 to 45 timed a lane that walks a header parked there
+in the head beat itself: the window carried the six bytes before the beat
+from the tail, the successor table had 22 start positions and composed four
+starts deep, the walk state had 22 spots, the header before the beat was
+checked from scratch in X4 and opened as the carried header in Z2, and the
+exits of a segment's last beat were placed in the first beat of the
+channel's next segment. It passed 29 of 29 lane cases and the
+bad-expectation check, ``rate_line_1``, ``rate_replay_1`` and
+``rate_parked_1`` at 1.000 beats a cycle, the smoke
+testbench, its four-state replay and 22 of 22 planted faults. Its RTL is
+kept on the branch ``lane-head-beat-walk`` (commit 1a66299), not on main.
+
+.. table:: core_clk out of context (MHz), eight seeds, and cells after packing
+
+   ===== ======================================== ======================================== ====== ======
+   Run   Seeds 1 to 4                             Seeds 5 to 8                             COMB   FF
+   ===== ======================================== ======================================== ====== ======
+   41    115.50, 128.53, 128.68, 107.93           125.02, 123.73, 132.98, 123.61           21,652 14,054
+   42    125.00, 125.69, 124.72, 125.42           125.14, 120.55, 121.74, 130.31           22,085 14,130
+   43    131.29, 117.63, 121.30, 109.69           121.05, 123.09, 132.96, 123.02           22,315 14,156
+   44    113.30, 131.32, 128.21, 131.06           138.58, 119.90, 135.52, 129.02           21,202 13,571
+   45    125.34, 132.26, 136.13, 124.38           128.29, 132.10, 136.37, 141.90           20,994 13,571
+   ===== ======================================== ======================================== ====== ======
+
+Run 41's worst paths ran from the walk context and the walk state through a
+chain of five LUTs into the spot register (1.84 ns of logic, 6.82 ns of
+routing on seed 1), because the spot of a position was formed by adding six
+to its offset and shifting. Run 42 decodes it from the offset instead and
+gives the last header's residue a tree of its own. Run 43 registers the
+spots already gated by the own load of the beat after, so each table term of
+the loop has two inputs, and picks the last header by a one-hot register
+formed in X2. Run 44 drops the separate table of the first beat of the
+channel's next segment (1,113 cells), and run 45 masks the slots with the
+complete starts once, after the selection. In run 45 seven seeds of eight
+met 125 MHz (median 132.18 against 134.88 for run 40), and four of the worst
+paths ended in X3 or X4.
+
+The lane took 18,018 LUT4, 671 CCU2C, 13,571 FFs and 168 DPR16X4, 20,994
+cells after packing against 15,989 for run 40 (5,005 more, 31%). Synthesized
+with its hierarchy kept, the successor table took 6,054 LUT4 against 2,794,
+the check stages 8,976 against 7,722 and the walk 2,499 against 1,404. Inside
+the whole design this filled 85 to 86% of the logic cells, and the router
+did not converge (``runs/pnr_closure.rst``, trial runs of the head-beat
+walk), so the rewind beat stays.
+
 Not checked
 -----------
 

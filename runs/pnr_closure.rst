@@ -635,3 +635,35 @@ cases, worst request latency 1,926.7 ns over 81,600 requests, staging peak
 13,312 bytes, coverage 96.6%, four-state, gate level and 61 Murphi checks.
 The picture ``pnr_closure_seed2.png`` now shows the seed-2 placement of
 this run.
+
+Trial runs of the head-beat walk, not kept
+------------------------------------------
+
+The lane of ``runs/ooc_splitter_lane.rst`` runs 43 to 45, which walks a
+header parked before the head beat in the head beat itself instead of in a
+rewind beat, was placed and routed inside the whole design on four seeds
+each, with ``make pnr-seeds`` in scratch copies of the working tree. Trial C
+ran with the two lane regions of the floorplan widened to columns 1 to 84
+and 42 to 124, and trial D with the lanes left out of the regions.
+
+.. table:: Whole design with the head-beat walk (core_clk estimate after placement, router2 overuse)
+
+   ===== ======== ============ ============================== ==============================================
+   Trial Lane run Logic cells  core_clk estimate, seeds 1-4   Fewest overused wires (iteration), seeds 1-4
+   ===== ======== ============ ============================== ==============================================
+   A     43       74,447 (89%) 84.81, 94.18, 100.88, 91.65    17,315 (10), 13,810 (11), 14,624 (9), 18,184 (9)
+   B     44       72,153 (86%) 97.10, 97.65, 96.66, 91.69     15,343 (8), 9,431 (12), 8,591 (11), 7,691 (14)
+   C     44       72,153 (86%) 101.33, 85.03, 87.62, 92.22    13,381 (11), 8,473 (12), 10,162 (10), 4,536 (17)
+   D     45       71,793 (85%) 98.47, 90.72, 94.18, 97.69     10,687 (8), 10,660 (11), 10,731 (11), 11,376 (9)
+   ===== ======== ============ ============================== ==============================================
+
+In trials A to C the overused wires fell to their fewest within 17
+iterations and then rose again (to 11,737 to 26,874 by iterations 14 to 36),
+where the thirteenth run had 882 to 1,015 left at iteration 10 and finished
+at iterations 60 to 98. Trial D was stopped at iterations 8 to 12 with more
+than 10,600 on every seed. No trial was run to its end, so none has a
+routed frequency, hold or crossing figure. The lanes took 34,306 and 34,266
+placed cells in trial B, seed 2, against 26,655 and 26,618 in the thirteenth
+run (``pnr_head_beat_seed2.png``, the same colours as
+``pnr_closure_seed2.png``). The design stays with the lane of run 40 and its
+rewind beat.

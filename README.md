@@ -89,7 +89,7 @@ walks such a channel a second time.
 | error capture registers against the model | valid, code, channel, SID and stream position match in the 14 cases with an expectation; 16 have none, each with its reason (known issue 5) | tb-ci |
 | protocol counterexamples as top-level cases | 3 of 3 pass (`flush_behind_last_beat`, `release_behind_record`, `partial_frames_hold_pages`) | CI |
 | request burst with the merge stopped | 4,096 requests emitted and delivered in order (`request_burst`) | CI |
-| lane testbench, 28 cases against the model, and a check that must fail | 26 pass, 2 listed misses (`rate_line_1`, `rate_replay_1`); the failing check fails | lane-model-test |
+| lane testbench, 29 cases against the model, and a check that must fail | 26 pass, 3 listed misses (`rate_line_1`, `rate_replay_1`, `rate_parked_1`); the failing check fails | lane-model-test |
 | lane smoke testbench, its four-state replay and 22 planted lane faults | pass, pass, 22 of 22 caught | `tb/unit/lane` |
 | planted bugs (LPF frequency, two sign swaps, an inverted reset) | 4 of 4 caught | CI |
 | full-rate Verilator cases at 1.2 GB/s | 8 of 8 pass, nothing lost | release |
@@ -106,7 +106,7 @@ walks such a channel a second time.
 
 | Target | Result | Run |
 |---|---|---|
-| lane rate of one beat a cycle | 0.974 beats a cycle on long segments at full line rate (`lane-model rate_line_1`) and 0.92 on a stream of headers whose ELEN exceeds LEN (`lane-model rate_replay_1`), both from the rewind beat (known issue 3) | lane-model-test |
+| lane rate of one beat a cycle | 0.974 beats a cycle on long segments at full line rate (`lane-model rate_line_1`), 0.92 on a stream of headers whose ELEN exceeds LEN (`lane-model rate_replay_1`) and 0.893 on headers parked at every offset of a segment end (`lane-model rate_parked_1`), all from the rewind beat (known issue 3) | lane-model-test |
 
 ## Known issues
 
@@ -132,10 +132,18 @@ weakness, with its reason.
    LEN, where each burst ends early and the next continuing segment often
    starts low in a beat. The 40% load of two links absorbs it, so the
    full-rate cases pass, but the specification asks for one beat a cycle.
-   Removing it needs six more start positions and a fourth start slot; a
-   lane that tried all 22 positions took 23,278 LUT4 alone and was not
-   placed (`runs/ooc_splitter_lane.rst`). Listed misses `lane-model
-   rate_line_1` and `lane-model rate_replay_1`.
+   Two ways of removing it were built. A lane that tried all 22 positions
+   in every slot took 23,278 LUT4 alone and was not placed. A lane that
+   walks the parked header in the head beat, with 22 start positions in the
+   successor table and that header checked as the header carried in,
+   passed all 29 lane cases at one beat a cycle and met 125 MHz alone on
+   seven seeds of eight, but took 20,994 cells against 15,989. With it the
+   whole design filled 85 to 89% of the logic cells, and router2 left 4,536
+   to 18,184 wires overused at best on 16 placements, against about 900 at
+   that stage before, and was stopped (`runs/ooc_splitter_lane.rst` runs 41 to 45,
+   `runs/pnr_closure.rst` trial runs; its RTL is on the branch
+   `lane-head-beat-walk`). Listed misses `lane-model rate_line_1`,
+   `lane-model rate_replay_1` and `lane-model rate_parked_1`.
 4. **Request bound by argument.** The lane emits at most 97 requests after
    `request_almost_full` rises, against 104 entries of room in the merge's
    128-entry queue. The bound is a hand argument in `doc/lane.rst`, not a
