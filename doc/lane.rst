@@ -394,7 +394,8 @@ the model comparison of ``doc/lane_verification.rst``.
 
 The scenarios cover request, queue-depth, concatenation, packet, untrusted
 (C5) and unsupported frames, HCS and CRC-32 failures, headers and SID bytes
-split over segments, parks and rewind beats, walk and residue bypasses, the
+split over segments, parks and rewind beats, walk and residue bypasses (a
+channel's segments back to back on one link among them), the
 event queue under a dense stream of outcomes, a flush with frames open,
 six-byte segments at full rate, a header whose ELEN exceeds its LEN with its
 HCS two segments on, a walk context stored with the next start beyond a

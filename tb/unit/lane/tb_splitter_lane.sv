@@ -833,6 +833,20 @@ module tb_splitter_lane;
     release_segments(0);
     wait_idle();
 
+    // 1.6 again: a pdu and requests in 20-byte segments of one channel on link 1 alone, so each
+    // segment after the first takes the walk state from the one before it
+    write_position[1][6] = segment_position[1][6];
+    frame = pdu_frame(100, '{});
+    start = append(1, 6, frame);
+    expect_delivery(1, 6, start, frame, sid_of(1, 6, 1));
+    for (int number = 0; number < 4; number++) begin
+      void'(append(1, 6, request_frame(30 + number, 630 + number)));
+      expect_request(1, 6, 30 + number, 630 + number);
+    end
+    for (int number = 0; number < 6; number++) segment(1, 6, number < 5 ? 20 : 130 - 5 * 20, number == 0, number == 5);
+    release_segments(1, 0);
+    wait_idle();
+
     // results
     for (int link = 0; link < 2; link++)
       for (int channel = 0; channel < 8; channel++) begin
@@ -857,7 +871,7 @@ module tb_splitter_lane;
              rows_waiting, residue_forwards);
     $display("%0d requests left after the request flag rose, room %0d", late_requests, REQUEST_ROOM);
     $display("%0d error places marked", marked_errors);
-    if (rewind_resumes < 3 || mid_beat_resumes < 2 || sid_fills < 2 || walk_bypasses < 3 || residue_forwards < 2
+    if (rewind_resumes < 3 || mid_beat_resumes < 2 || sid_fills < 2 || walk_bypasses < 6 || residue_forwards < 2
         || marked_errors < 1)
       fail("a park, resume or bypass path was not exercised");
     if (trace != 0) $fclose(trace);

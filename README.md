@@ -190,8 +190,3 @@ weakness, with its reason.
     stop, as the interface allows. A receiver that dropped five would still
     pass, because the model marks everything near a reset as possibly lost,
     over windows of microseconds.
-14. **Lane smoke testbench at its floor for bypasses.** `tb/unit/lane/run.sh`
-   requires at least three walk bypasses and now sees exactly three, all
-   from one scenario, since the replays that gave three more were removed.
-   The model-driven lane cases take the bypass as well, but a change to that
-   scenario could drop the smoke testbench below its own requirement.
