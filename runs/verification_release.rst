@@ -242,3 +242,24 @@ check trace nets through their gates, took 917 s and closed with
 ``87 passed, 0 failed``, the same two listed misses and 16 capture checks
 not run. The flow tests are 25, two more than before, and the crossing
 check of the committed seed counted 216 endpoints with none failing.
+
+CI at commits 30b8a71 and 9cf31d2
+---------------------------------
+
+``.ci/run`` on clean clones of commit 30b8a71, which adds the drawn lane
+case ``rate_parked_1`` and the records of the head-beat walk, and of commit
+9cf31d2, which adds a bypass scenario to the lane smoke testbench (outside
+CI), closed with::
+
+  MISS lane-model rate_line_1 [listed: ...]
+  MISS lane-model rate_replay_1 [listed: ...]
+  MISS lane-model rate_parked_1 [listed: ...]
+  ci: 3 listed misses, each in the README's known issues
+  ci: 16 checks not run for want of an expectation, each with its reason in build/ci/results
+  87 passed, 0 failed
+
+in 1,566 s and 1,411 s; the two ran side by side, and the first beside
+whole-design trial runs. ``rate_parked_1`` passes every functional check and
+fails throughput at 0.893 beats a cycle on both lanes, as listed. The design
+is that of the thirteenth release run, and the place and route of seed 2
+met every clock with core_clk at 98.99 MHz.

@@ -54,14 +54,14 @@ Release figures come from `make release` on a clean clone of commit
 `6d55ae7` (`runs/pnr_closure.rst`, thirteenth run), which met every clock
 on all four seeds, the committed seed 2 among them, passed every other step
 and packed the image itself. The commits after it change no design,
-constraint or place-and-route input. They add records and documents, and
-make the crossing check trace each net through its gates, which was run
-again on the release's reports. CI figures come
-from `.ci/run` on a clean clone of `eeb475d`
-(`runs/verification_release.rst`), with an empty HOME and no standard
-input: it ended `87 passed, 0 failed` with two listed misses and 16 error
-capture checks not run for want of an expectation, in 917 s. Its place and
-route of the committed seed 2 met every clock, with 216 crossing endpoints.
+constraint or place-and-route input. They add records, documents and lane
+test cases, and make the crossing check trace each net through its gates,
+which was run again on the release's reports. CI figures come from
+`.ci/run` on a clean clone of `9cf31d2` (`runs/verification_release.rst`),
+with an empty HOME and no standard input: it ended `87 passed, 0 failed`
+with three listed misses and 16 error capture checks not run for want of an
+expectation, in 1,411 s. Its place and route of the committed seed 2 met
+every clock, with 216 crossing endpoints.
 
 A header whose extended header runs past its own end (EHDR_ON with ELEN
 above LEN) ends its burst once its HCS passes (walk rule 3 of
