@@ -326,8 +326,9 @@ which keeps the lane busy 87% of the cycles at 93.75 MHz instead of 80%.
 A lane that walks the parked start in the head beat instead, with six more
 start positions in the successor table and the header before the beat
 checked as the header carried into it, ran every lane case at one beat a
-cycle but took 31% more cells, and the whole design with it did not route
-(``runs/ooc_splitter_lane.rst``, runs 41 to 45).
+cycle but took 31% more cells, and the routing of the whole design with it
+did not converge before it was stopped (``runs/ooc_splitter_lane.rst``, runs
+41 to 45).
 
 Queue room
 ----------

@@ -706,9 +706,10 @@ The lane took 18,018 LUT4, 671 CCU2C, 13,571 FFs and 168 DPR16X4, 20,994
 cells after packing against 15,989 for run 40 (5,005 more, 31%). Synthesized
 with its hierarchy kept, the successor table took 6,054 LUT4 against 2,794,
 the check stages 8,976 against 7,722 and the walk 2,499 against 1,404. Inside
-the whole design this filled 85 to 86% of the logic cells, and the router
-did not converge (``runs/pnr_closure.rst``, trial runs of the head-beat
-walk), so the rewind beat stays.
+the whole design the lanes of runs 43 to 45 filled 85 to 89% of the logic
+cells, and the router did not converge before the runs were stopped
+(``runs/pnr_closure.rst``, trial runs of the head-beat walk), so the rewind
+beat stays.
 
 Not checked
 -----------
