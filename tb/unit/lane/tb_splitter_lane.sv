@@ -218,6 +218,13 @@ module tb_splitter_lane;
     expected_outcome[link][channel][OUTCOME_REQUEST]++;
   endfunction
 
+  // a request frame alone in a six-byte segment that is its whole burst
+  function automatic void request_burst(int link, int channel, int amount, int sid);
+    void'(append(link, channel, request_frame(amount, sid)));
+    expect_request(link, channel, amount, sid);
+    segment(link, channel, 6, 1, 1);
+  endfunction
+
   function automatic void expect_delivery(int link, int channel, int start, bytes_t frame, int sid);
     delivery_t entry;
     entry.start   = start;
@@ -460,9 +467,7 @@ module tb_splitter_lane;
     void'(append(0, 3, pdu_frame(64, '{})));
     segment(0, 3, 60, 1, 0);
     segment(0, 3, 76 + 6 + 6 + 70 - 60, 0, 1);
-    void'(append(0, 3, request_frame(4, 4)));
-    expect_request(0, 3, 4, 4);
-    segment(0, 3, 6, 1, 1);
+    request_burst(0, 3, 4, 4);
 
     // 0.4: a corrupt crc-32 drops only its pdu
     void'(append(0, 4, pdu_frame(90, '{}, 0, 1)));
@@ -549,9 +554,7 @@ module tb_splitter_lane;
     segment(1, 3, 56 + 6, 0, 0, 1);
     void'(append(1, 3, request_frame(2, 32)));
     segment(1, 3, 6, 0, 1);
-    void'(append(1, 3, request_frame(3, 33)));
-    expect_request(1, 3, 3, 33);
-    segment(1, 3, 6, 1, 1);
+    request_burst(1, 3, 3, 33);
 
     // 1.7: a piggybacked header parked one byte in, at the end of a beat, resumed by a
     // six-byte segment that ends before the sid's last byte
@@ -609,21 +612,15 @@ module tb_splitter_lane;
       queue[1].push_back(marker);
     end
     write_position[1][4] = segment_position[1][4];
-    void'(append(1, 4, request_frame(1, 41)));
-    expect_request(1, 4, 1, 41);
-    segment(1, 4, 6, 1, 1);
+    request_burst(1, 4, 1, 41);
     release_segments(1);
     wait_idle();
 
     // 0.7: six-byte segments back to back, same channel and alternating links
     taken_at.delete();
     for (int number = 0; number < 24; number++) begin
-      void'(append(0, 7, request_frame(number, 700 + number)));
-      expect_request(0, 7, number, 700 + number);
-      segment(0, 7, 6, 1, 1);
-      void'(append(1, 6, request_frame(number, 600 + number)));
-      expect_request(1, 6, number, 600 + number);
-      segment(1, 6, 6, 1, 1);
+      request_burst(0, 7, number, 700 + number);
+      request_burst(1, 6, number, 600 + number);
     end
     queue_hold = 2'b11;
     release_segments(0, 0);
@@ -753,9 +750,7 @@ module tb_splitter_lane;
     expect_delivery(0, 4, start, frame, sid_of(0, 4, 1));
     for (int number = 0; number < 15; number++) begin
       segment(0, 4, number < 14 ? 7 : 106 - 14 * 7, number == 0, number == 14);
-      void'(append(1, 5, request_frame(number, 500 + number)));
-      expect_request(1, 5, number, 500 + number);
-      segment(1, 5, 6, 1, 1);
+      request_burst(1, 5, number, 500 + number);
     end
     release_segments(0);
     release_segments(1);
@@ -803,9 +798,7 @@ module tb_splitter_lane;
     expect_request(1, 3, 9, 304);
     segment(1, 3, 6, 1, 1, 0, 14'h157);
     for (int number = 0; number < 12; number++) begin
-      void'(append(1, 2, request_frame(number, 220 + number)));
-      expect_request(1, 2, number, 220 + number);
-      segment(1, 2, 6, 1, 1);
+      request_burst(1, 2, number, 220 + number);
     end
     release_segments(1);
     wait_idle();
@@ -825,9 +818,7 @@ module tb_splitter_lane;
     segment(1, 0, 106 - length + 6, 0, 1);
     write_position[0][2] = segment_position[0][2];
     for (int number = 0; number < 3; number++) begin
-      void'(append(0, 2, request_frame(number, 420 + number)));
-      expect_request(0, 2, number, 420 + number);
-      segment(0, 2, 6, 1, 1);
+      request_burst(0, 2, number, 420 + number);
     end
     release_segments(1);
     release_segments(0);
