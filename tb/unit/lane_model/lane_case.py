@@ -9,7 +9,7 @@ from splitter_model import crc, frames
 from splitter_model.errors import DescriptionError
 from splitter_model.frames import (EH_REQUEST_FIRST, FC_CONCATENATION, FC_PDU, FC_PDU_EHDR, FC_QUEUE_DEPTH,
                                    FC_REQUEST, UNTRUSTED_LENGTH)
-from splitter_model.generator import Case
+from splitter_model.generator import Case, LinkBuilder
 from splitter_model.link import CHANNELS_PER_LINK
 from splitter_model.outputs import Prediction
 from splitter_model.walk import ChannelWalk, LinkWalk, Staging
@@ -564,19 +564,12 @@ ENDS_BURST = ("hcs error", "untrusted")
 UNSUPPORTED_FC = (0x02, 0x04, 0x40, 0x80, 0xC0, 0xC2, 0x03, 0xC3)
 
 
+# the model's own builder sizes a frame, from a random source of its own
+SIZER = LinkBuilder(0, random.Random(0), 0)
+
+
 def frame_bytes(spec):
-    kind = spec["type"]
-    if kind == "request":
-        size = 6
-    elif kind == "queue_depth":
-        size = 7
-    elif kind == "concat":
-        size = 6 + sum(frame_bytes(inner) for inner in spec["frames"])
-    elif kind == "pdu":
-        size = 6 + spec.get("elen", 4 if spec.get("request") else 0) + spec["size"]
-    else:
-        size = 6 + spec.get("elen", 0) + spec["body"]
-    return size * spec.get("repeat", 1)
+    return sum(len(data) for data in SIZER.frame_list([spec], 0))
 
 
 def parked_frames(rng, kind, held):
