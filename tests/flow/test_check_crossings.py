@@ -110,18 +110,18 @@ GATED = GOOD + [
 ]
 
 
-def run_gated(tmp_path, cell, port):
+def run_gated(tmp_path, cell, port, delay):
     """The merged net into one endpoint, named by the sink's clock tx_sclk."""
     netlist = gated_netlist(tmp_path / "gated_netlist.json")
-    nets = GATED + [net("merged", "merge_LUT4_Z", "F", "tx_sclk", [(cell, port, "tx_sclk", 1.0)])]
+    nets = GATED + [net("merged", "merge_LUT4_Z", "F", "tx_sclk", [(cell, port, "tx_sclk", delay)])]
     return run(write(tmp_path / "gated.json", nets), netlist)
 
 
 def test_gated_reset_counts_whichever_clock_is_named(tmp_path):
-    code, out = run_gated(tmp_path, "link.release.chain_TRELLIS_FF_Q", "LSR")
+    code, out = run_gated(tmp_path, "link.release.chain_TRELLIS_FF_Q", "LSR", 3.0)
     assert code == 0 and "core_clk -> tx_sclk: 1 asynchronous reset inputs" in out, out
 
 
 def test_gated_data_named_by_the_sink_clock_fails(tmp_path):
-    code, out = run_gated(tmp_path, "fifo.write_gray_sync.meta_TRELLIS_FF_Q_1", "DI")
+    code, out = run_gated(tmp_path, "fifo.write_gray_sync.meta_TRELLIS_FF_Q_1", "DI", 1.0)
     assert code == 1 and "logic between the clocks" in out, out
