@@ -263,3 +263,14 @@ whole-design trial runs. ``rate_parked_1`` passes every functional check and
 fails throughput at 0.893 beats a cycle on both lanes, as listed. The design
 is that of the thirteenth release run, and the place and route of seed 2
 met every clock with core_clk at 98.99 MHz.
+
+CI at commit f4b5690
+--------------------
+
+``.ci/run`` on a clean clone of commit f4b5690, after the lane smoke
+testbench's lone request bursts share one function, ``lane_case.py`` sizes
+the parked case's frames with the model's own builder (``rate_parked_1``'s
+files byte-identical), and the gated crossing test runs its reset endpoint
+at 3.0 ns again, took 1,265 s alone and closed with ``87 passed, 0 failed``,
+the three listed misses and 16 capture checks not run. Seed 2 met every
+clock (core_clk 98.99 MHz) with 216 crossing endpoints, none failing.

@@ -57,10 +57,10 @@ and packed the image itself. The commits after it change no design,
 constraint or place-and-route input. They add records, documents and lane
 test cases, and make the crossing check trace each net through its gates,
 which was run again on the release's reports. CI figures come from
-`.ci/run` on a clean clone of `9cf31d2` (`runs/verification_release.rst`),
+`.ci/run` on a clean clone of `f4b5690` (`runs/verification_release.rst`),
 with an empty HOME and no standard input: it ended `87 passed, 0 failed`
 with three listed misses and 16 error capture checks not run for want of an
-expectation, in 1,411 s. Its place and route of the committed seed 2 met
+expectation, in 1,265 s. Its place and route of the committed seed 2 met
 every clock, with 216 crossing endpoints.
 
 A header whose extended header runs past its own end (EHDR_ON with ELEN
