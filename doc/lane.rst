@@ -328,7 +328,13 @@ start positions in the successor table and the header before the beat
 checked as the header carried into it, ran every lane case at one beat a
 cycle but took 31% more cells, and the routing of the whole design with it
 did not converge before it was stopped (``runs/ooc_splitter_lane.rst``, runs
-41 to 45).
+41 to 45). A lane that gives the six positions before the beat their first
+hop only, and takes a parked header's successor in its place before the
+head beat reaches the walk, also ran every lane case at one beat a cycle,
+with 10% more cells and the 16-position table. Inside the whole design it
+met every clock on one seed of four, the walk and decision state of the
+lanes missing core_clk on the committed seed (``runs/ooc_splitter_lane.rst``,
+runs 46 to 50, and ``runs/pnr_closure.rst``, fourteenth run).
 
 Queue room
 ----------

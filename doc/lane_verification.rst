@@ -301,9 +301,11 @@ without ``+throughput``. A run with ``+trace`` shows that each of its 897
 intervals over the allowance is one cycle over and follows a continuing
 segment of two or more beats that starts at offset 0 to 5, 453 of them the
 next segment after a parked start. Such segments of one beat stay within the
-two-cycle allowance. A lane that walks the parked start in the head beat
-itself passes all three cases at 1.000 beats a cycle, but does not fit the
-device (``runs/ooc_splitter_lane.rst``, runs 41 to 45).
+two-cycle allowance. Two lanes that walk on from the parked start in the
+head beat itself pass all three cases at 1.000 beats a cycle with no
+interval over. Neither is on main: the first does not fit the device and the
+second met every clock on one seed of four (``runs/ooc_splitter_lane.rst``,
+runs 41 to 45 and 46 to 50).
 
 Running
 ~~~~~~~

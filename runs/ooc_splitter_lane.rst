@@ -711,6 +711,65 @@ cells, and the router did not converge before the runs were stopped
 (``runs/pnr_closure.rst``, trial runs of the head-beat walk), so the rewind
 beat stays.
 
+Runs 46 to 50: the parked header's first hop, not kept
+------------------------------------------------------
+
+Runs 46 to 50 time the lane that removes the rewind beat at a smaller cost
+than runs 41 to 45. The six positions before a head beat get their first hop
+only, and the walk takes the parked header's successor in its place before
+the head beat enters W: in B when the segment ended in its last beat's last
+byte and the next follows at once, on W's far path when the start was parked
+a beat before the last, and at the walk context load otherwise. The
+successor table therefore stays at 16 positions composed three starts deep
+and the walk state at 16 spots. The checks and decisions of the header before the
+beat are those of runs 41 to 45. The lane passes all 29 lane cases and the
+bad-expectation check, ``rate_line_1``, ``rate_replay_1`` and
+``rate_parked_1`` at 1.000 beats a cycle, the smoke testbench (with a
+segment added that takes the first of the three ways), its four-state
+replay and 25 of 25 planted faults. Its RTL is kept on the branch
+``lane-back-hop`` (commit 8e44df9), not on main.
+
+.. table:: core_clk out of context (MHz), eight seeds, and cells after packing
+
+   ===== ======================================== ======================================== ====== ======
+   Run   Seeds 1 to 4                             Seeds 5 to 8                             COMB   FF
+   ===== ======================================== ======================================== ====== ======
+   46    114.32, 130.70, 130.65, 131.94           126.09, 119.93, 128.06, 123.64           17,660 12,601
+   47    124.07, 122.38, 123.67, 119.30           125.64, 125.50, 122.14, 122.34           17,595 12,628
+   48    120.29, 123.20, 122.06, 120.90           124.70, 127.76, 120.67, 129.63           17,652 12,634
+   49    122.00, 122.43, 115.14, 128.77           123.62, 122.85, 116.80, 129.42           17,738 12,720
+   50    129.05, 122.49, 128.52, 125.11           137.27, 128.47, 139.16, 123.55           17,577 12,620
+   ===== ======================================== ======================================== ====== ======
+
+Run 46's three failing seeds ended in Z1, from a slot's check result through
+its verdict, the slots that still count and the packing of the requests
+(eight LUTs, 6.91 of 8.75 ns routing on seed 1). Run 47 forms whether a slot
+stops and whether it asks for a request in K, beside the slot, so Z1 starts
+from flags. Its worst paths moved to the walk context load (the store read,
+its forwarding and the 6-way select of the first hops, nine LUTs) and to X3
+(the header end compared with the segment end on a carry chain, then the
+end spot and the choice of the last header). Run 48 reads the parked place a
+cycle ahead, for the beat in B, with the write of the cycle forwarded, and
+compares the end through a registered mask of the offsets up to ``hi``. X3
+still led, from the header end through the end spot and the mask select.
+Run 49 decoded the end spots and masks in X2, which moved the worst paths
+into X2 behind the header end's adder, and was undone. Run 50 cuts every
+check mask at the header's end whether or not the header ends in the beat,
+because bytes from the segment's end on are summed as zero, registers the
+last header's end for S, and leaves the walk context write unmasked (the
+load ignores the fields of an entry that holds a parked place). Six seeds of
+eight meet 125 MHz (median 128.50), and the two that do not end in the walk
+loop (seed 2, 122.49 MHz, 6.33 of 8.16 ns routing) and in X2's header end
+(seed 8, 123.55 MHz). Both are 30% or more above 93.75 MHz.
+
+Synthesized, run 50 takes 14,725 LUT4, 631 CCU2C, 12,620 FFs and 168
+DPR16X4 against 13,389, 545, 11,011 and 166 for run 40, and 17,577 cells
+after packing against 15,989 (1,588 more, 10%; runs 41 to 45 added 5,005).
+
+Inside the whole design it filled 77% of the logic cells and met every
+clock on one seed of four (``runs/pnr_closure.rst``, fourteenth run), so
+the rewind beat stays.
+
 Not checked
 -----------
 

@@ -667,3 +667,67 @@ placed cells in trial B, seed 2, against 26,655 and 26,618 in the thirteenth
 run (``pnr_head_beat_seed2.png``, the same colours as
 ``pnr_closure_seed2.png``). The design stays with the lane of run 40 and its
 rewind beat.
+
+Fourteenth run: the parked header's first hop, not kept
+-------------------------------------------------------
+
+``make release`` on a clean clone of commit 8e44df9 of the branch
+``lane-back-hop``, whose lane walks on from a header parked before the head
+beat in that beat with the first hop of six more positions
+(``runs/ooc_splitter_lane.rst``, run 50). Synthesis gave 49,392 LUT4, 3,224
+CCU2C, 1,048 TRELLIS_DPR16X4, 42,184 flip-flops and 114 DP16KD; placement
+used 65,026 of 83,640 logic cells (77%, against 61,780 in the thirteenth
+run). The lanes took 29,854 and 29,769 placed cells on seed 4 against 26,655
+and 26,618.
+
+.. table:: Maximum frequency after routing (MHz), commit 8e44df9
+
+   ============== ========== ========== ======= ========== =======
+   Clock          Constraint Seed 1     Seed 2  Seed 3     Seed 4
+   ============== ========== ========== ======= ========== =======
+   core_clk       93.76      not routed 87.30   not routed 99.05
+   rx_sclk[0]     150.01                200.08             200.40
+   rx_sclk[1]     150.01                192.16             181.03
+   rx_sclk[2]     150.01                189.18             191.53
+   rx_sclk[3]     150.01                191.28             191.64
+   tx_sclk        150.01                244.68             272.63
+   tx_left_sclk   150.01                191.53             173.64
+   ============== ========== ========== ======= ========== =======
+
+Only seed 4 met every clock, so the committed seed 2 failed and no image
+was packed::
+
+  seeds that met every clock: 4  of 1 2 3 4
+  bitstream exit 1 (seed 2 and at least one other must meet every clock)
+
+Seed 2 misses core_clk on 26 endpoints in two loops of the lanes: lane 1's
+decision state in Z2 (17 endpoints, worst 11.55 ns in the flow's path
+report; nextpnr's critical path of 11.45 ns has 1.29 ns of logic in five
+LUTs and routes of 5.03, 2.78 and 1.56 ns across rows 42 to 76) and lane
+0's walk state (9 endpoints, worst 11.12 ns). Out of context both
+loops meet 125 MHz on six seeds of eight. Seeds 2 and 4 routed at
+iterations 81 and 91. On seeds 1 and 3 the overused wires fell to 731 and
+105 by iterations 20 and 40 and then grew to 4,277 and 3,867 by iterations
+57 and 104, when they were stopped, so they have no routed figures. The
+placement estimates of core_clk were 95.67, 86.39, 88.82 and 85.80 MHz on
+seeds 1 to 4, against 95.96 to 108.72 in the thirteenth run. On seeds 2 and
+4 the hold check passed 95,367 endpoints and the crossing check 216.
+
+The steps beside the seeds passed: 8 of 8 full-rate cases, worst request
+latency 1,933.1 ns over 81,600 requests, staging peak 13,312 bytes,
+coverage 96.7%, four-state, gate level and 63 Murphi checks (the context
+store model of the branch follows its lane). ``pnr_back_hop_seed4.png`` shows
+the seed-4 placement.
+
+A first release run on commit c17bd37, the same lane before one smoke
+testbench segment was added, lost its four place-and-route runs when they
+were stopped together with a trial run of the same files. Its other steps
+passed. A trial of seed 2 on the netlist of c17bd37 routed at 87.30 MHz as
+above. Beside it, router2's alternate weights (``--router2-alt-weights``) on
+seeds 1 to 3 left 1,999 to 2,748 wires overused at iteration 34, against 43
+for the default weights on seed 2, and 848 on seed 3 at iteration 75, so
+they were not pursued.
+
+The design stays with the lane of run 40 and its rewind beat. Closing the
+rate needs either core_clk paths in the lanes that survive a fuller die or
+fewer cells elsewhere.

@@ -132,18 +132,22 @@ weakness, with its reason.
    LEN, where each burst ends early and the next continuing segment often
    starts low in a beat. The 40% load of two links absorbs it, so the
    full-rate cases pass, but the specification asks for one beat a cycle.
-   Two ways of removing it were built. A lane that tried all 22 positions
-   in every slot took 23,278 LUT4 alone and was not placed. A lane that
-   walks the parked header in the head beat, with 22 start positions in the
-   successor table and that header checked as the header carried in,
-   passed all 29 lane cases at one beat a cycle and met 125 MHz alone on
-   seven seeds of eight, but took 20,994 cells against 15,989. With it the
-   whole design filled 85 to 89% of the logic cells, and router2 left 4,536
-   to 18,184 wires overused at best on 16 placements, against about 900 at
-   that stage before, and was stopped (`runs/ooc_splitter_lane.rst` runs 41 to 45,
-   `runs/pnr_closure.rst` trial runs; its RTL is on the branch
-   `lane-head-beat-walk`). Listed misses `lane-model rate_line_1`,
-   `lane-model rate_replay_1` and `lane-model rate_parked_1`.
+   Three ways of removing it were built. A lane that tried all 22 positions
+   in every slot took 23,278 LUT4 alone and was not placed. A lane with 22
+   start positions in the successor table passed all 29 lane cases at one
+   beat a cycle but took 31% more cells, and the whole design with it did not
+   route. A lane that gives the six positions before the head beat their
+   first hop only and takes a parked header's successor before the beat
+   reaches the walk (branch `lane-back-hop`, 8e44df9) passed all 29 lane
+   cases at one beat a cycle, the smoke testbench and 25 of 25 planted
+   faults, with 10% more cells (17,577 against 15,989) and six seeds of eight
+   at 125 MHz alone. Its release run filled 77% of the logic cells and met
+   every clock on seed 4 only: the committed seed 2 reached 87.30 MHz on
+   core_clk, its lanes' walk and decision state spread over long routes, and
+   router2 did not converge on seeds 1 and 3 (`runs/ooc_splitter_lane.rst`
+   runs 41 to 50, `runs/pnr_closure.rst` trial runs and fourteenth run).
+   Listed misses `lane-model rate_line_1`, `lane-model rate_replay_1` and
+   `lane-model rate_parked_1`.
 4. **Request bound by argument.** The lane emits at most 97 requests after
    `request_almost_full` rises, against 104 entries of room in the merge's
    128-entry queue. The bound is a hand argument in `doc/lane.rst`, not a
