@@ -678,7 +678,7 @@ beat in that beat with the first hop of six more positions
 CCU2C, 1,048 TRELLIS_DPR16X4, 42,184 flip-flops and 114 DP16KD; placement
 used 65,026 of 83,640 logic cells (77%, against 61,780 in the thirteenth
 run). The lanes took 29,854 and 29,769 placed cells on seed 4 against 26,655
-and 26,618.
+and 26,618 on seed 2 of the thirteenth run.
 
 .. table:: Maximum frequency after routing (MHz), commit 8e44df9
 
@@ -704,11 +704,12 @@ Seed 2 misses core_clk on 26 endpoints in two loops of the lanes: lane 1's
 decision state in Z2 (17 endpoints, worst 11.55 ns in the flow's path
 report; nextpnr's critical path of 11.45 ns has 1.29 ns of logic in five
 LUTs and routes of 5.03, 2.78 and 1.56 ns across rows 42 to 76) and lane
-0's walk state (9 endpoints, worst 11.12 ns). Out of context both
-loops meet 125 MHz on six seeds of eight. Seeds 2 and 4 routed at
+0's walk state (9 endpoints, worst 11.12 ns). Out of context the lane met
+125 MHz on six seeds of eight, and the walk loop was the worst path of one
+of the two that did not. Seeds 2 and 4 routed at
 iterations 81 and 91. On seeds 1 and 3 the overused wires fell to 731 and
 105 by iterations 20 and 40 and then grew to 4,277 and 3,867 by iterations
-57 and 104, when they were stopped, so they have no routed figures. The
+57 and 103, when they were stopped, so they have no routed figures. The
 placement estimates of core_clk were 95.67, 86.39, 88.82 and 85.80 MHz on
 seeds 1 to 4, against 95.96 to 108.72 in the thirteenth run. On seeds 2 and
 4 the hold check passed 95,367 endpoints and the crossing check 216.
@@ -718,6 +719,11 @@ latency 1,933.1 ns over 81,600 requests, staging peak 13,312 bytes,
 coverage 96.7%, four-state, gate level and 63 Murphi checks (the context
 store model of the branch follows its lane). ``pnr_back_hop_seed4.png`` shows
 the seed-4 placement.
+
+Before it, four seeds of a working copy with the lane of run 48 ran in the
+whole design (65,264 logic cells, 78%). Their overused wires fell to 165 to
+973 by iterations 20 to 29 and then rose on every seed, to 1,594 to 3,833 by
+iterations 40 to 69, when the runs were stopped, and no figure was kept.
 
 A first release run on commit c17bd37, the same lane before one smoke
 testbench segment was added, lost its four place-and-route runs when they
