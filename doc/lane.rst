@@ -37,7 +37,8 @@ Stages
    A0    ``lane_window``    assemble the byte window
    A1    ``lane_window``    frame kind and length at every start position
    A2    ``lane_window``    successor position of every start position
-   A3    ``lane_window``    first hop of the successor table
+   A3    ``lane_window``    first hop of the successor table, and of a header parked
+                            before a head beat
    B, D  ``lane_successor`` compose the table to two and three hops, read ahead for W
    W     ``lane_walk``      the walk (the only loop), walk context
    X1    ``lane_checks``    header bytes of each start slot
@@ -71,22 +72,18 @@ segment that T takes in this cycle. The port therefore takes descriptors at
 the intervals at which T starts segments, a cycle ahead, and a one-beat
 segment still takes one cycle. The ready register sees the almost-full flags
 and the backlog a cycle late, so one descriptor can enter behind a rising
-flag, and the queue's second entry holds it. The beats of a segment, its
-rewind flag and its channel table bit are worked out as it enters the queue.
+flag, and the queue's second entry holds it. The beats of a segment and its
+channel table bit are worked out as it enters the queue.
 The channel table bit applies to every outcome decided while that segment is
 walked.
 
-Beats and the rewind beat
--------------------------
+Beats and the tail
+------------------
 
 A beat token carries the channel, the beat number, the first and last
 segment byte in the beat (``lo``, ``hi``) and the segment flags. A segment
-that continues its burst (neither SOB nor gap) and starts in the first six
-bytes of a beat is walked from a rewind beat first. The rewind beat is the beat
-before the segment, built from the tail store without a staging read, so a
-header parked in it can be walked. A segment therefore takes one walked beat
-per staging beat, plus one when it needs a rewind beat. A six-byte segment
-still takes at most two cycles.
+takes one walked beat per staging beat, so a six-byte segment takes one cycle
+or two.
 
 .. table:: Token beats
 
@@ -94,8 +91,8 @@ still takes at most two cycles.
    Flag      Meaning
    ========= =================================================================
    first     first walked beat of the segment, where contexts are loaded
-   head      beat holding the segment's first byte (``lo``)
-   rewind    beat before the head, made of the tail, with no segment bytes
+   head      beat holding the segment's first byte (``lo``); the same beat
+             as ``first``
    last      beat holding the segment's last byte (``hi``)
    ========= =================================================================
 
@@ -107,13 +104,19 @@ is captured, one or more cycles later. The head beat takes the bytes before
 
 The window holds the walked beat and the seven bytes after it (23 bytes). A
 start at offset 15 still has its fixed header (seven bytes for a queue-depth
-request) in the window. Bytes outside the segment or the tail are marked
-absent.
+request) in the window. A head beat also has the six bytes before it, from the
+tail: the last six bytes of the beat before the segment's first beat when
+``lo`` is 0, and otherwise the six bytes before the previous segment's last
+beat, of which those from ``lo - 6`` on are present. A header parked by the
+previous segment (fewer than six of its bytes, seven for C8 and C9, in that
+segment) starts there when the segment starts in the first six bytes of a
+beat. Bytes outside the segment or the tail are marked absent.
 
 Successor table and selection
 -----------------------------
 
-For each start position ``i`` (0 to 15), stages A1 to A3 compute the frame
+For each start position ``i`` (0 to 15), and for the six positions before a
+head beat, stages A1 to A3 compute the frame
 length from the FC byte (6, 7, or 6 + LEN, see Accepted frame types), whether
 the start is complete (six bytes present, seven for C8 and C9) and below the
 segment's end in this beat, its successor position, and whether that successor
@@ -128,7 +131,40 @@ two hops deep and stage D three, which covers every chain because starts are at
 least six bytes apart. For each ``i`` the table gives the exit position
 (absolute, 15 bits), whether the exit is exactly the limit, whether the chain
 parked, the second and third starts as one-hot vectors, and the exit as a
-one-hot spot when it lands in the beat walked next.
+one-hot spot when it lands in the beat walked next. The exits of a segment's
+last beat are placed in the first beat of the channel's next segment, which is
+the beat walked next whenever that segment follows at once. A start parked in
+a last beat that ends in its last byte then falls in the six bytes before that
+beat, and the table marks it with its place there.
+
+The six positions before a head beat get their first hop only: the successor
+of a header parked there, its spot when it lies in the head beat, and whether
+the header is complete. The walk never selects through them. It takes the
+successor in their place in three ways, so the state of the head beat is
+always a start in or after that beat:
+
+.. table:: A header parked before the head beat
+
+   =============================== ===========================================
+   How the head beat follows       Where the successor is taken
+   =============================== ===========================================
+   at once, the previous segment   B: the exits parked there are replaced by
+   ended in its last beat's last   the first hops of the beat in A3 before
+   byte                            the table is composed, and the parked place
+                                   stays in the exit for the context and the
+                                   outputs
+   at once, the parked start was   W: the position kept by the last beat is
+   found a beat before the last    the parked place, and the first hop of the
+                                   beat in D is selected by it (a 6-way and-or
+                                   on the path that keeps a far position)
+   after other beats               W: the walk context holds the parked place,
+                                   and the load selects the first hop of the
+                                   beat in D by it
+   =============================== ===========================================
+
+In each case the selection is made before the head beat enters W, so the loop
+is unchanged. A segment is at least six bytes long, so a header parked before
+its head beat is always complete in it, and the testbench asserts this.
 
 The walk state is the next start as an absolute position and, when that start
 lies in the current beat, as a one-hot spot. Each cycle W selects through the
@@ -140,8 +176,9 @@ the table selection and one and-or level. The state registers repeat that
 selection with the load gate on every table term, so they do not wait for the
 selected position that goes on to the checks and the context write. The walk
 context also holds the spot of the next start in the first beat the channel's
-next segment walks (the segment's end beat, or the beat before it when that
-segment starts with a rewind beat), so loading it needs no compare. Whether
+next segment walks (the segment's end beat, or the beat after it when the
+segment fills its end beat), or the place of a start parked before that beat,
+so loading it needs no compare. Whether
 each exit of the table lands in that beat is composed in B and D beside the
 exit position, so the context write sees one and-or level after the selection.
 The beat compares behind both flags (the exit's beat against the next walked
@@ -150,7 +187,9 @@ so B only composes flags.
 
 The slots are the starts found in the beat, at most three, in stream order.
 Slot 0 is the incoming start when it is complete, slots 1 and 2 come from the
-table.
+table. A header parked before the head beat is not a slot. It is the header
+carried in (see Check sequences), and the slots are the starts its successor
+leads to.
 
 Contexts
 --------
@@ -175,10 +214,11 @@ set a cycle before the read.
    Stage   Fields                                                Bits
    ======= ===================================================== ======
    C       tail: last beat and the six bytes before it            176
-   W       next start position, and its spot in the first beat    32
-           the channel's next segment walks
-   S       HCS residue, CRC-32 residue, header pending,           60
-           header end relative to the beat, rewound
+   W       next start position, and its spot in the first beat    38
+           the channel's next segment walks, or the place of a
+           start parked before that beat
+   S       HCS residue, CRC-32 residue, header pending,           59
+           header end relative to the beat
    Z2      walking, open, skip, parked, data frame, the header's  124
            outcome once its HCS passes, start, LEN, ELEN,
            EHDR_ON, SID, request fields (amount, SID, bytes, SID
@@ -208,6 +248,8 @@ tree (an and-xor over the 16 contributions).
    header from ``s`` ending at ``e``      sum(s..e-1) + A^(16-s)·0xFFFF,
                                           passes when equal to A^(16-e)·0xF0B8
    header carried in, ending at ``e``     A^16·H + sum(lo..e-1), same check
+   header from ``s`` before the beat,     sum(s..-1) + sum(0..e-1)
+   ending at ``e``                        + A^(16-s)·0xFFFF, same check
    PDU carried in, ending at ``e``        A^16·R + sum(0..e-1), passes when
                                           equal to A^(16-e)·0xDEBB20E3
    PDU starting at ``a``                  sum(a..15) + A^(16-a)·0xFFFFFFFF
@@ -222,14 +264,18 @@ and its masks for either step of the next beat, are formed in X4. A residue is
 kept as the register seen from the end of the beat that produced it, with
 absent bytes counted as zero. The next beat multiplies it by ``A^16``, except a
 head beat that continues in the same staging beat as the previous segment
-ended (``lo`` above 0, no rewind), which uses it as it is and starts its sum at
-``lo``. Each slot has one HCS tree, summed to its header end when the header
-ends in the beat and to the end of the beat otherwise, so the same tree gives
-the check or the residue to carry. S has one more HCS tree for a carried
-header and one CRC-32 tree for a PDU that starts at a carried header's end. X4
-has one CRC-32 tree for the carried PDU, summed to its end or over the whole
-beat, and one for a PDU starting behind the last slot's header. At most two
-PDUs touch a beat, because a checked PDU is at least 64 bytes.
+ended (``lo`` above 0), which uses it as it is and starts its sum at ``lo``.
+Each slot has one HCS tree, summed to its header end when the header ends in
+the beat and to the end of the beat otherwise, so the same tree gives the
+check or the residue to carry. A header that starts in the six bytes before a
+head beat is checked from scratch in X4, with six more HCS contributions for
+those bytes, and its result replaces the carried header's check. The last
+header of the beat has one more tree for the residue it carries on, with its
+masks chosen in X3, so no choice follows the trees. S has one more HCS tree
+for a carried header and one CRC-32 tree for a PDU that starts at a carried
+header's end. X4 has one CRC-32 tree for the carried PDU, summed to its end or
+over the whole beat, and one for a PDU starting behind the last header. At most
+two PDUs touch a beat, because a checked PDU is at least 64 bytes.
 
 Decisions
 ---------
@@ -238,6 +284,16 @@ Z1 judges each slot whose header ends in the beat, independently of the
 channel's state, and Z2 applies the slots in order to the state. A slot stops
 the walk of its burst when its HCS fails, when it is untrusted, or when its
 length cannot be stepped over. Every outcome after it in the beat is dropped.
+Whether a slot stops the walk and whether it sends a request once its HCS
+passes are formed in K, so Z1 forms the slots that count and packs their
+requests from the HCS results alone.
+
+A header that starts in the six bytes before a head beat is judged as the
+header carried into that beat. Z1 works out what it will do once its HCS
+passes, as it does for a beat's last slot, and the channel's state takes it,
+with the frame open and its start in the previous segment, as the beat
+enters Z2. Its outcomes are then those of the carried frame. An untrusted one
+is reported at once, without its HCS, and ends the burst.
 
 .. table:: Header outcomes (HCS good)
 
@@ -271,7 +327,7 @@ A beat can report up to eleven outcomes. Rows of outcomes wait in a 32-entry
 queue, ranked so that three leave each cycle, and T takes no segment in the
 cycle after four or more rows wait. Rows keep coming after that from the beats
 in the pipeline (about 23) and from the rest of the segment being walked (up to
-18 beats). The densest stream of outcomes, ten-byte packet headers that each
+17 beats). The densest stream of outcomes, ten-byte packet headers that each
 carry a piggybacked request and fail the PDU length, gives rows of two and
 four outcomes that leave at five rows in eight cycles, so at most about 20
 rows wait. The unit testbench sends 4,000 bytes of such frames and sees at
@@ -315,27 +371,6 @@ state. After the eighth channel the arbiter resumes, and ``flush_done`` goes
 through the event queue as a row of its own, so it pulses behind the link's
 last outcomes.
 
-Limits
-------
-
-A continuing segment that starts in the first six bytes of a beat takes one
-cycle more than its beats, for its rewind beat. The specification asks for
-one beat a cycle. At 300 MB/s of link bytes per link the worst case is 12-byte
-segments (22 link bytes each) starting at byte 5 of a beat, three cycles each,
-which keeps the lane busy 87% of the cycles at 93.75 MHz instead of 80%.
-A lane that walks the parked start in the head beat instead, with six more
-start positions in the successor table and the header before the beat
-checked as the header carried into it, ran every lane case at one beat a
-cycle but took 31% more cells, and the routing of the whole design with it
-did not converge before it was stopped (``runs/ooc_splitter_lane.rst``, runs
-41 to 45). A lane that gives the six positions before the beat their first
-hop only, and takes a parked header's successor in its place before the
-head beat reaches the walk, also ran every lane case at one beat a cycle,
-with 10% more cells and the 16-position table. Inside the whole design it
-met every clock on one seed of four, the walk and decision state of the
-lanes missing core_clk on the committed seed (``runs/ooc_splitter_lane.rst``,
-runs 46 to 50, and ``runs/pnr_closure.rst``, fourteenth run).
-
 Queue room
 ----------
 
@@ -349,31 +384,31 @@ from the segment T took in the cycle before it, whose beats all follow.
    ============================================== =========== ========
    Source                                         Descriptors Requests
    ============================================== =========== ========
-   beats in flight (20 for requests, 21 for       21          54
+   beats in flight (20 for requests, 21 for       21          60
    descriptors)
    the segment taken in the cycle before the      5           43
-   flag (256 bytes, up to 18 walked beats)
-   total                                          26          97
+   flag (256 bytes, up to 17 walked beats)
+   total                                          26          103
    ============================================== =========== ========
 
 A beat gives at most one descriptor, and a segment gives at most one per data
 frame (70 bytes or more) and one release at its end. A request needs an HCS
-end in the walked bytes, and HCS ends of one channel are at least six bytes
-apart, so n bytes of one segment give at most ``floor((n - 1) / 6) + 1``
-requests. The beats in flight hold at most 320 bytes (54 requests as one
-segment). A segment boundary among them costs at least five byte positions
-(a start of burst walks from its first byte, a continuing segment starts at
-byte 6 or later, or it adds a rewind beat), so more segments give no more. A
-piggybacked request whose
-SID lies in the next segment leaves from that segment's head beat, whose bytes
-then belong to the frame's PDU and give no other request.
+end in the segment's bytes of the beat, and HCS ends of one channel are at
+least six bytes apart, so n bytes of one segment give at most
+``floor((n - 1) / 6) + 1`` requests, and a beat gives at most three. A segment
+boundary costs no byte positions when a segment that fills its last beat is
+followed by one starting at byte 0, and a header parked before that beat can
+end its HCS at its second byte, so each of the 20 beats in flight can give
+three. A piggybacked request whose SID lies in the next segment leaves from
+that segment's head beat, whose bytes then belong to the frame's PDU and give
+no other request.
 
 The merge raises ``request_almost_full`` from its next count when more than
-24 of its 128 entries are stored, so in the first cycle the flag is high at
-most 27 are stored and at least 101 are free, against the 97 above. The lane
+22 of its 128 entries are stored, so in the first cycle the flag is high at
+most 25 are stored and at least 103 are free, against the 103 above. The lane
 therefore needs no earlier stop. The unit testbench raises the flag in the
 cycle after a segment of back-to-back request frames is taken, with the
-pipeline full of them, and counts 91 requests after it.
+pipeline full of them, and counts 94 requests after it.
 
 Unit testbench
 --------------
@@ -401,7 +436,8 @@ the model comparison of ``doc/lane_verification.rst``.
 
 The scenarios cover request, queue-depth, concatenation, packet, untrusted
 (C5) and unsupported frames, HCS and CRC-32 failures, headers and SID bytes
-split over segments, parks and rewind beats, walk and residue bypasses (a
+split over segments, parks and headers walked on from before the head beat in
+each of the three ways above, walk and residue bypasses (a
 channel's segments back to back on one link among them), the
 event queue under a dense stream of outcomes, a flush with frames open,
 six-byte segments at full rate, a header whose ELEN exceeds its LEN with its

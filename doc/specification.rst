@@ -440,7 +440,7 @@ The lane stops taking segments while its descriptor queue or its request
 queue is almost full. After the flag rises the lane still emits what the
 beats in its pipeline and the rest of the segment being walked hold, so the
 aligner's descriptor queue keeps 32 entries of room and the merge's request
-queue 104 of its 128 (``request_almost_full`` above 24 stored). The lane's
+queue 106 of its 128 (``request_almost_full`` above 22 stored). The lane's
 worst case after the flag is derived in the lane document.
 
 .. table:: ``splitter_lane`` ports

@@ -7,16 +7,21 @@ module lane_checks
 
   input  beat_t                            token_in,
   input  logic [SLOTS-1:0][BEAT_BYTES-1:0] slot_in,
+  input  logic [BACK-1:0]                  back_slot_in,
   input  logic                             parked_in,
   input  logic                             at_limit_in,
   input  logic [ENDS-1:0]                  end_spot_in,
   input  logic [POS_BITS-1:0]              carry_in,
   input  logic [WINDOW-1:0][7:0]           window_in,
   input  logic [WINDOW-1:0]                present_in,
+  input  logic [BACK-1:0][7:0]             back_in,
+  input  logic [BACK-1:0]                  back_present_in,
 
   output beat_t                            token,
   output slot_t [SLOTS-1:0]                slots,
   output last_t                            last,
+  output slot_t                            back_header,
+  output last_t                            back_frame,
   output logic                             parked,
   output logic                             at_limit,
   output logic [POS_BITS-1:0]              carry,
@@ -164,6 +169,15 @@ module lane_checks
   localparam logic [ENDS*32-1:0] FCS_START = fcs_table(FCS_INIT);
   localparam logic [ENDS*32-1:0] FCS_FINAL = fcs_table(FCS_RESIDUE);
 
+  // a header starting in the six bytes before the beat
+  function automatic logic [BACK*16-1:0] hcs_back_table(input logic [15:0] value);
+    logic [BACK*16-1:0] constants;
+    for (int offset = 0; offset < BACK; offset++) constants[offset * 16 +: 16] = hcs_advance(value, BEAT_BYTES + BACK - offset);
+    return constants;
+  endfunction
+
+  localparam logic [BACK*16-1:0] HCS_BACK_START = hcs_back_table(HCS_INIT);
+
   function automatic logic [15:0] hcs_pick(input logic [ENDS*16-1:0] constants, input logic [ENDS-1:0] spot);
     logic [15:0] value;
     value = '0;
@@ -192,6 +206,9 @@ module lane_checks
   logic [POS_BITS-1:0]              carry_1;
   logic [WINDOW-1:0][7:0]           window_1;
   logic [WINDOW-1:0]                present_1;
+  logic [BACK-1:0]                  back_slot_1;
+  logic [BACK-1:0][7:0]             back_1;
+  logic [BACK-1:0]                  back_present_1;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) token_1 <= '0;
@@ -206,6 +223,9 @@ module lane_checks
     carry_1    <= carry_in;
     window_1   <= window_in;
     present_1  <= present_in;
+    back_slot_1    <= back_slot_in;
+    back_1         <= back_in;
+    back_present_1 <= back_present_in;
   end
 
   logic [SLOTS-1:0][7:0][7:0] head_1;
@@ -234,6 +254,30 @@ module lane_checks
     assign any_1[number] = |slot_1[number];
   end
 
+  // the header carried in from the six bytes before the beat
+  logic [BACK+WINDOW-1:0][7:0] bytes_1;
+  logic [BACK+WINDOW-1:0]      present_all_1;
+  logic [7:0][7:0]             back_head_1;
+  logic [1:0]                  back_tail_present_1;
+  logic [4:0]                  back_base_1;
+
+  assign bytes_1       = {window_1, back_1};
+  assign present_all_1 = {present_1, back_present_1};
+
+  always_comb begin
+    back_head_1         = '0;
+    back_tail_present_1 = '0;
+    back_base_1         = '0;
+    for (int spot = 0; spot < BACK; spot++) begin
+      if (back_slot_1[spot]) begin
+        for (int position = 0; position < 8; position++)
+          back_head_1[position] = back_head_1[position] | bytes_1[spot + position];
+        back_tail_present_1 = back_tail_present_1 | {present_all_1[spot + 7], present_all_1[spot + 6]};
+        back_base_1         = back_base_1 | 5'(spot);
+      end
+    end
+  end
+
   assign lo_bytes_1[0] = window_1[token_1.lo];
   assign lo_bytes_1[1] = window_1[5'(token_1.lo) + 5'd1];
 
@@ -251,6 +295,12 @@ module lane_checks
   logic [BEAT_BYTES-1:0][7:0]       window_2;
   logic [BEAT_BYTES-1:0]            present_2;
   logic [1:0][7:0]                  lo_bytes_2;
+  logic [BACK-1:0]                  back_slot_2;
+  logic [7:0][7:0]                  back_head_2;
+  logic [1:0]                       back_tail_present_2;
+  logic [4:0]                       back_base_2;
+  logic [BACK-1:0][7:0]             back_2;
+  logic [BACK-1:0]                  back_present_2;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) token_2 <= '0;
@@ -271,10 +321,29 @@ module lane_checks
     window_2       <= window_1[BEAT_BYTES-1:0];
     present_2      <= present_1[BEAT_BYTES-1:0];
     lo_bytes_2     <= lo_bytes_1;
+    back_slot_2         <= back_slot_1;
+    back_head_2         <= back_head_1;
+    back_tail_present_2 <= back_tail_present_1;
+    back_base_2         <= back_base_1;
+    back_2              <= back_1;
+    back_present_2      <= back_present_1;
   end
 
   header_t [SLOTS-1:0] header_2;
+  header_t             back_header_2;
   logic [ENDS-1:0]     limit_mask_2;
+
+  assign back_header_2 = decode(back_head_2, back_tail_present_2, back_base_2);
+
+  // the last header of the beat, one-hot, with the header carried in from before the beat
+  // as the top place
+  logic [SLOTS:0] last_pick_2;
+
+  always_comb begin
+    last_pick_2 = '0;
+    if (|any_2)             last_pick_2[any_2[2] ? 2 : any_2[1] ? 1 : 0] = 1'b1;
+    else if (|back_slot_2)  last_pick_2[SLOTS] = 1'b1;
+  end
 
   for (genvar number = 0; number < SLOTS; number++) begin : g_decode
     assign header_2[number] = decode(head_2[number], tail_present_2[number], base_2[number]);
@@ -285,7 +354,7 @@ module lane_checks
   // bytes of the segment in the beat, for the crc-32 contributions of the next stage
   logic [BEAT_BYTES-1:0] in_segment_2;
 
-  assign in_segment_2 = token_2.rewind ? '0 : offsets_from(10'(token_2.lo)) & offsets_below(10'(token_2.hi));
+  assign in_segment_2 = offsets_from(10'(token_2.lo)) & offsets_below(10'(token_2.hi));
 
   // ---- masks of every check, and the per byte contributions seen from the end of the beat
   beat_t                            token_3;
@@ -299,6 +368,12 @@ module lane_checks
   logic [BEAT_BYTES-1:0][7:0]       window_3;
   logic [BEAT_BYTES-1:0]            present_3, in_segment_3;
   logic [1:0][7:0]                  lo_bytes_3;
+  logic [ENDS-1:0]                  up_to_hi_3;
+  header_t                          back_header_3;
+  logic [BACK-1:0]                  back_slot_3;
+  logic [BACK-1:0][7:0]             back_3;
+  logic [BACK-1:0]                  back_present_3;
+  logic [SLOTS:0]                   last_pick_3;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) token_3 <= '0;
@@ -319,6 +394,12 @@ module lane_checks
     present_3  <= present_2;
     in_segment_3 <= in_segment_2;
     lo_bytes_3 <= lo_bytes_2;
+    up_to_hi_3 <= offsets_up_to(token_2.hi);
+    back_header_3  <= back_header_2;
+    back_slot_3    <= back_slot_2;
+    back_3         <= back_2;
+    back_present_3 <= back_present_2;
+    last_pick_3    <= last_pick_2;
   end
 
   logic [SLOTS-1:0]                 resolves_3;
@@ -330,21 +411,62 @@ module lane_checks
   logic [BEAT_BYTES-1:0]            end_before_3, from_lo_3;
   hcs_parts_t                       hcs_part_3;
   fcs_parts_t                       fcs_part_3;
+  logic                             back_any_3, back_resolves_3, last_back_3;
+  logic [BEAT_BYTES-1:0]            back_mask_3;
+  logic [ENDS-1:0]                  back_end_3;
+  logic [BACK-1:0]                  back_from_3;
+  logic [BACK-1:0][15:0]            hcs_back_part_3;
+  logic [9:0]                       last_header_end_3;
+  logic [BEAT_BYTES-1:0]            carry_mask_3;
+  logic [ENDS-1:0]                  carry_start_3, carry_end_3;
+  logic [BACK-1:0]                  carry_back_from_3, carry_back_slot_3;
 
   assign last_number_3 = any_3[2] ? 2'd2 : any_3[1] ? 2'd1 : 2'd0;
   assign from_lo_3     = offsets_from(10'(token_3.lo));
 
-  // a slot's tree sums its header if the header ends in the beat, else to the end of the beat
+  // a slot's tree sums its header if the header ends in the beat, else to the end of the beat.
+  // Bytes from the segment's end on count as zero, so the mask is cut at the header's end in
+  // either case, and the end is compared with the segment's end through a mask.
   for (genvar number = 0; number < SLOTS; number++) begin : g_mask
-    assign resolves_3[number]   = any_3[number] && header_3[number].header_end <= 10'(token_3.hi);
-    assign check_mask_3[number] = from_spot(slot_3[number])
-                                & (resolves_3[number] ? below_end(header_3[number].header_end) : '1);
-    assign check_end_3[number]  = resolves_3[number] ? end_hot(header_3[number].header_end) : '0;
+    assign check_end_3[number]  = any_3[number] ? end_hot(header_3[number].header_end) & up_to_hi_3 : '0;
+    assign resolves_3[number]   = |check_end_3[number];
+    assign check_mask_3[number] = from_spot(slot_3[number]) & below_end(header_3[number].header_end);
   end
 
+  // the header carried in is summed from the beat's first byte, and from its start in the
+  // six bytes before the beat; it is the last header when no slot follows it
+  assign back_any_3      = |back_slot_3;
+  assign back_end_3      = back_any_3 ? end_hot(back_header_3.header_end) & up_to_hi_3 : '0;
+  assign back_resolves_3 = |back_end_3;
+  assign back_mask_3     = below_end(back_header_3.header_end);
+  assign last_back_3     = last_pick_3[SLOTS];
+
+  for (genvar offset = 0; offset < BACK; offset++) begin : g_back_from
+    assign back_from_3[offset] = |back_slot_3[offset:0];
+  end
+
+  // the last header's residue has a tree of its own, so no choice follows the slot trees
+  always_comb begin
+    last_header_end_3 = last_pick_3[SLOTS] ? back_header_3.header_end : '0;
+    carry_mask_3      = last_pick_3[SLOTS] ? back_mask_3 : '0;
+    carry_start_3     = '0;
+    carry_end_3       = last_pick_3[SLOTS] ? back_end_3 : '0;
+    for (int number = 0; number < SLOTS; number++) begin
+      if (last_pick_3[number]) begin
+        last_header_end_3 = last_header_end_3 | header_3[number].header_end;
+        carry_mask_3      = carry_mask_3 | check_mask_3[number];
+        carry_start_3     = carry_start_3 | ENDS'(slot_3[number]);
+        carry_end_3       = carry_end_3 | check_end_3[number];
+      end
+    end
+  end
+
+  assign carry_back_from_3 = last_back_3 ? back_from_3 : '0;
+  assign carry_back_slot_3 = last_back_3 ? back_slot_3 : '0;
+
   // a pdu can start behind the last slot's header only
-  assign pdu_from_3 = ~below_end(header_3[last_number_3].header_end);
-  assign pdu_spot_3 = end_hot(header_3[last_number_3].header_end);
+  assign pdu_from_3 = ~below_end(last_header_end_3);
+  assign pdu_spot_3 = end_hot(last_header_end_3);
   assign end_before_3 = |end_hit_3 ? before_spot(end_hit_3[BEAT_BYTES:1]) : '1;
 
   for (genvar offset = 0; offset < BEAT_BYTES; offset++) begin : g_part
@@ -361,6 +483,15 @@ module lane_checks
     end
   end
 
+  for (genvar offset = 0; offset < BACK; offset++) begin : g_back_part
+    logic [7:0] header_byte;
+    assign header_byte = back_present_3[offset] ? back_3[offset] : 8'd0;
+    for (genvar row = 0; row < 16; row++) begin : g_hcs
+      localparam logic [15:0] MASK = hcs_row(BEAT_BYTES + BACK - offset, 4'(row));
+      assign hcs_back_part_3[offset][row] = ^(header_byte & MASK[7:0]);
+    end
+  end
+
   // ---- masked check trees
   beat_t                            token_4;
   header_t [SLOTS-1:0]              header_4;
@@ -372,6 +503,7 @@ module lane_checks
   logic [SLOTS-1:0][3:0]            index_4;
   logic [BEAT_BYTES-1:0]            pdu_from_4;
   logic [ENDS-1:0]                  pdu_spot_4;
+  logic [9:0]                       last_end_4;
   logic [BEAT_BYTES-1:0]            end_before_4, from_lo_4;
   logic [ENDS-1:0]                  limit_mask_4, end_hit_4;
   logic                             parked_4, at_limit_4;
@@ -379,6 +511,16 @@ module lane_checks
   hcs_parts_t                       hcs_part_4;
   fcs_parts_t                       fcs_part_4;
   logic [1:0][7:0]                  lo_bytes_4;
+  header_t                          back_header_4;
+  logic                             back_any_4, back_resolves_4, last_back_4;
+  logic [BEAT_BYTES-1:0]            back_mask_4;
+  logic [ENDS-1:0]                  back_end_4;
+  logic [BACK-1:0]                  back_slot_4, back_from_4;
+  logic [BACK-1:0][15:0]            hcs_back_part_4;
+  logic [3:0]                       back_index_4;
+  logic [BEAT_BYTES-1:0]            carry_mask_4;
+  logic [ENDS-1:0]                  carry_start_4, carry_end_4;
+  logic [BACK-1:0]                  carry_back_from_4, carry_back_slot_4;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) token_4 <= '0;
@@ -397,6 +539,7 @@ module lane_checks
     index_4       <= index_3;
     pdu_from_4    <= pdu_from_3;
     pdu_spot_4    <= pdu_spot_3;
+    last_end_4    <= last_header_end_3;
     end_before_4  <= end_before_3;
     from_lo_4     <= from_lo_3;
     limit_mask_4  <= limit_mask_3;
@@ -407,10 +550,30 @@ module lane_checks
     hcs_part_4    <= hcs_part_3;
     fcs_part_4    <= fcs_part_3;
     lo_bytes_4    <= lo_bytes_3;
+    back_header_4   <= settle(back_header_3);
+    back_any_4      <= back_any_3;
+    back_resolves_4 <= back_resolves_3;
+    last_back_4     <= last_back_3;
+    back_mask_4     <= back_mask_3;
+    back_end_4      <= back_end_3;
+    back_slot_4     <= back_slot_3;
+    back_from_4     <= back_from_3;
+    hcs_back_part_4 <= hcs_back_part_3;
+    carry_mask_4      <= carry_mask_3;
+    carry_start_4     <= carry_start_3;
+    carry_end_4       <= carry_end_3;
+    carry_back_from_4 <= carry_back_from_3;
+    carry_back_slot_4 <= carry_back_slot_3;
+  end
+
+  always_comb begin
+    back_index_4 = '0;
+    for (int offset = 0; offset < BACK; offset++)
+      if (back_slot_4[offset]) back_index_4 = back_index_4 | 4'(BEAT_BYTES - BACK + offset);
   end
 
   logic [SLOTS-1:0][15:0] slot_check_4;
-  logic [15:0]            hcs_from_lo_4, hcs_all_4;
+  logic [15:0]            hcs_from_lo_4;
   logic [31:0]            pdu_start_4, pdu_end_4;
 
   for (genvar number = 0; number < SLOTS; number++) begin : g_check
@@ -419,8 +582,21 @@ module lane_checks
                                 ^ hcs_pick(HCS_FINAL, check_end_4[number]);
   end
 
+  logic [15:0] back_sum_4, last_sum_4;
+
+  always_comb begin
+    back_sum_4 = hcs_tree(hcs_part_4, back_mask_4) ^ hcs_pick(HCS_FINAL, back_end_4);
+    last_sum_4 = hcs_tree(hcs_part_4, carry_mask_4) ^ hcs_pick(HCS_START, carry_start_4)
+               ^ hcs_pick(HCS_FINAL, carry_end_4);
+    for (int offset = 0; offset < BACK; offset++) begin
+      if (back_from_4[offset])       back_sum_4 = back_sum_4 ^ hcs_back_part_4[offset];
+      if (back_slot_4[offset])       back_sum_4 = back_sum_4 ^ HCS_BACK_START[offset * 16 +: 16];
+      if (carry_back_from_4[offset]) last_sum_4 = last_sum_4 ^ hcs_back_part_4[offset];
+      if (carry_back_slot_4[offset]) last_sum_4 = last_sum_4 ^ HCS_BACK_START[offset * 16 +: 16];
+    end
+  end
+
   assign hcs_from_lo_4 = hcs_tree(hcs_part_4, from_lo_4);
-  assign hcs_all_4     = hcs_tree(hcs_part_4, '1);
   assign pdu_start_4   = fcs_tree(fcs_part_4, pdu_from_4) ^ fcs_pick(FCS_START, pdu_spot_4);
   assign pdu_end_4     = fcs_tree(fcs_part_4, end_before_4) ^ fcs_pick(FCS_FINAL, end_hit_4);
 
@@ -434,13 +610,16 @@ module lane_checks
   logic                   parked_5, at_limit_5, ends_5;
   logic [POS_BITS-1:0]    carry_5;
   logic [SLOTS-1:0][15:0] slot_sum_5;
-  logic [15:0]            slot_carry_5, hcs_from_lo_5, hcs_all_5;
+  logic [15:0]            slot_carry_5, hcs_from_lo_5;
   logic [31:0]            pdu_start_5, pdu_sum_5;
   logic [ENDS-1:0]        limit_mask_5;
   logic [BEAT_BYTES-1:0]  from_lo_5;
   hcs_parts_t             hcs_part_5;
   fcs_parts_t             fcs_part_5;
   logic [1:0][7:0]        lo_bytes_5;
+  slot_t                  back_5;
+  last_t                  back_last_5;
+  logic [15:0]            back_sum_5;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) token_5 <= '0;
@@ -454,33 +633,68 @@ module lane_checks
       slots_5[number].ends_burst  <= header_4[number].ends_burst;
       slots_5[number].resolves    <= resolves_4[number];
       slots_5[number].hcs_ok      <= 1'b0;
+      slots_5[number].judged      <= resolves_4[number] || header_4[number].kind == KIND_UNTRUSTED;
+      slots_5[number].stops       <= header_4[number].kind == KIND_UNTRUSTED
+                                  || (header_4[number].ends_burst && (header_4[number].kind == KIND_LENGTH
+                                      || header_4[number].kind == KIND_UNSUPPORTED));
+      slots_5[number].asks        <= header_4[number].request && header_4[number].kind != KIND_UNTRUSTED;
       slots_5[number].request     <= header_4[number].request;
       slots_5[number].bytes       <= header_4[number].bytes;
       slots_5[number].amount      <= header_4[number].amount;
       slots_5[number].request_sid <= header_4[number].request_sid;
       slots_5[number].missing     <= header_4[number].missing;
       slots_5[number].index       <= index_4[number];
-      slots_5[number].early       <= token_4.rewind || (token_4.head && index_4[number] < token_4.lo);
+      slots_5[number].early       <= token_4.head && index_4[number] < token_4.lo;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    last_5.start      <= {token_4.beat, last_index_4};
-    last_5.early      <= token_4.rewind || (token_4.head && last_index_4 < token_4.lo);
-    last_5.len        <= header_4[last_number_4].len;
-    last_5.elen       <= header_4[last_number_4].elen;
-    last_5.ehdr_on    <= header_4[last_number_4].ehdr_on;
-    any_slot_5        <= |any_4;
-    last_resolves_5   <= resolves_4[last_number_4];
-    last_header_end_5 <= header_4[last_number_4].header_end;
+    back_5.present     <= back_any_4;
+    back_5.kind        <= back_header_4.kind;
+    back_5.ends_burst  <= back_header_4.ends_burst;
+    back_5.resolves    <= back_resolves_4;
+    back_5.hcs_ok      <= 1'b0;
+    back_5.judged      <= 1'b0;
+    back_5.stops       <= 1'b0;
+    back_5.asks        <= 1'b0;
+    back_5.request     <= back_header_4.request;
+    back_5.bytes       <= back_header_4.bytes;
+    back_5.amount      <= back_header_4.amount;
+    back_5.request_sid <= back_header_4.request_sid;
+    back_5.missing     <= back_header_4.missing;
+    back_5.index       <= back_index_4;
+    back_5.early       <= 1'b1;
+    back_last_5.start   <= {token_4.beat - 1'b1, back_index_4};
+    back_last_5.early   <= 1'b1;
+    back_last_5.len     <= back_header_4.len;
+    back_last_5.elen    <= back_header_4.elen;
+    back_last_5.ehdr_on <= back_header_4.ehdr_on;
+    back_sum_5          <= back_sum_4;
+  end
+
+  // lint: the frame fields and the header end of the last header are read
+  /* verilator lint_off UNUSEDSIGNAL */
+  header_t last_header_4;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign last_header_4 = last_back_4 ? back_header_4 : header_4[last_number_4];
+
+  always_ff @(posedge core_clk) begin
+    last_5.start      <= last_back_4 ? {token_4.beat - 1'b1, back_index_4} : {token_4.beat, last_index_4};
+    last_5.early      <= last_back_4 || (token_4.head && last_index_4 < token_4.lo);
+    last_5.len        <= last_header_4.len;
+    last_5.elen       <= last_header_4.elen;
+    last_5.ehdr_on    <= last_header_4.ehdr_on;
+    any_slot_5        <= |any_4 || back_any_4;
+    last_resolves_5   <= last_back_4 ? back_resolves_4 : resolves_4[last_number_4];
+    last_header_end_5 <= last_end_4;
     parked_5          <= parked_4;
     at_limit_5        <= at_limit_4;
     ends_5            <= |end_hit_4;
     carry_5           <= carry_4;
     slot_sum_5        <= slot_check_4;
-    slot_carry_5      <= slot_check_4[last_number_4];
+    slot_carry_5      <= last_sum_4;
     hcs_from_lo_5     <= hcs_from_lo_4;
-    hcs_all_5         <= hcs_all_4;
     pdu_start_5       <= pdu_start_4;
     pdu_sum_5         <= pdu_end_4;
     limit_mask_5      <= limit_mask_4;
@@ -495,7 +709,6 @@ module lane_checks
     logic [31:0] fcs;
     logic        pending;
     logic [9:0]  remaining;
-    logic        rewound;
   } residue_t;
 
   localparam logic [16*16-1:0] HCS_BEAT = hcs_matrix(BEAT_BYTES);
@@ -528,13 +741,10 @@ module lane_checks
     return result;
   endfunction
 
-  // bytes from the previous walked beat of the channel to this one: none for a rewind
-  // beat, none for a segment continuing inside the same beat, else one beat
-  function automatic logic [9:0] advance(input logic rewind, input logic head, input logic [3:0] lo,
-                                         input logic rewound);
-    if (rewind)    return 10'd0;
-    else if (head) return (rewound || lo == 4'd0) ? 10'd16 : 10'd0;
-    else           return 10'd16;
+  // bytes from the previous walked beat of the channel to this one: none for a segment
+  // continuing inside the same beat, else one beat
+  function automatic logic step_of(input logic head, input logic [3:0] lo);
+    return !head || lo == 4'd0;
   endfunction
 
   residue_t              residue_store [CONTEXTS];
@@ -543,23 +753,20 @@ module lane_checks
   logic [BEAT_BYTES-1:0] remaining_below;
   logic [9:0]            remaining_load, remaining_own;
 
-  logic                  transparent, pending, resolves_here;
+  logic                  pending, resolves_here;
   logic [ENDS-1:0]       ends_here;
   logic [15:0]           hcs_in, hcs_check;
   logic [31:0]           fcs_in, fcs_check;
 
   // how the state of the beat about to enter is loaded and advanced, decided a cycle early
-  logic load_store, step_ahead, step_plain, step_rewound, step_slot, step_own, transparent_5, keeps_5;
+  logic load_store, step_ahead, step_plain, keeps_5;
 
   always_ff @(posedge core_clk) begin
-    step_ahead    <= advance(token_2.rewind, token_2.head, token_2.lo, 1'b0) != 10'd0;
-    transparent_5 <= token_4.rewind && !(|any_4);
-    keeps_5       <= !(token_4.rewind && !(|any_4)) && !(token_4.first && (token_4.sob || token_4.gap));
-    load_store   <= token_3.first
-                 && !(token_4.valid && token_4.last && context_index(token_4) == context_index(token_3));
-    step_plain   <= step_ahead;
-    step_rewound <= advance(token_3.rewind, token_3.head, token_3.lo, 1'b1) != 10'd0;
-    step_slot    <= token_4.rewind ? advance(token_3.rewind, token_3.head, token_3.lo, 1'b1) != 10'd0 : step_ahead;
+    step_ahead <= step_of(token_2.head, token_2.lo);
+    keeps_5    <= !(token_4.first && (token_4.sob || token_4.gap));
+    load_store <= token_3.first
+               && !(token_4.valid && token_4.last && context_index(token_4) == context_index(token_3));
+    step_plain <= step_ahead;
   end
 
   // the masks of the remaining header for the beat about to enter, without waiting for the subtraction
@@ -583,11 +790,11 @@ module lane_checks
   logic [1:0][BEAT_BYTES-1:0] slot_below_5;
 
   always_ff @(posedge core_clk) begin
-    slot_end_less_5 <= header_4[last_number_4].header_end - 10'd16;
-    slot_hot_5[0]   <= remaining_hot_after(header_4[last_number_4].header_end, 1'b0);
-    slot_hot_5[1]   <= remaining_hot_after(header_4[last_number_4].header_end, 1'b1);
-    slot_below_5[0] <= remaining_below_after(header_4[last_number_4].header_end, 1'b0);
-    slot_below_5[1] <= remaining_below_after(header_4[last_number_4].header_end, 1'b1);
+    slot_end_less_5 <= last_end_4 - 10'd16;
+    slot_hot_5[0]   <= remaining_hot_after(last_end_4, 1'b0);
+    slot_hot_5[1]   <= remaining_hot_after(last_end_4, 1'b1);
+    slot_below_5[0] <= remaining_below_after(last_end_4, 1'b0);
+    slot_below_5[1] <= remaining_below_after(last_end_4, 1'b1);
   end
 
   // registered write, and a registered read a cycle ahead; a read of an entry being written
@@ -625,71 +832,65 @@ module lane_checks
   assign ahead_read     = residue_store[ahead_index];
   assign ahead          = ahead_pending ? pending_residue : ahead_read;
   assign stored         = forward ? pending_residue : read_residue;
-  assign step_own       = state_next.rewound ? step_rewound : step_plain;
   assign remaining_load = forward ? pending_residue.remaining - (step_plain ? 10'd16 : 10'd0) : read_remaining;
 
-  // a beat that holds a slot takes the remaining header of its last slot and is rewound
-  // when it is a rewind beat, so its step and masks were formed in X4
+  // a beat that holds a slot takes the remaining header of its last slot, with its step
+  // and masks formed in X4
   logic [9:0]            remaining_kept;
   logic [ENDS-1:0]       hot_own;
   logic [BEAT_BYTES-1:0] below_own;
 
   assign remaining_kept = state.remaining - (step_plain ? 10'd16 : 10'd0);
-  assign remaining_own  = any_slot_5 ? (step_slot ? slot_end_less_5 : last_header_end_5) : remaining_kept;
-  assign hot_own        = any_slot_5 ? slot_hot_5[step_slot] : remaining_hot_after(state.remaining, step_plain);
-  assign below_own      = any_slot_5 ? slot_below_5[step_slot] : remaining_below_after(state.remaining, step_plain);
+  assign remaining_own  = any_slot_5 ? (step_plain ? slot_end_less_5 : last_header_end_5) : remaining_kept;
+  assign hot_own        = any_slot_5 ? slot_hot_5[step_plain] : remaining_hot_after(state.remaining, step_plain);
+  assign below_own      = any_slot_5 ? slot_below_5[step_plain] : remaining_below_after(state.remaining, step_plain);
 
   // selects of the residue loop for the next beat, set with the state, so each residue bit
   // is one xor of gated terms
   logic steps, hcs_step, hcs_plain, hcs_run, fcs_step, fcs_plain, fcs_run, fcs_pending;
-  logic pending_load, steps_load, transparent_load, slot_load;
+  logic pending_load, slot_load;
 
-  assign pending_load     = load_store ? stored.pending : state_next.pending;
-  assign steps_load       = load_store ? step_plain : step_own;
-  assign transparent_load = token_4.rewind && !(|any_4);
-  assign slot_load        = |any_4;
+  assign pending_load = load_store ? stored.pending : state_next.pending;
+  assign slot_load    = |any_4 || back_any_4;
 
   always_ff @(posedge core_clk) begin
-    steps       <= steps_load;
-    hcs_step    <= !transparent_load && !slot_load && steps_load;
-    hcs_plain   <= transparent_load || (!slot_load && !steps_load);
-    hcs_run     <= !transparent_load && !slot_load;
-    fcs_step    <= !transparent_load && !slot_load && !pending_load && steps_load;
-    fcs_plain   <= transparent_load || (!slot_load && !pending_load && !steps_load);
-    fcs_run     <= !transparent_load && !slot_load && !pending_load;
-    fcs_pending <= !transparent_load && !slot_load && pending_load;
+    steps       <= step_plain;
+    hcs_step    <= !slot_load && step_plain;
+    hcs_plain   <= !slot_load && !step_plain;
+    hcs_run     <= !slot_load;
+    fcs_step    <= !slot_load && !pending_load && step_plain;
+    fcs_plain   <= !slot_load && !pending_load && !step_plain;
+    fcs_run     <= !slot_load && !pending_load;
+    fcs_pending <= !slot_load && pending_load;
   end
 
   // each field picks from values ready at the start of the cycle; a field nobody will
   // read is left to whatever the cheapest pick gives
   always_comb begin
-    transparent   = transparent_5;
     hcs_in        = steps ? hcs_beat_step(state.hcs) : state.hcs;
     fcs_in        = steps ? fcs_beat_step(state.fcs) : state.fcs;
     pending       = state.pending && keeps_5;
     ends_here     = pending ? remaining_hot & limit_mask_5 : '0;
     resolves_here = |ends_here;
 
-    hcs_check = hcs_in ^ hcs_tree(hcs_part_5, remaining_below & (state.rewound ? '1 : from_lo_5))
+    hcs_check = hcs_in ^ hcs_tree(hcs_part_5, remaining_below & from_lo_5)
               ^ hcs_pick(HCS_FINAL, ends_here);
     fcs_check = fcs_in ^ pdu_sum_5;
 
     state_next.hcs       = hcs_gated_step(state.hcs, hcs_step, hcs_plain)
                          ^ (slot_carry_5 & {16{any_slot_5}})
-                         ^ ((state.rewound ? hcs_all_5 : hcs_from_lo_5) & {16{hcs_run}});
+                         ^ (hcs_from_lo_5 & {16{hcs_run}});
     state_next.fcs       = fcs_gated_step(state.fcs, fcs_step, fcs_plain)
                          ^ (pdu_start_5 & {32{any_slot_5}}) ^ (pdu_sum_5 & {32{fcs_run}})
                          ^ ((fcs_tree(fcs_part_5, ~remaining_below) ^ fcs_pick(FCS_START, remaining_hot))
                             & {32{fcs_pending}});
-    state_next.pending   = transparent ? state.pending : any_slot_5 ? !last_resolves_5 : pending && !resolves_here;
-    state_next.remaining = (!transparent && any_slot_5) ? last_header_end_5 : state.remaining;
-    state_next.rewound   = !transparent && any_slot_5 && token_5.rewind;
+    state_next.pending   = any_slot_5 ? !last_resolves_5 : pending && !resolves_here;
+    state_next.remaining = any_slot_5 ? last_header_end_5 : state.remaining;
   end
 
   always_ff @(posedge core_clk) begin
     if (load_store) begin
       state           <= stored;
-      state.rewound   <= 1'b0;
       state.remaining <= remaining_load;
       remaining_hot   <= forward ? remaining_hot_after(pending_residue.remaining, step_plain) : read_hot;
       remaining_below <= forward ? remaining_below_after(pending_residue.remaining, step_plain) : read_below;
@@ -717,15 +918,24 @@ module lane_checks
     end
   end
 
+  // a header carried in from before the beat is checked in full here, and an untrusted one
+  // is judged without its hcs
+  logic back_untrusted;
+
+  assign back_untrusted = back_5.kind == KIND_UNTRUSTED;
+
   always_ff @(posedge core_clk) begin
     slots               <= slots_checked;
     last                <= last_5;
+    back_header         <= back_5;
+    back_header.hcs_ok  <= back_sum_5 == '0 || back_untrusted;
+    back_frame          <= back_last_5;
     parked              <= parked_5;
     at_limit            <= at_limit_5;
     carry               <= carry_5;
-    continuing_resolves <= resolves_here;
-    continuing_hcs      <= hcs_check;
-    continuing_ends     <= ends_5 && !transparent;
+    continuing_resolves <= back_5.present ? back_5.resolves || back_untrusted : resolves_here;
+    continuing_hcs      <= back_5.present ? (back_untrusted ? '0 : back_sum_5) : hcs_check;
+    continuing_ends     <= ends_5;
     continuing_fcs      <= fcs_check;
     lo_bytes            <= lo_bytes_5;
   end

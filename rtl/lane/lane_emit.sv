@@ -8,6 +8,8 @@ module lane_emit
   input  beat_t                  token_in,
   input  slot_t [SLOTS-1:0]      slots_in,
   input  last_t                  last_in,
+  input  slot_t                  back_header_in,
+  input  last_t                  back_frame_in,
   input  logic                   parked_in,
   input  logic                   at_limit_in,
   input  logic [POS_BITS-1:0]    carry_in,
@@ -138,6 +140,11 @@ module lane_emit
   beat_t               token_1;
   slot_t [SLOTS-1:0]   slots_1;
   last_t               last_1;
+  // lint: the check result, place and origin of the header carried in are not read here
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_t               back_1;
+  last_t               back_frame_1;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                parked_1, at_limit_1;
   logic [POS_BITS-1:0] carry_1;
   logic                continuing_resolves_1, continuing_hcs_ok_1, continuing_ends_1, crc_ok_1;
@@ -151,6 +158,8 @@ module lane_emit
   always_ff @(posedge core_clk) begin
     slots_1               <= slots_in;
     last_1                <= last_in;
+    back_1                <= back_header_in;
+    back_frame_1          <= back_frame_in;
     parked_1              <= parked_in;
     at_limit_1            <= at_limit_in;
     carry_1               <= carry_in;
@@ -171,7 +180,10 @@ module lane_emit
                              ? judge(slots_1[number].kind, slots_1[number].ends_burst, slots_1[number].hcs_ok,
                                      slots_1[number].request, token_1.enable)
                              : '0;
-    assign fails_1[number]   = slots_1[number].present && verdict_1[number].stop;
+    // the stop and the request of a start, from flags formed a stage early, so the starts
+    // after it and the packing of the requests do not wait for the verdict
+    assign fails_1[number]   = slots_1[number].present && slots_1[number].judged
+                            && (slots_1[number].stops || !slots_1[number].hcs_ok);
   end
 
   // a start counts only while no earlier start of the beat stopped the walk
@@ -225,7 +237,8 @@ module lane_emit
   end
 
   for (genvar number = 0; number < SLOTS; number++) begin : g_slot_events
-    assign slot_asks_1[number]         = counts_1[number] && verdict_1[number].request_out;
+    assign slot_asks_1[number]         = counts_1[number] && slots_1[number].judged && slots_1[number].asks
+                                      && slots_1[number].hcs_ok && token_1.enable;
     assign slot_events_1[2 * number]   = counts_1[number] && verdict_1[number].request_event;
     assign slot_events_1[2 * number + 1] = counts_1[number] && verdict_1[number].kind_event;
     assign slot_outcomes_1[2 * number]   = verdict_1[number].request_outcome;
@@ -356,13 +369,13 @@ module lane_emit
   logic                   walking_0, open_0, skip_0, parked_0;
   logic                   continuing, judged, stopped, walking_1, ended, walking_2, slots_apply;
   logic                   open_end, skip_end;
-  logic                   changed, filling, rewind_applied;
+  logic                   changed, filling, back_applied;
 
-  // sid bytes missing at the end of an earlier segment come first in this one; a frame
-  // resumed in this segment's rewind beat is missing bytes of the next segment instead
-  assign filling = token.valid && token.head && !rewind_applied && entry.missing != 2'd0;
+  // sid bytes missing at the end of an earlier segment come first in this one; a header
+  // carried in from before the beat has had its missing bytes counted in this segment
+  assign filling = token.valid && token.head && !back_applied && entry.missing != 2'd0;
 
-  always_ff @(posedge core_clk) rewind_applied <= token.valid && token.rewind && slots_apply;
+  always_ff @(posedge core_clk) back_applied <= token_1.valid && back_1.present;
 
   assign entry = state_q;
 
@@ -466,7 +479,7 @@ module lane_emit
     end
 
     // staging may be freed up to the first byte an open frame still needs
-    changed = slots_apply || (walking_2 && parks);
+    changed = slots_apply || (walking_2 && parks) || (token.valid && back_applied && walking_0);
     needed  = s.walking && s.open && !s.skip && (s.parked || s.data);
   end
 
@@ -525,16 +538,45 @@ module lane_emit
   end
 
   // state for the next beat; a channel not seen since reset starts from its segment
-  walk_state_t fresh;
+  walk_state_t fresh, loaded;
 
   always_comb begin
     fresh            = '0;
-    fresh.walked_end = {token_1.beat + BEAT_POS_BITS'(token_1.rewind), token_1.lo};
+    fresh.walked_end = {token_1.beat, token_1.lo};
   end
 
+  assign loaded = load_store ? (load_known ? stored : fresh) : s;
+
+  // a header carried in from the six bytes before the beat opens its frame as the beat
+  // enters, as if it had been a slot of the beat before
+  passed_t back_passed_1;
+  logic    back_untrusted_1;
+
+  assign back_passed_1    = passed(back_1.kind, back_1.ends_burst);
+  assign back_untrusted_1 = back_1.kind == KIND_UNTRUSTED;
+
   always_ff @(posedge core_clk) begin
-    if (load_store) state_q <= load_known ? stored : fresh;
-    else                          state_q <= s;
+    state_q <= loaded;
+    if (back_1.present) begin
+      state_q.open           <= 1'b1;
+      state_q.skip           <= 1'b0;
+      state_q.parked         <= 1'b0;
+      state_q.data           <= back_1.kind == KIND_DATA;
+      state_q.header_event   <= back_untrusted_1 || back_passed_1.event_due;
+      state_q.header_outcome <= back_untrusted_1 ? OUTCOME_UNSUPPORTED : back_passed_1.outcome;
+      state_q.header_skips   <= !back_untrusted_1 && back_passed_1.skip;
+      state_q.header_stops   <= back_untrusted_1 || back_passed_1.stop;
+      state_q.request        <= !back_untrusted_1 && back_1.request;
+      state_q.bytes          <= back_1.bytes;
+      state_q.amount         <= back_1.amount;
+      state_q.request_sid    <= back_1.request_sid;
+      state_q.missing        <= back_1.missing;
+      state_q.start          <= back_frame_1.start;
+      state_q.sid            <= loaded.last_sid;
+      state_q.len            <= back_frame_1.len;
+      state_q.elen           <= back_frame_1.elen;
+      state_q.ehdr_on        <= back_frame_1.ehdr_on;
+    end
   end
 
   // ---- releases (own context of two flags, same read and write rule)

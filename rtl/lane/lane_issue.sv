@@ -27,7 +27,6 @@ module lane_issue
     logic [SID_BITS-1:0]      sid;
     logic                     sob, eob, gap;
     logic                     enable;
-    logic                     rewind;
     logic [3:0]               lo;
     logic [BEAT_POS_BITS-1:0] first_beat;
     logic [4:0]               last_end;
@@ -49,15 +48,12 @@ module lane_issue
     entry.eob        = segment.eob;
     entry.gap        = segment.gap;
     entry.enable     = enable;
-    // a segment that continues its burst and starts in the first six bytes of a beat
-    // may resume a header parked in the beat before it
-    entry.rewind     = !segment.sob && !segment.gap && segment.start[3:0] < 4'd6;
     entry.lo         = segment.start[3:0];
     entry.first_beat = segment.start[POS_BITS-1:4];
     entry.last_end   = {1'b0, span[3:0]} + 5'd1;
-    entry.cycles     = segment.marker ? 5'd0 : 5'(span[8:4]) + 5'd1 + 5'(entry.rewind);
-    entry.within_two = !segment.marker && span[8:4] + 5'(entry.rewind) < 5'd2;
-    entry.one_cycle  = !segment.marker && span[8:4] == '0 && !entry.rewind;
+    entry.cycles     = segment.marker ? 5'd0 : 5'(span[8:4]) + 5'd1;
+    entry.within_two = !segment.marker && span[8:4] < 5'd2;
+    entry.one_cycle  = !segment.marker && span[8:4] == '0;
     return entry;
   endfunction
 
@@ -86,9 +82,7 @@ module lane_issue
   assign incoming = prepared[segment_ready[1]];
 
   // ---- beat stage
-  logic                     rewinding;
   logic                     at_head;
-  logic                     rewound;
   logic                     marker_pending;
   logic                     flushing;
   logic                     link;
@@ -116,7 +110,6 @@ module lane_issue
       read_slot      <= 1'b0;
       prefer         <= 1'b0;
       left           <= '0;
-      rewinding      <= 1'b0;
       marker_pending <= 1'b0;
       flushing       <= 1'b0;
     end else begin
@@ -125,11 +118,9 @@ module lane_issue
       if (pop)    read_slot  <= !read_slot;
       if (taking) prefer <= !take_link;
 
-      rewinding      <= 1'b0;
       marker_pending <= 1'b0;
       if (pop) begin
         left           <= head.cycles;
-        rewinding      <= head.rewind;
         marker_pending <= head.marker;
       end else if (active) begin
         left <= left - 1'b1;
@@ -144,7 +135,7 @@ module lane_issue
   always_ff @(posedge core_clk) begin
     if (taking) queued[write_slot] <= incoming;
 
-    if (active && !rewinding) begin
+    if (active) begin
       beat    <= beat + 1'b1;
       at_head <= 1'b0;
     end
@@ -160,7 +151,6 @@ module lane_issue
       beat     <= head.first_beat;
       last_end <= head.last_end;
       at_head  <= 1'b1;
-      rewound  <= head.rewind;
     end
   end
 
@@ -205,13 +195,12 @@ module lane_issue
     issuing.link   = link;
     if (active) begin
       issuing.valid   = 1'b1;
-      issuing.rewind  = rewinding;
-      issuing.head    = at_head && !rewinding;
+      issuing.head    = at_head;
       issuing.channel = channel;
-      issuing.beat    = rewinding ? beat - 1'b1 : beat;
-      issuing.first   = rewinding || (at_head && !rewound);
+      issuing.beat    = beat;
+      issuing.first   = at_head;
       issuing.last    = at_last;
-      issuing.lo      = (at_head || rewinding) ? lo : 4'd0;
+      issuing.lo      = at_head ? lo : 4'd0;
       issuing.hi      = at_last ? last_end : 5'd16;
       issuing.sob     = sob;
       issuing.eob     = eob;
@@ -227,7 +216,7 @@ module lane_issue
       read_en <= '0;
     end else begin
       issued  <= issuing;
-      read_en <= {active && !rewinding && link, active && !rewinding && !link};
+      read_en <= {active && link, active && !link};
     end
   end
 

@@ -7,19 +7,18 @@ package lane_pkg;
   localparam int WINDOW   = BEAT_BYTES + AHEAD;
   localparam int ENDS     = BEAT_BYTES + 1;
   localparam int SLOTS    = 3;
+  localparam int BACK     = 6;
+  localparam int SPOTS    = BACK + BEAT_BYTES;
   localparam int CONTEXTS = 2 * CHANNELS_PER_LINK;
   localparam int SOURCES  = 11;
 
   localparam logic [15:0] HCS_POLY = 16'h8408;
   localparam logic [31:0] FCS_POLY = 32'hEDB88320;
 
-  // one walked beat, or a flush marker in its own slot. A segment starting in the first
-  // six bytes of a beat is walked from a rewind beat built from the kept tail, so a
-  // header parked in the beat before is walked without a staging read.
+  // one walked beat, or a flush marker in its own slot
   typedef struct packed {
     logic                     valid;
     logic                     marker;
-    logic                     rewind;
     logic                     head;
     logic                     link;
     logic [2:0]               channel;
@@ -52,6 +51,9 @@ package lane_pkg;
     logic                ends_burst;
     logic                resolves;
     logic                hcs_ok;
+    logic                judged;
+    logic                stops;
+    logic                asks;
     logic                request;
     logic                bytes;
     logic [15:0]         amount;

@@ -51,72 +51,92 @@ module splitter_lane
   beat_t                                 window_token;
   logic [WINDOW-1:0][7:0]                window_bytes;
   logic [WINDOW-1:0]                     window_present;
+  logic [BACK-1:0][7:0]                  window_back;
+  logic [BACK-1:0]                       window_back_present;
   logic [BEAT_BYTES-1:0]                 startable;
   logic [BEAT_BYTES-1:0][BEAT_BYTES-1:0] follows;
   logic [BEAT_BYTES-1:0][POS_BITS-1:0]   exit_position;
-  logic [BEAT_BYTES-1:0]                 exit_at_limit;
-  logic [BEAT_BYTES-1:0]                 exit_parked;
-  logic [BEAT_BYTES-1:0]                 exit_near;
-  logic [BEAT_BYTES-1:0]                 exit_lands;
+  logic [BEAT_BYTES-1:0]                 exit_at_limit, exit_parked, exit_near;
+  logic [BEAT_BYTES-1:0][BACK-1:0]       exit_back;
+  logic [BACK-1:0]                       first_startable, first_near;
+  logic [BACK-1:0][POS_BITS-1:0]         first_position;
+  logic                                  convert;
 
   lane_window capture (
     .core_clk, .core_reset,
     .issued, .read_data, .read_valid,
     .token(window_token), .window(window_bytes), .present(window_present),
-    .startable, .follows, .exit_position, .exit_at_limit, .exit_parked,
-    .exit_near, .exit_lands
+    .back(window_back), .back_present(window_back_present),
+    .startable, .follows, .exit_position, .exit_at_limit, .exit_parked, .exit_near, .exit_back,
+    .back_startable(first_startable), .back_position(first_position), .back_near(first_near),
+    .convert
   );
 
   // successors of successors
-  beat_t                                 table_token;
+  beat_t                                 table_token, ahead_token;
   logic [WINDOW-1:0][7:0]                table_bytes;
   logic [WINDOW-1:0]                     table_present;
+  logic [BACK-1:0][7:0]                  table_back;
+  logic [BACK-1:0]                       table_back_present;
   logic [BEAT_BYTES-1:0]                 table_startable;
   logic [BEAT_BYTES-1:0][BEAT_BYTES-1:0] second, third;
   logic [BEAT_BYTES-1:0][POS_BITS-1:0]   carry_position;
   logic [BEAT_BYTES-1:0][BEAT_BYTES-1:0] carry_spot;
-  logic [BEAT_BYTES-1:0]                 carry_near;
-  logic [BEAT_BYTES-1:0]                 carry_at_limit;
-  logic [BEAT_BYTES-1:0]                 carry_parked;
-  logic [BEAT_BYTES-1:0]                 carry_lands;
+  logic [BEAT_BYTES-1:0]                 carry_near, carry_at_limit, carry_parked;
+  logic [BEAT_BYTES-1:0][BACK-1:0]       carry_back;
+  logic                                  converted;
+  logic [BACK-1:0]                       back_startable, back_near;
+  logic [BACK-1:0][POS_BITS-1:0]         back_position;
+  logic [BACK-1:0][BEAT_BYTES-1:0]       back_spot;
   logic                                  load_own, load_store, load_start;
 
   lane_successor compose (
     .core_clk, .core_reset,
     .token_in(window_token), .window_in(window_bytes), .present_in(window_present),
+    .back_in(window_back), .back_present_in(window_back_present),
     .startable_in(startable), .follows_in(follows), .exit_position_in(exit_position),
-    .exit_at_limit_in(exit_at_limit), .exit_parked_in(exit_parked),
-    .exit_near_in(exit_near), .exit_lands_in(exit_lands),
-    .token(table_token), .window(table_bytes), .present(table_present), .startable(table_startable),
-    .second, .third,
-    .carry(carry_position), .carry_spot, .carry_near, .carry_at_limit, .carry_parked, .carry_lands,
+    .exit_at_limit_in(exit_at_limit), .exit_parked_in(exit_parked), .exit_near_in(exit_near),
+    .exit_back_in(exit_back), .back_startable_in(first_startable), .back_position_in(first_position),
+    .back_near_in(first_near), .convert_in(convert),
+    .token(table_token), .token_ahead(ahead_token), .window(table_bytes), .present(table_present),
+    .back(table_back), .back_present(table_back_present), .startable(table_startable),
+    .second, .third, .carry(carry_position), .carry_spot, .carry_near, .carry_at_limit, .carry_parked,
+    .carry_back, .converted, .back_startable, .back_position, .back_spot, .back_near,
     .load_own, .load_store, .load_start
   );
 
   // the walk
   beat_t                            walk_token;
   logic [SLOTS-1:0][BEAT_BYTES-1:0] slot;
+  logic [BACK-1:0]                  back_slot;
   logic                             walk_parked, walk_at_limit;
   logic [ENDS-1:0]                  end_spot;
   logic [POS_BITS-1:0]              carry_out;
   logic [WINDOW-1:0][7:0]           walk_bytes;
   logic [WINDOW-1:0]                walk_present;
+  logic [BACK-1:0][7:0]             walk_back;
+  logic [BACK-1:0]                  walk_back_present;
 
   lane_walk walk (
     .core_clk, .core_reset,
-    .token_in(table_token), .window_in(table_bytes), .present_in(table_present),
+    .token_ahead(ahead_token), .token_in(table_token), .window_in(table_bytes), .present_in(table_present),
+    .back_in(table_back), .back_present_in(table_back_present),
     .startable_in(table_startable), .second_in(second), .third_in(third),
     .carry_in(carry_position), .carry_spot_in(carry_spot), .carry_near_in(carry_near),
-    .carry_at_limit_in(carry_at_limit), .carry_parked_in(carry_parked), .carry_lands_in(carry_lands),
+    .carry_at_limit_in(carry_at_limit), .carry_parked_in(carry_parked), .carry_back_in(carry_back),
+    .converted_in(converted), .back_startable_in(back_startable), .back_position_in(back_position),
+    .back_spot_in(back_spot), .back_near_in(back_near),
     .load_own, .load_store, .load_start,
-    .token(walk_token), .slot, .parked(walk_parked), .at_limit(walk_at_limit), .end_spot,
-    .carry_out, .window(walk_bytes), .present(walk_present)
+    .token(walk_token), .slot, .back_slot, .parked(walk_parked), .at_limit(walk_at_limit), .end_spot,
+    .carry_out, .window(walk_bytes), .present(walk_present), .back(walk_back), .back_present(walk_back_present)
   );
 
   // check sequences
   beat_t               check_token;
   slot_t [SLOTS-1:0]   slots;
   last_t               last;
+  slot_t               back_header;
+  last_t               back_frame;
   logic                check_parked, check_at_limit;
   logic [POS_BITS-1:0] check_carry;
   logic                continuing_resolves, continuing_ends;
@@ -126,11 +146,12 @@ module splitter_lane
 
   lane_checks checks (
     .core_clk, .core_reset,
-    .token_in(walk_token), .slot_in(slot), .parked_in(walk_parked), .at_limit_in(walk_at_limit),
-    .end_spot_in(end_spot), .carry_in(carry_out), .window_in(walk_bytes), .present_in(walk_present),
-    .token(check_token), .slots, .last, .parked(check_parked), .at_limit(check_at_limit),
-    .carry(check_carry), .continuing_resolves, .continuing_hcs, .continuing_ends, .continuing_fcs,
-    .lo_bytes(check_lo_bytes)
+    .token_in(walk_token), .slot_in(slot), .back_slot_in(back_slot), .parked_in(walk_parked),
+    .at_limit_in(walk_at_limit), .end_spot_in(end_spot), .carry_in(carry_out),
+    .window_in(walk_bytes), .present_in(walk_present), .back_in(walk_back), .back_present_in(walk_back_present),
+    .token(check_token), .slots, .last, .back_header, .back_frame, .parked(check_parked),
+    .at_limit(check_at_limit), .carry(check_carry), .continuing_resolves, .continuing_hcs, .continuing_ends,
+    .continuing_fcs, .lo_bytes(check_lo_bytes)
   );
 
   // descriptors, requests, rows of outcomes and the flush
@@ -146,7 +167,8 @@ module splitter_lane
 
   lane_emit emit (
     .core_clk, .core_reset,
-    .token_in(check_token), .slots_in(slots), .last_in(last), .parked_in(check_parked),
+    .token_in(check_token), .slots_in(slots), .last_in(last), .back_header_in(back_header),
+    .back_frame_in(back_frame), .parked_in(check_parked),
     .at_limit_in(check_at_limit), .carry_in(check_carry),
     .continuing_resolves_in(continuing_resolves), .continuing_hcs_in(continuing_hcs),
     .continuing_ends_in(continuing_ends), .continuing_fcs_in(continuing_fcs), .lo_bytes_in(check_lo_bytes),

@@ -1,7 +1,7 @@
 module request_queue
   import splitter_pkg::*;
 #(
-  parameter int MINIMUM_FREE = 104
+  parameter int MINIMUM_FREE = 106
 ) (
   input  logic                 clk,
   input  logic                 reset,

@@ -314,7 +314,7 @@ module tb_splitter_lane;
   end
 
   // requests that leave while the request flag is high
-  localparam int REQUEST_ROOM = 128 - 27;
+  localparam int REQUEST_ROOM = 128 - 25;
   bit counting = 1'b0;
   int late_requests = 0;
 
@@ -347,12 +347,12 @@ module tb_splitter_lane;
   end
 
   // how often the harder paths were taken
-  int rewind_resumes = 0, mid_beat_resumes = 0, walk_bypasses = 0, sid_fills = 0, parks = 0;
+  int back_resumes = 0, mid_beat_resumes = 0, walk_bypasses = 0, sid_fills = 0, parks = 0;
   int rows_waiting = 0, residue_forwards = 0;
 
   always @(posedge core_clk) begin
-    if (dut.checks.token_5.valid && dut.checks.token_5.rewind && dut.checks.any_slot_5) rewind_resumes++;
-    if (dut.emit.token.valid && dut.emit.token.head && !dut.emit.token.rewind && dut.emit.state_q.parked
+    if (dut.checks.token_5.valid && dut.checks.back_5.present) back_resumes++;
+    if (dut.emit.token.valid && dut.emit.token.head && dut.emit.state_q.parked
         && dut.emit.plan.present) mid_beat_resumes++;
     if (dut.walk.token_in.first && !dut.walk.token_in.sob && dut.walk.load_own) walk_bypasses++;
     if (dut.emit.token.valid && dut.emit.token.head && dut.emit.state_q.walking && dut.emit.state_q.open
@@ -633,7 +633,7 @@ module tb_splitter_lane;
         fail($sformatf("six-byte segments taken %0d cycles apart", taken_at[index] - taken_at[index - 1]));
 
     // 0.3 again: one link alone, so segments of the channel follow each other directly and the
-    // walk state passes through the bypass, twice into a rewind beat
+    // walk state passes through the bypass, twice into a header parked before the next beat
     for (int number = 0; number < 16; number++) begin
       if (((write_position[0][3] + 6 * number) & 15) == 14) begin
         for (int index = 0; index < number; index++) begin
@@ -856,13 +856,13 @@ module tb_splitter_lane;
     if (flushes[0] != 0 || flushes[1] != 1) fail($sformatf("flush_done pulses %0d %0d", flushes[0], flushes[1]));
 
     $display("%0d deliveries, %0d requests checked", delivered_count, request_count);
-    $display("%0d parks, %0d resumed from a rewind beat, %0d inside a beat, %0d sid fills, %0d walk bypasses",
-             parks, rewind_resumes, mid_beat_resumes, sid_fills, walk_bypasses);
+    $display("%0d parks, %0d resumed from before the beat, %0d inside a beat, %0d sid fills, %0d walk bypasses",
+             parks, back_resumes, mid_beat_resumes, sid_fills, walk_bypasses);
     $display("at most %0d rows of outcomes waiting, %0d residues taken from the registered write",
              rows_waiting, residue_forwards);
     $display("%0d requests left after the request flag rose, room %0d", late_requests, REQUEST_ROOM);
     $display("%0d error places marked", marked_errors);
-    if (rewind_resumes < 3 || mid_beat_resumes < 2 || sid_fills < 2 || walk_bypasses < 6 || residue_forwards < 2
+    if (back_resumes < 3 || mid_beat_resumes < 2 || sid_fills < 2 || walk_bypasses < 6 || residue_forwards < 2
         || marked_errors < 1)
       fail("a park, resume or bypass path was not exercised");
     if (trace != 0) $fclose(trace);

@@ -5,7 +5,7 @@ module tb_lane_model;
   localparam int POSITIONS = 1 << POS_BITS;
   localparam int BEATS = 1 << BEAT_POS_BITS;
   localparam int DESC_SLACK = 32;
-  localparam int REQUEST_SLACK = 104;
+  localparam int REQUEST_SLACK = 106;
   localparam int DESC_CAPACITY = 64;
   localparam int REQUEST_CAPACITY = 128;
   localparam int QUEUE_DEPTH = 8;
