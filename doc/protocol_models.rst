@@ -197,9 +197,9 @@ segment to the next, each with the read, write and forwarding of the RTL.
 Link 0 carries channels 0 and 1 and link 1 carries channel 0. Staging may
 offer a descriptor on a link in any cycle while the link does not wait for a
 flush, and holds ``segment_valid`` until the port takes it. A segment walks 1
-to 3 beats, and a segment of 2 or 3 beats may start with a rewind beat. The queue
-room flags and the event backlog together form one free input, ``hold``,
-which may be high in any cycle.
+to 3 beats, one for each staging beat it touches, and its first beat is its
+head beat. The queue room flags and the event backlog together form one free
+input, ``hold``, which may be high in any cycle.
 
 No stage behind T stalls, so every store sees the same stream of tokens,
 shifted in time, and the stages between two stores carry nothing that either
@@ -223,15 +223,17 @@ tokens: the beat that T issues and three registers behind it.
    ======== ================ ======================= ===================== ====================================
    Store    Module           Read                    Write                 Forwarding
    ======== ================ ======================= ===================== ====================================
-   tail     ``lane_window``  in C by the first beat, direct, at the end of none
-                             and again by the head   the cycle the last
-                             beat after a rewind     beat is in C
-                             beat
-   walk     ``lane_walk``    in D                    registered, lands a   a read of the entry being written
-                                                     cycle after the last  takes the registered value; a
-                                                     beat leaves W         segment that directly follows takes
-                                                                           W's output (``load_own``, decided in
-                                                                           B)
+   tail     ``lane_window``  in C by the first beat  direct, at the end of none
+                                                     the cycle the last
+                                                     beat is in C
+   walk     ``lane_walk``    in D, and the parked    registered for both,  a read in D of the entry being
+                             place (``back_store``)  lands a cycle after   written takes the registered value.
+                             in B into a register    the last beat leaves  The read in B takes W's write of the
+                             (``stored_back``) used  W                     cycle (``written_back``), and
+                             in D                                          otherwise the registered write
+                                                                           (``pending_back``). A segment that
+                                                                           directly follows takes W's output
+                                                                           (``load_own``, decided in B).
    residue  ``lane_checks``  in X3 into a register,  registered            the read in X3 takes the registered
                              used in X4                                    value (``ahead_pending``), X4 takes
                                                                            a write-back of the cycle between
@@ -243,6 +245,15 @@ tokens: the beat that T issues and three registers behind it.
                                                                            known loads the fresh value.
    release  ``lane_emit``    in Z2                   direct                the bypass from Z3
    ======== ================ ======================= ===================== ====================================
+
+The parked place is read a cycle ahead so that the walk's load starts from a
+register. When one idle cycle or one beat of another segment separates two
+segments of a channel, that read in B meets the first segment's write-back
+while its last beat is still in W, so it takes W's output as well as the
+registered write. The model keeps the parked place as a value of its own,
+written with the walk context, and checks it at every load from the store. A
+segment that directly follows takes the parked place from W with the rest of
+the walk context, so that bypass is checked once, as the walk's.
 
 The flush starts in the cycle after the marker is in Z3. In each of the
 following cycles the state store reads one channel of the link through its
@@ -288,14 +299,14 @@ and tail stores are never cleared, so their checks compare counts alone.
 
 Three configurations must pass. The default has ``hold`` free and starts
 channel 0 of link 0 unwritten, and the others as if a segment had been
-written once, which keeps the run to 0.9 million states. ``UNWRITTEN=1``
+written once, which keeps the run to 0.5 million states. ``UNWRITTEN=1``
 starts every channel unwritten, so each channel's first segment loads the
 state store's fresh value. ``DRAIN_CHECK=1`` adds the liveness proof. The
-last two tie ``hold`` low. With ``hold`` free they also pass, in 145 s (2.5
-million states) and 185 s (0.9 million states) on the shared machine, too
-close to the limit. With ``hold`` low the queue never holds two descriptors
-(probe 7 passes after 0.6 million states), so its second entry is only used
-behind a rising flag, as the lane document describes.
+last two tie ``hold`` low. With ``hold`` free they also pass, in 57 s (1.5
+million states) and 68 s (0.5 million states) on the shared machine. With
+``hold`` low the queue never holds two descriptors (probe 7 passes after 0.3
+million states), so its second entry is only used behind a rising flag, as
+the lane document describes.
 
 The model leaves out the following. Every segment continues its burst, so
 the walk's load of its own start for a start of burst, and the restart of
@@ -342,6 +353,10 @@ described above.
                                                                   violated
    14         ready whenever T's segment nearly ends, whatever    segment queue overflow
               the queue holds
+   15         parked place read in B ignores W's write            back read missed the last
+                                                                  completed write
+   16         parked place read in B ignores the registered       back read missed the last
+              write                                               completed write
    ========== =================================================== ================================
 
 Mutant 12 shows why T holds during the flush. The flush owns the state
@@ -358,7 +373,7 @@ The probes state that a collision never happens, and each must fail:
 6. a one-beat segment hands its walk context on,
 7. the segment queue holds two descriptors,
 8. a marker directly follows its link's last beat,
-9. the head beat of a rewind segment reads the tail store.
+9. the parked place read in B takes W's write of the cycle.
 
 The model finds no fault in the lane RTL's context handling.
 
@@ -561,18 +576,17 @@ clock.
    ====================================== ================================ ==================== =========== =======
    Run                                    Fault or question                Result               States      Time
    ====================================== ================================ ==================== =========== =======
-   lane_stores                            none                             pass                 882,950     48 s
-   UNWRITTEN=1 HOLD=0                     every channel starts unwritten   pass                 1,645,732   74 s
-   DRAIN_CHECK=1 HOLD=0                   liveness                         pass                 575,002     97 s
-   MUTANT=1 to 12 and 14                  see Context store model mutants  the expected         4,328 to    0.1 to
-                                                                           message each         63,579      1.7 s
-   MUTANT=13                              T stays held after the flush     deadlock             451,736     24 s
-   MUTANT=13 DRAIN_CHECK=1 HOLD=0         T stays held after the flush,    the lane drains      261,662     57 s
+   lane_stores                            none                             pass                 533,630     20.7 s
+   UNWRITTEN=1 HOLD=0                     every channel starts unwritten   pass                 903,788     27.7 s
+   DRAIN_CHECK=1 HOLD=0                   liveness                         pass                 322,332     35.5 s
+   MUTANT=1 to 12 and 14 to 16            see Context store model mutants  the expected         2,745 to    0.0 to
+                                                                           message each         34,207      0.7 s
+   MUTANT=13                              T stays held after the flush     deadlock             247,351     8.2 s
+   MUTANT=13 DRAIN_CHECK=1 HOLD=0         T stays held after the flush,    the lane drains      149,890     23.1 s
    MAX_BEATS=2, no deadlock detection     segments of 1 or 2 beats         violated
-   PROBE=1 to 9                           see Context store model          each probe reached   2,573 to    0.0 to
-                                                                                                22,322      0.7 s
+   PROBE=1 to 9                           see Context store model          each probe reached   60 to       0.0 to
+                                                                                                12,719      0.2 s
    ====================================== ================================ ==================== =========== =======
 
 Each context store model run also spends about 11 s compiling the generated
-C. The whole target takes about 18 minutes, 12 of them for the context store
-model.
+C. The whole target took 629 s on a 15-core machine.

@@ -711,8 +711,8 @@ cells, and the router did not converge before the runs were stopped
 (``runs/pnr_closure.rst``, trial runs of the head-beat walk), so the rewind
 beat stays.
 
-Runs 46 to 50: the parked header's first hop, not kept
-------------------------------------------------------
+Runs 46 to 50: the parked header's first hop
+--------------------------------------------
 
 Runs 46 to 50 time the lane that removes the rewind beat at a smaller cost
 than runs 41 to 45. The six positions before a head beat get their first hop
@@ -726,8 +726,7 @@ beat are those of runs 41 to 45. The lane passes all 29 lane cases and the
 bad-expectation check, ``rate_line_1``, ``rate_replay_1`` and
 ``rate_parked_1`` at 1.000 beats a cycle, the smoke testbench (with a
 segment added that takes the first of the three ways), its four-state
-replay and 25 of 25 planted faults. Its RTL is kept on the branch
-``lane-back-hop`` (commit 8e44df9), not on main.
+replay and 25 of 25 planted faults. Its RTL is commit 8e44df9.
 
 .. table:: core_clk out of context (MHz), eight seeds, and cells after packing
 
@@ -767,8 +766,8 @@ DPR16X4 against 13,389, 545, 11,011 and 166 for run 40, and 17,577 cells
 after packing against 15,989 (1,588 more, 10%; runs 41 to 45 added 5,005).
 
 Inside the whole design it filled 77% of the logic cells and met every
-clock on one seed of four (``runs/pnr_closure.rst``, fourteenth run), so
-the rewind beat stays.
+clock on one seed of four (``runs/pnr_closure.rst``, fourteenth run). Runs 51
+and 52 take it on.
 
 Not checked
 -----------

@@ -27,22 +27,21 @@ type
   position_t : 1..3;
   value_t : 0..GARBAGE;
   kind_t : enum { EMPTY, BEAT, MARKER };
-  store_id_t : enum { TAIL, WALK, RESIDUE, STATE, RELEASE };
+  store_id_t : enum { TAIL, WALK, BACK, RESIDUE, STATE, RELEASE };
 
-  -- the channel and the rewind flag of a queued segment are chosen when T takes it
+  -- the channel of a queued segment is chosen when T takes it
   desc_t : record
     marker : boolean;
     link : link_t;
     beats : beats_t;
   end;
 
-  -- expected is a ghost field of the first and head beats
+  -- expected is a ghost field of a segment's first beat
   token_t : record
     kind : kind_t;
     link : link_t;
     channel : chan_t;
     first : boolean;
-    head : boolean;
     last : boolean;
     expected : value_t;
   end;
@@ -86,9 +85,7 @@ var
 
   -- T: beat issue
   left : left_t;
-  rewinding : boolean;
   at_head : boolean;
-  rewound : boolean;
   marker_pending : boolean;
   held : boolean;
   issue_link : link_t;
@@ -103,6 +100,7 @@ var
 
   tail : context_t;
   walk : context_t;
+  back : context_t;
   residue : context_t;
   state : context_t;
   release : context_t;
@@ -110,6 +108,7 @@ var
   walk_load_store : boolean;
   walk_load_own : boolean;
   walk_late : write_t;
+  back_read : value_t;
 
   residue_load : boolean;
   residue_forward : boolean;
@@ -244,6 +243,7 @@ begin
     switch s
       case TAIL: error "tail: segment started from the wrong context";
       case WALK: error "walk: segment started from the wrong context";
+      case BACK: error "back: segment started from the wrong context";
       case RESIDUE: error "residue: segment started from the wrong context";
       case STATE: error "state: segment started from the wrong context";
       case RELEASE: error "release: segment started from the wrong context";
@@ -257,6 +257,7 @@ begin
     switch s
       case TAIL: error "tail read missed the last completed write";
       case WALK: error "walk read missed the last completed write";
+      case BACK: error "back read missed the last completed write";
       case RESIDUE: error "residue read missed the last completed write";
       case STATE: error "state read missed the last completed write";
       case RELEASE: error "release read missed the last completed write";
@@ -323,10 +324,12 @@ procedure shift_all(l : link_t; c : chan_t; n : beats_t);
 begin
   shift_context(tail, l, c, n, pipe[3]);
   shift_context(walk, l, c, n, pipe[3]);
+  shift_context(back, l, c, n, pipe[3]);
   shift_context(residue, l, c, n, pipe[3]);
   shift_context(state, l, c, n, pipe[2]);
   shift_context(release, l, c, n, pipe[3]);
   if hits(walk_late, l, c) then shift(walk_late.value, n); endif;
+  if is_of(pipe[2], l, c) then shift(back_read, n); endif;
   if is_of(pipe[2], l, c) then shift(residue_read, n); endif;
   shift(fresh[l][c], n);
   for p : position_t do
@@ -366,7 +369,7 @@ function idle() : boolean;
 begin
   return !offered[0] & !offered[1] & count = 0 & left = 0 & !marker_pending & !held
        & pipe[1].kind = EMPTY & pipe[2].kind = EMPTY & pipe[3].kind = EMPTY
-       & !walk.pending.valid & !residue.pending.valid & !state.pending.valid
+       & !walk.pending.valid & !back.pending.valid & !residue.pending.valid & !state.pending.valid
        & !flushing & !flush_complete & !waiting[0] & !waiting[1];
 end;
 
@@ -386,9 +389,7 @@ begin
   count := 0;
 
   left := 0;
-  rewinding := false;
   undefine at_head;
-  undefine rewound;
   marker_pending := false;
   held := false;
   undefine issue_link;
@@ -399,6 +400,7 @@ begin
 
   reset_context(tail, 0);
   reset_context(walk, 0);
+  reset_context(back, 0);
   reset_context(residue, 0);
   reset_context(state, GARBAGE);
   if UNWRITTEN = 0 then
@@ -417,6 +419,7 @@ begin
   walk_load_store := false;
   walk_load_own := true;
   no_write(walk_late);
+  undefine back_read;
 
   residue_load := false;
   residue_forward := false;
@@ -459,16 +462,14 @@ begin
   return count != 0 & !marker_pending & !held & !hold & left <= 1;
 end;
 
--- hold, the descriptor the port takes, and the channel and rewind flag of the segment T
--- takes; link 1 carries channel 0 only
-ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : chan_t; rewind_in : boolean do
+-- hold, the descriptor the port takes, and the channel of the segment T takes; link 1
+-- carries channel 0 only
+ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : chan_t do
   rule "clock"
     (HOLD = 1 | !hold)
     & (!marker_in | beats_in = 1)
     & (taking_now() | (!marker_in & beats_in = 1))
-    & (popping(hold) & !queued[0].marker
-       ? (!rewind_in | queued[0].beats > 1) & (queued[0].link = 0 | channel_in = 0)
-       : (channel_in = 0 & !rewind_in))
+    & (popping(hold) & !queued[0].marker ? (queued[0].link = 0 | channel_in = 0) : channel_in = 0)
   ==>
   var
     t0 : token_t;
@@ -486,6 +487,7 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
     cleared : value_t;
     next_state : value_t;
     next_read : value_t;
+    next_back : value_t;
     handed_on : boolean;
     was_flushing : boolean;
     was_complete : boolean;
@@ -518,10 +520,9 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
       issue.kind := BEAT;
       issue.link := issue_link;
       issue.channel := issue_channel;
-      issue.first := rewinding | (at_head & !rewound);
-      issue.head := at_head & !rewinding;
+      issue.first := at_head;
       issue.last := left = 1;
-      if issue.first | issue.head then issue.expected := start; endif;
+      if issue.first then issue.expected := start; endif;
     endif;
     t0 := issue;
     t1 := pipe[1];
@@ -539,13 +540,7 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
     if t3.kind = BEAT then
       l := t3.link;
       c := t3.channel;
-      if t3.first then
-        load_read(TAIL, tail, l, c, tail.store[l][c], t3.expected);
-      elsif t3.head then
-        assert PROBE != 9 "probe 9: a rewind segment's head beat reads the tail store";
-        check_data(TAIL, tail, l, c, tail.store[l][c]);
-        check_start(TAIL, tail.store[l][c], t3.expected);
-      endif;
+      if t3.first then load_read(TAIL, tail, l, c, tail.store[l][c], t3.expected); endif;
 
       -- the tail written is the segment's own data, which the ghost count follows
       if t3.first then out := stepped(t3.expected % COUNTS); else out := stepped(tail.state); endif;
@@ -580,6 +575,8 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
             got := walk.store[l][c];
           endif;
           load_read(WALK, walk, l, c, got, t2.expected);
+          check_data(BACK, back, l, c, back_read);
+          check_start(BACK, back_read, t2.expected);
           next_state := got;
         elsif walk_load_own then
           check_bypass(WALK, walk, t3, l, c);
@@ -595,7 +592,24 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
       endif;
     endif;
 
-    if is_last(t3) then write_back(walk, t3.link, t3.channel, out, handed_on); endif;
+    if is_last(t3) then
+      write_back(walk, t3.link, t3.channel, out, handed_on);
+      write_back(back, t3.link, t3.channel, out, false);
+    endif;
+
+    -- the parked place is read a cycle ahead, for the first beat now in B, and takes a
+    -- write of the same channel from W or from the register
+    undefine next_back;
+    if is_first(t1) then
+      if is_last(t3) & same(t3, t1) & MUTANT != 15 then
+        assert PROBE != 9 "probe 9: a parked place read ahead takes the write of the cycle";
+        next_back := out;
+      elsif hits(back.pending, t1.link, t1.channel) & MUTANT != 16 then
+        next_back := back.pending.value;
+      else
+        next_back := back.store[t1.link][t1.channel];
+      endif;
+    endif;
 
     -- the registered write lands at the end of the next cycle
     if MUTANT = 2 then
@@ -604,8 +618,11 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
     elsif walk.pending.valid then
       walk.store[walk.pending.link][walk.pending.channel] := walk.pending.value;
     endif;
+    if back.pending.valid then back.store[back.pending.link][back.pending.channel] := back.pending.value; endif;
     if is_last(t3) then put_write(walk.pending, t3.link, t3.channel, out); else no_write(walk.pending); endif;
+    if is_last(t3) then put_write(back.pending, t3.link, t3.channel, out); else no_write(back.pending); endif;
     move(walk.state, next_state);
+    move(back_read, next_back);
 
     -- how the beat now in B will load, decided with its predecessor in D
     walk_load_store := is_first(t1) & !(is_last(t2) & same(t2, t1) & MUTANT != 7);
@@ -914,8 +931,7 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
     elsif was_complete & MUTANT != 13 then
       held := false;
     endif;
-    if active & !rewinding then at_head := false; endif;
-    rewinding := pop & !front.marker & rewind_in;
+    if active then at_head := false; endif;
     marker_pending := pop & front.marker;
     if pop then
       if front.marker then left := 0; else left := front.beats; endif;
@@ -924,14 +940,12 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
     endif;
     if pop then
       at_head := true;
-      rewound := !front.marker & rewind_in;
       issue_link := front.link;
       if !front.marker then issue_channel := channel_in; endif;
     endif;
-    if issue.kind = BEAT & issue.head then undefine start; endif;
+    if issue.kind = BEAT & issue.first then undefine start; endif;
     if left = 0 then
       undefine at_head;
-      undefine rewound;
       undefine issue_channel;
       undefine start;
       if !marker_pending then undefine issue_link; endif;

@@ -59,6 +59,8 @@ model:
 	$(MURPHI_RUN) lane_stores deadlock MUTANT=13
 	$(MURPHI_RUN) lane_stores 'liveness property "the lane drains" violated' MUTANT=13 DRAIN_CHECK=1 HOLD=0 MAX_BEATS=2 --deadlock=off
 	$(MURPHI_RUN) lane_stores "segment queue overflow" MUTANT=14
+	$(MURPHI_RUN) lane_stores "back read missed the last completed write" MUTANT=15
+	$(MURPHI_RUN) lane_stores "back read missed the last completed write" MUTANT=16
 	$(MURPHI_RUN) lane_stores "probe 1" PROBE=1
 	$(MURPHI_RUN) lane_stores "probe 2" PROBE=2
 	$(MURPHI_RUN) lane_stores "probe 3" PROBE=3
