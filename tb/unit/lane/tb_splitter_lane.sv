@@ -349,9 +349,13 @@ module tb_splitter_lane;
   // how often the harder paths were taken
   int back_resumes = 0, mid_beat_resumes = 0, walk_bypasses = 0, sid_fills = 0, parks = 0;
   int rows_waiting = 0, residue_forwards = 0;
+  int table_hops = 0, far_hops = 0, stored_hops = 0;
 
   always @(posedge core_clk) begin
     if (dut.checks.token_5.valid && dut.checks.back_5.present) back_resumes++;
+    if (dut.walk.token_in.valid && dut.walk.own_converted && |dut.walk.chosen_back) table_hops++;
+    if (dut.walk.token_in.valid && dut.walk.own_far && dut.walk.park_q && dut.walk.token_in.head) far_hops++;
+    if (dut.walk.token_in.valid && dut.walk.load_store && |dut.walk.stored_back) stored_hops++;
     if (dut.emit.token.valid && dut.emit.token.head && dut.emit.state_q.parked
         && dut.emit.plan.present) mid_beat_resumes++;
     if (dut.walk.token_in.first && !dut.walk.token_in.sob && dut.walk.load_own) walk_bypasses++;
@@ -658,6 +662,39 @@ module tb_splitter_lane;
     release_segments(0, 0);
     wait_idle();
 
+    // 0.3 once more: the first segment ends in the last byte of a beat with four bytes of a
+    // header, and the next follows at once from byte 0, so the table of the last beat takes
+    // the parked header's successor from the head beat behind it
+    length = 0;
+    if (write_position[0][3] & 1) begin
+      void'(append(0, 3, queue_depth_frame(16'h0305, 368)));
+      expect_request(0, 3, 16'h0305, 368, 1);
+      length = 7;
+    end
+    for (int number = 0; number < 16; number++) begin
+      if (((write_position[0][3] + 6 * number) & 15) == 12) begin
+        for (int index = 0; index < number; index++) begin
+          void'(append(0, 3, request_frame(50 + index, 350 + index)));
+          expect_request(0, 3, 50 + index, 350 + index);
+        end
+        length += 6 * number;
+        break;
+      end
+    end
+    frame = pdu_frame(100, '{});
+    start = append(0, 3, frame);
+    expect_delivery(0, 3, start, frame, sid_of(0, 3, 1));
+    void'(append(0, 3, queue_depth_frame(16'h0304, 366)));
+    expect_request(0, 3, 16'h0304, 366, 1);
+    void'(append(0, 3, request_frame(31, 367)));
+    expect_request(0, 3, 31, 367);
+    segment(0, 3, length + 4, 1, 0);
+    segment(0, 3, 106 - 4 + 1, 0, 0);
+    segment(0, 3, 6, 0, 0);
+    segment(0, 3, 6, 0, 1);
+    release_segments(0, 0);
+    wait_idle();
+
     // 0.1 again: a beat with three requests ending in it and a header cut by the end of the
     // burst reports four outcomes; the lane holds no segment while a queue is almost full
     length = 0;
@@ -860,10 +897,12 @@ module tb_splitter_lane;
              parks, back_resumes, mid_beat_resumes, sid_fills, walk_bypasses);
     $display("at most %0d rows of outcomes waiting, %0d residues taken from the registered write",
              rows_waiting, residue_forwards);
+    $display("headers parked before the head beat walked on: %0d in the table, %0d on the far path, %0d from the store",
+             table_hops, far_hops, stored_hops);
     $display("%0d requests left after the request flag rose, room %0d", late_requests, REQUEST_ROOM);
     $display("%0d error places marked", marked_errors);
     if (back_resumes < 3 || mid_beat_resumes < 2 || sid_fills < 2 || walk_bypasses < 6 || residue_forwards < 2
-        || marked_errors < 1)
+        || marked_errors < 1 || table_hops < 1 || far_hops < 1 || stored_hops < 1)
       fail("a park, resume or bypass path was not exercised");
     if (trace != 0) $fclose(trace);
     if (errors == 0) $display("PASS");
