@@ -153,10 +153,10 @@ always a start in or after that beat:
    byte                            the table is composed, and the parked place
                                    stays in the exit for the context and the
                                    outputs
-   at once, the parked start was   W: the position kept by the last beat is
-   found a beat before the last    the parked place, and the first hop of the
-                                   beat in D is selected by it (a 6-way and-or
-                                   on the path that keeps a far position)
+   at once, the parked start was   W: the state keeps the parked place beside
+   found a beat before the last    the position, and the first hop of the beat
+                                   in D is selected by it (a 6-way and-or on
+                                   the path that keeps a far position)
    after other beats               W: the walk context holds the parked place,
                                    and the load selects the first hop of the
                                    beat in D by it
@@ -167,15 +167,20 @@ is unchanged. A segment is at least six bytes long, so a header parked before
 its head beat is always complete in it, and the testbench asserts this.
 
 The walk state is the next start as an absolute position and, when that start
-lies in the current beat, as a one-hot spot. Each cycle W selects through the
-table with the spot (a 16-way and-or), or keeps the position and compares it
-with the next beat when the next start is further on. How the state is loaded
-for the next beat (from W itself, from the walk context, or from the start of
-a burst) is decided a cycle early from the tokens in D and B, so the loop is
-the table selection and one and-or level. The state registers repeat that
-selection with the load gate on every table term, so they do not wait for the
-selected position that goes on to the checks and the context write. The walk
-context also holds the spot of the next start in the first beat the channel's
+lies in the current beat, as a one-hot spot. A start parked in the six bytes
+before the next beat is also kept as a one-hot place, from a column of the
+table. Each cycle W selects through the table with the spot (a 16-way and-or),
+or keeps the position and compares it with the next beat when the next start
+is further on. How the state is loaded for the next beat (from W itself, from
+the walk context, or from the start of a burst) is decided a cycle early from
+the tokens in D and B. The selection is built from pairs of spots and two
+groups of four pairs, each one LUT deep, and the far path and the loads from
+the context or a burst start are formed beside it. The loop through the table
+is then four LUTs deep, and the far path, with its compare of the kept
+position's beat, six. These boundaries are kept through synthesis. Without
+them the tool merged the selection with the context write into a chain of
+up to eight LUTs. The
+walk context also holds the spot of the next start in the first beat the channel's
 next segment walks (the segment's end beat, or the beat after it when the
 segment fills its end beat), or the place of a start parked before that beat,
 so loading it needs no compare. Whether
@@ -202,9 +207,10 @@ and a segment that directly follows one of the same channel takes the stage's
 own output instead (the bypass). Which of the three loads applies is decided a
 cycle early. The distributed RAM writes of W, S and Z2 are registered to keep
 them off the loops, and a read of the entry being written takes the registered
-value, so each store reads as if written at the end of the cycle. S reads its
-store a cycle ahead and forms the masks of a carried header from the entry
-before the beat enters. The read addresses of the S and Z2 stores, and the
+value, so each store reads as if written at the end of the cycle. W and S read
+their stores a cycle ahead into registers, taking a write-back of the cycle as
+well, and S forms the masks of a carried header from the entry before the beat
+enters. The read addresses of the S and Z2 stores, and the
 choice of the registered write over the store, are registers of their own,
 set a cycle before the read.
 
@@ -269,13 +275,16 @@ Each slot has one HCS tree, summed to its header end when the header ends in
 the beat and to the end of the beat otherwise, so the same tree gives the
 check or the residue to carry. A header that starts in the six bytes before a
 head beat is checked from scratch in X4, with six more HCS contributions for
-those bytes, and its result replaces the carried header's check. The last
-header of the beat has one more tree for the residue it carries on, with its
-masks chosen in X3, so no choice follows the trees. S has one more HCS tree
-for a carried header and one CRC-32 tree for a PDU that starts at a carried
-header's end. X4 has one CRC-32 tree for the carried PDU, summed to its end or
-over the whole beat, and one for a PDU starting behind the last header. At most
-two PDUs touch a beat, because a checked PDU is at least 64 bytes.
+those bytes, and its result replaces the carried header's check. The residue
+that the beat's last header carries on is its own tree's value, picked in S.
+S has one more HCS tree for a carried header. A carried header that goes on
+past the beat has every byte from ``lo`` on below its end, and bytes past the
+segment's end count as zero, so that tree also gives the residue it carries
+on. S has one CRC-32 tree for a PDU that starts behind the beat's last header
+or behind a carried header's end, with its mask and start constant chosen a
+cycle early. X4 has one CRC-32 tree for the carried PDU, summed to its end or
+over the whole beat. At most two PDUs touch a beat, because a checked PDU is
+at least 64 bytes.
 
 Decisions
 ---------
@@ -292,7 +301,8 @@ A header that starts in the six bytes before a head beat is judged as the
 header carried into that beat. Z1 works out what it will do once its HCS
 passes, as it does for a beat's last slot, and the channel's state takes it,
 with the frame open and its start in the previous segment, as the beat
-enters Z2. Its outcomes are then those of the carried frame. An untrusted one
+enters Z2. Its fields are chosen with the context's before the beat's own
+state, so the state loop passes a single select. Its outcomes are then those of the carried frame. An untrusted one
 is reported at once, without its HCS, and ends the burst.
 
 .. table:: Header outcomes (HCS good)
@@ -427,7 +437,7 @@ the model comparison of ``doc/lane_verification.rst``.
                              of the lane (``proc``, ``bwmuxmap``, ``demuxmap``),
                              with data unknown whenever its valid is low, and
                              fails on any difference or unknown control output
-   ``mutants.py``            plants each of 22 bugs in a copy of ``rtl/lane`` and
+   ``mutants.py``            plants each of 25 bugs in a copy of ``rtl/lane`` and
                              fails unless ``run.sh`` fails on every one
    ``output_registers.py``   reads the lane's netlist from ``synth_ecp5`` and
                              fails unless every output bit comes from a

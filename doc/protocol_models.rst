@@ -226,14 +226,13 @@ tokens: the beat that T issues and three registers behind it.
    tail     ``lane_window``  in C by the first beat  direct, at the end of none
                                                      the cycle the last
                                                      beat is in C
-   walk     ``lane_walk``    in D, and the parked    registered for both,  a read in D of the entry being
-                             place (``back_store``)  lands a cycle after   written takes the registered value.
-                             in B into a register    the last beat leaves  The read in B takes W's write of the
-                             (``stored_back``) used  W                     cycle (``written_back``), and
-                             in D                                          otherwise the registered write
-                                                                           (``pending_back``). A segment that
-                                                                           directly follows takes W's output
-                                                                           (``load_own``, decided in B).
+   walk     ``lane_walk``    the context and the     registered for both,  the read in B takes W's write of the
+                             parked place            lands a cycle after   cycle (``written``,
+                             (``back_store``) in B   the last beat leaves  ``written_back``), and otherwise the
+                             into registers          W                     registered write (``pending_context``,
+                             (``stored``,                                  ``pending_back``). A segment that
+                             ``stored_back``) used                         directly follows takes W's output
+                             in D                                          (``load_own``, decided in B).
    residue  ``lane_checks``  in X3 into a register,  registered            the read in X3 takes the registered
                              used in X4                                    value (``ahead_pending``), X4 takes
                                                                            a write-back of the cycle between
@@ -246,11 +245,11 @@ tokens: the beat that T issues and three registers behind it.
    release  ``lane_emit``    in Z2                   direct                the bypass from Z3
    ======== ================ ======================= ===================== ====================================
 
-The parked place is read a cycle ahead so that the walk's load starts from a
-register. When one idle cycle or one beat of another segment separates two
-segments of a channel, that read in B meets the first segment's write-back
-while its last beat is still in W, so it takes W's output as well as the
-registered write. The model keeps the parked place as a value of its own,
+The walk context and the parked place are read a cycle ahead so that the
+walk's load starts from registers. When one idle cycle or one beat of another
+segment separates two segments of a channel, that read in B meets the first
+segment's write-back while its last beat is still in W, so it takes W's output
+as well as the registered write. The model keeps the parked place as a value of its own,
 written with the walk context, and checks it at every load from the store. A
 segment that directly follows takes the parked place from W with the rest of
 the walk context, so that bypass is checked once, as the walk's.
@@ -297,16 +296,14 @@ and tail stores are never cleared, so their checks compare counts alone.
                       write pending and no flush can be reached)
    ================== ======================================================
 
-Three configurations must pass. The default has ``hold`` free and starts
+Three configurations must pass, each with ``hold`` free. The default starts
 channel 0 of link 0 unwritten, and the others as if a segment had been
 written once, which keeps the run to 0.5 million states. ``UNWRITTEN=1``
 starts every channel unwritten, so each channel's first segment loads the
-state store's fresh value. ``DRAIN_CHECK=1`` adds the liveness proof. The
-last two tie ``hold`` low. With ``hold`` free they also pass, in 57 s (1.5
-million states) and 68 s (0.5 million states) on the shared machine. With
-``hold`` low the queue never holds two descriptors (probe 7 passes after 0.3
-million states), so its second entry is only used behind a rising flag, as
-the lane document describes.
+state store's fresh value (1.5 million states). ``DRAIN_CHECK=1`` adds the
+liveness proof (0.5 million states). With ``hold`` low the queue never holds
+two descriptors (probe 7 passes after 0.3 million states), so its second
+entry is only used behind a rising flag, as the lane document describes.
 
 The model leaves out the following. Every segment continues its burst, so
 the walk's load of its own start for a start of burst, and the restart of
@@ -325,8 +322,8 @@ described above.
    ========== =================================================== ================================
    Mutant     Fault                                               Verdict
    ========== =================================================== ================================
-   1          walk read ignores the registered write              walk read missed the last
-                                                                  completed write
+   1          walk context read in B ignores the registered       walk read missed the last
+              write                                               completed write
    2          walk write lands a cycle late                       walk read missed the last
                                                                   completed write
    3          residue load without ``forward``                    residue read missed the last
@@ -357,6 +354,8 @@ described above.
                                                                   completed write
    16         parked place read in B ignores the registered       back read missed the last
               write                                               completed write
+   17         walk context read in B ignores W's write            walk read missed the last
+                                                                  completed write
    ========== =================================================== ================================
 
 Mutant 12 shows why T holds during the flush. The flush owns the state
@@ -365,7 +364,7 @@ reaches Z1 meanwhile loads the channel being flushed.
 
 The probes state that a collision never happens, and each must fail:
 
-1. a walk read takes the registered write,
+1. the walk context read in B takes the registered write,
 2. a residue load takes ``forward``,
 3. a residue read ahead takes the registered write,
 4. a state read takes the registered write,
@@ -373,7 +372,8 @@ The probes state that a collision never happens, and each must fail:
 6. a one-beat segment hands its walk context on,
 7. the segment queue holds two descriptors,
 8. a marker directly follows its link's last beat,
-9. the parked place read in B takes W's write of the cycle.
+9. the parked place read in B takes W's write of the cycle,
+10. the walk context read in B takes W's write of the cycle.
 
 The model finds no fault in the lane RTL's context handling.
 
@@ -576,15 +576,15 @@ clock.
    ====================================== ================================ ==================== =========== =======
    Run                                    Fault or question                Result               States      Time
    ====================================== ================================ ==================== =========== =======
-   lane_stores                            none                             pass                 533,630     20.7 s
-   UNWRITTEN=1 HOLD=0                     every channel starts unwritten   pass                 903,788     27.7 s
-   DRAIN_CHECK=1 HOLD=0                   liveness                         pass                 322,332     35.5 s
-   MUTANT=1 to 12 and 14 to 16            see Context store model mutants  the expected         2,745 to    0.0 to
-                                                                           message each         34,207      0.7 s
-   MUTANT=13                              T stays held after the flush     deadlock             247,351     8.2 s
-   MUTANT=13 DRAIN_CHECK=1 HOLD=0         T stays held after the flush,    the lane drains      149,890     23.1 s
+   lane_stores                            none                             pass                 533,630     20.2 s
+   UNWRITTEN=1                            every channel starts unwritten   pass                 1,487,336   56.7 s
+   DRAIN_CHECK=1                          liveness                         pass                 533,630     76.6 s
+   MUTANT=1 to 12 and 14 to 17            see Context store model mutants  the expected         2,745 to    0.0 to
+                                                                           message each         90,084      2.0 s
+   MUTANT=13                              T stays held after the flush     deadlock             247,351     8.4 s
+   MUTANT=13 DRAIN_CHECK=1 HOLD=0         T stays held after the flush,    the lane drains      149,890     21.8 s
    MAX_BEATS=2, no deadlock detection     segments of 1 or 2 beats         violated
-   PROBE=1 to 9                           see Context store model          each probe reached   60 to       0.0 to
+   PROBE=1 to 10                          see Context store model          each probe reached   60 to       0.0 to
                                                                                                 12,719      0.2 s
    ====================================== ================================ ==================== =========== =======
 

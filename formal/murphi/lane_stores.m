@@ -108,6 +108,7 @@ var
   walk_load_store : boolean;
   walk_load_own : boolean;
   walk_late : write_t;
+  walk_read : value_t;
   back_read : value_t;
 
   residue_load : boolean;
@@ -329,6 +330,7 @@ begin
   shift_context(state, l, c, n, pipe[2]);
   shift_context(release, l, c, n, pipe[3]);
   if hits(walk_late, l, c) then shift(walk_late.value, n); endif;
+  if is_of(pipe[2], l, c) then shift(walk_read, n); endif;
   if is_of(pipe[2], l, c) then shift(back_read, n); endif;
   if is_of(pipe[2], l, c) then shift(residue_read, n); endif;
   shift(fresh[l][c], n);
@@ -419,6 +421,7 @@ begin
   walk_load_store := false;
   walk_load_own := true;
   no_write(walk_late);
+  undefine walk_read;
   undefine back_read;
 
   residue_load := false;
@@ -487,6 +490,7 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
     cleared : value_t;
     next_state : value_t;
     next_read : value_t;
+    next_walk : value_t;
     next_back : value_t;
     handed_on : boolean;
     was_flushing : boolean;
@@ -568,12 +572,7 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
       if t2.first then
         assert !(walk_load_store & walk_load_own) "walk load selects overlap";
         if walk_load_store then
-          if hits(walk.pending, l, c) & MUTANT != 1 then
-            assert PROBE != 1 "probe 1: a walk read takes the registered write";
-            got := walk.pending.value;
-          else
-            got := walk.store[l][c];
-          endif;
+          got := walk_read;
           load_read(WALK, walk, l, c, got, t2.expected);
           check_data(BACK, back, l, c, back_read);
           check_start(BACK, back_read, t2.expected);
@@ -597,10 +596,20 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
       write_back(back, t3.link, t3.channel, out, false);
     endif;
 
-    -- the parked place is read a cycle ahead, for the first beat now in B, and takes a
-    -- write of the same channel from W or from the register
+    -- the walk context and the parked place are read a cycle ahead, for the first beat now
+    -- in B, and take a write of the same channel from W or from the register
+    undefine next_walk;
     undefine next_back;
     if is_first(t1) then
+      if is_last(t3) & same(t3, t1) & MUTANT != 17 then
+        assert PROBE != 10 "probe 10: a walk read ahead takes the write of the cycle";
+        next_walk := out;
+      elsif hits(walk.pending, t1.link, t1.channel) & MUTANT != 1 then
+        assert PROBE != 1 "probe 1: a walk read ahead takes the registered write";
+        next_walk := walk.pending.value;
+      else
+        next_walk := walk.store[t1.link][t1.channel];
+      endif;
       if is_last(t3) & same(t3, t1) & MUTANT != 15 then
         assert PROBE != 9 "probe 9: a parked place read ahead takes the write of the cycle";
         next_back := out;
@@ -622,6 +631,7 @@ ruleset hold : boolean; marker_in : boolean; beats_in : beats_t; channel_in : ch
     if is_last(t3) then put_write(walk.pending, t3.link, t3.channel, out); else no_write(walk.pending); endif;
     if is_last(t3) then put_write(back.pending, t3.link, t3.channel, out); else no_write(back.pending); endif;
     move(walk.state, next_state);
+    move(walk_read, next_walk);
     move(back_read, next_back);
 
     -- how the beat now in B will load, decided with its predecessor in D

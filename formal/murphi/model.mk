@@ -42,8 +42,8 @@ model:
 	$(MURPHI_RUN) lane_pipeline "probe 4" PROBE=4
 # lane context store model
 	$(MURPHI_RUN) lane_stores pass
-	$(MURPHI_RUN) lane_stores pass UNWRITTEN=1 HOLD=0
-	$(MURPHI_RUN) lane_stores pass DRAIN_CHECK=1 HOLD=0
+	$(MURPHI_RUN) lane_stores pass UNWRITTEN=1
+	$(MURPHI_RUN) lane_stores pass DRAIN_CHECK=1
 	$(MURPHI_RUN) lane_stores "walk read missed the last completed write" MUTANT=1
 	$(MURPHI_RUN) lane_stores "walk read missed the last completed write" MUTANT=2
 	$(MURPHI_RUN) lane_stores "residue read missed the last completed write" MUTANT=3
@@ -61,6 +61,7 @@ model:
 	$(MURPHI_RUN) lane_stores "segment queue overflow" MUTANT=14
 	$(MURPHI_RUN) lane_stores "back read missed the last completed write" MUTANT=15
 	$(MURPHI_RUN) lane_stores "back read missed the last completed write" MUTANT=16
+	$(MURPHI_RUN) lane_stores "walk read missed the last completed write" MUTANT=17
 	$(MURPHI_RUN) lane_stores "probe 1" PROBE=1
 	$(MURPHI_RUN) lane_stores "probe 2" PROBE=2
 	$(MURPHI_RUN) lane_stores "probe 3" PROBE=3
@@ -70,3 +71,4 @@ model:
 	$(MURPHI_RUN) lane_stores "probe 7" PROBE=7
 	$(MURPHI_RUN) lane_stores "probe 8" PROBE=8
 	$(MURPHI_RUN) lane_stores "probe 9" PROBE=9
+	$(MURPHI_RUN) lane_stores "probe 10" PROBE=10

@@ -417,9 +417,6 @@ module lane_checks
   logic [BACK-1:0]                  back_from_3;
   logic [BACK-1:0][15:0]            hcs_back_part_3;
   logic [9:0]                       last_header_end_3;
-  logic [BEAT_BYTES-1:0]            carry_mask_3;
-  logic [ENDS-1:0]                  carry_start_3, carry_end_3;
-  logic [BACK-1:0]                  carry_back_from_3, carry_back_slot_3;
 
   assign last_number_3 = any_3[2] ? 2'd2 : any_3[1] ? 2'd1 : 2'd0;
   assign from_lo_3     = offsets_from(10'(token_3.lo));
@@ -427,46 +424,52 @@ module lane_checks
   // a slot's tree sums its header if the header ends in the beat, else to the end of the beat.
   // Bytes from the segment's end on count as zero, so the mask is cut at the header's end in
   // either case, and the end is compared with the segment's end through a mask.
+  // the end of each header as a one-hot and as a mask, shared by its own check and by the
+  // pdu that may follow it
+  (* keep *) logic [SLOTS:0][ENDS-1:0]       header_hot_3;
+  (* keep *) logic [SLOTS:0][BEAT_BYTES-1:0] header_below_3;
+
   for (genvar number = 0; number < SLOTS; number++) begin : g_mask
-    assign check_end_3[number]  = any_3[number] ? end_hot(header_3[number].header_end) & up_to_hi_3 : '0;
-    assign resolves_3[number]   = |check_end_3[number];
-    assign check_mask_3[number] = from_spot(slot_3[number]) & below_end(header_3[number].header_end);
+    assign header_hot_3[number]   = end_hot(header_3[number].header_end);
+    assign header_below_3[number] = below_end(header_3[number].header_end);
+    assign check_end_3[number]    = any_3[number] ? header_hot_3[number] & up_to_hi_3 : '0;
+    assign resolves_3[number]     = |check_end_3[number];
+    assign check_mask_3[number]   = from_spot(slot_3[number]) & header_below_3[number];
   end
+
+  assign header_hot_3[SLOTS]   = end_hot(back_header_3.header_end);
+  assign header_below_3[SLOTS] = below_end(back_header_3.header_end);
 
   // the header carried in is summed from the beat's first byte, and from its start in the
   // six bytes before the beat; it is the last header when no slot follows it
   assign back_any_3      = |back_slot_3;
-  assign back_end_3      = back_any_3 ? end_hot(back_header_3.header_end) & up_to_hi_3 : '0;
+  assign back_end_3      = back_any_3 ? header_hot_3[SLOTS] & up_to_hi_3 : '0;
   assign back_resolves_3 = |back_end_3;
-  assign back_mask_3     = below_end(back_header_3.header_end);
+  assign back_mask_3     = header_below_3[SLOTS];
   assign last_back_3     = last_pick_3[SLOTS];
 
   for (genvar offset = 0; offset < BACK; offset++) begin : g_back_from
     assign back_from_3[offset] = |back_slot_3[offset:0];
   end
 
-  // the last header's residue has a tree of its own, so no choice follows the slot trees
   always_comb begin
     last_header_end_3 = last_pick_3[SLOTS] ? back_header_3.header_end : '0;
-    carry_mask_3      = last_pick_3[SLOTS] ? back_mask_3 : '0;
-    carry_start_3     = '0;
-    carry_end_3       = last_pick_3[SLOTS] ? back_end_3 : '0;
-    for (int number = 0; number < SLOTS; number++) begin
+    for (int number = 0; number < SLOTS; number++)
+      if (last_pick_3[number]) last_header_end_3 = last_header_end_3 | header_3[number].header_end;
+  end
+
+  // a pdu can start behind the last slot's header only; both are read only in a beat with a
+  // header
+  always_comb begin
+    pdu_from_3 = '1;
+    pdu_spot_3 = '0;
+    for (int number = 0; number <= SLOTS; number++) begin
       if (last_pick_3[number]) begin
-        last_header_end_3 = last_header_end_3 | header_3[number].header_end;
-        carry_mask_3      = carry_mask_3 | check_mask_3[number];
-        carry_start_3     = carry_start_3 | ENDS'(slot_3[number]);
-        carry_end_3       = carry_end_3 | check_end_3[number];
+        pdu_from_3 = pdu_from_3 & ~header_below_3[number];
+        pdu_spot_3 = pdu_spot_3 | header_hot_3[number];
       end
     end
   end
-
-  assign carry_back_from_3 = last_back_3 ? back_from_3 : '0;
-  assign carry_back_slot_3 = last_back_3 ? back_slot_3 : '0;
-
-  // a pdu can start behind the last slot's header only
-  assign pdu_from_3 = ~below_end(last_header_end_3);
-  assign pdu_spot_3 = end_hot(last_header_end_3);
   assign end_before_3 = |end_hit_3 ? before_spot(end_hit_3[BEAT_BYTES:1]) : '1;
 
   for (genvar offset = 0; offset < BEAT_BYTES; offset++) begin : g_part
@@ -518,9 +521,7 @@ module lane_checks
   logic [BACK-1:0]                  back_slot_4, back_from_4;
   logic [BACK-1:0][15:0]            hcs_back_part_4;
   logic [3:0]                       back_index_4;
-  logic [BEAT_BYTES-1:0]            carry_mask_4;
-  logic [ENDS-1:0]                  carry_start_4, carry_end_4;
-  logic [BACK-1:0]                  carry_back_from_4, carry_back_slot_4;
+  logic [SLOTS:0]                   last_pick_4;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) token_4 <= '0;
@@ -559,11 +560,7 @@ module lane_checks
     back_slot_4     <= back_slot_3;
     back_from_4     <= back_from_3;
     hcs_back_part_4 <= hcs_back_part_3;
-    carry_mask_4      <= carry_mask_3;
-    carry_start_4     <= carry_start_3;
-    carry_end_4       <= carry_end_3;
-    carry_back_from_4 <= carry_back_from_3;
-    carry_back_slot_4 <= carry_back_slot_3;
+    last_pick_4     <= last_pick_3;
   end
 
   always_comb begin
@@ -573,8 +570,7 @@ module lane_checks
   end
 
   logic [SLOTS-1:0][15:0] slot_check_4;
-  logic [15:0]            hcs_from_lo_4;
-  logic [31:0]            pdu_start_4, pdu_end_4;
+  logic [31:0]            pdu_end_4;
 
   for (genvar number = 0; number < SLOTS; number++) begin : g_check
     assign slot_check_4[number] = hcs_tree(hcs_part_4, check_mask_4[number])
@@ -582,22 +578,16 @@ module lane_checks
                                 ^ hcs_pick(HCS_FINAL, check_end_4[number]);
   end
 
-  logic [15:0] back_sum_4, last_sum_4;
+  logic [15:0] back_sum_4;
 
   always_comb begin
     back_sum_4 = hcs_tree(hcs_part_4, back_mask_4) ^ hcs_pick(HCS_FINAL, back_end_4);
-    last_sum_4 = hcs_tree(hcs_part_4, carry_mask_4) ^ hcs_pick(HCS_START, carry_start_4)
-               ^ hcs_pick(HCS_FINAL, carry_end_4);
     for (int offset = 0; offset < BACK; offset++) begin
-      if (back_from_4[offset])       back_sum_4 = back_sum_4 ^ hcs_back_part_4[offset];
-      if (back_slot_4[offset])       back_sum_4 = back_sum_4 ^ HCS_BACK_START[offset * 16 +: 16];
-      if (carry_back_from_4[offset]) last_sum_4 = last_sum_4 ^ hcs_back_part_4[offset];
-      if (carry_back_slot_4[offset]) last_sum_4 = last_sum_4 ^ HCS_BACK_START[offset * 16 +: 16];
+      if (back_from_4[offset]) back_sum_4 = back_sum_4 ^ hcs_back_part_4[offset];
+      if (back_slot_4[offset]) back_sum_4 = back_sum_4 ^ HCS_BACK_START[offset * 16 +: 16];
     end
   end
 
-  assign hcs_from_lo_4 = hcs_tree(hcs_part_4, from_lo_4);
-  assign pdu_start_4   = fcs_tree(fcs_part_4, pdu_from_4) ^ fcs_pick(FCS_START, pdu_spot_4);
   assign pdu_end_4     = fcs_tree(fcs_part_4, end_before_4) ^ fcs_pick(FCS_FINAL, end_hit_4);
 
   // ---- residues carried by the open frame (own context, same rule as the walk)
@@ -610,8 +600,9 @@ module lane_checks
   logic                   parked_5, at_limit_5, ends_5;
   logic [POS_BITS-1:0]    carry_5;
   logic [SLOTS-1:0][15:0] slot_sum_5;
-  logic [15:0]            slot_carry_5, hcs_from_lo_5;
-  logic [31:0]            pdu_start_5, pdu_sum_5;
+  logic [15:0]            slot_carry_5;
+  logic [SLOTS:0]         last_pick_5;
+  logic [31:0]            pdu_sum_5;
   logic [ENDS-1:0]        limit_mask_5;
   logic [BEAT_BYTES-1:0]  from_lo_5;
   hcs_parts_t             hcs_part_5;
@@ -693,15 +684,21 @@ module lane_checks
     ends_5            <= |end_hit_4;
     carry_5           <= carry_4;
     slot_sum_5        <= slot_check_4;
-    slot_carry_5      <= last_sum_4;
-    hcs_from_lo_5     <= hcs_from_lo_4;
-    pdu_start_5       <= pdu_start_4;
+    last_pick_5       <= last_pick_4;
     pdu_sum_5         <= pdu_end_4;
     limit_mask_5      <= limit_mask_4;
     from_lo_5         <= from_lo_4;
     hcs_part_5        <= hcs_part_4;
     fcs_part_5        <= fcs_part_4;
     lo_bytes_5        <= lo_bytes_4;
+  end
+
+  // the last header's residue is its own slot's check, picked after the trees; no pick is
+  // set in a beat without a header
+  always_comb begin
+    slot_carry_5 = last_pick_5[SLOTS] ? back_sum_5 : '0;
+    for (int number = 0; number < SLOTS; number++)
+      if (last_pick_5[number]) slot_carry_5 = slot_carry_5 | slot_sum_5[number];
   end
 
   typedef struct packed {
@@ -749,13 +746,13 @@ module lane_checks
 
   residue_t              residue_store [CONTEXTS];
   residue_t              stored, state, state_next;
-  logic [ENDS-1:0]       remaining_hot;
-  logic [BEAT_BYTES-1:0] remaining_below;
+  logic [ENDS-1:0]       remaining_hot, pdu_hot;
+  logic [BEAT_BYTES-1:0] remaining_below, pdu_mask;
   logic [9:0]            remaining_load, remaining_own;
 
   logic                  pending, resolves_here;
   logic [ENDS-1:0]       ends_here;
-  logic [15:0]           hcs_in, hcs_check;
+  logic [15:0]           hcs_in, hcs_header, hcs_check;
   logic [31:0]           fcs_in, fcs_check;
 
   // how the state of the beat about to enter is loaded and advanced, decided a cycle early
@@ -847,7 +844,7 @@ module lane_checks
 
   // selects of the residue loop for the next beat, set with the state, so each residue bit
   // is one xor of gated terms
-  logic steps, hcs_step, hcs_plain, hcs_run, fcs_step, fcs_plain, fcs_run, fcs_pending;
+  logic steps, hcs_step, hcs_plain, hcs_run, fcs_step, fcs_plain, fcs_run, pdu_open;
   logic pending_load, slot_load;
 
   assign pending_load = load_store ? stored.pending : state_next.pending;
@@ -861,7 +858,7 @@ module lane_checks
     fcs_step    <= !slot_load && !pending_load && step_plain;
     fcs_plain   <= !slot_load && !pending_load && !step_plain;
     fcs_run     <= !slot_load && !pending_load;
-    fcs_pending <= !slot_load && pending_load;
+    pdu_open    <= slot_load || pending_load;
   end
 
   // each field picks from values ready at the start of the cycle; a field nobody will
@@ -873,33 +870,50 @@ module lane_checks
     ends_here     = pending ? remaining_hot & limit_mask_5 : '0;
     resolves_here = |ends_here;
 
-    hcs_check = hcs_in ^ hcs_tree(hcs_part_5, remaining_below & from_lo_5)
-              ^ hcs_pick(HCS_FINAL, ends_here);
-    fcs_check = fcs_in ^ pdu_sum_5;
+    // a header that goes on past the beat has every byte from lo on below its end, and
+    // bytes past the segment's end count as zero, so one tree serves the check and the
+    // residue carried on
+    hcs_header = hcs_tree(hcs_part_5, remaining_below & from_lo_5);
+    hcs_check  = hcs_in ^ hcs_header ^ hcs_pick(HCS_FINAL, ends_here);
+    fcs_check  = fcs_in ^ pdu_sum_5;
 
     state_next.hcs       = hcs_gated_step(state.hcs, hcs_step, hcs_plain)
-                         ^ (slot_carry_5 & {16{any_slot_5}})
-                         ^ (hcs_from_lo_5 & {16{hcs_run}});
+                         ^ slot_carry_5
+                         ^ (hcs_header & {16{hcs_run}});
     state_next.fcs       = fcs_gated_step(state.fcs, fcs_step, fcs_plain)
-                         ^ (pdu_start_5 & {32{any_slot_5}}) ^ (pdu_sum_5 & {32{fcs_run}})
-                         ^ ((fcs_tree(fcs_part_5, ~remaining_below) ^ fcs_pick(FCS_START, remaining_hot))
-                            & {32{fcs_pending}});
+                         ^ ((fcs_tree(fcs_part_5, pdu_mask) ^ fcs_pick(FCS_START, pdu_hot)) & {32{pdu_open}})
+                         ^ (pdu_sum_5 & {32{fcs_run}});
     state_next.pending   = any_slot_5 ? !last_resolves_5 : pending && !resolves_here;
     state_next.remaining = any_slot_5 ? last_header_end_5 : state.remaining;
+  end
+
+  // the pdu opened in the next beat starts behind its last header, or behind the remaining
+  // header when the beat has none; one tree sums either
+  logic [ENDS-1:0]       hot_next;
+  logic [BEAT_BYTES-1:0] below_next;
+
+  always_comb begin
+    if (load_store) begin
+      hot_next   = forward ? remaining_hot_after(pending_residue.remaining, step_plain) : read_hot;
+      below_next = forward ? remaining_below_after(pending_residue.remaining, step_plain) : read_below;
+    end else begin
+      hot_next   = hot_own;
+      below_next = below_own;
+    end
   end
 
   always_ff @(posedge core_clk) begin
     if (load_store) begin
       state           <= stored;
       state.remaining <= remaining_load;
-      remaining_hot   <= forward ? remaining_hot_after(pending_residue.remaining, step_plain) : read_hot;
-      remaining_below <= forward ? remaining_below_after(pending_residue.remaining, step_plain) : read_below;
     end else begin
       state           <= state_next;
       state.remaining <= remaining_own;
-      remaining_hot   <= hot_own;
-      remaining_below <= below_own;
     end
+    remaining_hot   <= hot_next;
+    remaining_below <= below_next;
+    pdu_hot         <= slot_load ? pdu_spot_4 : hot_next;
+    pdu_mask        <= slot_load ? pdu_from_4 : ~below_next;
   end
 
 

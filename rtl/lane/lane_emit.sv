@@ -346,14 +346,20 @@ module lane_emit
 
   assign stored = read_pending ? pending_state : state_store[read_index];
 
-  // how the state of the beat about to enter is loaded, decided a cycle early
-  logic load_store, load_known;
+  // how the state of the beat about to enter is loaded, decided a cycle early: from the
+  // store, from this beat's state, or opened by a header carried in from before the beat
+  logic load_store, load_known, keeps_state, opens_from_state;
+  logic load_store_next;
+
+  assign load_store_next = token_in.first
+                        && !(token_1.valid && token_1.last && context_index(token_1) == context_index(token_in));
 
   always_ff @(posedge core_clk) begin
-    load_store <= token_in.first
-               && !(token_1.valid && token_1.last && context_index(token_1) == context_index(token_in));
-    load_known <= known[context_index(token_in)]
-               || (token.valid && token.last && context_index(token) == context_index(token_in));
+    load_store       <= load_store_next;
+    load_known       <= known[context_index(token_in)]
+                     || (token.valid && token.last && context_index(token) == context_index(token_in));
+    keeps_state      <= !load_store_next && !back_header_in.present;
+    opens_from_state <= !load_store_next && back_header_in.present;
   end
 
   // one beat; each condition comes from the state as it enters and the registered plan,
@@ -538,46 +544,55 @@ module lane_emit
   end
 
   // state for the next beat; a channel not seen since reset starts from its segment
-  walk_state_t fresh, loaded;
+  walk_state_t fresh, other, opened, next_state;
 
   always_comb begin
     fresh            = '0;
     fresh.walked_end = {token_1.beat, token_1.lo};
   end
 
-  assign loaded = load_store ? (load_known ? stored : fresh) : s;
+  assign other = load_known ? stored : fresh;
 
   // a header carried in from the six bytes before the beat opens its frame as the beat
-  // enters, as if it had been a slot of the beat before
+  // enters, as if it had been a slot of the beat before. Its fields are chosen before the
+  // beat's own state, so that state passes one select only.
   passed_t back_passed_1;
   logic    back_untrusted_1;
 
   assign back_passed_1    = passed(back_1.kind, back_1.ends_burst);
   assign back_untrusted_1 = back_1.kind == KIND_UNTRUSTED;
 
-  always_ff @(posedge core_clk) begin
-    state_q <= loaded;
+  always_comb begin
+    opened = other;
     if (back_1.present) begin
-      state_q.open           <= 1'b1;
-      state_q.skip           <= 1'b0;
-      state_q.parked         <= 1'b0;
-      state_q.data           <= back_1.kind == KIND_DATA;
-      state_q.header_event   <= back_untrusted_1 || back_passed_1.event_due;
-      state_q.header_outcome <= back_untrusted_1 ? OUTCOME_UNSUPPORTED : back_passed_1.outcome;
-      state_q.header_skips   <= !back_untrusted_1 && back_passed_1.skip;
-      state_q.header_stops   <= back_untrusted_1 || back_passed_1.stop;
-      state_q.request        <= !back_untrusted_1 && back_1.request;
-      state_q.bytes          <= back_1.bytes;
-      state_q.amount         <= back_1.amount;
-      state_q.request_sid    <= back_1.request_sid;
-      state_q.missing        <= back_1.missing;
-      state_q.start          <= back_frame_1.start;
-      state_q.sid            <= loaded.last_sid;
-      state_q.len            <= back_frame_1.len;
-      state_q.elen           <= back_frame_1.elen;
-      state_q.ehdr_on        <= back_frame_1.ehdr_on;
+      opened.open           = 1'b1;
+      opened.skip           = 1'b0;
+      opened.parked         = 1'b0;
+      opened.data           = back_1.kind == KIND_DATA;
+      opened.header_event   = back_untrusted_1 || back_passed_1.event_due;
+      opened.header_outcome = back_untrusted_1 ? OUTCOME_UNSUPPORTED : back_passed_1.outcome;
+      opened.header_skips   = !back_untrusted_1 && back_passed_1.skip;
+      opened.header_stops   = back_untrusted_1 || back_passed_1.stop;
+      opened.request        = !back_untrusted_1 && back_1.request;
+      opened.bytes          = back_1.bytes;
+      opened.amount         = back_1.amount;
+      opened.request_sid    = back_1.request_sid;
+      opened.missing        = back_1.missing;
+      opened.start          = back_frame_1.start;
+      opened.sid            = other.last_sid;
+      opened.len            = back_frame_1.len;
+      opened.elen           = back_frame_1.elen;
+      opened.ehdr_on        = back_frame_1.ehdr_on;
     end
+
+    next_state            = keeps_state ? s : opened;
+    next_state.walking    = load_store ? other.walking : s.walking;
+    next_state.walked_end = load_store ? other.walked_end : s.walked_end;
+    next_state.last_sid   = load_store ? other.last_sid : s.last_sid;
+    if (opens_from_state) next_state.sid = s.last_sid;
   end
+
+  always_ff @(posedge core_clk) state_q <= next_state;
 
   // ---- releases (own context of two flags, same read and write rule)
   logic                  needed_3, changed_3, deliver_3, segment_end_3;

@@ -50,6 +50,7 @@ module lane_walk
   logic [BEAT_BYTES-1:0]                 at_limit_table;
   logic [BEAT_BYTES-1:0]                 parked_table;
   logic [BEAT_BYTES-1:0][BACK-1:0]       back_table;
+  logic [BEAT_BYTES-1:0][BACK-1:0]       place_table;
   logic                                  converted;
   logic [BACK-1:0]                       back_startable;
   logic [POS_BITS-1:0]                   limit_position;
@@ -75,6 +76,10 @@ module lane_walk
     at_limit_table <= carry_at_limit_in;
     parked_table   <= carry_parked_in;
     back_table     <= carry_back_in;
+    for (int spot = 0; spot < BEAT_BYTES; spot++)
+      for (int place = 0; place < BACK; place++)
+        place_table[spot][place] <= carry_parked_in[spot]
+                                 && carry_in[spot][3:0] == 4'(BEAT_BYTES - BACK + place);
     converted      <= converted_in;
     back_startable <= back_startable_in;
     limit_position <= {token_in.beat, 4'd0} + POS_BITS'(token_in.hi);
@@ -83,13 +88,44 @@ module lane_walk
   end
 
   // walk state: the next start as a position, and as a spot when it lies in this beat; whether
-  // it is a start parked on a header cut by the segment's end; and the header walked from
-  // before the beat, when the state was taken from that header's successor
+  // it is a start parked on a header cut by the segment's end, with its place when that is in
+  // the six bytes before a beat; and the header walked from before the beat, when the state
+  // was taken from that header's successor
   logic [POS_BITS-1:0]   carry_q;
   logic [BEAT_BYTES-1:0] hot_q;
   logic                  near_q;
   logic                  park_q;
+  logic [BACK-1:0]       place_q;
   logic [BACK-1:0]       back_q;
+
+  // the table selection by the incoming start, in pairs of spots and then groups of four
+  // pairs, each one LUT deep; the boundaries are kept so that the selection stays a balanced
+  // tree instead of a chain shared with the store write
+  typedef struct packed {
+    logic [POS_BITS-1:0]   carry;
+    logic [BEAT_BYTES-1:0] spot;
+    logic                  lands;
+    logic                  parked;
+    logic [BACK-1:0]       back;
+    logic [BACK-1:0]       place;
+  } entry_t;
+
+  entry_t [BEAT_BYTES-1:0]   entry;
+  (* keep *) entry_t [BEAT_BYTES/2-1:0] pair;
+  (* keep *) entry_t [1:0]              group;
+
+  for (genvar spot = 0; spot < BEAT_BYTES; spot++) begin : g_entry
+    assign entry[spot] = {carry_table[spot], spot_table[spot], near_table[spot], parked_table[spot],
+                          back_table[spot], place_table[spot]};
+  end
+
+  for (genvar number = 0; number < BEAT_BYTES / 2; number++) begin : g_pair
+    assign pair[number] = (entry[2 * number] & {$bits(entry_t){hot_q[2 * number]}})
+                        | (entry[2 * number + 1] & {$bits(entry_t){hot_q[2 * number + 1]}});
+  end
+
+  assign group[0] = pair[0] | pair[1] | pair[2] | pair[3];
+  assign group[1] = pair[4] | pair[5] | pair[6] | pair[7];
 
   logic [POS_BITS-1:0]   chosen_carry;
   logic [BACK-1:0]       chosen_back;
@@ -98,19 +134,9 @@ module lane_walk
   logic [BEAT_BYTES-1:0] far_spot;
   logic [POS_BITS-1:0]   carry_next;
 
-  // the loop: select through the tables by the incoming start
-  always_comb begin
-    chosen_carry  = '0;
-    chosen_back   = '0;
-    chosen_parked = 1'b0;
-    for (int spot = 0; spot < BEAT_BYTES; spot++) begin
-      if (hot_q[spot]) begin
-        chosen_carry  = chosen_carry | carry_table[spot];
-        chosen_back   = chosen_back | back_table[spot];
-        chosen_parked = chosen_parked | parked_table[spot];
-      end
-    end
-  end
+  assign chosen_carry  = group[0].carry | group[1].carry;
+  assign chosen_back   = group[0].back | group[1].back;
+  assign chosen_parked = group[0].parked || group[1].parked;
 
   assign far_same = carry_q[POS_BITS-1:4] == token_in.beat;
   assign far_spot = far_same ? BEAT_BYTES'(1) << carry_q[3:0] : '0;
@@ -122,12 +148,8 @@ module lane_walk
   logic [BACK-1:0] far_back;
 
   assign chosen_back_any = near_q && |chosen_back;
-
-  for (genvar place = 0; place < BACK; place++) begin : g_far_back
-    assign far_back[place] = park_q && carry_q[3:0] == 4'(BEAT_BYTES - BACK + place);
-  end
-
-  assign far_back_any = !near_q && park_q;
+  assign far_back        = place_q;
+  assign far_back_any    = !near_q && park_q;
 
   // context store, read in the cycle before a segment's first beat enters
   // the store keeps where the next start falls in the first beat the channel's next segment
@@ -166,20 +188,21 @@ module lane_walk
     end
   end
 
-  assign stored = (pending_write && pending_index == context_index(token_in))
-                ? pending_context : walk_store[context_index(token_in)];
-
-  // the parked place is read a cycle ahead, for the beat entering D, so the load's select of
-  // the first hops starts from a register; the context written in this cycle is taken too
+  // the store is read a cycle ahead, for the beat entering D, so the load starts from a
+  // register; the context written in this cycle is taken too
   logic [BACK-1:0] stored_back;
 
   always_ff @(posedge core_clk) begin
-    if (token.valid && token.last && context_index(token) == context_index(token_ahead))
+    if (token.valid && token.last && context_index(token) == context_index(token_ahead)) begin
+      stored      <= written;
       stored_back <= written_back;
-    else if (pending_write && pending_index == context_index(token_ahead))
+    end else if (pending_write && pending_index == context_index(token_ahead)) begin
+      stored      <= pending_context;
       stored_back <= pending_back;
-    else
+    end else begin
+      stored      <= walk_store[context_index(token_ahead)];
       stored_back <= back_store[context_index(token_ahead)];
+    end
   end
 
   // a segment's last beat has its exits placed in the first beat of the channel's next
@@ -187,16 +210,8 @@ module lane_walk
   logic                  chosen_near, far_lands;
   logic [BEAT_BYTES-1:0] chosen_spot;
 
-  always_comb begin
-    chosen_near = 1'b0;
-    chosen_spot = '0;
-    for (int spot = 0; spot < BEAT_BYTES; spot++) begin
-      if (hot_q[spot]) begin
-        chosen_near = chosen_near | near_table[spot];
-        chosen_spot = chosen_spot | spot_table[spot];
-      end
-    end
-  end
+  assign chosen_near = group[0].lands || group[1].lands;
+  assign chosen_spot = group[0].spot | group[1].spot;
 
   assign far_lands = carry_q[POS_BITS-1:4] == resume_beat;
 
@@ -205,52 +220,77 @@ module lane_walk
 
   assign written_back = chosen_back_any ? chosen_back : far_back_any ? far_back : '0;
 
-  // the selects were decided a cycle early, and the state repeats the table selection with
-  // the load gate on every term, so it does not wait for carry_next. A header parked before
-  // the beat about to enter is replaced by its successor there, from that beat's own table.
-  logic                  own_near, own_far, own_far_plain, own_converted, store_plain;
+  // the selects were decided a cycle early. The state takes the table selection gated by the
+  // load, ORed with the terms of the other loads, each formed beside it. A header parked
+  // before the beat about to enter is replaced by its successor there, from that beat's own
+  // first hops.
+  logic                  own_near, own_far, own_far_plain, own_far_head, own_converted, store_plain;
   logic [BACK-1:0]       resume_back;
   logic [POS_BITS-1:0]   loop_carry;
   logic [BEAT_BYTES-1:0] loop_spot;
   logic                  loop_near, loop_park;
-  logic [BACK-1:0]       loop_back;
+  logic [BACK-1:0]       loop_back, loop_place;
 
   assign own_near      = load_own && near_q;
   assign own_far       = load_own && !near_q;
+  assign own_far_head  = own_far && token_in.head;
   assign own_far_plain = own_far && !(park_q && token_in.head);
   assign own_converted = own_near && converted;
   assign store_plain   = load_store && !(|stored_back);
 
-  assign resume_back = ({BACK{own_far && park_q && token_in.head}} & far_back)
-                     | ({BACK{load_store}} & stored_back);
+  assign resume_back = ({BACK{own_far_head}} & place_q) | ({BACK{load_store}} & stored_back);
+
+  // the first hops of a parked header, one select for the far path and one for the store
+  (* keep *) logic [POS_BITS-1:0]   far_hop_carry, store_hop_carry;
+  (* keep *) logic [BEAT_BYTES-1:0] far_hop_spot, store_hop_spot;
+  (* keep *) logic                  far_hop_near, store_hop_near;
 
   always_comb begin
-    loop_carry = ({POS_BITS{own_far_plain}} & carry_q) | ({POS_BITS{store_plain}} & stored.carry)
-               | ({POS_BITS{load_start}} & {token_in.beat, token_in.lo});
-    loop_spot  = ({BEAT_BYTES{own_far_plain}} & far_spot) | ({BEAT_BYTES{store_plain}} & stored.spot)
-               | ({BEAT_BYTES{load_start}} & (BEAT_BYTES'(1) << token_in.lo));
-    loop_near  = (own_far_plain && far_same) || (store_plain && stored.lands) || load_start;
-    loop_park  = own_far_plain && park_q;
-    loop_back  = resume_back;
+    far_hop_carry   = '0;
+    far_hop_spot    = '0;
+    far_hop_near    = 1'b0;
+    store_hop_carry = '0;
+    store_hop_spot  = '0;
+    store_hop_near  = 1'b0;
     for (int place = 0; place < BACK; place++) begin
-      loop_carry = loop_carry | (back_position_in[place] & {POS_BITS{resume_back[place]}});
-      loop_spot  = loop_spot | (back_spot_in[place] & {BEAT_BYTES{resume_back[place]}});
-      loop_near  = loop_near | (back_near_in[place] && resume_back[place]);
-    end
-    for (int spot = 0; spot < BEAT_BYTES; spot++) begin
-      loop_carry = loop_carry | (carry_table[spot] & {POS_BITS{hot_q[spot] && own_near}});
-      loop_spot  = loop_spot | (spot_table[spot] & {BEAT_BYTES{hot_q[spot] && own_near}});
-      loop_near  = loop_near | (near_table[spot] && hot_q[spot] && own_near);
-      loop_park  = loop_park | (parked_table[spot] && hot_q[spot] && own_near);
-      loop_back  = loop_back | (back_table[spot] & {BACK{hot_q[spot] && own_converted}});
+      far_hop_carry   = far_hop_carry | (back_position_in[place] & {POS_BITS{place_q[place]}});
+      far_hop_spot    = far_hop_spot | (back_spot_in[place] & {BEAT_BYTES{place_q[place]}});
+      far_hop_near    = far_hop_near | (back_near_in[place] && place_q[place]);
+      store_hop_carry = store_hop_carry | (back_position_in[place] & {POS_BITS{stored_back[place]}});
+      store_hop_spot  = store_hop_spot | (back_spot_in[place] & {BEAT_BYTES{stored_back[place]}});
+      store_hop_near  = store_hop_near | (back_near_in[place] && stored_back[place]);
     end
   end
+
+  // the far path, which follows the state, and the loads from the store or a segment start,
+  // which do not
+  (* keep *) logic [POS_BITS-1:0]   far_carry, load_carry;
+  (* keep *) logic [BEAT_BYTES-1:0] far_next_spot, load_spot;
+  (* keep *) logic                  far_near, load_near;
+
+  assign far_carry     = ({POS_BITS{own_far_plain}} & carry_q) | ({POS_BITS{own_far_head}} & far_hop_carry);
+  assign far_next_spot = ({BEAT_BYTES{own_far_plain}} & far_spot) | ({BEAT_BYTES{own_far_head}} & far_hop_spot);
+  assign far_near      = (own_far_plain && far_same) || (own_far_head && far_hop_near);
+  assign load_carry    = ({POS_BITS{store_plain}} & stored.carry) | ({POS_BITS{load_store}} & store_hop_carry)
+                       | ({POS_BITS{load_start}} & {token_in.beat, token_in.lo});
+  assign load_spot     = ({BEAT_BYTES{store_plain}} & stored.spot) | ({BEAT_BYTES{load_store}} & store_hop_spot)
+                       | ({BEAT_BYTES{load_start}} & (BEAT_BYTES'(1) << token_in.lo));
+  assign load_near     = (store_plain && stored.lands) || (load_store && store_hop_near) || load_start;
+
+  assign loop_carry = ((group[0].carry | group[1].carry) & {POS_BITS{own_near}}) | far_carry | load_carry;
+  assign loop_spot  = ((group[0].spot | group[1].spot) & {BEAT_BYTES{own_near}}) | far_next_spot | load_spot;
+  assign loop_near  = ((group[0].lands || group[1].lands) && own_near) || far_near || load_near;
+  assign loop_park  = ((group[0].parked || group[1].parked) && own_near) || (own_far_plain && park_q);
+  assign loop_place = ((group[0].place | group[1].place) & {BACK{own_near}})
+                    | ({BACK{own_far_plain}} & place_q);
+  assign loop_back  = ((group[0].back | group[1].back) & {BACK{own_converted}}) | resume_back;
 
   always_ff @(posedge core_clk) begin
     carry_q <= loop_carry;
     hot_q   <= loop_spot;
     near_q  <= loop_near;
     park_q  <= loop_park;
+    place_q <= loop_place;
     back_q  <= loop_back;
   end
 
@@ -287,6 +327,12 @@ module lane_walk
 `ifndef SYNTHESIS
   logic armed;
 
+  function automatic logic [BACK-1:0] far_place(input logic [3:0] offset);
+    logic [BACK-1:0] place_hot;
+    for (int place = 0; place < BACK; place++) place_hot[place] = offset == 4'(BEAT_BYTES - BACK + place);
+    return place_hot;
+  endfunction
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) armed <= 1'b0;
     else            armed <= 1'b1;
@@ -295,6 +341,8 @@ module lane_walk
   always_ff @(posedge core_clk) begin
     if (armed && token.valid && (|back_q) && !(|back_slot))
       $error("lane_walk: a header parked before the head beat is not complete in it");
+    if (armed && place_q != (park_q ? far_place(carry_q[3:0]) : '0))
+      $error("lane_walk: the parked place does not follow the parked start");
     if (armed && token_in.valid && own_far && park_q && token_in.head
         && carry_q[POS_BITS-1:4] + 1'b1 != token_in.beat)
       $error("lane_walk: a parked start does not fall in the six bytes before the head beat");

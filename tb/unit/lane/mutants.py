@@ -51,16 +51,16 @@ MUTATIONS = [
     ("exits of a last beat placed in the next token's beat", "lane_window.sv",
      "beat_next_3 <= !token_2.last ? token_1.beat :", "beat_next_3 <= 1'b1 ? token_1.beat :"),
     ("header before the beat summed without its first bytes", "lane_checks.sv",
-     "if (back_from_4[offset])       back_sum_4", "if (1'b0)       back_sum_4"),
+     "if (back_from_4[offset]) back_sum_4", "if (1'b0) back_sum_4"),
     ("elen over len does not end the burst", "lane_checks.sv",
      "result.ends_burst = !header.fixed && (header.too_long || header.over);",
      "result.ends_burst = !header.fixed && header.too_long;"),
     ("parked header not walked on in the head beat that follows", "lane_successor.sv",
      "assign take = convert_1 && exit_in_1[spot].back[PLACE];", "assign take = 1'b0 && exit_in_1[spot].back[PLACE];"),
     ("start parked a beat early not walked on in the head beat", "lane_walk.sv",
-     "({BACK{own_far && park_q && token_in.head}} & far_back)", "({BACK{1'b0 && park_q && token_in.head}} & far_back)"),
-    ("stored parked place not loaded", "lane_walk.sv",
-     "| ({BACK{load_store}} & stored_back);", "| ({BACK{1'b0}} & stored_back);"),
+     "assign own_far_head  = own_far && token_in.head;", "assign own_far_head  = 1'b0 && token_in.head;"),
+    ("first hop of a stored parked place not taken", "lane_walk.sv",
+     "({BEAT_BYTES{load_store}} & store_hop_spot)", "({BEAT_BYTES{1'b0}} & store_hop_spot)"),
 ]
 
 
