@@ -21,8 +21,10 @@ are.
    ================ ================= ========================================
    Region           Columns, rows     Members
    ================ ================= ========================================
-   receive_left     1-30, 24-72       word aligner and deframer of links 0, 1
-   receive_right    95-124, 24-72     word aligner and deframer of links 2, 3
+   receive_0        1-30, 18-46       word aligner and deframer of link 0
+   receive_1        1-30, 47-80       word aligner and deframer of link 1
+   receive_2        95-124, 18-46     word aligner and deframer of link 2
+   receive_3        95-124, 47-80     word aligner and deframer of link 3
    transmit_right   96-124, 4-93      right word FIFO and its output registers
    left             1-72, 1-93        lane 0, its aligner, links 0 and 1 (the
                                       rest of each receive link, staging)
@@ -33,7 +35,10 @@ The two halves overlap in columns 54 to 72, where the output merge, the
 statistics unit, the host port and the register bank are left free. The
 receive boxes hold only the rx_sclk logic of each link: a box that also held
 the segment FIFO's block RAMs and the link manager stalled the placer's
-strict legalisation for over 15 minutes.
+strict legalisation for over 15 minutes. Each link has a box of its own
+beside its pins (rows 20 to 44 for links 0 and 2, rows 47 to 56 and 83 for
+links 1 and 3). In one box shared by two links, the deframer of link 2 was
+placed up to 40 rows from its aligner on some seeds, and its rx_sclk missed.
 
 The figures that decided each region are in ``runs/floorplan.rst`` and
 ``runs/pnr_closure.rst``.
