@@ -769,6 +769,54 @@ Inside the whole design it filled 77% of the logic cells and met every
 clock on one seed of four (``runs/pnr_closure.rst``, fourteenth run). Runs 51
 and 52 take it on.
 
+Runs 51 and 52: a balanced walk selection and fewer trees
+----------------------------------------------------------
+
+The W loop of run 50 was a chain: synthesis shared the selection through the
+table with the context write and mapped the 16-way and-or as five LUTs in a
+row before the three of the state's own or (eight LUTs on seed 2). Run 51
+builds the selection from pairs of spots and two groups of four pairs and
+keeps those boundaries, forms the far path and the loads from the context or
+a burst start beside it, keeps the parked place as a one-hot register of the
+state (from a table column) instead of comparing the position, and reads the
+walk context a cycle ahead like the parked place. ``logic_levels.py`` on
+``lane_walk`` alone gives at most four LUTs from the state registers through
+the table, and six through the far path's compare of the kept position,
+against up to seven before. In the checks the residue that the last header
+carries on is picked from the slot trees in S instead of having a tree of its
+own. Run 52 also lets the carried header's tree in S give the residue of a
+header carried on past the beat, so the X4 tree from ``lo`` goes, and sums the
+PDU that starts behind the last header and the one behind a carried header's
+end with one CRC-32 tree in S, whose mask and start constant are registered a
+cycle early, and picks the PDU's start mask and spot from the end masks of
+each header, which its own check already forms. In Z2 the fields of a header
+carried in from before the beat are chosen with the context's before the
+beat's own state, so the state passes one select.
+
+.. table:: core_clk out of context (MHz), eight seeds, and cells after packing
+
+   ===== ======================================== ======================================== ====== ======
+   Run   Seeds 1 to 4                             Seeds 5 to 8                             COMB   FF
+   ===== ======================================== ======================================== ====== ======
+   51    137.59, 132.45, 124.63, 138.89           129.43, 137.31, 140.00, 133.56           17,656 12,669
+   52    132.15, 136.00, 131.91, 136.74           139.24, 139.33, 130.82, 135.89           17,187 12,690
+   ===== ======================================== ======================================== ====== ======
+
+The W loop is no longer among the worst paths. Run 51's one failing seed
+(seed 3) ends in X3, from a header's end through the choice of the last
+header to the PDU's start mask (seven LUTs), which run 52 no longer has.
+All eight seeds of run 52 meet 125 MHz (median 135.95). The worst (seeds 3
+and 7, 130.82 and 131.91 MHz) run in S from the burst-restart flag through
+the header's pending flag to the selects of the next beat, nine LUTs.
+
+Synthesized, run 52 takes 14,335 LUT4, 631 CCU2C, 12,690 FFs and 168
+DPR16X4, against 14,725, 631, 12,620 and 168 for run 50, and 17,187 cells
+after packing (run 50: 17,577, the lane with the rewind beat of run 40:
+15,989). All 29 lane cases, the bad-expectation check, the smoke testbench,
+its four-state replay and the 25 planted faults pass on run 52's RTL, and a
+new walk assertion (the parked place follows the parked start) fired on a
+copy of the lane whose far path dropped the place.
+
 Not checked
 -----------
 

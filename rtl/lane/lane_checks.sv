@@ -751,6 +751,7 @@ module lane_checks
   logic [9:0]            remaining_load, remaining_own;
 
   logic                  pending, resolves_here;
+  (* keep *) logic       hot_in_limit;
   logic [ENDS-1:0]       ends_here;
   logic [15:0]           hcs_in, hcs_header, hcs_check;
   logic [31:0]           fcs_in, fcs_check;
@@ -861,6 +862,9 @@ module lane_checks
     pdu_open    <= slot_load || pending_load;
   end
 
+  // the header end is reduced from registers alone, so the pending flag waits for one gate
+  assign hot_in_limit = |(remaining_hot & limit_mask_5);
+
   // each field picks from values ready at the start of the cycle; a field nobody will
   // read is left to whatever the cheapest pick gives
   always_comb begin
@@ -868,7 +872,7 @@ module lane_checks
     fcs_in        = steps ? fcs_beat_step(state.fcs) : state.fcs;
     pending       = state.pending && keeps_5;
     ends_here     = pending ? remaining_hot & limit_mask_5 : '0;
-    resolves_here = |ends_here;
+    resolves_here = pending && hot_in_limit;
 
     // a header that goes on past the beat has every byte from lo on below its end, and
     // bytes past the segment's end count as zero, so one tree serves the check and the
