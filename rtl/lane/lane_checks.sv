@@ -419,7 +419,7 @@ module lane_checks
   logic [9:0]                       last_header_end_3;
 
   assign last_number_3 = any_3[2] ? 2'd2 : any_3[1] ? 2'd1 : 2'd0;
-  assign from_lo_3     = offsets_from(10'(token_3.lo));
+  assign from_lo_3     = offsets_from(10'(token_3.lo)) & present_3;
 
   // a slot's tree sums its header if the header ends in the beat, else to the end of the beat.
   // Bytes from the segment's end on count as zero, so the mask is cut at the header's end in
@@ -434,7 +434,7 @@ module lane_checks
     assign header_below_3[number] = below_end(header_3[number].header_end);
     assign check_end_3[number]    = any_3[number] ? header_hot_3[number] & up_to_hi_3 : '0;
     assign resolves_3[number]     = |check_end_3[number];
-    assign check_mask_3[number]   = from_spot(slot_3[number]) & header_below_3[number];
+    assign check_mask_3[number]   = from_spot(slot_3[number]) & header_below_3[number] & present_3;
   end
 
   assign header_hot_3[SLOTS]   = end_hot(back_header_3.header_end);
@@ -445,11 +445,11 @@ module lane_checks
   assign back_any_3      = |back_slot_3;
   assign back_end_3      = back_any_3 ? header_hot_3[SLOTS] & up_to_hi_3 : '0;
   assign back_resolves_3 = |back_end_3;
-  assign back_mask_3     = header_below_3[SLOTS];
+  assign back_mask_3     = header_below_3[SLOTS] & present_3;
   assign last_back_3     = last_pick_3[SLOTS];
 
   for (genvar offset = 0; offset < BACK; offset++) begin : g_back_from
-    assign back_from_3[offset] = |back_slot_3[offset:0];
+    assign back_from_3[offset] = |back_slot_3[offset:0] && back_present_3[offset];
   end
 
   always_comb begin
@@ -472,26 +472,23 @@ module lane_checks
   end
   assign end_before_3 = |end_hit_3 ? before_spot(end_hit_3[BEAT_BYTES:1]) : '1;
 
+  // the contributions take every byte as it stands; each mask leaves out the bytes the
+  // segment does not hold, which count as zero
   for (genvar offset = 0; offset < BEAT_BYTES; offset++) begin : g_part
-    logic [7:0] header_byte, pdu_byte;
-    assign header_byte = present_3[offset] ? window_3[offset] : 8'd0;
-    assign pdu_byte    = in_segment_3[offset] ? window_3[offset] : 8'd0;
     for (genvar row = 0; row < 16; row++) begin : g_hcs
       localparam logic [15:0] MASK = hcs_row(BEAT_BYTES - offset, 4'(row));
-      assign hcs_part_3[offset][row] = ^(header_byte & MASK[7:0]);
+      assign hcs_part_3[offset][row] = ^(window_3[offset] & MASK[7:0]);
     end
     for (genvar row = 0; row < 32; row++) begin : g_fcs
       localparam logic [31:0] MASK = fcs_row(BEAT_BYTES - offset, 5'(row));
-      assign fcs_part_3[offset][row] = ^(pdu_byte & MASK[7:0]);
+      assign fcs_part_3[offset][row] = ^(window_3[offset] & MASK[7:0]);
     end
   end
 
   for (genvar offset = 0; offset < BACK; offset++) begin : g_back_part
-    logic [7:0] header_byte;
-    assign header_byte = back_present_3[offset] ? back_3[offset] : 8'd0;
     for (genvar row = 0; row < 16; row++) begin : g_hcs
       localparam logic [15:0] MASK = hcs_row(BEAT_BYTES + BACK - offset, 4'(row));
-      assign hcs_back_part_3[offset][row] = ^(header_byte & MASK[7:0]);
+      assign hcs_back_part_3[offset][row] = ^(back_3[offset] & MASK[7:0]);
     end
   end
 
@@ -507,7 +504,7 @@ module lane_checks
   logic [BEAT_BYTES-1:0]            pdu_from_4;
   logic [ENDS-1:0]                  pdu_spot_4;
   logic [9:0]                       last_end_4;
-  logic [BEAT_BYTES-1:0]            end_before_4, from_lo_4;
+  logic [BEAT_BYTES-1:0]            end_before_4, from_lo_4, in_segment_4;
   logic [ENDS-1:0]                  limit_mask_4, end_hit_4;
   logic                             parked_4, at_limit_4;
   logic [POS_BITS-1:0]              carry_4;
@@ -541,7 +538,8 @@ module lane_checks
     pdu_from_4    <= pdu_from_3;
     pdu_spot_4    <= pdu_spot_3;
     last_end_4    <= last_header_end_3;
-    end_before_4  <= end_before_3;
+    end_before_4  <= end_before_3 & in_segment_3;
+    in_segment_4  <= in_segment_3;
     from_lo_4     <= from_lo_3;
     limit_mask_4  <= limit_mask_3;
     end_hit_4     <= end_hit_3;
@@ -917,7 +915,7 @@ module lane_checks
     remaining_hot   <= hot_next;
     remaining_below <= below_next;
     pdu_hot         <= slot_load ? pdu_spot_4 : hot_next;
-    pdu_mask        <= slot_load ? pdu_from_4 : ~below_next;
+    pdu_mask        <= (slot_load ? pdu_from_4 : ~below_next) & in_segment_4;
   end
 
 
