@@ -737,3 +737,51 @@ they were not pursued.
 The design stays with the lane of run 40 and its rewind beat. Closing the
 rate needs either core_clk paths in the lanes that survive a fuller die or
 fewer cells elsewhere.
+
+Trial runs of the balanced walk
+-------------------------------
+
+The lane of ``runs/ooc_splitter_lane.rst`` runs 51 and 52 was placed and
+routed inside the whole design with ``make pnr-seeds`` from working copies,
+before any release run. Trial A had the walk and Z2 of run 52 and the checks
+between runs 51 and 52 (the X4 tree from ``lo`` gone, the PDU trees not yet
+shared). Trial B is commit e04df7a of the branch: the lane of run 52 and one
+receive box per link beside its pins instead of one per side. Seeds 1 to 4
+of trial B also ran with nextpnr's timing-driven rip-up (``--tmg-ripup``).
+
+.. table:: core_clk after routing (MHz) and the clocks missed, whole design with the balanced walk
+
+   ===== ============ ====== ============================================================
+   Trial Logic cells  Seed   Result
+   ===== ============ ====== ============================================================
+   A     64,607 (77%) 1      every clock met, core_clk 100.14
+   A                  2      core_clk 87.77 (lane 0, walk to checks), rx_sclk[2] 140.15
+   A                  3      core_clk 81.77 (lane 1 Z2, lane 0 S), rx_sclk[2] 148.77
+   A                  4      every clock met, core_clk 101.35
+   B     64,235 (77%) 1      every clock met, core_clk 103.49
+   B                  2      every clock met, core_clk 95.16
+   B                  3      stopped: router2 overuse fell to 15 wires at iteration 168,
+                             then rose to 4,075 by iteration 272
+   B                  4      core_clk 92.92 (lane 1 X3, 2 endpoints)
+   B                  5      core_clk 91.41 (lane 1 S, 2 endpoints)
+   B                  6      rx_sclk[3] 138.72, core_clk 95.44
+   B                  7      tx_sclk 140.02, core_clk 98.09
+   B                  8      every clock met, core_clk 94.86
+   ===== ============ ====== ============================================================
+
+In trial A the rx_sclk misses of link 2 came from its deframer, placed 30
+and more rows from its word aligner below link 3's aligner in the box the
+two links shared. Trial B gave each link its own box and no rx_sclk[2]
+missed, but link 3's deframer was 13 columns from its aligner on seed 6.
+The core_clk paths that miss are each a few endpoints in a lane, and their
+routes carry most of the delay (lane 1's Z2 on trial A seed 3 had one route
+of 7.94 ns across 22 rows). On seed 7 the rising-edge reset register of one
+right gearbox was placed 40 rows from its falling-edge pair, so that
+half-period hop missed tx_sclk. With ``--tmg-ripup`` seeds 1, 2 and 4 gave
+the same frequencies, and seed 3 finished at core_clk 92.62 MHz, so the
+option was not kept. Every seed that routed passed the hold check (95,517
+endpoints on trial B) and the crossing check.
+
+Trial C added a box of seven by seven tiles beside each output gearbox's
+site for its two reset registers. All eight seeds stopped in the placer's
+strict legalisation for more than 12 minutes, and the boxes were taken out.
