@@ -785,3 +785,5 @@ endpoints on trial B) and the crossing check.
 Trial C added a box of seven by seven tiles beside each output gearbox's
 site for its two reset registers. All eight seeds stopped in the placer's
 strict legalisation for more than 12 minutes, and the boxes were taken out.
+Seed 1 on trial B's netlist with boxes of 15 by 15 tiles stopped there for
+more than 7 minutes as well.
