@@ -787,3 +787,33 @@ site for its two reset registers. All eight seeds stopped in the placer's
 strict legalisation for more than 12 minutes, and the boxes were taken out.
 Seed 1 on trial B's netlist with boxes of 15 by 15 tiles stopped there for
 more than 7 minutes as well.
+
+Trial D is commit 4da95ec: the lane of trial B with the pending header's end
+reduced from registers alone and the byte contributions taken ungated, the
+segment's bytes chosen by the tree masks instead (63,854 logic cells, 76%).
+
+.. table:: Trial D, clocks after routing (MHz)
+
+   ============== ========== ======= ======= ======= ======= ======= ======= ======= =======
+   Clock          Constraint Seed 1  Seed 2  Seed 3  Seed 4  Seed 5  Seed 6  Seed 7  Seed 8
+   ============== ========== ======= ======= ======= ======= ======= ======= ======= =======
+   core_clk       93.76      79.68   94.38   102.54  95.54   97.09   stopped 84.55   88.09
+   rx_sclk[0]     150.01     149.12  183.08  196.58  187.83  196.08
+   rx_sclk[1]     150.01     190.01  191.02  154.27  206.48  170.56
+   rx_sclk[2]     150.01     174.73  177.94  163.21  142.07  175.96
+   rx_sclk[3]     150.01     176.52  175.87  181.23  169.09  157.65
+   tx_sclk        150.01     130.82  192.53  234.52  203.75  175.07
+   tx_left_sclk   150.01     191.64  185.22  204.62  198.29  195.62
+   ============== ========== ======= ======= ======= ======= ======= ======= ======= =======
+
+Seeds 2, 3 and 5 meet every clock. On seed 2 the flow's path report, which
+adds the 0.10 ns setup time into a flip-flop's data input that nextpnr
+leaves out, still finds one endpoint 0.03 ns late (lane 1's S stage), so its
+pass rests on nextpnr's figure. Seed 3 has 0.92 ns in hand and no endpoint
+in the path report, and it became the committed seed. Seed 1 misses
+core_clk in lane 0's aligner, lane 1's X1 and link 0's staging, and also
+rx_sclk[0] and tx_sclk. Seed 7 misses it between the output merge and the
+statistics unit and in lane 0's X3, and seed 8 in lane 1's X4. Seed 6's router2 overuse fell
+to 30 wires at iteration 46 and rose to 2,927 by iteration 186, when it was
+stopped. Seeds 2 to 5 pass the hold check (95,363 endpoints) and the
+crossing check (216).
