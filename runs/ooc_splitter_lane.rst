@@ -813,9 +813,12 @@ Synthesized, run 52 takes 14,335 LUT4, 631 CCU2C, 12,690 FFs and 168
 DPR16X4, against 14,725, 631, 12,620 and 168 for run 50, and 17,187 cells
 after packing (run 50: 17,577, the lane with the rewind beat of run 40:
 15,989). All 29 lane cases, the bad-expectation check, the smoke testbench,
-its four-state replay and the 25 planted faults pass on run 52's RTL, and a
-new walk assertion (the parked place follows the parked start) fired on a
-copy of the lane whose far path dropped the place.
+its four-state replay and the 25 planted faults pass on run 52's RTL. A new
+walk assertion checks that the parked place follows the parked start while
+a valid beat is in W. It fires on a copy of the lane whose place column is
+one byte off, which is now the 26th planted fault. Checked in every cycle,
+as first written, it also fired in the top-level testbench on the walk state
+before the first segment after reset, which starts at random there.
 
 Not checked
 -----------

@@ -10,3 +10,7 @@ lint_off -rule UNUSEDPARAM -file "*rtl/pkg/splitter_pkg.sv"
 // cross_reset sends its read-side reset to the write side as data through a
 // synchronizer, while the same reset clears the read side asynchronously
 lint_off -rule SYNCASYNCNET -file "*rtl/rx/rx_fabric.sv" -match "*fifo_read_reset*"
+
+// the lane walk's simulation checks start disarmed at time zero, because the
+// core clock can run before the first reset
+lint_off -rule PROCASSINIT -file "*rtl/lane/lane_walk.sv" -match "*armed*"

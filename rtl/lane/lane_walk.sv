@@ -325,7 +325,9 @@ module lane_walk
   assign carry_out = (converted && chosen_back_any) ? {token.beat, back_offset} : carry_next;
 
 `ifndef SYNTHESIS
-  logic armed;
+  // the core clock can run before the first reset, so the checks start from reset, not from
+  // the random start of the testbench's registers
+  logic armed = 1'b0;
 
   function automatic logic [BACK-1:0] far_place(input logic [3:0] offset);
     logic [BACK-1:0] place_hot;
@@ -341,7 +343,7 @@ module lane_walk
   always_ff @(posedge core_clk) begin
     if (armed && token.valid && (|back_q) && !(|back_slot))
       $error("lane_walk: a header parked before the head beat is not complete in it");
-    if (armed && place_q != (park_q ? far_place(carry_q[3:0]) : '0))
+    if (armed && token.valid && place_q != (park_q ? far_place(carry_q[3:0]) : '0))
       $error("lane_walk: the parked place does not follow the parked start");
     if (armed && token_in.valid && own_far && park_q && token_in.head
         && carry_q[POS_BITS-1:4] + 1'b1 != token_in.beat)

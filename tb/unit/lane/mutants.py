@@ -61,6 +61,8 @@ MUTATIONS = [
      "assign own_far_head  = own_far && token_in.head;", "assign own_far_head  = 1'b0 && token_in.head;"),
     ("first hop of a stored parked place not taken", "lane_walk.sv",
      "({BEAT_BYTES{load_store}} & store_hop_spot)", "({BEAT_BYTES{1'b0}} & store_hop_spot)"),
+    ("parked place one byte off", "lane_walk.sv",
+     "carry_in[spot][3:0] == 4'(BEAT_BYTES - BACK + place);", "carry_in[spot][3:0] == 4'(BEAT_BYTES - BACK + place - 1);"),
 ]
 
 
