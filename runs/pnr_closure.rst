@@ -817,3 +817,51 @@ statistics unit and in lane 0's X3, and seed 8 in lane 1's X4. Seed 6's router2 
 to 30 wires at iteration 46 and rose to 2,927 by iteration 186, when it was
 stopped. Seeds 2 to 5 pass the hold check (95,363 endpoints) and the
 crossing check (216).
+
+Fifteenth run: the balanced walk
+--------------------------------
+
+``make release`` on a clean clone of commit b36b44e, the netlist of trial D
+with the committed seed moved to 3. The lane walks one beat a cycle
+(``runs/ooc_splitter_lane.rst``, runs 51 and 52, and the two later changes
+of trial D). Synthesis gave 48,208 LUT4, 3,228 CCU2C, 1,048
+TRELLIS_DPR16X4, 42,202 flip-flops and 114 DP16KD, the same netlist as
+trial D (its JSON is byte for byte the same); placement used 63,854 of
+83,640 logic cells (76%).
+
+.. table:: Maximum frequency after routing (MHz), commit b36b44e
+
+   ============== ========== ======= ======= ======= =======
+   Clock          Constraint Seed 1  Seed 2  Seed 3  Seed 4
+   ============== ========== ======= ======= ======= =======
+   core_clk       93.76      79.68   94.38   102.54  95.54
+   rx_sclk[0]     150.01     149.12  183.08  196.58  187.83
+   rx_sclk[1]     150.01     190.01  191.02  154.27  206.48
+   rx_sclk[2]     150.01     174.73  177.94  163.21  142.07
+   rx_sclk[3]     150.01     176.52  175.87  181.23  169.09
+   tx_sclk        150.01     130.82  192.53  234.52  203.75
+   tx_left_sclk   150.01     191.64  185.22  204.62  198.29
+   ============== ========== ======= ======= ======= =======
+
+Seeds 2 and 3 meet every clock, and the target packed the committed seed 3
+(1,556,760 bytes)::
+
+  seeds that met every clock: 2 3  of 1 2 3 4
+  bitstream from seed 3 exit 0
+
+Every seed reproduced its trial D figures. The hold check passed on every
+seed (95,363 endpoints, worst slack +0.407 ns with no skew allowance, 20
+gearbox reset inputs held to the database's largest figure), and so did the
+crossing check (216 endpoints). Seed 3's path report has no late endpoint;
+seed 2's has the one endpoint 0.03 ns late of trial D. The placement
+estimates of core_clk were 94.38, 105.24, 93.29 and 96.29 MHz on seeds 1 to
+4. The steps beside the seeds passed: 8 of 8 full-rate cases, worst request
+latency 1,933.1 ns over 81,600 requests, staging peak 13,312 bytes,
+coverage 96.7%, four-state, gate level and 65 Murphi checks.
+``pnr_balanced_walk_seed3.png`` shows the seed-3 placement.
+
+A first release run on commit 5d9b62a stopped every top-level case at the
+first core clock edge, where the walk's new check of the parked place read
+the walk state before any reset. Verilator starts that state at random, and
+the core clock runs before the first reset. The run was stopped during place
+and route, and the check now starts disarmed and looks only at valid beats.

@@ -274,3 +274,23 @@ files byte-identical), and the gated crossing test runs its reset endpoint
 at 3.0 ns again, took 1,265 s alone and closed with ``87 passed, 0 failed``,
 the three listed misses and 16 capture checks not run. Seed 2 met every
 clock (core_clk 98.99 MHz) with 216 crossing endpoints, none failing.
+
+CI at commit b36b44e
+--------------------
+
+``.ci/run`` on a clean clone of commit b36b44e, the lane without the rewind
+beat, took 1,542 s beside the fifteenth release run and closed with::
+
+  ci: 16 checks not run for want of an expectation, each with its reason in build/ci/results
+  90 passed, 0 failed
+
+``tests/known_misses.txt`` lists nothing, and ``rate_line_1``,
+``rate_replay_1`` and ``rate_parked_1`` pass at one beat a cycle. The three
+new passes are those cases. The place and route of the committed seed 3 met
+every clock (core_clk 102.54 MHz) with 216 crossing endpoints, none
+failing. ``request_burst`` counted at most 62 requests emitted after
+``request_almost_full`` and 86 waiting.
+
+A CI run of commit 5d9b62a beside the first release attempt failed every
+top-level case at the walk's parked-place check (``runs/pnr_closure.rst``,
+fifteenth run) and was stopped.
