@@ -170,25 +170,23 @@ The walk state is the next start as an absolute position and, when that start
 lies in the current beat, as a one-hot spot. A start parked in the six bytes
 before the next beat is also kept as a one-hot place, from a column of the
 table. Each cycle W selects through the table with the spot (a 16-way and-or),
-or keeps the position and compares it with the next beat when the next start
-is further on. How the state is loaded for the next beat (from W itself, from
-the walk context, or from the start of a burst) is decided a cycle early from
-the tokens in D and B. The selection is built from pairs of spots and two
-groups of four pairs, each one LUT deep, and the far path and the loads from
-the context or a burst start are formed beside it. The loop through the table
-is then four LUTs deep, and the far path, with its compare of the kept
-position's beat, six. These boundaries are kept through synthesis. Without
-them the tool merged the selection with the context write into a chain of
-up to eight LUTs. The
-walk context also holds the spot of the next start in the first beat the channel's
+or keeps the position and compares it with the next beat when the next start is
+further on. How the state is loaded for the next beat (from W itself, from the
+walk context, or from the start of a burst) is decided a cycle early from the
+tokens in D and B. The selection is built from pairs of spots and two groups of
+four pairs, each one LUT deep, and the far path and the loads from the context
+or a burst start are formed beside it. The loop through the table is then four
+LUTs deep, and the far path, with its compare of the kept position's beat, six.
+These boundaries are kept through synthesis. Without them the tool merged the
+selection with the context write into a chain of up to eight LUTs. The walk
+context also holds the spot of the next start in the first beat the channel's
 next segment walks (the segment's end beat, or the beat after it when the
 segment fills its end beat), or the place of a start parked before that beat,
-so loading it needs no compare. Whether
-each exit of the table lands in that beat is composed in B and D beside the
-exit position, so the context write sees one and-or level after the selection.
-The beat compares behind both flags (the exit's beat against the next walked
-beat and against the resume beat) are made in A3 on registered beat numbers,
-so B only composes flags.
+so loading it needs no compare. Whether each exit of the table lands in that
+beat is composed in B and D beside the exit position, so the context write sees
+one and-or level after the selection. The beat compares behind both flags (the
+exit's beat against the next walked beat and against the resume beat) are made
+in A3 on registered beat numbers, so B only composes flags.
 
 The slots are the starts found in the beat, at most three, in stream order.
 Slot 0 is the incoming start when it is complete, slots 1 and 2 come from the
