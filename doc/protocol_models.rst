@@ -589,4 +589,5 @@ clock.
    ====================================== ================================ ==================== =========== =======
 
 Each context store model run also spends about 11 s compiling the generated
-C. The whole target took 629 s on a 15-core machine.
+C. The whole target, 65 runs, took 646 s on a 15-core machine at commit
+dab18b0.
