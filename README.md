@@ -20,7 +20,7 @@ tables and counters. All RTL is SystemVerilog.
 | `doc/floorplan.rst` | placement regions of the lanes, receive links and transmit word path |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `doc/reference_model.rst` | the bit-exact reference model and its traffic descriptions |
-| `doc/protocol_models.rst` | the two Murphi models and what they found |
+| `doc/protocol_models.rst` | the three Murphi models and what they found |
 | `doc/verification.rst`, `doc/lane_verification.rst` | the testbenches |
 | `doc/lane.rst`, `doc/staging_aligner.rst`, `doc/host.rst`, `doc/ecp5_models.rst` | unit internals and primitive models |
 | `runs/` | records of the runs that decided something |
