@@ -101,6 +101,12 @@ its previous segment and the six bytes before it (22 bytes). It is written when
 a segment's last beat is captured and read when the next segment's first beat
 is captured, one or more cycles later. The head beat takes the bytes before
 ``lo`` from the tail, so a header that straddles two segments is seen whole.
+The six bytes before the last beat are taken from the beat captured just
+before it. For a segment of one beat that is another segment's beat, and
+those bytes are never marked present. Such a segment holds six bytes or
+more of its beat, so the channel's next segment starts at ``lo`` 6 or later
+in that beat, or at 0 in the next, which takes the bytes before it from the
+last beat itself.
 
 The window holds the walked beat and the seven bytes after it (23 bytes). A
 start at offset 15 still has its fixed header (seven bytes for a queue-depth

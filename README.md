@@ -182,9 +182,3 @@ weakness, with its reason.
     stop, as the interface allows. A receiver that dropped five would still
     pass, because the model marks everything near a reset as possibly lost,
     over windows of microseconds.
-13. **Tail bytes before a one-beat segment.** The tail store writes the six
-    bytes before a segment's last beat from the beat captured before it,
-    which for a one-beat segment belongs to another segment. No walk reads
-    those bytes, because a start parked before a head beat means the
-    segment before it spans two staging beats. That is an argument from
-    the walk rules, and no test drives the case.
