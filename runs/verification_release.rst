@@ -294,3 +294,12 @@ failing. ``request_burst`` counted at most 62 requests emitted after
 A CI run of commit 5d9b62a beside the first release attempt failed every
 top-level case at the walk's parked-place check (``runs/pnr_closure.rst``,
 fifteenth run) and was stopped.
+
+CI at commit 4a5330a
+--------------------
+
+``.ci/run`` on a clean clone of commit 4a5330a, which adds only records and
+documents to b36b44e, took 1,384 s alone and closed with
+``90 passed, 0 failed``, no listed miss and 16 capture checks not run. Seed 3
+met every clock (core_clk 102.54 MHz) with 216 crossing endpoints, none
+failing.

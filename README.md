@@ -56,11 +56,11 @@ seeds 2 and 3, the committed seed 3 among them, passed every other step and
 packed the image itself. Seeds 1 and 4 missed (see known issue 1). The
 commits after it change no design, constraint or place-and-route input; they
 add records and documents. CI figures come from `.ci/run` on a clean clone
-of `b36b44e` (`runs/verification_release.rst`), with an empty HOME and no
-standard input: it ended `90 passed, 0 failed` with no listed miss and 16
-error capture checks not run for want of an expectation, in 1,542 s beside
-the release run. Its place and route of the committed seed 3 met every
-clock, with 216 crossing endpoints.
+of `4a5330a` (`runs/verification_release.rst`), which has the design of
+`b36b44e`, with an empty HOME and no standard input: it ended
+`90 passed, 0 failed` with no listed miss and 16 error capture checks not
+run for want of an expectation, in 1,384 s. Its place and route of the
+committed seed 3 met every clock, with 216 crossing endpoints.
 
 The lane walks one beat a cycle. A header parked in the six bytes before a
 segment's head beat is walked on from that beat itself, through its first
