@@ -4,7 +4,8 @@ BUILD ?= build
 PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all ci release model-test pins-test flow-test host-test pack-check timing-check crossings-check hold-check
+.PHONY: all ci release model-test pins-test flow-test host-test pack-check timing-check crossings-check hold-check \
+  gearbox-phase-check
 
 all: ci
 
@@ -31,9 +32,10 @@ flow-test:
 # here and by the pnr target, which has no such option.
 PACK_DIR := $(BUILD)/pack
 
-$(PACK_DIR)/splitter_top.config: $(SYNTH_DIR)/splitter_top.json $(FLOW_LPF) flow/floorplan.py
+$(PACK_DIR)/splitter_top.config: $(SYNTH_DIR)/splitter_top.json $(FLOW_LPF) flow/floorplan.py flow/clock_arrival.py
 	@mkdir -p $(@D)
-	$(NEXTPNR) $(NEXTPNR_ARGS) --seed $(SEED) --timing-allow-fail \
+	CLOCK_ARRIVAL_OUT=$(PACK_DIR)/clock_arrival.json $(NEXTPNR) $(NEXTPNR_ARGS) --seed $(SEED) --timing-allow-fail \
+	  --post-route flow/clock_arrival.py \
 	  --report $(PACK_DIR)/report.json --textcfg $@.partial -l $(PACK_DIR)/nextpnr.log > /dev/null 2>&1
 	mv $@.partial $@
 
@@ -51,7 +53,11 @@ crossings-check: $(PACK_DIR)/splitter_top.config
 	$(PYTHON) flow/check_crossings.py $(PACK_DIR)/report.json $(SYNTH_DIR)/splitter_top.json
 
 hold-check: $(PACK_DIR)/splitter_top.config
-	$(PYTHON) flow/check_hold.py $(PACK_DIR)/report.json $(SYNTH_DIR)/splitter_top.json --assume-missing
+	$(PYTHON) flow/check_hold.py $(PACK_DIR)/report.json $(SYNTH_DIR)/splitter_top.json --assume-missing \
+	  --arrivals $(PACK_DIR)/clock_arrival.json
+
+gearbox-phase-check: $(PACK_DIR)/splitter_top.config
+	$(PYTHON) flow/check_gearbox_phase.py $(PACK_DIR)/clock_arrival.json $(SYNTH_DIR)/splitter_top.json
 
 # the host port, register bank and statistics on their own, three seeds,
 # then once more with a fault planted in the counter memory, which must fail
@@ -74,9 +80,13 @@ flow-ci:
 	  then echo "PASS crossings (routed clock-domain crossings)"; else echo "FAIL crossings"; fi; \
 	  sed 's/^/  /' $(PACK_DIR)/crossings_check.txt
 	@if $(MAKE) --no-print-directory hold-check > $(PACK_DIR)/hold_check.txt 2>&1; \
-	  then echo "PASS hold (earliest arrivals against the Trellis hold figures, no skew model)"; \
+	  then echo "PASS hold (earliest arrivals against the Trellis hold figures, routed clock skew)"; \
 	  else echo "FAIL hold"; fi; \
 	  sed 's/^/  /' $(PACK_DIR)/hold_check.txt
+	@if $(MAKE) --no-print-directory gearbox-phase-check > $(PACK_DIR)/gearbox_phase.txt 2>&1; \
+	  then echo "PASS gearbox phase (transmit slow clock against edge clock, routed)"; \
+	  else echo "FAIL gearbox phase"; fi; \
+	  sed 's/^/  /' $(PACK_DIR)/gearbox_phase.txt
 
 CI_CHECKS := lint model-test pins-test tb-ci lane-model-test tx-fifo-test host-test flow-ci cross-unit flow-test mutants
 

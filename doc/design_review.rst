@@ -8,9 +8,9 @@ in the known-issues list of the README.
 
 .. table:: Findings
 
-   == ============================== ======== ================================== ==================================
+   == =============================== ======== ================================== ==================================
    #  Failing case                    Severity Fix                                Covered by
-   == ============================== ======== ================================== ==================================
+   == =============================== ======== ================================== ==================================
    1  Back-to-back 6-byte requests    serious  Two requests per transmit word, a  Capacity derivation in the
       need 191 M words/s with one              tag no longer than the MAC header  interface document. Full-rate
       request per word, and minimum            it replaces, descriptor queues and Verilator runs ``full_rate_
@@ -51,7 +51,7 @@ in the known-issues list of the README.
    10 A queue-depth request is 7      moderate Frame length from the FC decode,   Model unit test and testbench
       bytes, so a fixed step of 6              7 for FC 0xC8, accepted.           case ``concat_requests``.
       lands inside it.
-   11 The lane and the aligner share  moderate Lane first on the read port. It   Latency check on
+   11 The lane and the aligner share  moderate Lane first on the read port. It    Latency check on
       one staging read port.                   needs 600 of the port's 1,500      ``request_latency``.
                                                MB/s.
    12 A request overtaking its own    moderate Data keeps channel order and       Message-level Murphi model and
@@ -59,16 +59,16 @@ in the known-issues list of the README.
       channel order.
    13 One-byte segments need a new    moderate Segment payload 6 to 256 bytes.    Full-rate run
       segment every 1.56 cycles.                                                  ``full_rate_min_segments``.
-   == ============================== ======== ================================== ==================================
+   == =============================== ======== ================================== ==================================
 
 Second review
 -------------
 
 .. table:: Cases from a second reading of the plan
 
-   == ============================== ======== ================================== ==================================
+   == =============================== ======== ================================== ==================================
    #  Failing case                    Severity Fix                                Covered by
-   == ============================== ======== ================================== ==================================
+   == =============================== ======== ================================== ==================================
    14 A bit error before the link     serious  After a failed HCS the rest of the Model unit test and testbench
       shrinks LEN. The HCS fails but           burst is discarded and the walk    case ``corrupt_hcs`` with a
       the walk steps on by the bad             waits for the next start of burst. forged request inside the
@@ -84,4 +84,33 @@ Second review
       a 1,518-byte record starts               data record at any word boundary,  0x4 and 0x5), testbench decoder
       waits 1.13 µs, which takes the           with their own strobe codes.       and latency check on
       budget to 3.06 µs.                                                          ``request_latency``.
-   == ============================== ======== ================================== ==================================
+   == =============================== ======== ================================== ==================================
+
+Release 1.0 findings
+--------------------
+
+These were found on the built design at its first release, not in the plan.
+
+.. table:: Findings on the released design
+
+   == =============================== ======== ================================== ==================================
+   #  Failing case                    Severity Fix                                Covered by
+   == =============================== ======== ================================== ==================================
+   17 The transmit slow clock comes   serious  The routed arrivals of both clocks ``flow/check_gearbox_phase.py``
+      from CLKOS, not from CLKDIVF,            at every gearbox are written by a  in every place and route and in
+      and no check measured its                post-route script and the margin   CI, run record "Clock arrivals,
+      phase at the gearboxes. A                to the assumed window is checked   gearbox phase and hold with
+      routed offset outside the                at every seed.                     skew", tests in
+      window corrupts every pair                                                  ``tests/flow``.
+      while every simulation passes.
+   18 Hold was checked with no clock  moderate The hold check charges each        ``flow/check_hold.py
+      skew, so a skew above the                endpoint the routed clock          --arrivals`` in every place and
+      worst slack of 0.407 ns would            arrival at its capture less that   route and in CI, same run
+      go unseen.                               at its launch.                     record, tests in
+                                                                                  ``tests/flow``.
+   19 16 of 30 top-level cases left   moderate The interface document lists the   Every top-level case, with a
+      the error capture unchecked              errors that may be captured when   wrong expectation that must
+      where errors come close                  their order is free; the model     fail in CI.
+      together or near a reset.                gives that set and the testbench
+                                               passes one member only.
+   == =============================== ======== ================================== ==================================

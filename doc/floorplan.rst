@@ -36,8 +36,9 @@ statistics unit, the host port and the register bank are left free. The
 receive boxes hold only the rx_sclk logic of each link: a box that also held
 the segment FIFO's block RAMs and the link manager stalled the placer's
 strict legalisation for over 15 minutes. Each link has a box of its own
-beside its pins (rows 20 to 44 for links 0 and 2, rows 47 to 56 and 83 for
-links 1 and 3). In one box shared by two links, the deframer of link 2 was
+beside its pins: rows 18 to 46 for links 0 and 2, whose pins are in rows 20
+to 44, and rows 47 to 80 for links 1 and 3, whose pins are in rows 47 to 56
+and 83. In one box shared by two links, the deframer of link 2 was
 placed up to 40 rows from its aligner on some seeds, and its rx_sclk missed.
 
 The figures that decided each region are in ``runs/floorplan.rst`` and

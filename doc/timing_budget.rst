@@ -71,11 +71,41 @@ Transmit slow clock phase
 
 Each transmit gearbox takes its 300 MHz edge clock through ECLKSYNCB and its
 150 MHz slow clock straight from the PLL's CLKOS, not from a CLKDIVF. The
-PLL aligns CLKOS with CLKOP at its outputs, so the margin is set by the
-difference between the edge clock and the slow clock insertion delays. The
-gearbox needs the slow clock edge within half an edge-clock period (1.667
-ns) of the edge clock edge that loads it. The routed delays of both clocks
-are taken from each release's place-and-route report (see the run records).
+PLL aligns CLKOS with CLKOP at its outputs, so the phase at a gearbox is the
+difference between the routed arrivals of the two clocks at its ECLK and
+SCLK pins. The High-Speed I/O Interface technical note builds every x2
+output interface with the slow clock divided from the edge clock by
+CLKDIVF ("High-Speed I/O Interface Building Blocks", "Edge Clocks" and the
+generic DDR X2 output interfaces) and publishes no limit on the phase
+between them for any other source, so the window below is assumed. The
+gearbox loads its word on the edge clock rising edge that falls mid-way
+between slow clock rising edges (see the transmit gearbox reset in the ECP5
+cell models), which leaves one edge clock period (3.333 ns) either way
+before a load moves to another slow clock cycle. Half of it, 1.667 ns, is
+taken as the window on each side, and the rest is left to the clock
+buffers' own delays, which nextpnr does not model.
+
+nextpnr's routed delays give each pip of a clock path 0.05 ns and each clock
+buffer none. The global router leaves the fixed hops of a primary clock
+(quadrant to spine, spine to row) without a pip, so ``flow/clock_arrival.py``
+bounds each slow clock arrival from both sides, and the margin is taken
+against the worse side. ``flow/check_gearbox_phase.py`` fails the place and
+route when a margin is negative or cannot be computed.
+
+.. table:: Transmit gearbox phase, seed 3 of the release netlist (run record "Clock arrivals, gearbox phase and hold with skew")
+
+   ============================== ============= ================ ==========
+   Gearboxes                      Edge clock    Slow clock       Margin
+   ============================== ============= ================ ==========
+   17 right (tx_clk, tx_strobe,   0.350 ns      0.250-0.450 ns   1.567 ns
+   tx_data 0 to 14)
+   3 left (tx_data 15 to 17)      0.350 ns      0.250-0.450 ns   1.567 ns
+   ============================== ============= ================ ==========
+
+The difference lies between -0.100 and +0.100 ns, centred on zero. A phase
+step of the PLL (FPHASE, one eighth of the 1.667 ns VCO period, 0.208 ns)
+is larger than the offset it could remove, so CPHASE and FPHASE stay at
+zero phase.
 
 Host port
 ---------

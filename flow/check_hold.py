@@ -2,7 +2,7 @@
 """Check hold after routing from nextpnr's earliest arrivals.
 
 usage: check_hold.py REPORT_JSON NETLIST_JSON [--cells CELLS_JSON] [--skew NS]
-                     [--assume-missing]
+                     [--arrivals ARRIVALS_JSON] [--assume-missing]
 
 nextpnr-ecp5 does not check hold, but the report it writes with
 --detailed-timing-report gives the earliest as well as the latest arrival at
@@ -10,9 +10,16 @@ every endpoint. For every endpoint launched and captured by the same clock,
 this script takes the endpoint's hold time from the Trellis timing database
 of the speed grade (the slowest of its three figures) and passes the
 endpoint when the earliest arrival is at least that hold time plus the
-clock skew allowance. nextpnr models no skew within a clock network, so
-the allowance is a figure given here, not one the tool computed. A path
-launched on one edge and captured on the other gains half the period.
+clock skew allowance. A path launched on one edge and captured on the other
+gains half the period.
+
+nextpnr's timing report takes every clock as arriving at once. With
+--arrivals, the routed clock arrivals written by clock_arrival.py give each
+endpoint its own allowance: the latest arrival of the clock at the capturing
+cell less the earliest at the launching one. The report names only the
+driver of the endpoint's net, so the launch is known where that driver is a
+register of the same clock; behind logic, the clock's earliest arrival at
+any sink stands in for it. --skew adds a fixed figure on top.
 
 The database gives no hold figure for the local reset of an I/O gearbox.
 With --assume-missing such an endpoint is held to the largest hold figure
@@ -58,6 +65,19 @@ def hold_table(path):
     return table
 
 
+def load_arrivals(path):
+    """clock -> cell -> (earliest, latest) arrival at the cell's clock pins"""
+    pins = collections.defaultdict(dict)
+    for net, rows in json.load(open(path))["sinks"].items():
+        clock = net.replace("$glbnet$", "")
+        for cell, _port, early, late in rows:
+            previous = pins[clock].get(cell)
+            if previous:
+                early, late = min(early, previous[0]), max(late, previous[1])
+            pins[clock][cell] = (early, late)
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report")
@@ -65,6 +85,7 @@ def main():
     parser.add_argument("--cells", default=CELLS)
     parser.add_argument("--skew", type=float, default=0.0)
     parser.add_argument("--show", type=int, default=10)
+    parser.add_argument("--arrivals")
     parser.add_argument("--assume-missing", action="store_true")
     args = parser.parse_args()
 
@@ -73,6 +94,7 @@ def main():
         nets = report["detailed_net_timings"]
         cells = json.load(open(args.netlist))["modules"]["splitter_top"]["cells"]
         table = hold_table(args.cells)
+        clock_pins = load_arrivals(args.arrivals) if args.arrivals else None
     except (OSError, ValueError, KeyError) as error:
         print(f"check_hold: cannot read the inputs: {error}")
         return 2
@@ -91,8 +113,21 @@ def main():
         base = re.sub(r"\$DPRAM_COMB\d$|\$RAMW$", "", name)
         return kinds.get(base)
 
+    def skew_of(clock, launch, capture):
+        if clock_pins is None:
+            return 0.0
+        pins = clock_pins.get(clock)
+        if not pins:
+            raise KeyError(f"no routed arrivals for clock {clock}")
+        if capture not in pins:
+            raise KeyError(f"no routed arrival of {clock} at {capture}")
+        earliest = pins[launch][0] if launch in pins else min(value[0] for value in pins.values())
+        return pins[capture][1] - earliest
+
     checked = 0
     missing = collections.Counter()
+    assumed = []
+    largest_skew = 0.0
     rows = []
     by_clock = collections.defaultdict(lambda: [0, None])
     for net in nets:
@@ -120,7 +155,15 @@ def main():
             offset = 0.0
             if edge_of(net.get("event")) != edge_of(endpoint.get("event")):
                 offset = half_period.get(source, 0.0)
-            slack = min(endpoint["delay"]) + offset - max(figures) - args.skew
+            try:
+                skew = skew_of(source, net.get("driver"), endpoint["cell"])
+            except KeyError as error:
+                print(f"check_hold: {error.args[0]}")
+                return 2
+            largest_skew = max(largest_skew, skew)
+            slack = min(endpoint["delay"]) + offset - max(figures) - args.skew - skew
+            if not [pin for pin in pins if pin in entry]:
+                assumed.append((endpoint["cell"], endpoint["port"], max(figures), skew, slack))
             clock = by_clock[source]
             clock[0] += 1
             if clock[1] is None or slack < clock[1][0]:
@@ -136,10 +179,14 @@ def main():
             print(f"assumed: no hold figure for {kind} port {port}, {count} endpoints held to {largest:.3f} ns")
         else:
             print(f"FAIL no hold figure for {kind} port {port} ({count} endpoints)")
+    for cell, port, figure, skew, slack in sorted(assumed):
+        print(f"  assumed {cell}.{port}: held to {figure:.3f} ns, skew {skew:.3f} ns, hold slack {slack:+.3f} ns")
     rows.sort()
     for slack, clock, net, cell, port in rows[: args.show]:
         print(f"FAIL {clock} {net} -> {cell}.{port}: hold slack {slack:+.3f} ns")
-    print(f"check_hold: {checked} endpoints with skew allowance {args.skew:.3f} ns, {len(rows)} failing"
+    allowance = (f"routed skew up to {largest_skew:.3f} ns" + (f" plus {args.skew:.3f} ns" if args.skew else "")
+                 if clock_pins is not None else f"skew allowance {args.skew:.3f} ns")
+    print(f"check_hold: {checked} endpoints with {allowance}, {len(rows)} failing"
           + (f", {sum(missing.values())} without a figure" if missing else ""))
     if checked == 0 or (missing and not args.assume_missing):
         return 2

@@ -3,7 +3,8 @@
 # links' banks (links 0 and 1 left in banks 7 and 6, links 2 and 3 right in
 # banks 2 and 3). The rx_sclk logic of each link and the right word FIFO
 # with its output registers sit beside their pins; links 0 and 2 have their
-# pins in rows 20 to 44, links 1 and 3 in rows 47 to 56 and 83. A cell takes
+# pins in rows 20 to 44 and boxes in rows 18 to 46, links 1 and 3 pins in
+# rows 47 to 56 and 83 and boxes in rows 47 to 80. A cell takes
 # the first region whose prefixes match its name. Grid: columns 0 to 125,
 # rows 0 to 94.
 regions = {

@@ -54,11 +54,13 @@ synth: $(SYNTH_DIR)/splitter_top.json
 $(PNR_DIR)/seed%/inputs.sha256: $(SYNTH_DIR)/splitter_top.json flow-force
 	$(call stamp,$(NEXTPNR) --version 2>&1; echo seed $*,$(SYNTH_DIR)/splitter_top.json $(FLOW_LPF) flow/flow.mk \
 	  flow/check_timing.py flow/check_crossings.py flow/check_hold.py flow/path_report.py flow/report_names.py \
-	  flow/floorplan.py \
+	  flow/floorplan.py flow/clock_arrival.py flow/check_gearbox_phase.py \
 	  flow/dump_placement.py flow/draw_placement.py)
 
 # The placement picture and the clock check are made even when nextpnr
 # stops on a failed clock, and the stage then fails with nextpnr's status.
+# The routed clock arrivals feed the hold check's skew and the transmit
+# gearbox phase check.
 # router2 is used because router1 had not resolved the congestion of the
 # whole design after 40 minutes, where router2 needs about 10.
 NEXTPNR_ARGS = --85k --package CABGA381 --speed 8 --json $(SYNTH_DIR)/splitter_top.json \
@@ -66,9 +68,9 @@ NEXTPNR_ARGS = --85k --package CABGA381 --speed 8 --json $(SYNTH_DIR)/splitter_t
   --pre-place flow/floorplan.py
 
 $(PNR_DIR)/seed%/splitter_top.config: $(PNR_DIR)/seed%/inputs.sha256
-	rm -f $@ $(@D)/report.json $(@D)/placement.txt $(@D)/placement.png
-	PLACEMENT_OUT=$(@D)/placement.txt $(NEXTPNR) $(NEXTPNR_ARGS) --seed $* \
-	  --pre-route flow/dump_placement.py --report $(@D)/report.json \
+	rm -f $@ $(@D)/report.json $(@D)/placement.txt $(@D)/placement.png $(@D)/clock_arrival.json
+	PLACEMENT_OUT=$(@D)/placement.txt CLOCK_ARRIVAL_OUT=$(@D)/clock_arrival.json $(NEXTPNR) $(NEXTPNR_ARGS) --seed $* \
+	  --pre-route flow/dump_placement.py --post-route flow/clock_arrival.py --report $(@D)/report.json \
 	  --textcfg $@.partial -l $(@D)/nextpnr.log > /dev/null 2>&1; \
 	nextpnr_status=$$?; \
 	grep -E '^(ERROR|Info: Max frequency)' $(@D)/nextpnr.log | tail -n 24; \
@@ -79,11 +81,14 @@ $(PNR_DIR)/seed%/splitter_top.config: $(PNR_DIR)/seed%/inputs.sha256
 	$(PYTHON) flow/check_crossings.py $(@D)/report.json $(SYNTH_DIR)/splitter_top.json > $(@D)/crossings_check.txt; \
 	crossings_status=$$?; cat $(@D)/crossings_check.txt; \
 	$(PYTHON) flow/check_hold.py $(@D)/report.json $(SYNTH_DIR)/splitter_top.json --assume-missing \
-	  > $(@D)/hold_check.txt; \
+	  --arrivals $(@D)/clock_arrival.json > $(@D)/hold_check.txt; \
 	hold_status=$$?; cat $(@D)/hold_check.txt; \
+	$(PYTHON) flow/check_gearbox_phase.py $(@D)/clock_arrival.json $(SYNTH_DIR)/splitter_top.json \
+	  > $(@D)/gearbox_phase.txt; \
+	phase_status=$$?; cat $(@D)/gearbox_phase.txt; \
 	$(PYTHON) flow/path_report.py $(@D)/report.json --clock core_clk --period 10.667 > $(@D)/core_paths.txt; \
 	test $$nextpnr_status -eq 0 && test $$check_status -eq 0 && test $$crossings_status -eq 0 \
-	  && test $$hold_status -eq 0
+	  && test $$hold_status -eq 0 && test $$phase_status -eq 0
 	mv $@.partial $@
 
 pnr: $(PNR_DIR)/seed$(SEED)/splitter_top.config

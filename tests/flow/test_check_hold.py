@@ -56,3 +56,37 @@ def test_missing_figure(tmp_path):
     assert code == 0 and "assumed" in out, out
     (tmp_path / "cells.json").unlink()
     assert run(tmp_path)[0] == 2
+
+
+def write_arrivals(tmp_path, launch, capture, other=0.30):
+    rows = [["a_TRELLIS_FF_Q", "CLK", launch[0], launch[1]], ["b_TRELLIS_FF_Q", "CLK", capture[0], capture[1]],
+            ["c_TRELLIS_FF_Q", "CLK", other, other]]
+    (tmp_path / "arrivals.json").write_text(json.dumps({"trees": {}, "gearboxes": [],
+                                                        "sinks": {"$glbnet$core_clk": rows}}))
+    return "--arrivals", str(tmp_path / "arrivals.json")
+
+
+def test_routed_skew_from_launch_to_capture(tmp_path):
+    write(tmp_path, 0.64)
+    code, out = run(tmp_path, *write_arrivals(tmp_path, (0.40, 0.40), (0.45, 0.60)))
+    assert code == 0 and "worst hold slack +0.208" in out and "routed skew up to 0.200" in out, out
+    code, out = run(tmp_path, *write_arrivals(tmp_path, (0.10, 0.10), (0.45, 0.60)))
+    assert code == 1 and "hold slack -0.092" in out, out
+
+
+def test_routed_skew_behind_logic_takes_the_earliest_sink(tmp_path):
+    write(tmp_path, 0.64)
+    report = json.loads((tmp_path / "report.json").read_text())
+    report["detailed_net_timings"][0]["driver"] = "a_LUT4_Z"
+    (tmp_path / "report.json").write_text(json.dumps(report))
+    code, out = run(tmp_path, *write_arrivals(tmp_path, (0.40, 0.40), (0.45, 0.60), other=0.05))
+    assert code == 1 and "routed skew up to 0.550" in out and "hold slack -0.142" in out, out
+
+
+def test_routed_skew_missing_sink(tmp_path):
+    write(tmp_path, 0.64, sink="d_TRELLIS_FF_Q")
+    cells = json.loads((tmp_path / "netlist.json").read_text())
+    cells["modules"]["splitter_top"]["cells"]["d_TRELLIS_FF_Q"] = {"type": "TRELLIS_FF"}
+    (tmp_path / "netlist.json").write_text(json.dumps(cells))
+    code, out = run(tmp_path, *write_arrivals(tmp_path, (0.40, 0.40), (0.45, 0.60)))
+    assert code == 2 and "no routed arrival of core_clk at d_TRELLIS_FF_Q" in out, out
