@@ -427,7 +427,8 @@ receive pins.
    receive gearing, deskew and FIFO crossing           0.10 µs
    staging write and commit                            0.05 µs
    lane queue: the other link's segment and this one   0.37 µs
-   (two 17-beat segments at 93.75 MHz, plus arbitration)
+   (two 17-beat segments at 93.75 MHz, plus
+   arbitration)
    lane walk pipeline to the request descriptor        0.22 µs
    (20 cycles measured by the lane testbench)
    merge request queue and word packing (a lone        0.20 µs
@@ -491,46 +492,34 @@ writes.
 
 .. table:: Control and status registers
 
-   ======= ===================== ====== =========== ==========================
-   Address Name                  Access Reset       Content
-   ======= ===================== ====== =========== ==========================
-   0x0000  ID                    RO     0x53504C54  identification
-   0x0001  VERSION               RO     0x00010000  format version
-   0x0002  LINK_ENABLE           RW     0x0000000F  bit n enables link n
-   0x0003  LINK_STATUS           RO     0           bits 3:0 link up, 7:4
-                                                    aligned, 11:8 clock
-                                                    present
-   0x0004  TX_CONTROL            W      0           write 1 to bit 0 to start
-                                                    training
-   0x0005  TX_STATUS             RO     0           bit 0 trained, bit 1
-                                                    training, bit 2 right PLL
-                                                    locked, bit 3 left PLL
-                                                    locked
-   0x0006  CRC_ERROR_LIMIT       RW     0x00000008  bits 7:0, zero disables
-                                                    the CRC cut
-   0x0007  ERROR_CAPTURE_CONTROL W      0           write 1 to bit 0 to re-arm
-   0x0008  ERROR_CAPTURE_0       RO     0           bit 31 valid, bits 7:0
-                                                    error code
-   0x0009  ERROR_CAPTURE_1       RO     0           bits 4:0 channel, bits
-                                                    29:16 SID
-   0x000A  ERROR_CAPTURE_2       RO     0           bits 14:0 stream position
-   0x0010+n STAGING_PEAK[n]      RO     0           peak staging occupancy of
-                                                    link n in bytes, cleared
-                                                    by a write
-   0x0100+c CHANNEL_TABLE[c]     RW     0x00000001  bit 0 enables channel c
-   ======= ===================== ====== =========== ==========================
-
-Error capture holds the first error after it was armed. A core reset arms it.
-The error codes are the channel counter indices plus 0x10 for channel errors
-and the link counter indices plus 0x20 for link errors.
-
-For a channel error the SID is the one the frame's record would carry, the
-grant SID of the segment holding its FC byte, and the stream position is
-that of its FC byte. For a partial frame they belong to the frame that was
-cut. The stream position counts the payload bytes of every segment the
-channel has committed since the last core reset, modulo 32 KB, so a dropped
-segment takes no positions and a link flush does not restart the count. For
-a link error both fields are zero.
+   ======== ===================== ====== =========== ==========================
+   Address  Name                  Access Reset       Content
+   ======== ===================== ====== =========== ==========================
+   0x0000   ID                    RO     0x53504C54  identification
+   0x0001   VERSION               RO     0x00010000  format version
+   0x0002   LINK_ENABLE           RW     0x0000000F  bit n enables link n
+   0x0003   LINK_STATUS           RO     0           bits 3:0 link up, 7:4
+                                                     aligned, 11:8 clock
+                                                     present
+   0x0004   TX_CONTROL            W      0           write 1 to bit 0 to start
+                                                     training
+   0x0005   TX_STATUS             RO     0           bit 0 trained, bit 1
+                                                     training, bit 2 right PLL
+                                                     locked, bit 3 left PLL
+                                                     locked
+   0x0006   CRC_ERROR_LIMIT       RW     0x00000008  bits 7:0, zero disables
+                                                     the CRC cut
+   0x0007   ERROR_CAPTURE_CONTROL W      0           write 1 to bit 0 to re-arm
+   0x0008   ERROR_CAPTURE_0       RO     0           bit 31 valid, bits 7:0
+                                                     error code
+   0x0009   ERROR_CAPTURE_1       RO     0           bits 4:0 channel, bits
+                                                     29:16 SID
+   0x000A   ERROR_CAPTURE_2       RO     0           bits 14:0 stream position
+   0x0010+n STAGING_PEAK[n]       RO     0           peak staging occupancy of
+                                                     link n in bytes, cleared
+                                                     by a write
+   0x0100+c CHANNEL_TABLE[c]      RW     0x00000001  bit 0 enables channel c
+   ======== ===================== ====== =========== ==========================
 
 Counters
 ~~~~~~~~
@@ -580,6 +569,86 @@ the value from before or after it, never a mixture.
    3     request words sent
    ===== =====================================================================
 
+Error capture
+~~~~~~~~~~~~~
+
+The error capture holds the first error that the device decides after the
+capture was armed, and keeps it until the next arm. An error is an increment
+of a channel counter with index 2 to 7 or of a link counter with index 1 to
+7. Its code is the channel counter index plus 0x10 or the link counter index
+plus 0x20, and its channel field is 8 x link + channel for a channel error
+and 8 x link for a link error. Transmit counters are not captured.
+
+For a channel error the SID is the one the frame's record would carry, the
+grant SID of the segment holding its FC byte, and the stream position is
+that of its FC byte. For a partial frame they belong to the frame that was
+cut, and for a disabled drop of a piggybacked request to the PDU that carries
+it. The stream position counts the payload bytes of every segment the
+channel has committed since the last core reset, modulo 32 KB, so a dropped
+segment takes no positions and a link flush does not restart the count. For
+a link error both fields are zero. A capture that is not valid reads zero in
+every field.
+
+A core reset arms the capture, and so does a write of 1 to bit 0 of
+ERROR_CAPTURE_CONTROL (a re-arm). A re-arm takes effect in the core cycle in
+which its write is issued on the register bus. It clears the valid bit and
+every field, and an error decided in that cycle or later is captured.
+
+Every error has a deciding word at the receive pins. The device decides the
+error, counts it and offers it to the capture after the end of that word and
+within 12 µs of it. This span is the error's decision window. Two errors
+whose windows overlap can be decided in either order, even when they belong
+to one link or one channel.
+
+.. list-table:: Deciding word of each error
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Error
+     - Deciding word
+   * - HCS error, CRC-32 error, unsupported frame, length error, disabled
+       drop
+     - the last word of the segment whose bytes decide it
+   * - partial frame at an end of burst, a gap or a start of burst
+     - the last word of that segment
+   * - link cut, partial frame flushed by a cut, FIFO entries discarded by a
+       cut
+     - the word at which the link is cut: the first stopped clock cycle, the
+       160th unexpected word, the end of the header or segment that reaches
+       the CRC error limit, or the word at the pins when a LINK_ENABLE write
+       that clears the link is issued
+   * - header error
+     - the last header word
+   * - payload CRC error, sequence gap, segment held for lack of staging
+       space
+     - the last word of the segment
+   * - sync error
+     - the unexpected word
+
+After an arm the capture holds one of the following values, and which of
+them is not defined.
+
+* An error whose window opens no later than the window of the first error
+  that is certain to be decided after the arm closes. That first error is
+  one of them.
+* After a re-arm, an error whose window contains the cycle in which the
+  re-arm takes effect, because it can be decided on either side of it.
+* No error, when no error is certain to be decided after the arm.
+
+Errors with the same code, channel, SID and position give one value. Cuts
+and core resets narrow the set as follows.
+
+* A link cut is counted before the FIFO entries that it discards, so a
+  discard never comes ahead of its own cut. The entries are counted once the
+  segments committed before the cut have been passed on, within the cut's
+  window. The segment FIFO may hold no entry at the cut, in which case
+  nothing is counted, so a discard is never certain.
+* A core reset loses everything the device holds. It counts no cut and no
+  discard, because it clears the counters, and no error whose deciding word
+  arrived before the reset began is captured after it. A link counts nothing
+  until it has rejoined after the reset, so no error falls on either side of
+  a core reset.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -605,5 +674,8 @@ Where requests meet
                                                 clock at that cycle
    a register access in the first cycle after   accepted, registers hold
    a core reset                                 their reset values
+   errors whose decision windows overlap        either can be captured
+                                                (`Error capture`_)
+   an error in the cycle a re-arm takes effect  captured
    TX_CONTROL written during training           training restarts
    ============================================ ==============================

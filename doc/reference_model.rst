@@ -62,8 +62,8 @@ until the end of the run.
        counter tables. A counter that the events make timing-dependent is
        ``null``.
    * - ``capture.json``
-     - The error capture registers expected after the traffic, or the reason
-       why they are not predicted (see Error capture below)
+     - Every value the error capture registers may hold after the traffic
+       (see Error capture below)
    * - ``events.json``
      - The timed events in time order, each with ``time_ns`` and ``kind``,
        ending with one ``end_ns`` event at the end of the last word time.
@@ -461,40 +461,47 @@ the SID and position of the frame's FC byte. For a partial frame this is the
 frame that was cut, and for a disabled drop of a piggybacked request it is
 the PDU that carries it. Every link error (indices 1 to 5) is recorded with
 code 0x20 + index, the channel field 8 x link, and a zero SID and position.
-A cut or a core reset also records a possible FIFO discard (0x27), because
-the number of entries discarded depends on timing. Each error has the word
-at which it is decided: the end of the segment in which the walk decides it,
-the header or payload end for a receive error, or the cut.
+A cut also records a possible FIFO discard (0x27), because the segment FIFO
+may hold nothing at the cut, and marks it as following that cut. A core
+reset records none. Each error has its deciding word as the interface
+document gives it. For a LINK_ENABLE clear the write's issue time is known
+only within the register write bound, so the cut and the partial frames it
+flushes are given the word of the write's start as well as the word at
+which the write has surely taken effect.
 
-The device decides an error some time after that word, so the model gives
-each error a decision window from its word, less the drift margin, to the
-decision bound of the timing assumptions plus the drift margin after it. Two
-errors whose windows overlap are taken in an unknown order.
+The model gives each error a decision window from its earliest word, less
+the drift margin, to the decision bound of the timing assumptions plus the
+drift margin after its latest word. It then applies the interface
+document's rules to the last arm.
 
-.. list-table:: Expected capture
+.. list-table:: Allowed captures
    :header-rows: 1
-   :widths: 45 55
+   :widths: 30 70
 
-   * - Traffic after the last arm
-     - ``capture.json``
-   * - no error
-     - valid 0 with code, channel, SID and position 0. After an
-       ERROR_CAPTURE_CONTROL write the SID and position are ``null``,
-       because a re-arm is specified to clear only the code and channel
-   * - a first error whose window overlaps no other error with a different
-       code, channel, SID or position
-     - valid 1 and that error's fields
-   * - an error whose window overlaps the last arm, a first error that
-       overlaps another, or only possible errors
-     - ``checked`` false and the reason
+   * - Last arm
+     - Errors taken into account
+   * - power-up
+     - every error
+   * - core reset
+     - the errors after the reset word plus the drift margin, none of which
+       can fall on either side of the reset, because the links are down
+       until they rejoin
+   * - ERROR_CAPTURE_CONTROL write with bit 0 set
+     - the errors whose windows overlap the write, from its time until it
+       takes effect (they may fall on either side), and the errors whose
+       windows open after it. The errors whose windows close before it are
+       cleared.
 
-The last arm is the last core reset, from its start until the links may be
-released after it, or the last ERROR_CAPTURE_CONTROL write with bit 0 set,
-from its time until it takes effect. Errors decided before it are cleared by
-it. Repeats of one capture value, such as a run of sync errors on one link,
-do not make a case ambiguous. A checked ``capture.json`` holds ``checked``,
-``valid``, ``code``, ``channel``, ``sid``, ``position``, ``word`` (the first
-error's word) and ``reason``.
+Among the errors that surely follow the arm, a FIFO discard whose cut also
+surely follows it is dropped, because the cut comes first. If one of the rest
+is certain, the allowed captures are the errors around a re-arm and every
+error whose window opens before the window of the first certain error
+closes. Otherwise they are all the errors left and no error (valid 0 and
+every field 0). Errors with the same code, channel, SID and position are one
+capture. ``capture.json`` holds ``candidates``, a list ordered by word with
+``valid``, ``code``, ``channel``, ``sid``, ``position``, ``word`` (``null``
+for no error) and ``error`` (a description), and ``reason``, one line naming
+the arm and the first certain error.
 
 Timing assumptions
 ------------------
@@ -532,10 +539,10 @@ clear of the windows they imply, or the model rejects it.
    * - data record out of the device after its last byte
      - within 12 µs
      - data loss window
-   * - error counted after the word that decides it (the same bound, since
-       it covers the walk)
+   * - error decided after its deciding word (the interface document's
+       decision window)
      - within 12 µs
-     - order of errors for the error capture
+     - allowed captures
    * - request out of the device after its last byte
      - within 3.5 µs
      - request loss window
@@ -589,8 +596,8 @@ them as stated.
 * A committed segment takes stream positions even when the walk ignores it,
   because the interface counts every segment the channel committed.
 * The order of two errors whose decision windows overlap is not predicted,
-  even on one channel or in one segment, because the interface gives the
-  priority only within one cycle.
+  even on one channel or in one segment, because the interface leaves it
+  free. Each of them is an allowed capture.
 
 Cases
 -----
@@ -694,6 +701,7 @@ a case shows up. They also check that the full-rate cases run at line rate.
 The error capture tests check the stream position rules on hand-built
 streams (other channels, committed segments the walk ignores, dropped
 segments, a cut, a core reset, the 32 KB wrap, a header split across
-segments of two SIDs), the fields of each error kind, the expectations of
-the ``error_capture_*`` cases, and that errors in an unknown order, an
-error next to a re-arm and a cut leave a case unchecked.
+segments of two SIDs), the fields of each error kind, the single capture of
+each ``error_capture_*`` case, and the allowed captures of errors in a free
+order, of errors next to a re-arm, of a cut and its discard, of a
+LINK_ENABLE clear and of a core reset.

@@ -166,29 +166,33 @@ request, the transmit counters for training runs, data records and request
 words must also equal what the receiver counted at the pins.
 
 After the counters the testbench reads ERROR_CAPTURE_0 to ERROR_CAPTURE_2
-in one burst, reports the fields it read, and compares them with
-``capture.json`` when the model gives an expectation (see the reference
-model's Error capture section). Only the fields of the register map are
-compared.
+in one burst and reports the fields it read. ``capture.json`` lists every
+capture that the interface document's Error capture rules allow after the
+traffic (see the reference model's Error capture section), and the check
+passes when the valid bit, code, channel, SID and stream position all equal
+one of them. No field is left out of the comparison. A capture that is not
+valid must read zero in every field.
 
 .. table:: Error capture check
 
-   ================ ============================= ==============================
-   Field            Register and bits             Mismatch
-   ================ ============================= ==============================
-   valid            ERROR_CAPTURE_0 bit 31        fails the case
-   code             ERROR_CAPTURE_0 bits 7:0      fails the case
-   channel          ERROR_CAPTURE_1 bits 4:0      fails the case
-   SID              ERROR_CAPTURE_1 bits 29:16    fails the ``tb-capture`` line
-   stream position  ERROR_CAPTURE_2 bits 14:0     fails the ``tb-capture`` line
-   ================ ============================= ==============================
+   ================ =============================
+   Field            Register and bits
+   ================ =============================
+   valid            ERROR_CAPTURE_0 bit 31
+   code             ERROR_CAPTURE_0 bits 7:0
+   channel          ERROR_CAPTURE_1 bits 4:0
+   SID              ERROR_CAPTURE_1 bits 29:16
+   stream position  ERROR_CAPTURE_2 bits 14:0
+   ================ =============================
 
-The SID and the stream position have their own result line, so that a
-fault in them shows apart from the case's own verdict and could be listed
-as a known miss while the valid bit, code and channel still judge the case. When the model gives no expectation, because the first
-error is not certain, nothing is compared and the run prints ``CAPTURE NOT
-CHECKED`` with the model's reason. After a re-arm with no later error the
-valid bit, code and channel are compared and the SID and position are not.
+A mismatch fails the case and also gives the check's own result line, so
+that a wrong expectation can be seen to fail the check and nothing else. The
+run lists up to 20 of the allowed captures with the model's reason.
+``+capture_wrong=<field>`` on the simulator's command line inverts that
+field in every allowed capture before the comparison. ``tb-ci`` runs
+``error_capture_link`` once for each of the five fields in this way, and
+each of those runs passes only when its capture check fails and that is the
+case's one error.
 
 The model does not predict STAGING_PEAK, so the testbench reports it and
 checks only its bounds. It must not exceed the 32,768 bytes of a staging
@@ -317,14 +321,16 @@ Every run ends with ``PASS <case>`` or ``FAIL <case> (N errors)`` and exits
 non-zero on failure. A device that is not ready in time, a case that does not
 end by ``end_ns`` plus 400 us, and a run that exceeds the wall-clock limit of
 the make target all fail. The first 40 errors are printed with their times.
-Before the last line the error capture check prints one of
-``CAPTURE PASS <case>``, ``CAPTURE FAIL <case>: <fields>`` and
-``CAPTURE NOT CHECKED <case>: <reason>``. The make target gives two result
-lines for each case, ``PASS tb <case>`` or ``FAIL tb <case>``, and
-``PASS tb-capture <case>``, ``FAIL tb-capture <case>`` or
-``SKIP tb-capture <case>``. A run that leaves no capture line, because it
+Before the last line the error capture check prints
+``CAPTURE PASS <case>`` or ``CAPTURE FAIL <case>: <fields>``, the latter
+with the fields read and the first three allowed captures. The make target
+gives two result lines for each case, ``PASS tb <case>`` or
+``FAIL tb <case>``, and ``PASS tb-capture <case>`` or
+``FAIL tb-capture <case>``. A run that leaves no capture line, because it
 stopped early or could not read ``tb_capture.txt``, gives
-``FAIL tb-capture``.
+``FAIL tb-capture``. The runs with a wrong expectation give
+``PASS tb-capture-wrong <field>`` when the capture check failed as it must,
+and ``FAIL tb-capture-wrong <field>`` otherwise.
 The received records and requests are written to
 ``build/tb/cases/<name>/received.txt``, and ``+trace=<file>`` on the
 simulator's command line writes every decoded transmit word with its time,
@@ -335,32 +341,34 @@ Running
 
 .. table:: Make targets
 
-   =================== ========================================================
-   Target              Run
-   =================== ========================================================
-   ``lint``            ``verilator --lint-only -Wall`` over the design with
-                       ``splitter_top`` as top, waivers in ``tb/lint.vlt``
-   ``tb CASE=name``    the model, the Verilator build (once for all cases) and
-                       one case, log in ``build/tb/cases/<name>/sim.log``
-   ``tb-ci``           every case in ``tests/cases`` except ``full_rate_*``,
-                       eight at a time
-   ``tb-full``         the ``full_rate_*`` cases
-   ``coverage``        the CI cases on a build with line coverage, then the
-                       line coverage of every RTL file and in total, failing
-                       below 90%
-   ``fourstate``       the smoke case in Icarus, failing on any unknown
-                       value on ``status``, ``qspi_io``, ``tx_clk`` or
-                       ``tx_strobe`` after the reset
-   ``gatesim``         the smoke case on ``build/synth/splitter_top.json``
-                       written out by yosys, with yosys's own ECP5 cell
-                       models read from its share directory
-   ``mutants``         the planted bugs of ``tests/mutants/table.csv``
-   ``host-test``       the host port testbench of ``tb/unit/host`` (lint,
-                       three seeds and its planted counter fault), described
-                       in the host port document
-   ``ci-all``          the checks of ``CI_CHECKS`` in parallel, one result
-                       line each
-   =================== ========================================================
+   ==================== ========================================================
+   Target               Run
+   ==================== ========================================================
+   ``lint``             ``verilator --lint-only -Wall`` over the design with
+                        ``splitter_top`` as top, waivers in ``tb/lint.vlt``
+   ``tb CASE=name``     the model, the Verilator build (once for all cases) and
+                        one case, log in ``build/tb/cases/<name>/sim.log``
+   ``tb-ci``            every case in ``tests/cases`` except ``full_rate_*``,
+                        eight at a time, and the runs with a wrong capture
+                        expectation
+   ``tb-capture-wrong`` the runs with a wrong capture expectation alone
+   ``tb-full``          the ``full_rate_*`` cases
+   ``coverage``         the CI cases on a build with line coverage, then the
+                        line coverage of every RTL file and in total, failing
+                        below 90%
+   ``fourstate``        the smoke case in Icarus, failing on any unknown
+                        value on ``status``, ``qspi_io``, ``tx_clk`` or
+                        ``tx_strobe`` after the reset
+   ``gatesim``          the smoke case on ``build/synth/splitter_top.json``
+                        written out by yosys, with yosys's own ECP5 cell
+                        models read from its share directory
+   ``mutants``          the planted bugs of ``tests/mutants/table.csv``
+   ``host-test``        the host port testbench of ``tb/unit/host`` (lint,
+                        three seeds and its planted counter fault), described
+                        in the host port document
+   ``ci-all``           the checks of ``CI_CHECKS`` in parallel, one result
+                        line each
+   ==================== ========================================================
 
 Icarus cannot read the RTL's SystemVerilog, so for the four-state run yosys
 elaborates the design first (``read_slang``, ``proc`` and the mapping of
@@ -390,8 +398,8 @@ machine, and pytest through pip when Python lacks it, then runs ``make ci``.
 ``ci-all`` runs every check named in ``CI_CHECKS`` in parallel, each with its
 output in ``build/ci/<check>.log``. A check leaves one result line, or one
 per case or planted bug when it prints its own, and ``.ci/run`` ends with
-the count of passed and failed lines. ``SKIP`` lines are kept in the results
-with their reasons and counted apart. A ``FAIL`` line listed in
+the count of passed and failed lines. A ``SKIP`` line, which no check prints,
+would count as a failure. A ``FAIL`` line listed in
 ``tests/known_misses.txt`` becomes a ``MISS`` line with its reason. It exits
 non-zero if any line failed or a check left none.
 
@@ -570,6 +578,11 @@ What is not covered
   four-state run sees a driven unknown.
 * STAGING_PEAK is checked only against its bounds, because the model does
   not predict it.
+* No case puts an error or a cut within the decision window of a re-arm, so
+  the captures allowed on either side of a re-arm, and a FIFO discard
+  captured after its own cut, are checked by the model's tests only. No
+  case re-arms the capture while the outcomes of one walked beat are still
+  leaving a lane.
 * The unit boundary checks run only in Verilator. The four-state run reads
   yosys's flat Verilog and the gate-level run has no unit ports by name.
 * That a port between units comes from a flip-flop is left to the netlist

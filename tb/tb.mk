@@ -30,7 +30,7 @@ VERILATOR_TB_FLAGS := --binary --timing --top-module tb_top -Itb/top -Wno-fatal 
                       --x-assign unique --x-initial unique -j $(TB_JOBS)
 TB_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
 
-.PHONY: lint tb tb-ci tb-full coverage fourstate gatesim mutants ci-all
+.PHONY: lint tb tb-ci tb-full tb-capture-wrong coverage fourstate gatesim mutants ci-all
 
 # lint
 
@@ -60,8 +60,9 @@ $(TB_DIR)/cases/%/inputs.done: tests/cases/%.json $(MODEL_SOURCES) tb/top/case_i
 	@touch $@
 
 # one case; the result lines are kept for the summary of tb-ci. The error
-# capture's SID and position give a second line, tb-capture, which is SKIP
-# when the model gives no expectation and FAIL when the run left no verdict.
+# capture gives a second line, tb-capture, which fails when the registers
+# match no capture the model allows (the case then fails too) and when the
+# run left no verdict.
 tb-run-%: $(TB_DIR)/obj/Vtb_top $(TB_DIR)/cases/%/inputs.done
 	@start=$$(date +%s); \
 	timeout $(TB_TIMEOUT) $(TB_DIR)/obj/Vtb_top +case=$(TB_DIR)/cases/$* +name=$* \
@@ -78,12 +79,38 @@ tb-run-%: $(TB_DIR)/obj/Vtb_top $(TB_DIR)/cases/%/inputs.done
 	case "$$capture" in \
 	  "CAPTURE PASS $*") line="PASS tb-capture $*" ;; \
 	  "CAPTURE FAIL $*: "*) line="FAIL tb-capture $* ($${capture#CAPTURE FAIL $*: })" ;; \
-	  "CAPTURE NOT CHECKED $*: "*) line="SKIP tb-capture $* (not checked: $${capture#CAPTURE NOT CHECKED $*: })" ;; \
-	  *) line="FAIL tb-capture $* (no error capture result)" ;; \
+	  *) line="FAIL tb-capture $* (no error capture verdict)" ;; \
 	esac; \
 	echo "$$line" | tee -a $(TB_DIR)/cases/$*/result; \
 	case "$$line" in FAIL*) status=1 ;; esac; \
 	exit $$status
+
+# The capture check must fail on a wrong expectation. One case runs once for
+# each field, with that field inverted in every allowed capture, and passes
+# only when the capture check fails and is the case's one error.
+TB_WRONG_CASE ?= error_capture_link
+TB_WRONG_FIELDS ?= valid code channel sid position
+TB_WRONG_DIR := $(TB_DIR)/capture_wrong
+
+tb-wrong-%: $(TB_DIR)/obj/Vtb_top $(TB_DIR)/cases/$(TB_WRONG_CASE)/inputs.done
+	@mkdir -p $(TB_WRONG_DIR)
+	@timeout $(TB_TIMEOUT) $(TB_DIR)/obj/Vtb_top +case=$(TB_DIR)/cases/$(TB_WRONG_CASE) +name=$(TB_WRONG_CASE) \
+	  +capture_wrong=$* +log=$(TB_WRONG_DIR)/$*.received.txt $(TB_RUN_FLAGS) > $(TB_WRONG_DIR)/$*.log 2>&1; \
+	code=$$?; \
+	capture=$$(grep -m 1 '^CAPTURE ' $(TB_WRONG_DIR)/$*.log); \
+	case "$$capture" in \
+	  "CAPTURE FAIL $(TB_WRONG_CASE): "*) \
+	    if [ $$code -ne 124 ] && grep -qx "FAIL $(TB_WRONG_CASE) (1 errors)" $(TB_WRONG_DIR)/$*.log; then \
+	      line="PASS tb-capture-wrong $* (a wrong $* fails the capture check of $(TB_WRONG_CASE))"; \
+	    else line="FAIL tb-capture-wrong $* ($(TB_WRONG_CASE) failed on more than its capture, see $(TB_WRONG_DIR)/$*.log)"; fi ;; \
+	  "CAPTURE PASS $(TB_WRONG_CASE)") line="FAIL tb-capture-wrong $* (a wrong $* passes the capture check)" ;; \
+	  *) line="FAIL tb-capture-wrong $* (no error capture verdict)" ;; \
+	esac; \
+	echo "$$line" | tee $(TB_WRONG_DIR)/$*.result; \
+	case "$$line" in FAIL*) exit 1 ;; esac
+
+tb-capture-wrong: $(TB_DIR)/obj/Vtb_top
+	@$(MAKE) --no-print-directory -k -j $(TB_PARALLEL) $(addprefix tb-wrong-,$(TB_WRONG_FIELDS))
 
 tb:
 	@if [ -z "$(CASE)" ]; then echo "usage: make tb CASE=name (cases: $(TB_CASES))"; exit 1; fi
@@ -92,14 +119,20 @@ tb:
 
 tb-ci: $(TB_DIR)/obj/Vtb_top
 	@if [ -z "$(TB_CI_CASES)" ]; then echo "tb-ci: no cases in tests/cases"; exit 1; fi
-	@$(MAKE) --no-print-directory -k -j $(TB_PARALLEL) $(addprefix tb-run-,$(TB_CI_CASES)); \
+	@rm -f $(addprefix $(TB_WRONG_DIR)/,$(addsuffix .result,$(TB_WRONG_FIELDS)))
+	@$(MAKE) --no-print-directory -k -j $(TB_PARALLEL) $(addprefix tb-run-,$(TB_CI_CASES)) \
+	  $(addprefix tb-wrong-,$(TB_WRONG_FIELDS)); \
 	code=$$?; \
 	for case in $(TB_CI_CASES); do \
 	  cat $(TB_DIR)/cases/$$case/result 2>/dev/null || echo "FAIL tb $$case (no result)"; \
 	done > $(TB_DIR)/ci-results; \
+	for field in $(TB_WRONG_FIELDS); do \
+	  cat $(TB_WRONG_DIR)/$$field.result 2>/dev/null || echo "FAIL tb-capture-wrong $$field (no result)"; \
+	done >> $(TB_DIR)/ci-results; \
 	echo "tb-ci: $$(grep -c "^PASS tb " $(TB_DIR)/ci-results) cases pass, $$(grep -c "^FAIL tb " $(TB_DIR)/ci-results) fail;" \
-	  "error capture SID and position $$(grep -c "^PASS tb-capture " $(TB_DIR)/ci-results) pass," \
-	  "$$(grep -c "^FAIL tb-capture " $(TB_DIR)/ci-results) fail, $$(grep -c "^SKIP tb-capture " $(TB_DIR)/ci-results) not checked"; \
+	  "error capture $$(grep -c "^PASS tb-capture " $(TB_DIR)/ci-results) pass, $$(grep -c "^FAIL tb-capture " $(TB_DIR)/ci-results) fail;" \
+	  "wrong capture expectations $$(grep -c "^PASS tb-capture-wrong " $(TB_DIR)/ci-results) caught," \
+	  "$$(grep -c "^FAIL tb-capture-wrong " $(TB_DIR)/ci-results) not"; \
 	! grep -q '^FAIL' $(TB_DIR)/ci-results && [ $$code -eq 0 ]
 
 tb-full: $(TB_DIR)/obj/Vtb_top

@@ -28,6 +28,7 @@ class Event:
     word: int
     segment: Segment = None
     detail: str = ""
+    early: int = None
 
 
 @dataclass
@@ -134,7 +135,7 @@ class Receiver:
                 early, late = max(action.early, action.word), action.late
             elif action.kind == "disable":
                 self.check_quiet(action)
-                self.emit("cut", action.late, detail="disable")
+                self.emit("cut", action.late, detail="disable", early=action.early)
                 following = [a for a in actions if a.kind in ("enable", "reset")]
                 if not following:
                     break
@@ -147,8 +148,8 @@ class Receiver:
                 raise DescriptionError(f"link {self.link}: LINK_ENABLE set while the link is enabled")
         return self.events
 
-    def emit(self, kind, word, segment=None, detail=""):
-        self.events.append(Event(kind, word, segment, detail))
+    def emit(self, kind, word, segment=None, detail="", early=None):
+        self.events.append(Event(kind, word, segment, detail, early))
 
     def check_quiet(self, action):
         start = max(action.early - timing.STOP_WINDOW_WORDS - 1, 0)

@@ -43,6 +43,8 @@ class CaptureError:
     sid: int = 0
     position: int = 0
     certain: bool = True
+    early_word: int = None
+    cut: "CaptureError" = None
 
     def value(self):
         return (self.code, self.channel, self.sid, self.position)
@@ -91,7 +93,8 @@ class ChannelWalk:
         self.owner.count(self.channel, index)
         if start is not None:
             self.owner.capture(CaptureError(self.owner.word, CHANNEL_ERROR_CODE + index, self.number,
-                                            self.sids[start], self.stream_positions[start]))
+                                            self.sids[start], self.stream_positions[start],
+                                            early_word=self.owner.early))
 
     # segment in, rules 6 to 8
 
@@ -263,6 +266,7 @@ class LinkWalk:
         self.segments = []
         self.errors = []
         self.word = 0
+        self.early = None
 
     def count(self, channel, index):
         self.channel_counters[channel][index] += 1
@@ -270,15 +274,18 @@ class LinkWalk:
     def capture(self, error):
         self.errors.append(error)
 
-    def link_error(self, index, certain=True):
+    def link_error(self, index, certain=True, early_word=None, cut=None):
         if certain:
             self.link_counters[index] += 1
-        self.capture(CaptureError(self.word, LINK_ERROR_CODE + index, self.link * CHANNELS_PER_LINK,
-                                  certain=certain))
+        error = CaptureError(self.word, LINK_ERROR_CODE + index, self.link * CHANNELS_PER_LINK,
+                             certain=certain, early_word=early_word, cut=cut)
+        self.capture(error)
+        return error
 
     def run(self, events):
         for event in events:
             self.word = event.word
+            self.early = event.early
             if event.kind == "segment":
                 segment = event.segment
                 self.segments.append(segment)
@@ -295,14 +302,13 @@ class LinkWalk:
             elif event.kind == "sync_error":
                 self.link_error(SYNC_ERRORS)
             elif event.kind == "cut":
-                self.link_error(CUTS)
-                # entries left in the segment fifo at the cut are counted at an unknown cycle
-                self.link_error(DISCARDS, certain=False)
+                cut = self.link_error(CUTS, early_word=event.early)
+                # the segment fifo may hold no entry at the cut, so its discard is only possible
+                self.link_error(DISCARDS, certain=False, early_word=event.early, cut=cut)
                 for channel in self.channels:
                     channel.flush()
                 self.staging.forget()
             elif event.kind == "reset":
-                self.link_error(DISCARDS, certain=False)
                 for channel in self.channels:
                     channel.clear()
                     channel.committed = 0

@@ -154,25 +154,27 @@ def read_counters(path):
 
 def read_capture(path):
     capture = load_json(path)
-    checked = need(capture, "checked", path)
-    if not isinstance(checked, bool):
-        raise CaseError(f"{path}: 'checked' must be true or false")
     reason = need(capture, "reason", path)
     if not isinstance(reason, str) or not reason or "\n" in reason:
         raise CaseError(f"{path}: 'reason' must be one line of text")
-    if not checked:
-        return None, reason
-    fields = {}
-    for key, bits in (("valid", 1), ("code", 8), ("channel", 5), ("sid", 14), ("position", 15)):
-        value = need(capture, key, path)
-        if value is None and key in ("sid", "position"):
-            fields[key] = None
-            continue
-        value = as_int(value, f"{path}: {key}")
-        if not 0 <= value < 1 << bits:
-            raise CaseError(f"{path}: {key} {value} does not fit in {bits} bits")
-        fields[key] = value
-    return fields, reason
+    candidates = need(capture, "candidates", path)
+    if not isinstance(candidates, list) or not candidates:
+        raise CaseError(f"{path}: 'candidates' must be a list of at least one capture")
+    rows = []
+    for number, entry in enumerate(candidates):
+        where = f"{path}: candidate {number}"
+        row = []
+        for key, bits in (("valid", 1), ("code", 8), ("channel", 5), ("sid", 14), ("position", 15)):
+            value = as_int(need(entry, key, where), f"{where}: {key}")
+            if not 0 <= value < 1 << bits:
+                raise CaseError(f"{where}: {key} {value} does not fit in {bits} bits")
+            row.append(value)
+        if row[0] == 0 and any(row[1:]):
+            raise CaseError(f"{where}: a capture that is not valid reads zero in every field")
+        rows.append(tuple(row))
+    if len(set(rows)) != len(rows):
+        raise CaseError(f"{path}: a candidate is listed twice")
+    return rows, reason
 
 
 def read_events(path):
@@ -290,12 +292,9 @@ def main():
             else:
                 out.write(f"{address} {expected & 0xFFFFFFFF} 0 {name}\n")
     with open(os.path.join(folder, "tb_capture.txt"), "w") as out:
-        if capture is None:
-            out.write("0 0 0 0 0 0 0 0\n")
-        else:
-            sid, position = capture["sid"], capture["position"]
-            out.write(f"1 {capture['valid']} {capture['code']} {capture['channel']} "
-                      f"{sid or 0} {int(sid is not None)} {position or 0} {int(position is not None)}\n")
+        out.write(f"{len(capture)}\n")
+        for row in capture:
+            out.write(" ".join(str(value) for value in row) + "\n")
         out.write(capture_reason + "\n")
     with open(os.path.join(folder, "tb_events.txt"), "w") as out:
         out.write(f"{len(events)} {end}\n")

@@ -114,15 +114,15 @@ module tb_top;
   bit          counter_skip [];
   string       counter_name [];
 
-  bit          capture_checked = 0;
-  bit          capture_valid;
-  logic [7:0]  capture_code;
-  logic [4:0]  capture_channel;
-  logic [13:0] capture_sid;
-  logic [14:0] capture_position;
-  bit          capture_sid_known;
-  bit          capture_position_known;
+  // every capture the model allows, one member of which must be read back
+  int          capture_count = 0;
+  bit          capture_valid [];
+  logic [7:0]  capture_code [];
+  logic [4:0]  capture_channel [];
+  logic [13:0] capture_sid [];
+  logic [14:0] capture_position [];
   string       capture_reason;
+  string       capture_wrong = "";
 
   // unknown control outputs, meaningful in the four-state run
   bit check_host_pins = 0;
@@ -261,18 +261,35 @@ module tb_top;
   task automatic load_capture(output bit ok);
     int handle;
     string line;
-    int fields [8];
+    int fields [5];
     ok = 0;
     handle = $fopen({case_dir, "/tb_capture.txt"}, "r");
     if (handle == 0) begin
       fail($sformatf("cannot open %s/tb_capture.txt", case_dir));
       return;
     end
-    if ($fgets(line, handle) == 0 || $sscanf(line, "%d %d %d %d %d %d %d %d", fields[0], fields[1], fields[2],
-                                              fields[3], fields[4], fields[5], fields[6], fields[7]) != 8) begin
-      fail("tb_capture.txt line 1 is malformed");
+    if ($fgets(line, handle) == 0 || $sscanf(line, "%d", capture_count) != 1 || capture_count < 1) begin
+      fail("tb_capture.txt has no count of allowed captures");
       $fclose(handle);
       return;
+    end
+    capture_valid = new[capture_count];
+    capture_code = new[capture_count];
+    capture_channel = new[capture_count];
+    capture_sid = new[capture_count];
+    capture_position = new[capture_count];
+    for (int i = 0; i < capture_count; i++) begin
+      if ($fgets(line, handle) == 0 || $sscanf(line, "%d %d %d %d %d", fields[0], fields[1], fields[2],
+                                                fields[3], fields[4]) != 5) begin
+        fail($sformatf("tb_capture.txt line %0d is malformed", i + 2));
+        $fclose(handle);
+        return;
+      end
+      capture_valid[i] = fields[0] != 0;
+      capture_code[i] = fields[1];
+      capture_channel[i] = fields[2];
+      capture_sid[i] = fields[3];
+      capture_position[i] = fields[4];
     end
     if ($fgets(capture_reason, handle) == 0 || capture_reason.len() < 2) begin
       fail("tb_capture.txt has no reason line");
@@ -281,14 +298,24 @@ module tb_top;
     end
     $fclose(handle);
     capture_reason = capture_reason.substr(0, capture_reason.len() - 2);
-    capture_checked = fields[0] != 0;
-    capture_valid = fields[1] != 0;
-    capture_code = fields[2];
-    capture_channel = fields[3];
-    capture_sid = fields[4];
-    capture_sid_known = fields[5] != 0;
-    capture_position = fields[6];
-    capture_position_known = fields[7] != 0;
+
+    // a deliberately wrong expectation, to see the check fail: one field inverted in every member
+    if ($value$plusargs("capture_wrong=%s", capture_wrong)) begin
+      for (int i = 0; i < capture_count; i++) begin
+        case (capture_wrong)
+          "valid":    capture_valid[i] = !capture_valid[i];
+          "code":     capture_code[i] = ~capture_code[i];
+          "channel":  capture_channel[i] = ~capture_channel[i];
+          "sid":      capture_sid[i] = ~capture_sid[i];
+          "position": capture_position[i] = ~capture_position[i];
+          default: begin
+            fail($sformatf("+capture_wrong=%s names no capture field", capture_wrong));
+            return;
+          end
+        endcase
+      end
+      note($sformatf("error capture expectation made wrong in its %s field", capture_wrong));
+    end
     ok = 1;
   endtask
 
@@ -540,50 +567,49 @@ module tb_top;
     host.release_port();
   endtask
 
-  // The SID and the stream position get their own result line, apart from the
-  // case's PASS or FAIL, so that they can be listed as a known miss while the
-  // valid bit, code and channel still fail the case.
+  // The capture check fails the case and also gives its own result line, so a
+  // wrong expectation can be seen to fail it and nothing else.
+  function automatic string capture_text(input logic valid, input logic [7:0] code, input logic [4:0] channel,
+                                         input logic [13:0] sid, input logic [14:0] position);
+    return $sformatf("valid %b code 0x%02h channel %0d SID 0x%04h position %0d", valid, code, channel, sid,
+                     position);
+  endfunction
+
   task automatic read_error_capture();
     logic [31:0] word [3];
-    bit sid_wrong;
-    bit position_wrong;
-    string sid_text;
-    string position_text;
+    int match;
+    string allowed;
     host.acquire();
     host.read_words(ADDRESS_ERROR_CAPTURE, 3);
     for (int k = 0; k < 3; k++) word[k] = host.read_data[k];
     host.release_port();
-    note($sformatf("error capture read: valid %0d code 0x%02h channel %0d SID 0x%04h position %0d",
-                   word[0][31], word[0][7:0], word[1][4:0], word[1][29:16], word[2][14:0]));
+    note($sformatf("error capture read: %s", capture_text(word[0][31], word[0][7:0], word[1][4:0],
+                                                          word[1][29:16], word[2][14:0])));
+    note($sformatf("error capture allows %0d: %s", capture_count, capture_reason));
 
-    if (!capture_checked) begin
-      $display("CAPTURE NOT CHECKED %s: %s", case_name, capture_reason);
-      return;
+    match = -1;
+    allowed = "";
+    for (int i = 0; i < capture_count; i++) begin
+      if (i < 20)
+        note($sformatf("  allowed %0d: %s", i, capture_text(capture_valid[i], capture_code[i], capture_channel[i],
+                                                           capture_sid[i], capture_position[i])));
+      if (i < 3)
+        allowed = {allowed, (i > 0) ? "; " : "", capture_text(capture_valid[i], capture_code[i], capture_channel[i],
+                                                              capture_sid[i], capture_position[i])};
+      if (match < 0 && word[0][31] === capture_valid[i] && word[0][7:0] === capture_code[i]
+          && word[1][4:0] === capture_channel[i] && word[1][29:16] === capture_sid[i]
+          && word[2][14:0] === capture_position[i])
+        match = i;
     end
-    sid_text = "unknown";
-    position_text = "unknown";
-    if (capture_sid_known) sid_text = $sformatf("0x%04h", capture_sid);
-    if (capture_position_known) position_text = $sformatf("%0d", capture_position);
-    note($sformatf("error capture expected: valid %0d code 0x%02h channel %0d SID %s position %s, %s",
-                   capture_valid, capture_code, capture_channel, sid_text, position_text, capture_reason));
-    if (word[0][31] !== capture_valid)
-      fail($sformatf("ERROR_CAPTURE_0 valid is %b, expected %0d", word[0][31], capture_valid));
-    if (word[0][7:0] !== capture_code)
-      fail($sformatf("ERROR_CAPTURE_0 code is 0x%02h, expected 0x%02h", word[0][7:0], capture_code));
-    if (word[1][4:0] !== capture_channel)
-      fail($sformatf("ERROR_CAPTURE_1 channel is %0d, expected %0d", word[1][4:0], capture_channel));
+    if (capture_count > 3) allowed = {allowed, $sformatf("; %0d more", capture_count - 3)};
 
-    if (!capture_sid_known && !capture_position_known) begin
-      $display("CAPTURE NOT CHECKED %s: SID and position, %s", case_name, capture_reason);
-      return;
-    end
-    sid_wrong = capture_sid_known && word[1][29:16] !== capture_sid;
-    position_wrong = capture_position_known && word[2][14:0] !== capture_position;
-    if (sid_wrong || position_wrong)
-      $display("CAPTURE FAIL %s: SID 0x%04h, expected 0x%04h; position %0d, expected %0d", case_name,
-               word[1][29:16], capture_sid, word[2][14:0], capture_position);
-    else
+    if (match >= 0)
       $display("CAPTURE PASS %s", case_name);
+    else begin
+      $display("CAPTURE FAIL %s: read %s, allowed %s", case_name,
+               capture_text(word[0][31], word[0][7:0], word[1][4:0], word[1][29:16], word[2][14:0]), allowed);
+      fail($sformatf("error capture matches none of the %0d allowed captures", capture_count));
+    end
   endtask
 
   // bring-up, traffic and the end of the case

@@ -10,7 +10,7 @@ from model_helpers import Stream, pdu, predict, request
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
 HCS_ERROR, CRC_ERROR, PARTIAL, DISABLED_DROP = 0x12, 0x13, 0x16, 0x17
-PAYLOAD_ERROR, LINK_CUT = 0x22, 0x25
+PAYLOAD_ERROR, LINK_CUT, FIFO_DISCARD = 0x22, 0x25, 0x27
 
 # a decision window and its drift margin, in word times
 FAR = 2200
@@ -112,118 +112,172 @@ def test_disabled_drop_is_its_frame():
     assert channel_errors(walk) == [(DISABLED_DROP, 0, 0x0300, 0), (DISABLED_DROP, 0, 0x0300, 70)]
 
 
-# expectations
+# allowed captures
+
+NONE = (0, 0, 0, 0, 0)
+
+
+def allowed(capture):
+    return [tuple(entry[key] for key in ("valid", "code", "channel", "sid", "position"))
+            for entry in capture["candidates"]]
+
+
+def rearm(word):
+    return {"word": word, "kind": "register_write", "address": 7, "data": 1}
+
 
 def test_one_error_gives_its_capture():
     stream = Stream(link=2)
     stream.segment(pdu(100), channel=5, sob=True, eob=True)
     stream.segment(pdu(64, corrupt_hcs=True), channel=5, sob=True, eob=True, sid=0x1234)
     capture = capture_of(Stream(0), Stream(1), stream, Stream(3))
-    assert capture["checked"]
-    assert [capture[key] for key in ("valid", "code", "channel", "sid", "position")] == [1, HCS_ERROR, 21, 0x1234, 106]
+    assert allowed(capture) == [(1, HCS_ERROR, 21, 0x1234, 106)]
 
 
 def test_link_error_has_no_sid_or_position():
     burst = {"frames": [{"type": "pdu", "size": 300}], "segments": {"0": {"corrupt": "payload_crc"}}}
     capture = predict([[], [], [{"burst": dict(burst, channel=6)}]]).capture
-    assert capture["checked"]
-    assert [capture[key] for key in ("valid", "code", "channel", "sid", "position")] == [1, PAYLOAD_ERROR, 16, 0, 0]
+    assert allowed(capture) == [(1, PAYLOAD_ERROR, 16, 0, 0)]
 
 
 def test_no_error_gives_an_empty_capture():
     capture = predict([[{"burst": {"channel": 0, "frames": [{"type": "pdu", "size": 64}]}}]]).capture
-    assert capture["checked"]
-    assert [capture[key] for key in ("valid", "code", "channel", "sid", "position")] == [0, 0, 0, 0, 0]
+    assert allowed(capture) == [NONE]
 
 
-def test_close_errors_of_two_channels_are_not_checked():
+def test_close_errors_of_two_channels_are_both_allowed():
     stream = Stream()
-    stream.segment(pdu(64, corrupt_crc=True), channel=1, sob=True, eob=True)
-    stream.segment(pdu(64, corrupt_hcs=True), channel=2, sob=True, eob=True)
+    stream.segment(pdu(64, corrupt_crc=True), channel=1, sob=True, eob=True, sid=0x0011)
+    stream.segment(pdu(64, corrupt_hcs=True), channel=2, sob=True, eob=True, sid=0x0022)
     capture = capture_of(stream)
-    assert not capture["checked"]
-    assert "unknown order" in capture["reason"]
+    assert allowed(capture) == [(1, CRC_ERROR, 1, 0x0011, 0), (1, HCS_ERROR, 2, 0x0022, 0)]
 
 
-def test_errors_far_apart_are_checked():
+def test_errors_far_apart_allow_only_the_first():
     stream = Stream()
     stream.segment(pdu(64, corrupt_crc=True), channel=1, sob=True, eob=True)
     stream.word += FAR
     stream.segment(pdu(64, corrupt_hcs=True), channel=2, sob=True, eob=True)
     capture = capture_of(stream)
-    assert capture["checked"] and capture["code"] == CRC_ERROR and capture["channel"] == 1
+    assert allowed(capture) == [(1, CRC_ERROR, 1, 0x155, 0)]
 
 
-def test_repeats_of_one_capture_are_checked():
+def test_an_error_that_opens_inside_the_first_window_is_allowed():
+    stream = Stream()
+    stream.segment(pdu(64, corrupt_crc=True), channel=1, sob=True, eob=True)
+    stream.word += FAR - 500
+    stream.segment(pdu(64, corrupt_hcs=True), channel=2, sob=True, eob=True)
+    assert len(allowed(capture_of(stream))) == 2
+
+
+def test_repeats_of_one_capture_are_one_candidate():
     stream = Stream(link=1)
     stream.segment(pdu(64), channel=3, sob=True, eob=True)
     stream.events.append(Event("payload_error", stream.word))
     stream.events.append(Event("payload_error", stream.word + 40))
     capture = capture_of(Stream(0), stream)
-    assert capture["checked"] and (capture["code"], capture["channel"]) == (PAYLOAD_ERROR, 8)
+    assert allowed(capture) == [(1, PAYLOAD_ERROR, 8, 0, 0)]
 
 
-def test_cut_leaves_the_capture_open():
+def test_cut_comes_ahead_of_its_discard():
     stream = Stream()
     stream.segment(pdu(64), sob=True, eob=True)
     stream.cut()
     capture = capture_of(stream)
-    assert not capture["checked"]
-    assert "FIFO discard" in capture["reason"]
+    assert allowed(capture) == [(1, LINK_CUT, 0, 0, 0)]
+
+
+def test_discard_of_a_cut_just_before_a_rearm_may_follow_it():
+    stream = Stream()
+    stream.segment(pdu(64), sob=True, eob=True)
+    stream.cut()
+    capture = capture_of(stream, events=[rearm(stream.word + 100)])
+    assert allowed(capture) == [NONE, (1, LINK_CUT, 0, 0, 0), (1, FIFO_DISCARD, 0, 0, 0)]
+
+
+def test_cut_by_a_link_enable_write_opens_at_the_write():
+    stream = Stream(link=1)
+    stream.segment(pdu(64, corrupt_hcs=True), channel=2, sob=True, eob=True, sid=0x0042)
+    stream.events.append(Event("cut", stream.word + FAR, detail="disable", early=stream.word + 10))
+    capture = capture_of(Stream(0), stream)
+    assert allowed(capture) == [(1, HCS_ERROR, 10, 0x0042, 0), (1, LINK_CUT, 8, 0, 0)]
 
 
 def test_rearm_discards_earlier_errors():
     stream = Stream()
     stream.segment(pdu(64, corrupt_hcs=True), channel=1, sob=True, eob=True)
-    rearm = stream.word + FAR
-    stream.word = rearm + FAR + 300
+    word = stream.word + FAR
+    stream.word = word + FAR + 300
     stream.segment(pdu(64, corrupt_crc=True), channel=2, sob=True, eob=True, sid=0x0101)
-    events = [{"word": rearm, "kind": "register_write", "address": 7, "data": 1}]
-    capture = capture_of(stream, events=events)
-    assert capture["checked"] and (capture["code"], capture["channel"], capture["sid"]) == (CRC_ERROR, 2, 0x0101)
+    capture = capture_of(stream, events=[rearm(word)])
+    assert allowed(capture) == [(1, CRC_ERROR, 2, 0x0101, 0)]
 
 
-def test_error_near_a_rearm_is_not_checked():
+def test_error_near_a_rearm_may_fall_on_either_side():
+    stream = Stream()
+    stream.segment(pdu(64, corrupt_hcs=True), sob=True, eob=True, sid=0x0300)
+    capture = capture_of(stream, events=[rearm(stream.word + 100)])
+    assert allowed(capture) == [NONE, (1, HCS_ERROR, 0, 0x0300, 0)]
+
+
+def test_error_near_a_rearm_stays_beside_the_first_after_it():
+    stream = Stream()
+    stream.segment(pdu(64, corrupt_hcs=True), channel=1, sob=True, eob=True, sid=0x0300)
+    word = stream.word + 100
+    stream.word = word + FAR + 300
+    stream.segment(pdu(64, corrupt_crc=True), channel=2, sob=True, eob=True, sid=0x0101)
+    capture = capture_of(stream, events=[rearm(word)])
+    assert allowed(capture) == [(1, HCS_ERROR, 1, 0x0300, 0), (1, CRC_ERROR, 2, 0x0101, 0)]
+
+
+def test_rearm_without_error_clears_every_field():
     stream = Stream()
     stream.segment(pdu(64, corrupt_hcs=True), sob=True, eob=True)
-    events = [{"word": stream.word + 100, "kind": "register_write", "address": 7, "data": 1}]
-    capture = capture_of(stream, events=events)
-    assert not capture["checked"]
-    assert "rearm" in capture["reason"]
+    capture = capture_of(stream, events=[rearm(stream.word + FAR)])
+    assert allowed(capture) == [NONE]
 
 
-def test_rearm_without_error_leaves_sid_and_position_open():
+def test_core_reset_forgets_what_came_before_it():
     stream = Stream()
-    stream.segment(pdu(64, corrupt_hcs=True), sob=True, eob=True)
-    events = [{"word": stream.word + FAR, "kind": "register_write", "address": 7, "data": 1}]
-    capture = capture_of(stream, events=events)
-    assert capture["checked"] and capture["valid"] == 0 and capture["code"] == 0
-    assert capture["sid"] is None and capture["position"] is None
+    stream.segment(pdu(64, corrupt_hcs=True), channel=1, sob=True, eob=True)
+    reset = stream.word + 20
+    stream.events.append(Event("reset", reset))
+    stream.word = reset + 3000
+    stream.segment(pdu(64, corrupt_crc=True), channel=2, sob=True, eob=True, sid=0x0101)
+    capture = capture_of(stream, events=[{"word": reset, "kind": "core_reset", "duration_ns": 1000}])
+    assert allowed(capture) == [(1, CRC_ERROR, 2, 0x0101, 0)]
+
+
+def test_core_reset_counts_no_discard():
+    stream = Stream()
+    stream.segment(pdu(64), sob=True, eob=True)
+    reset = stream.word + 20
+    stream.events.append(Event("reset", reset))
+    capture = capture_of(stream, events=[{"word": reset, "kind": "core_reset", "duration_ns": 1000}])
+    assert allowed(capture) == [NONE]
 
 
 # the cases written for the check
 
 def case_capture(name):
-    capture = Prediction(Case.load(CASES / f"{name}.json")).capture
-    assert capture["checked"], capture["reason"]
-    return [capture[key] for key in ("valid", "code", "channel", "sid", "position")]
+    return allowed(Prediction(Case.load(CASES / f"{name}.json")).capture)
 
 
 def test_case_error_capture_hcs():
     # 16 frames of 1,524 bytes, then 606 and 414 bytes of the second burst
-    assert case_capture("error_capture_hcs") == [1, HCS_ERROR, 19, 0x02A5, 16 * 1524 + 606 + 414]
+    assert case_capture("error_capture_hcs") == [(1, HCS_ERROR, 19, 0x02A5, 16 * 1524 + 606 + 414)]
 
 
 def test_case_error_capture_crc():
     # 200 + 200 + 12 bytes of the first burst, 100 of the second, then one 70-byte frame
-    assert case_capture("error_capture_crc") == [1, CRC_ERROR, 13, 0x00E7, 412 + 100 + 70]
+    assert case_capture("error_capture_crc") == [(1, CRC_ERROR, 13, 0x00E7, 412 + 100 + 70)]
 
 
 def test_case_error_capture_link():
-    assert case_capture("error_capture_link") == [1, PAYLOAD_ERROR, 24, 0, 0]
+    assert case_capture("error_capture_link") == [(1, PAYLOAD_ERROR, 24, 0, 0)]
 
 
-def test_case_with_errors_in_unknown_order_is_flagged():
-    capture = Prediction(Case.load(CASES / "corrupt_hcs.json")).capture
-    assert not capture["checked"]
-    assert "unknown order" in capture["reason"]
+def test_case_with_errors_in_free_order_allows_each():
+    captures = case_capture("corrupt_hcs")
+    assert captures[0] == (1, HCS_ERROR, 10, 0x0CAB, 0)
+    assert len(captures) > 1 and NONE not in captures
