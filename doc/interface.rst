@@ -133,8 +133,9 @@ The 160-word window is longer than the largest segment, so the payload of a
 segment whose header was damaged never cuts the link by itself.
 
 When staging has no free pages, the segment FIFO absorbs the wait. A segment
-that arrives while the FIFO has fewer than 40 free entries is dropped whole,
-and its channel sees a sequence gap at its next committed segment.
+that arrives while the FIFO has fewer than 40 free entries is dropped whole
+and counted (link counter 8), and its channel sees a sequence gap at its next
+committed segment.
 
 A segment is committed when its last word has passed the payload CRC check
 and has crossed into the core clock domain. When a link is cut, every segment
@@ -153,6 +154,70 @@ A cut link's partial frames are flushed and counted. The link rejoins without
 any reset outside its own clock domain once its clock has returned and it has
 seen a clean training interval. Each of its channels then resumes at its next
 start of burst.
+
+SID drop filter
+---------------
+
+The host can drop every burst of chosen grant SIDs before the splitter
+stores or walks it. Each link has a table of 16,384 drop bits, one for each
+grant SID, which applies to all eight channels of the link. The host writes
+and reads it through the link's window in the register map
+(FILTER_TABLE). A set bit drops the SID. A core reset clears every table,
+so after a reset every SID passes. A link cut and a LINK_ENABLE clear leave
+the table as it is.
+
+The decision is taken once per burst, from the segment headers that reach
+staging. These are the headers that passed their CRC, of segments that found
+room in the segment FIFO and came before any cut point, whether or not
+their payload passes. A segment with SOB set takes the drop bit of its own
+grant SID, and every later segment of its channel follows that decision up
+to and including the segment with EOB set, whatever grant SID it carries. A
+segment that finds no open burst on its channel is judged by its own grant
+SID. A channel has no open burst after a segment with EOB set, after a core
+reset and after a link cut, and a segment whose sequence number shows a gap
+never continues a burst. A gap is a sequence number other than the one after
+the channel's last committed segment, and no number is expected after a core
+reset or a cut. The rest of a dropped burst is therefore dropped even when
+its first segment was lost, and a burst is never split between dropped and
+passed segments unless a gap splits it.
+
+A dropped segment is checked like any other segment (header CRC, payload
+CRC and length) and is committed when it passes, but none of its bytes is
+stored or walked. It takes no stream positions, and no frame, request or
+frame outcome comes from it. Its sequence number still updates the channel's expected number, so a
+dropped burst leaves no gap, and a real gap inside or after a dropped burst
+is still counted. A gap found at a dropped segment flushes and counts the
+channel's open frame at once, as walk rule 7 does, and the channel then
+waits for its next start of burst. A dropped segment that fails its payload
+CRC is counted as a payload error only, leaves the expected number as it
+was, and the next committed segment of its channel sees the gap.
+
+Frames and requests inside a dropped burst are dropped with it and appear in
+no frame counter, including the disabled drops of walk rule 10. A dropped
+burst takes no staging space, lane cycles or transmit words, so the request
+latency of other SIDs is unchanged. A frame left open by a passed burst that
+ended without an EOB segment and without a gap is not flushed by a dropped
+burst that follows. It stays open until the channel's next passed start of
+burst (walk rule 8), its next gap or a cut.
+
+A window write changes the drop bits of SIDs 32w to 32w+15 at one core
+clock edge and those of SIDs 32w+16 to 32w+31 at the next. The header of a
+segment looks up its SID at one edge and sees every write made at that edge
+or earlier, including a write to the same SIDs at the same edge. Because the
+decision is taken at the start of a burst, a write takes effect for each
+channel at its next start of burst, or at its next segment that finds no
+open burst. A write replaces all 32 bits of its word. A read returns the 32
+bits as they stand in the table, which is the last value written to the
+word, or zero if none was written since the last core reset. Window reads
+and writes never wait for segment traffic and never delay it.
+
+Filter drops are not errors. A dropped segment is counted in its channel's
+filter counters and never causes an error capture, and no capture carries
+the SID or stream position of a dropped segment. A gap found at a dropped
+segment is a link error (code 0x23) like any other gap, and a frame that it
+flushes is a partial frame (code 0x16) with the SID and stream position of
+that frame. A segment dropped at a full segment FIFO is a link error with
+code 0x28.
 
 Accepted MAC framing
 --------------------
@@ -419,28 +484,30 @@ receive pins.
 
 .. table:: Request latency budget
 
-   ================================================== ============
-   Term                                               Worst
-   ================================================== ============
-   rest of the segment after the request, with CRC     0.89 µs
+   ====================================================== ============
+   Term                                                   Worst
+   ====================================================== ============
+   rest of the segment after the request, with CRC        0.89 µs
    (133 words at 150 MHz)
-   receive gearing, deskew and FIFO crossing           0.10 µs
-   staging write and commit                            0.05 µs
-   lane queue: the other link's segment and this one   0.37 µs
+   receive gearing, deskew and FIFO crossing              0.10 µs
+   staging write and commit, with the filter lookup       0.06 µs
+   lane queue: the other link's segment and this one      0.37 µs
    (two 17-beat segments at 93.75 MHz, plus arbitration)
-   lane walk pipeline to the request descriptor        0.22 µs
+   lane walk pipeline to the request descriptor           0.22 µs
    (20 cycles measured by the lane testbench)
-   merge request queue and word packing (a lone        0.20 µs
+   merge request queue and word packing (a lone           0.20 µs
    request waits up to 16 cycles for a partner)
-   word FIFO below its watermark (64 words)            0.43 µs
-   word FIFO crossing and transmit gearing             0.05 µs
-   total                                               2.31 µs
-   margin                                              0.69 µs
-   ================================================== ============
+   word FIFO below its watermark (64 words)               0.43 µs
+   word FIFO crossing and transmit gearing                0.05 µs
+   total                                                  2.32 µs
+   margin                                                 0.68 µs
+   ====================================================== ============
 
 A request word may interrupt a data record, so no record in flight adds to
 this budget. The figures other than the FIFO and segment terms are design
-estimates until the testbench measures them.
+estimates until the testbench measures them. The drop filter holds each
+segment header in staging for one more core cycle while its SID is looked
+up, and the staging term includes that cycle.
 
 The budget holds for every request the walk can deliver, because a header
 is judged by its own HCS and nothing walked after it waits for a later check.
@@ -482,43 +549,53 @@ last nibble and a read after the address (or the previous word) is complete.
 A transaction that starts while the core clock domain is in reset is ignored
 to its end, and ``qspi_io`` is not driven. A transaction whose ``qspi_cs_n``
 falls in the first core cycle after reset is released is accepted in full.
+The core reset includes the sweep that clears the filter tables, so it ends
+about 11 µs after the board reset and the core PLL lock have released it
+(the specification's reset table gives its length).
 
 Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. Reserved addresses read as zero and ignore
-writes.
+writes. VERSION holds the release, 0x00020000 (2.0) for the release with the
+drop filter and 0x00010000 for release 1.0. The major number changed
+because the core reset became longer, so a host that starts a transaction
+as early as it could under release 1.0 can find it ignored.
 
 .. table:: Control and status registers
 
-   ======= ===================== ====== =========== ==========================
-   Address Name                  Access Reset       Content
-   ======= ===================== ====== =========== ==========================
-   0x0000  ID                    RO     0x53504C54  identification
-   0x0001  VERSION               RO     0x00010000  format version
-   0x0002  LINK_ENABLE           RW     0x0000000F  bit n enables link n
-   0x0003  LINK_STATUS           RO     0           bits 3:0 link up, 7:4
-                                                    aligned, 11:8 clock
-                                                    present
-   0x0004  TX_CONTROL            W      0           write 1 to bit 0 to start
-                                                    training
-   0x0005  TX_STATUS             RO     0           bit 0 trained, bit 1
-                                                    training, bit 2 right PLL
-                                                    locked, bit 3 left PLL
-                                                    locked
-   0x0006  CRC_ERROR_LIMIT       RW     0x00000008  bits 7:0, zero disables
-                                                    the CRC cut
-   0x0007  ERROR_CAPTURE_CONTROL W      0           write 1 to bit 0 to re-arm
-   0x0008  ERROR_CAPTURE_0       RO     0           bit 31 valid, bits 7:0
-                                                    error code
-   0x0009  ERROR_CAPTURE_1       RO     0           bits 4:0 channel, bits
-                                                    29:16 SID
-   0x000A  ERROR_CAPTURE_2       RO     0           bits 14:0 stream position
-   0x0010+n STAGING_PEAK[n]      RO     0           peak staging occupancy of
-                                                    link n in bytes, cleared
-                                                    by a write
-   0x0100+c CHANNEL_TABLE[c]     RW     0x00000001  bit 0 enables channel c
-   ======= ===================== ====== =========== ==========================
+   ============== ===================== ====== =========== ==========================
+   Address        Name                  Access Reset       Content
+   ============== ===================== ====== =========== ==========================
+   0x0000         ID                    RO     0x53504C54  identification
+   0x0001         VERSION               RO     0x00020000  release, major in bits
+                                                           31:16, minor in 15:0
+   0x0002         LINK_ENABLE           RW     0x0000000F  bit n enables link n
+   0x0003         LINK_STATUS           RO     0           bits 3:0 link up, 7:4
+                                                           aligned, 11:8 clock
+                                                           present
+   0x0004         TX_CONTROL            W      0           write 1 to bit 0 to start
+                                                           training
+   0x0005         TX_STATUS             RO     0           bit 0 trained, bit 1
+                                                           training, bit 2 right PLL
+                                                           locked, bit 3 left PLL
+                                                           locked
+   0x0006         CRC_ERROR_LIMIT       RW     0x00000008  bits 7:0, zero disables
+                                                           the CRC cut
+   0x0007         ERROR_CAPTURE_CONTROL W      0           write 1 to bit 0 to re-arm
+   0x0008         ERROR_CAPTURE_0       RO     0           bit 31 valid, bits 7:0
+                                                           error code
+   0x0009         ERROR_CAPTURE_1       RO     0           bits 4:0 channel, bits
+                                                           29:16 SID
+   0x000A         ERROR_CAPTURE_2       RO     0           bits 14:0 stream position
+   0x0010+n       STAGING_PEAK[n]       RO     0           peak staging occupancy of
+                                                           link n in bytes, cleared
+                                                           by a write
+   0x0100+c       CHANNEL_TABLE[c]      RW     0x00000001  bit 0 enables channel c
+   0x1000+512n+w  FILTER_TABLE[n][w]    RW     0           drop bits of SIDs 32w to
+                                                           32w+31 of link n, SID
+                                                           32w+b in bit b
+   ============== ===================== ====== =========== ==========================
 
 Error capture holds the first error after it was armed. A core reset arms it.
 The error codes are the channel counter indices plus 0x10 for channel errors
@@ -544,14 +621,15 @@ the value from before or after it, never a mixture.
    ===== =====================================================================
    Index Counter
    ===== =====================================================================
-   0     segments committed
+   0     segments committed, including segments dropped by the filter
    1     header errors
    2     payload CRC errors
-   3     sequence gaps
+   3     sequence gaps, including gaps found at dropped segments
    4     sync errors (unexpected words)
    5     link cuts
    6     segments held for lack of staging space
    7     FIFO entries discarded by a reset
+   8     segments dropped at a full segment FIFO
    ===== =====================================================================
 
 .. table:: Channel counters, at 0x0400 + 8c + index for channel c
@@ -569,6 +647,15 @@ the value from before or after it, never a mixture.
    7     disabled drops
    ===== =====================================================================
 
+.. table:: Channel filter counters, at 0x0500 + 2c + index for channel c
+
+   ===== =====================================================================
+   Index Counter
+   ===== =====================================================================
+   0     segments dropped by the filter
+   1     payload bytes of segments dropped by the filter
+   ===== =====================================================================
+
 .. table:: Transmit counters, at 0x0300 + index
 
    ===== =====================================================================
@@ -579,6 +666,18 @@ the value from before or after it, never a mixture.
    2     data records sent
    3     request words sent
    ===== =====================================================================
+
+Every index of the channel counter block is in use, so the two filter
+counters of each channel have a block of their own. A segment dropped by
+the filter adds one to its channel's filter counter 0
+and its payload length L (6 to 256, no pad) to counter 1 when its END has
+passed the payload CRC and length checks, at the same time as it adds one
+to link counter 0. A dropped segment that fails a check, or that is lost at
+a cut, adds nothing to either. Link counter 8 adds one for each segment
+whose header passed its CRC and which the receiver passed over whole
+because the segment FIFO had fewer than 40 free entries. Its count travels
+to the core domain behind the segments that came before it, and a count not
+yet carried across when the link is cut is lost with the link's domain.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -607,3 +706,51 @@ Where requests meet
    a core reset                                 their reset values
    TX_CONTROL written during training           training restarts
    ============================================ ==============================
+
+.. table:: Outcomes of concurrent events at the drop filter
+
+   ========================================== ==========================================
+   Event                                      Outcome
+   ========================================== ==========================================
+   a window write while a burst of one of     the open burst keeps its decision, and
+   its SIDs is open                           each channel takes the new bit at its next
+                                              start of burst or its next segment that
+                                              finds no open burst
+   a window write and a header lookup on the  the lookup takes the written bit
+   same SIDs at the same clock edge
+   a header lookup between the two edges of   SIDs 32w to 32w+15 read the new bits and
+   one window write                           SIDs 32w+16 to 32w+31 the old ones
+   a window read or write in the first cycle  accepted. The sweep has ended, so a read
+   after a core reset                         returns zero and a write is kept
+   a window access while segments arrive      neither waits
+   a link cut inside a dropped burst          dropped segments before the cut point are
+                                              counted as dropped, the rest are lost with
+                                              the link, and the link's channels have no
+                                              open burst
+   the rejoin after that cut                  the rest of the burst is judged by its own
+                                              grant SID, so it is dropped and counted,
+                                              and its first segment finds no gap
+   a gap inside a dropped burst               the segment after the gap is judged by its
+                                              own grant SID. The gap is counted and
+                                              flushes an open frame of the channel, if
+                                              there is one
+   a dropped burst whose first segment fails  header error and gap counted, and the rest
+   its header CRC                             of the burst is judged by its own grant
+                                              SID, dropped and counted
+   a dropped segment after a flush marker     no gap, because the marker cleared the
+                                              expected number, and nothing reaches the
+                                              lane
+   a gap found at a dropped segment while the frames that the last segment completes are
+   lane walks the channel's last passed       delivered, and a frame still open after
+   segment                                    its last beat is flushed and counted
+                                              behind them
+   a dropped segment without a gap while a    the frame stays open until the channel's
+   frame of its channel is open               next passed start of burst, its next gap
+                                              or a cut
+   a dropped segment of a channel disabled in dropped and counted by the filter, not
+   the channel table                          counted as a disabled drop
+   a core reset in mid-traffic with drop bits every table is cleared to pass-all inside
+   set                                        the reset, the filter counters are cleared
+                                              and the first bursts after the links
+                                              realign pass
+   ========================================== ==========================================

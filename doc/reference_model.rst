@@ -57,7 +57,8 @@ until the end of the run.
      - One JSON object per delivered data record or request, sorted by
        channel and then by the word of its last byte.
    * - ``counters.json``
-     - ``link`` (4 rows of 8), ``channel`` (32 rows of 8) and
+     - ``link`` (4 rows of 9), ``channel`` (32 rows of 10, the eight
+       channel counters followed by the two channel filter counters) and
        ``tx.training_runs``, in the index order of the interface document's
        counter tables. A counter that the events make timing-dependent is
        ``null``.
@@ -303,15 +304,16 @@ An event gives ``time_ns`` or ``word`` (converted at 20/3 ns a word) and a
      - Model
    * - ``core_reset``
      - ``duration_ns``
-     - Every link is cut, counters, registers and channel tables return to
-       their reset values, and the transmit link trains again
+     - Every link is cut, counters, registers, channel tables and drop tables
+       return to their reset values, and the transmit link trains again
    * - ``tx_reset``, ``left_pll_unlock``
      - ``duration_ns``
      - The transmit link resets and trains again. The core keeps running.
    * - ``register_write``
      - ``address``, ``data``
-     - LINK_ENABLE, TX_CONTROL, CRC_ERROR_LIMIT, ERROR_CAPTURE_CONTROL and
-       CHANNEL_TABLE change the prediction. Other addresses do not.
+     - LINK_ENABLE, TX_CONTROL, CRC_ERROR_LIMIT, ERROR_CAPTURE_CONTROL,
+       CHANNEL_TABLE and FILTER_TABLE change the prediction. Other addresses
+       do not.
    * - ``tx_phase``
      - ``right_ps``, ``left_ps``
      - Phases of the two transmit PLLs. It must be at time 0, before the
@@ -436,7 +438,9 @@ Counters
 
 Each link keeps its own counters, and a core reset clears them at the reset
 word, so the prediction holds exactly what follows the reset. Segments
-dropped for lack of staging space are predicted as 0. FIFO entries discarded
+dropped for lack of staging space are predicted as 0, and so are segments
+dropped at a full segment FIFO. The filter counters are predicted exactly,
+from the drop table in force at each start of burst. FIFO entries discarded
 by a reset are predicted as 0 for a link that was never cut or reset and as
 ``null`` otherwise, because the number of entries in the FIFO at a cut
 depends on timing. ``training_runs`` is 1 for the training after the last
@@ -452,7 +456,8 @@ segment that its link has committed for it since the last core reset, modulo
 32,768. A segment counts whether the walk uses it or not, so a segment that
 arrives while the channel waits for its next start of burst still takes
 positions. A segment that fails its header or payload CRC, or is lost at a
-cut, is never committed and takes none. A cut does not restart the count.
+cut, is never committed and takes none, and a segment that the drop filter
+drops takes none either. A cut does not restart the count.
 
 Every byte the walk holds carries its stream position and the SID of its
 segment. Whenever the walk counts a channel error (counter indices 2 to 7), it
@@ -510,8 +515,9 @@ clear of the windows they imply, or the model rejects it.
    * - Bound
      - Value
      - Used for
-   * - core and transmit link out of reset at power-up
-     - 4 µs
+   * - core and transmit link out of reset at power-up, with the drop table
+       sweep
+     - 15 µs
      - first rejoin and power-up training
    * - register write takes effect after its time
      - within 2 µs
@@ -519,12 +525,15 @@ clear of the windows they imply, or the model rejects it.
    * - link released after its cut, clock return or LINK_ENABLE set
      - within 4 µs
      - latest rejoin
-   * - links released after a core reset ends
-     - within 10 µs
+   * - links released after a core reset ends, with the drop table sweep
+     - within 21 µs
      - latest rejoin
-   * - transmit link running again after a transmit reset, unlock or core
-       reset ends
+   * - transmit link running again after a transmit reset or unlock ends
      - within 10 µs
+     - end of training
+   * - transmit link running again after a core reset ends, with the drop
+       table sweep
+     - within 21 µs
      - end of training
    * - training, 64 blocks and 16 idle words
      - 6.93 µs
@@ -552,8 +561,10 @@ from 33 words before to the end of the window of a LINK_ENABLE clear, or
 the link is already down; when a header or payload error falls within the
 window of a CRC_ERROR_LIMIT write, or the limit is written below the running
 count; when a segment of a channel ends from 2 µs before to 3 µs after a
-write to its CHANNEL_TABLE entry; and when an event other than ``tx_phase``
-comes before 4 µs.
+write to its CHANNEL_TABLE entry; when a header that decides a burst of its
+link (SOB set, or no open burst) with a SID of a written FILTER_TABLE word
+arrives from 2 µs before to 3 µs after that write; and when an event other
+than ``tx_phase`` comes before 15 µs.
 
 A data record whose last byte falls from 12 µs before a transmit reset, left
 PLL unlock, TX_CONTROL training or core reset up to the end of that event

@@ -3,8 +3,9 @@ Specification
 
 The splitter is built from seven kinds of unit in one core clock domain and
 five link clock domains. Four receive links bring segments into the core.
-Each link has its own channel staging unit, which holds its eight channels'
-byte streams. Two splitter lanes walk the frame boundaries, lane 0 over
+Each link has its own channel staging unit, which drops the bursts of the
+grant SIDs that the host has chosen and holds its eight channels' byte
+streams. Two splitter lanes walk the frame boundaries, lane 0 over
 links 0 and 1 and lane 1 over links 2 and 3. Each lane's frame aligner reads
 good frames back out of staging and builds tagged records, and the output
 merge sends records and requests over the transmit link. Statistics and the
@@ -75,10 +76,33 @@ side running, so neither side runs against a stale pointer.
 
 The core reset leaves its synchronizer through one register per unit
 (``reset_copy``), each placed near its unit, so that no reset net spans the
-die. Every copy is set asynchronously with the synchronizer and takes the
-synchronizer's output as data, so all units leave reset in the same cycle,
-one after the synchronizer. The testbench takes the host port's copy as the
-end of the core reset.
+die. Every copy is set asynchronously with the synchronizer and takes as
+data the synchronizer's output or the sweep flag, so all units leave reset
+in the same cycle, one after the sweep ends. The testbench takes the host
+port's copy as the end of the core reset.
+
+The drop filter tables are cleared inside the core reset. Beside the
+synchronizer sit a sweep flag and a 10-bit sweep address, and the
+synchronizer sets the flag and clears the address asynchronously. From the first cycle in which the synchronizer's
+output is low, the address counts up one a cycle and every staging unit
+writes zero into its table word at that address (``table_sweep``,
+``table_sweep_address``). The flag falls after word 1,023 is written. Every
+unit, the host port included, is held in reset until then, so the first
+access after the reset finds every table cleared, and the receive links
+stay in reset as well, so no segment waits behind the sweep.
+
+.. table:: Core reset length
+
+   =============================================== ==============
+   Term                                            Core cycles
+   =============================================== ==============
+   table words per link, 16,384 SIDs at 16 a word  1,024
+   sweep, one word a cycle, four tables at once    1,024
+   copies, one register after the sweep flag       1
+   core reset after the synchronizer releases      1,025 (10.93 µs)
+   release 1.0, copies only                        1
+   longer than release 1.0                         1,024 (10.92 µs)
+   =============================================== ==============
 
 Two other resets reach logic far from where they are made, and take the
 same kind of register on the way. A receive link's aligner at the pins
@@ -95,8 +119,12 @@ gearbox reset is applied and released one slow clock cycle after its FIFO's.
    core               rst_n or core PLL unlock everything in core_clk, every
                                                segment FIFO and both word
                                                FIFOs. Counters and tables
-                                               return to their reset values.
-                                               Training follows.
+                                               return to their reset values,
+                                               and the drop filter tables
+                                               are swept to pass-all before
+                                               any unit leaves reset, 1,025
+                                               cycles after the synchronizer
+                                               releases. Training follows.
    rx_sclk[n]         link manager of link n   the link is cut (see `Link
                       (cut, disable) or core   loss and rejoin`_). The rest
                       reset                    of the device keeps running.
@@ -125,10 +153,12 @@ clocks.
    ================= =============== ==========================================
    From              To              Structure
    ================= =============== ==========================================
-   rx_sclk[n]        core_clk        segment FIFO ``async_fifo`` 512 x 72
+   rx_sclk[n]        core_clk        segment FIFO ``async_fifo`` 512 x 72,
+                                     which also carries alignment loss and
+                                     the sync error, header error and FIFO
+                                     drop counts in control entries
    rx_sclk[n]        core_clk        status bits (aligned) and a clock
-                                     activity toggle through ``sync_bit``,
-                                     a Gray-coded sync error count
+                                     activity toggle through ``sync_bit``
    core_clk          rx_sclk[n]      link reset through ``cross_reset``
    core_clk          tx_sclk         right word FIFO (``word_fifo``, block
                                      RAM read through its output register),
@@ -170,7 +200,17 @@ The handshakes between units follow from the rule:
   a two-entry buffer and ``in_ready`` says that the buffer can take an entry
   in this cycle. An entry moves when ``out_valid`` and ``in_ready`` are both
   high. ``in_ready`` and the aligner grant rise on the first clock edge
-  after a core reset ends.
+  after a core reset ends. Staging forms the drop table's lookup address
+  from ``out_entry``, or from the entry waiting in its buffer, and takes it
+  straight into the block RAM port.
+- **Drop table access.** ``filter_write``, ``filter_read``,
+  ``filter_address`` and ``filter_write_data`` come from register bank
+  flip-flops and go straight into the table's host port in each staging
+  unit. ``filter_read_data`` comes from the block RAM output and the low-half
+  register beside it, and ``filter_read_valid`` from a staging flip-flop, so
+  the register bank registers the word before use. ``table_sweep`` and
+  ``table_sweep_address`` come from flip-flops beside the core reset
+  synchronizer.
 - **Staging to lane.** ``segment_valid`` and ``segment_desc`` come from
   staging flip-flops (an output register behind the 64-entry segment queue),
   ``segment_ready`` from a lane flip-flop, with the same two-entry buffer in
@@ -228,6 +268,14 @@ entries to staging, counts CRC errors against the limit, watches clock
 activity and the aligned flag, and cuts the link (see `Link loss and
 rejoin`_).
 
+The deframer accepts a segment only when the FIFO has at least 40 free
+entries at its header, and otherwise passes over the whole segment. It
+counts these segments and sends the count across in its next control
+entry, as it does the sync errors, so the count reaches the core in order
+with the segments. The link manager keeps the running count
+(``fifo_drop_count``). A count still waiting in the receive domain when the
+link is cut is lost with that domain's reset.
+
 .. table:: ``rx_link`` ports
 
    ====================== ===== =============== ==============================
@@ -249,6 +297,9 @@ rejoin`_).
    event_payload_error
    event_cut
    sync_error_count[15:0] out   core_clk        running count, wraps
+   fifo_drop_count[15:0]  out   core_clk        segments passed over for
+                                                lack of FIFO room, running
+                                                count, wraps
    discard_count[9:0],    out   core_clk        entries discarded by a cut
    event_discard
    ====================== ===== =============== ==============================
@@ -268,18 +319,21 @@ so a segment that starts in the middle of a beat leaves the earlier bytes of
 that beat alone. A segment is committed at its END entry when the CRC passed.
 Only then does the channel's committed position advance and a segment
 descriptor (``segment_desc_t``) enter the lane queue. A failed segment is
-overwritten by the next one of its channel. Before a HEADER entry is
-accepted, two free pages must be available (a segment of 256 bytes touches at
-most two new pages). Otherwise staging holds the entry stream, and the
-segment FIFO absorbs the wait.
+overwritten by the next one of its channel. Before the HEADER entry of a
+passed segment is accepted, two free pages must be available (a segment of
+256 bytes touches at most two new pages). Otherwise staging holds the entry
+stream, and the segment FIFO absorbs the wait. The header of a dropped
+segment never waits for pages (`Drop filter`_).
 
 Staging keeps each channel's expected sequence number. The first committed
 segment after a reset or a flush is never a gap. Every later committed
 segment whose sequence number differs from the expected one has ``gap`` set.
+Committed segments that the filter drops update the expected number and are
+checked for gaps in the same way.
 
 A FLUSH entry drops any uncommitted segment, forgets the expected sequence
-numbers of all eight channels and queues a flush marker behind the last
-committed segment.
+numbers and the open bursts of all eight channels and queues a flush marker
+behind the last committed segment.
 
 Pages are freed by release requests from the aligner. A release of channel c
 to position p frees every page of c that lies wholly before p.
@@ -318,7 +372,67 @@ the take but not at a fixed latency (`Unit boundaries`_).
    occupancy[15:0]            out   bytes in pages held by channels
    event_segment, event_gap,  out   one-cycle pulses for counters
    event_no_space
+   filter_write, filter_read  in    window access of word
+                                    ``filter_address``, one-cycle pulses
+   filter_address[8:0],       in    window word and write data, held until
+   filter_write_data[31:0]          the access is done
+   filter_read_data[31:0],    out   the word read, with its one-cycle valid
+   filter_read_valid                two cycles after ``filter_read``
+   table_sweep,               in    reset sweep of the drop table
+   table_sweep_address[9:0]
+   event_drop,                out   one-cycle pulse for each dropped
+   event_drop_channel[2:0],         segment, with its channel and payload
+   event_drop_bytes[8:0]            length
    ========================== ===== =========================================
+
+Drop filter
+~~~~~~~~~~~
+
+Each staging unit filters its own link's segments as they enter its input
+buffer, so the filter adds no pipeline stage and no copy of the sequence
+numbers. Its table is one DP16KD with both ports 1,024 x 18, of which 16
+bits are used. Word a holds the drop bits of SIDs 16a to 16a+15, SID
+16a+b in bit b. Port A serves the host window and the reset sweep, and
+port B the lookup. Window word w is table words 2w (bits 15:0) and 2w+1
+(bits 31:16), written or read at two consecutive edges.
+
+Each channel keeps two bits of burst state, open and drop. A HEADER entry
+is looked up at the edge that loads it into the held slot, and it then
+spends one lookup cycle there before it is worked on. In the lookup cycle
+the segment continues its channel's burst when open is set, SOB is clear
+and the sequence number is the expected one or none is expected. Otherwise
+it takes the drop bit of its own SID. At the end of the cycle the decision
+is registered for the segment, drop takes the decision and open takes the
+inverse of EOB. A FLUSH entry and a core reset clear the eight open bits.
+
+The lookup compares its table word with the word that port A writes at the
+same edge, and on a match it takes the written bit instead of port B's
+data, which the block RAM leaves undefined for that collision. A write at a
+later edge is not seen by that header, and one at an earlier edge is in the
+table.
+
+A dropped segment becomes a skip segment. Its DATA entries are checked
+against its length but are not written and take no page, and an END that
+would commit it completes the skip instead. The skip sets the channel's
+expected number and finds a gap exactly as a commit does, pulses
+``event_segment`` and ``event_drop`` (and ``event_gap`` on a gap), and
+leaves the committed position, the pages and the ring as they were. Only a
+skip that finds a gap puts anything in the segment queue: a gap-only
+descriptor with ``gap`` set, ``length`` zero, SOB and EOB clear, ``start``
+at the channel's committed position and the dropped segment's SID. Its END
+waits like a commit while the queue is full. A skip without a gap never
+waits, and a failed skip segment is dropped like any failed segment.
+
+A HEADER takes two cycles of the input buffer, so a minimum segment
+(HEADER, one DATA entry and END) takes four cycles against the five core
+cycles that a 16-byte segment lasts at 300 MB/s. The lookup cycle adds one
+core cycle to a segment's passage through staging only when entries queue
+behind its header.
+
+With the filter, a staging unit must stay within 110% of each release 1.0
+figure in the staging document, measured out of context on the same flow:
+at most 1,648 LUT4 and CCU2C together, 70 DPR16X4, 1,299 flip-flops and 18
+DP16KD.
 
 Worst occupancy
 ~~~~~~~~~~~~~~~
@@ -421,6 +535,19 @@ released to the end of its channel's last walked segment. Emitting them
 at W would let a release overtake the deliver descriptor of a completed
 frame still in E1 or E2, which the pipeline model found.
 
+A gap-only descriptor (``length`` zero) stands for a segment that the drop
+filter removed and that found a gap. T takes it in one cycle and issues no
+read. It reaches W behind every beat ahead of it, takes the channel's walk
+state as a segment does (through the bypass when it directly follows a
+segment of the same channel), and acts as walk rule 7: the open frame, if
+any, is flushed and counted as a partial frame and released to the end of
+the channel's last walked segment, and the channel waits for its next start
+of burst. A frame that the last beat ahead of it completes is delivered,
+and the partial frame event and release leave behind every descriptor of
+those beats. Gap-only descriptors come at most one per segment and take one
+cycle each, so they never raise the lane's load above that of the segments
+they replace.
+
 Descriptors and requests
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -440,8 +567,8 @@ The lane stops taking segments while its descriptor queue or its request
 queue is almost full. After the flag rises the lane still emits what the
 beats in its pipeline and the rest of the segment being walked hold, so the
 aligner's descriptor queue keeps 32 entries of room and the merge's request
-queue 106 of its 128 (``request_almost_full`` above 22 stored). The lane's
-worst case after the flag is derived in the lane document.
+queue at least 167 of its 192 (`Request queue room`_). The lane's worst case
+after the flag is derived in the lane document.
 
 .. table:: ``splitter_lane`` ports
 
@@ -515,7 +642,7 @@ The merge decides the whole word stream in core_clk. Each cycle it writes up
 to two words into both word FIFOs together (60 data bits and the strobe code
 to the right FIFO, 12 data bits to the left). It writes only while the right
 FIFO holds fewer than 64 words. Requests go first: each lane's requests wait
-in a 128-entry queue and are packed two to a word, lane 0 first. Data records
+in a 192-entry queue and are packed two to a word, lane 0 first. Data records
 alternate between the aligners, one whole record at a time, with request
 words slipped in between any two words. When there is nothing to send, idle
 words are written only while the FIFO is below 32 words, so the latency term
@@ -529,6 +656,49 @@ word FIFOs or the transmit domains and on request from TX_CONTROL.
 ``tx_link`` reads one word a cycle from each FIFO in its own clock, and
 drives each pair through ODDRX2F on its edge and slow clocks. An empty FIFO
 after training sends idle words.
+
+Request queue room
+~~~~~~~~~~~~~~~~~~
+
+From the first cycle in which the lane sees ``request_almost_full`` high it
+can still emit 103 requests (derived under queue room in the lane
+document). The queue raises the flag from its next count, so in that first
+cycle it holds at most the threshold plus the three requests pushed in the
+cycle before. Release 1.0 had exactly the 103 free entries that this needs
+and no margin. The second release keeps at least a quarter more room than
+the bound, 129 entries.
+
+.. table:: Request queue room
+
+   ================================================ ==========
+   Term                                             Entries
+   ================================================ ==========
+   requests after the flag rises, lane bound        103
+   room needed, a quarter above the bound           129
+   flag threshold, set when more than this stored   22
+   stored in the first cycle of the flag, at most   25
+   depth                                            192
+   free in the first cycle of the flag, at least    167
+   margin over the bound                            64 (62%)
+   most ever stored, 25 + 103                       128
+   ================================================ ==========
+
+An earlier flag alone cannot give the room. With 128 entries and the flag
+at a single stored request, three more can arrive before the lane sees it,
+which leaves at most 125 free. The queue is four interleaved banks of
+distributed RAM, so its depth grows in steps of 64 (one 16-entry DPR16X4
+row per bank). 192 is the first such depth above the 154 entries that 25
+stored plus 129 free need. It costs 36 more DPR16X4 per queue (108 instead
+of 72, 35-bit entries), against 72 more for 256 entries. The pointers wrap
+at 192, and the wrapped next pointers and bank read addresses are formed
+from registers before the late pop count selects one, as the read addresses
+are formed in release 1.0, so the pop path keeps its depth.
+
+The threshold stays at 22, so the lane stops at the same fill as in release
+1.0 and the queue holds at most 128 requests. The queue's part of the
+request latency and the lane's throughput are therefore unchanged, and
+entries 129 to 192 are margin only. A lower threshold would add room that
+is not needed and stop the lane more often.
 
 Link loss and rejoin
 --------------------
@@ -566,6 +736,8 @@ Memories
                                                          34 entries
    staging                   4      2,048 x 128 and page worst occupancy above
                                     table, 17 EBRs
+   drop filter table         4      1,024 x 16, 1 EBR    one bit per 14-bit
+                                                         grant SID
    descriptor queue          2      512 x 72, 2 EBRs     16 KB of short frames
    record FIFO               2      1,024 x 144, 8 EBRs  store-and-forward of
                                                          10 maximum frames

@@ -1,9 +1,10 @@
 Channel staging and frame aligner
 =================================
 
-Each receive link has a ``channel_staging`` unit that keeps the byte streams
-of its eight channels until the lane has walked them and the aligner has read
-the delivered frames back. Each lane has a ``frame_aligner`` that serves the
+Each receive link has a ``channel_staging`` unit that drops the bursts of the
+grant SIDs set in its link's drop table and keeps the byte streams of its
+eight channels until the lane has walked them and the aligner has read the
+delivered frames back. Each lane has a ``frame_aligner`` that serves the
 lane's descriptors in order, reads delivered frames from its two staging
 units and packs them, with their tags, into whole records for the output
 merge. Both units run on core_clk and have the ports of the specification.
@@ -62,6 +63,8 @@ committed, and reads the page numbers that are about to be freed.
    expected_valid   1     the expected number is known
    page flags       2     the committed position is on a page boundary, or in
                           a page's last beat
+   burst_open       1     a burst of the channel is open in the filter
+   burst_drop       1     the open burst is dropped
    ================ ===== =====================================================
 
 A page is taken when the first byte is written into it. A segment of at most
@@ -101,25 +104,30 @@ failed segment is simply overwritten by the next segment of its channel.
    ====== =============================== =====================================
    Entry  Held while                      Action
    ====== =============================== =====================================
-   HEADER fewer than two free pages       opens a segment of the header's
-                                          channel, dropping one left open
-   DATA   a segment is open, the spare is writes count bytes at the write
-          empty and the write position is position; a count outside 1 to 8 or
-          at a page start or in a page's  past the header length marks the
-          last beat                       segment bad
-   END    it commits and the segment      commits when data[0] (crc_ok) is set,
-          queue is full                   the segment is not bad and exactly
-                                          its length was written; otherwise
-                                          drops the segment
+   HEADER its lookup cycle, then, for a   opens a segment of the header's
+          passed segment, fewer than two  channel, dropping one left open, as
+          free pages                      a skip segment when the filter drops
+                                          it
+   DATA   a passed segment is open, the   writes count bytes at the write
+          spare is empty and the write    position, or only counts them in a
+          position is at a page start or  skip segment; a count outside 1 to 8
+          in a page's last beat           or past the header length marks the
+                                          segment bad
+   END    it commits, or completes a skip commits when data[0] (crc_ok) is set,
+          with a gap, and the segment     the segment is not bad and exactly
+          queue is full                   its length was written, or completes
+                                          a skip segment under the same
+                                          conditions; otherwise drops the
+                                          segment
    FLUSH  the segment queue is full       drops the open segment, forgets the
                                           eight expected sequence numbers and
-                                          queues a marker
+                                          open bursts and queues a marker
    ====== =============================== =====================================
 
 A commit moves the committed position to the write position, sets ``gap``
 when the expected number is known and differs from the segment's, and makes
 the expected number the segment's plus one. The first committed segment after
-a reset or a FLUSH therefore never has ``gap`` set. A dropped segment returns
+a reset or a FLUSH therefore never has ``gap`` set. A failed segment returns
 the page it took, if any, through the recycled list. ``event_no_space``
 pulses once for each header that has to wait for pages. DATA and END entries
 with no open segment are ignored.
@@ -142,6 +150,67 @@ The output register is refilled in the cycle it is taken (``segment_ready``
 from the lane), so the lane can take one descriptor a cycle. A marker enters
 the queue behind the last committed segment of the link. A commit reaches
 ``segment_valid`` three cycles after its END entry is worked on.
+
+Drop filter
+~~~~~~~~~~~
+
+The drop table is one DP16KD in true dual-port use, both ports 1,024 x 18
+with 16 bits used, laid out as the specification gives. Port A writes and
+reads for the host and writes for the reset sweep. Port B only reads, for
+the lookup. Each header is decided in a lookup cycle of its own between its
+load and its work, because port B's data comes about 4.3 ns after the clock
+edge (the block RAM has no output register here) and the bit select, bypass and burst test behind it would otherwise
+sit in front of the hold decision and the page allocation.
+
+.. table:: Header timing
+
+   ======= ====================================================================
+   Cycle   Action
+   ======= ====================================================================
+   L       The held slot is free and the header is the next entry. Port B's
+           address is SID[13:4] of the header, and the edge that loads the
+           held slot clocks the read. At the same edge the bypass registers whether port A
+           writes that word, and if so the written bit SID[3:0].
+   L+1     Lookup cycle, the header is held. The drop bit is bit SID[3:0] of
+           port B's data, or the bypass bit on a match. The burst test
+           compares the sequence number with ``expected`` of the channel.
+           The decision, ``burst_drop`` and ``burst_open`` are written at the
+           end of the cycle.
+   L+2     The header is worked on as in the entry table, with the decision
+           from its register. A skip header never waits for pages.
+   ======= ====================================================================
+
+A segment continues its channel's burst when ``burst_open`` is set, SOB is
+clear and either ``expected_valid`` is clear or the sequence number equals
+``expected``. It is then dropped when ``burst_drop`` is set. Any other segment
+is dropped when its own drop bit is set. ``burst_drop`` takes the decision
+and ``burst_open`` the inverse of EOB. The burst state changes for every
+header that reaches the lookup cycle, whether or not its segment commits,
+and a core reset and a FLUSH clear ``burst_open`` of all eight channels.
+Because the previous segment's END has been worked on before the header is
+loaded, ``expected`` is settled in the lookup cycle.
+
+The header sets ``open_skip`` for a dropped segment. A skip segment's DATA
+entries are checked and counted against its length but write no byte lane,
+take no page and never wait for the spare. Its END completes the skip under
+the conditions of a commit: ``expected`` and ``expected_valid`` are set as by
+a commit, ``gap`` comes from the same comparison, ``event_segment`` and
+``event_drop`` pulse (with the channel and ``open_length``), and
+``event_gap`` pulses on a gap. The committed position, its page and page
+flags, the ring and the free pages stay as they were. A skip with a gap
+writes a gap-only descriptor into the segment queue and waits like a commit
+while the queue is full. A skip without a gap writes nothing there and never
+waits.
+
+A host write in cycle W writes table word 2w with bits 15:0 at the end of W
+and word 2w+1 with bits 31:16 at the end of W+1. A host read in cycle R
+reads the same two words at the end of R and R+1. The low half is
+registered, and ``filter_read_valid`` is high in R+2, with the high half
+straight from port A's data. The register bank holds the address and the
+write data until the access is done and starts no other access meanwhile.
+While ``table_sweep`` is high, port A writes zero at
+``table_sweep_address`` in every cycle. Staging and the register bank are in
+reset for the whole sweep, so it never meets a lookup or a host access.
 
 Releases
 ~~~~~~~~
@@ -344,7 +413,9 @@ Resources
    frame_aligner   2,080 212   84        1,769 10
    =============== ===== ===== ========= ===== ======
 
-The seventeenth block RAM of a staging unit is its ring. Out-of-context
+The seventeenth block RAM of a staging unit is its ring. These are the
+release 1.0 figures, against which the drop filter's limit in the
+specification is set, and the drop table is an eighteenth. Out-of-context
 timing is recorded in the run record "Channel staging and frame aligner,
 out-of-context timing".
 
