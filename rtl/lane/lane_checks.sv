@@ -561,11 +561,7 @@ module lane_checks
     last_pick_4     <= last_pick_3;
   end
 
-  always_comb begin
-    back_index_4 = '0;
-    for (int offset = 0; offset < BACK; offset++)
-      if (back_slot_4[offset]) back_index_4 = back_index_4 | 4'(BEAT_BYTES - BACK + offset);
-  end
+  assign back_index_4 = place_offset(back_slot_4);
 
   logic [SLOTS-1:0][15:0] slot_check_4;
   logic [31:0]            pdu_end_4;

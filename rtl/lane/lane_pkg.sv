@@ -79,6 +79,15 @@ package lane_pkg;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // beat offset of a one-hot place before a beat
+  function automatic logic [3:0] place_offset(input logic [BACK-1:0] place);
+    logic [3:0] offset;
+    offset = '0;
+    for (int index = 0; index < BACK; index++)
+      if (place[index]) offset = offset | 4'(BEAT_BYTES - BACK + index);
+    return offset;
+  endfunction
+
   // register after a number of zero bytes, for constants and matrix columns
   function automatic logic [15:0] hcs_advance(input logic [15:0] value, input int bytes);
     for (int step = 0; step < 8 * bytes; step++)

@@ -277,13 +277,13 @@ module lane_walk
                        | ({BEAT_BYTES{load_start}} & (BEAT_BYTES'(1) << token_in.lo));
   assign load_near     = (store_plain && stored.lands) || (load_store && store_hop_near) || load_start;
 
-  assign loop_carry = ((group[0].carry | group[1].carry) & {POS_BITS{own_near}}) | far_carry | load_carry;
-  assign loop_spot  = ((group[0].spot | group[1].spot) & {BEAT_BYTES{own_near}}) | far_next_spot | load_spot;
-  assign loop_near  = ((group[0].lands || group[1].lands) && own_near) || far_near || load_near;
-  assign loop_park  = ((group[0].parked || group[1].parked) && own_near) || (own_far_plain && park_q);
+  assign loop_carry = (chosen_carry & {POS_BITS{own_near}}) | far_carry | load_carry;
+  assign loop_spot  = (chosen_spot & {BEAT_BYTES{own_near}}) | far_next_spot | load_spot;
+  assign loop_near  = (chosen_near && own_near) || far_near || load_near;
+  assign loop_park  = (chosen_parked && own_near) || (own_far_plain && park_q);
   assign loop_place = ((group[0].place | group[1].place) & {BACK{own_near}})
                     | ({BACK{own_far_plain}} & place_q);
-  assign loop_back  = ((group[0].back | group[1].back) & {BACK{own_converted}}) | resume_back;
+  assign loop_back  = (chosen_back & {BACK{own_converted}}) | resume_back;
 
   always_ff @(posedge core_clk) begin
     carry_q <= loop_carry;
@@ -311,18 +311,10 @@ module lane_walk
 
   // a start parked before the next segment's head beat that was walked on from there stays
   // parked in this beat
-  logic [3:0] back_offset;
-
-  always_comb begin
-    back_offset = '0;
-    for (int place = 0; place < BACK; place++)
-      if (chosen_back[place]) back_offset = back_offset | 4'(BEAT_BYTES - BACK + place);
-  end
-
   assign parked    = chosen_parked || (converted && chosen_back_any);
   assign back_slot = back_q & back_startable;
   assign end_spot  = {!near_q && carry_q == next_start, hot_q};
-  assign carry_out = (converted && chosen_back_any) ? {token.beat, back_offset} : carry_next;
+  assign carry_out = (converted && chosen_back_any) ? {token.beat, place_offset(chosen_back)} : carry_next;
 
 `ifndef SYNTHESIS
   // the core clock can run before the first reset, so the checks start from reset, not from
