@@ -4,7 +4,9 @@ Protocol models
 Three Murphi models check the link flush protocol before the staging and lane
 RTL depend on it. The message model (``formal/murphi/link_flush.m``) follows
 segments, markers, descriptors, requests and staging pages from the receive
-links through staging, one lane, its aligner and the merge. The pipeline
+links through staging, one lane, its aligner and the merge, and in its filter
+configurations the skip entries and gap-only descriptors of the per-SID drop
+filter. The pipeline
 model (``formal/murphi/lane_pipeline.m``) follows one lane cycle by cycle
 through the stages of the specification's lane pipeline with its context
 store. The context store model (``formal/murphi/lane_stores.m``) follows
@@ -24,7 +26,8 @@ start a new burst whenever no frame is open at the source. A segment on link 0
 may fail its payload CRC (once in a run), and link 0 may be cut once, between
 segments or inside one. While link 0 is down the ASIC goes on sending, and
 those segments are lost. Link 1 never fails, so it shows whether a flush of
-link 0 reaches it.
+link 0 reaches it. The filter configurations (`Drop filter`_) change the
+number of segments per channel and add a segment lost whole on link 0.
 
 .. table:: Segment patterns
 
@@ -33,6 +36,8 @@ link 0 reaches it.
    ======= ================================================
    DR      a whole data frame, then a request frame
    RH      a request frame, then the head of a data frame
+   DH      a whole data frame, then the head of the next
+           (channel 0, filter configurations only)
    T       the tail of the open data frame
    TR      the tail of the open data frame, then a request
    ======= ================================================
@@ -46,17 +51,21 @@ link 0 reaches it.
                 FLUSH behind the last committed segment, drops the segment in
                 progress (whose header may already have taken a page) and
                 holds the link until ``flush_done``.
-   staging      committed position, expected sequence number and ``gap`` per
-                channel, one page per committed segment position, a page pool
-                per link (4 pages for link 0, 2 for link 1) and a two-entry
-                segment queue per link. A header waits while no page is free.
+   staging      committed position, expected sequence number, ``gap`` and the
+                filter's open and drop bits per channel, one page per
+                committed segment position, a page pool per link (4 pages for
+                link 0, 2 for link 1) and a two-entry segment queue per link.
+                A header waits while no page is free, unless the filter drops
+                its segment.
    lane         takes the head of either link's queue while its descriptor
                 queue (3 entries) is empty and its request queue (2 entries)
                 has room. Each channel's walk waits for a start of burst, sits
                 at a frame boundary or is inside a frame. Walk rules 7 to 9 of
                 the interface document apply. A marker emits a release for
                 every open frame of its link, clears the link's walks and
-                gives ``flush_done``.
+                gives ``flush_done``. A gap-only descriptor releases its
+                channel's open frame and leaves the walk waiting for a start
+                of burst.
    aligner      takes one descriptor at a time, reads a deliver descriptor's
                 pages, writes the record and releases.
    merge        sends requests and records in any order between them, which
@@ -95,6 +104,17 @@ deliverable.
    no deadlock                            rumur stuck detection, with an idle
                                           rule enabled only when the model is
                                           quiet
+   no frame of a dropped SID is           "delivered a frame of a dropped SID",
+   delivered                              at every output
+   every segment that reaches staging is  "segment decided against its own
+   dropped exactly when its SID is set    SID", at every header lookup
+   the expected sequence number is right  "false sequence gap", "sequence gap
+   across dropped segments and flushes    missed", at every commit and skip
+   a gap, a cut or a passed start of      invariant "an open frame outlived its
+   burst closes every open frame before   flush", when the model is quiet
+   it
+   a gap-only descriptor starts where the "gap-only descriptor away from the end
+   channel's walk ended                   of the walked segments"
    ====================================== =========================================
 
 Every rule other than the idle rule moves a segment, descriptor or request
@@ -110,6 +130,127 @@ and there is one cut and one CRC failure per run. End of burst, HCS errors,
 unsupported and disabled frames, requests that span segments and staging
 addresses are not modelled. A piggybacked request is a request fragment in
 the segment that completes its header.
+
+The ghost expects a sequence gap at a commit or a skip exactly when a segment
+of the channel was lost (failed, passed over or sent while the link was down)
+since the last segment that staging committed or skipped, and no cut came in
+between. A gap, a cut or a committed start of burst sets a bound below which
+no frame of the channel may still be open in the walk once the model is
+quiet. Together with "every walked page is freed", which spares only the
+pages of an open frame, this shows that no frame or page stays held behind a
+gap. The bound is kept only while the walk holds, or may still open from a
+queued segment, a frame whose tail was lost. Otherwise it reads zero, which
+keeps the release 1.0 configuration within 2% of its former state count.
+
+Drop filter
+~~~~~~~~~~~
+
+In the filter configurations a channel's source picks at every start of
+burst whether the burst's SID is set in the drop table, and every segment of
+the burst carries that SID. The table does not change during a run. Staging
+decides each header by the rule of the specification's drop filter section,
+changed as `A burst continues across a lost start of burst`_ requires. A
+segment continues its channel's burst when the open bit is set, SOB is clear
+and it carries the expected sequence number, and is otherwise judged by its
+own SID. Every header that reaches staging sets the open and drop bits,
+including a header whose payload then fails, and a FLUSH clears them. A
+dropped segment that passes its checks is a skip. It takes no page, sets the
+expected number and finds a gap as a commit does, and queues a gap-only
+descriptor (``gap`` set, start at the committed position) only when it finds
+a gap, waiting for queue room as a commit does. A dropped segment that fails
+leaves the expected number as it was. Frames of a burst whose SID is set
+are marked at the source and can never become deliverable.
+
+.. table:: Filter configurations of the message model
+
+   ================= ======================================= =================================
+   Configuration     Constants                               Adds
+   ================= ======================================= =================================
+   filter            ``FILTERED_CHANNELS=1``,                dropped SIDs on channel 0, three
+                     ``SEGMENTS_CHANNEL0=3``,                segments there, the DH pattern,
+                     ``SEGMENTS_CHANNEL1=1``,                one segment of link 0 passed over
+                     ``SEGMENTS_CHANNEL2=1``, ``LOSSES=1``,  whole (header CRC error or a full
+                     ``WHOLE_THEN_HEAD=true``                segment FIFO)
+   truncated bursts  filter and ``TRUNCATED_BURSTS=true``    channel 0 may start a burst while
+                                                             its frame is open, as when a burst
+                                                             ends without an EOB segment
+   both links        ``FILTERED_CHANNELS=3``,                dropped SIDs on every channel, two
+                     ``SEGMENTS_CHANNEL1=1``, ``LOSSES=1``   segments on channels 0 and 2
+   channel 0 alone   filter with ``SEGMENTS_CHANNEL1=0``,    used by probe 12 only
+                     ``SEGMENTS_CHANNEL2=0`` and without DH
+   ================= ======================================= =================================
+
+Channel 0 needs three segments, because a gap in the model takes a committed
+segment, a lost one and the segment that finds the gap. The filter
+configuration reaches the following cases, each shown by a probe below:
+
+* a skip after a flush marker,
+* a skip that finds a gap while the channel's frame is open (the head
+  committed, the tail segment failed, then a dropped burst),
+* a gap-only descriptor queued behind the channel's last passed segment,
+  with that segment's deliver descriptor still waiting for the aligner when
+  the gap-only descriptor's release is emitted,
+* a passed segment after a skip with no gap, and passed and dropped
+  segments that find a gap,
+* a dropped burst whose first segment was lost.
+
+The truncated configuration adds a frame that stays open, as the interface
+document allows, behind dropped bursts with no gap.
+
+.. table:: Filter mutants
+
+   ====== ================================================= ==============================
+   Mutant Fault                                             Verdict
+   ====== ================================================= ==============================
+   13     a skip leaves the expected number as it was       false sequence gap
+   14     a skip that finds a gap queues nothing            an open frame outlived its
+                                                            flush
+   15     a failed skip sets the expected number            sequence gap missed
+   16     a segment without SOB that continues no burst     segment decided against its
+          passes                                            own SID
+   17     the END of a skip commits the segment             delivered a frame of a dropped
+                                                            SID
+   18     the gap-only descriptor enters the queue ahead of gap-only descriptor away from
+          the segment in front of it                        the end of the walked segments
+   19     the lane takes a gap-only descriptor without a    every walked page is freed
+          release
+   20     staging releases the open frame at the skip       page used while it is not held
+          instead of queueing a gap-only descriptor
+   21     a burst continues whatever the sequence number    segment decided against its
+                                                            own SID
+   22     a FLUSH keeps the expected sequence numbers       false sequence gap
+   23     a skip with a gap does not wait for queue room    queue overflow
+   ====== ================================================= ==============================
+
+The probes state that a case never happens, and each must fail:
+
+5. a skip after a flush marker, before the channel has a number expected,
+6. a gap-only descriptor flushes an open frame,
+7. a gap-only descriptor flushes a frame while the data frame that the same
+   segment completed still waits for the aligner,
+8. a passed segment follows a skip and finds no gap,
+9. a skip finds a gap,
+10. a passed segment finds a gap,
+11. a segment of a dropped burst is judged by its own SID after the burst's
+    first segment was lost,
+12. a frame stays open at the end behind a skip without a gap (channel 0
+    alone, truncated bursts).
+
+The release 1.0 configuration never reaches probe 10, because with two
+segments per channel no committed segment can find a gap, so walk rule 7 on
+a passed segment is only explored in the filter configurations.
+
+The filter part leaves out the following. Table writes are not modelled,
+because with a table that never changes every segment must take its own
+SID's bit, which is the property that shows a burst decision carried too far.
+The host window, the lookup cycle and the bypass for a write in the same
+cycle are therefore left to the testbench. EOB is not modelled, so a burst
+ends where the next one starts, and the open bit stays set after every
+header. Only channel 0 has three segments, one segment of link 0 is passed
+over per run, and link 1 carries dropped bursts only in the both-links
+configuration. Counters are not modelled, so the drop counters are judged
+through the decision at every header, and the gap and partial frame counts
+through the gap flag and the release of the open frame.
 
 Pipeline model
 --------------
@@ -449,6 +590,43 @@ and a segment being written. At full size that is at most 8 pages for each
 of 8 open frames and 2 pages for the segment, 66 of the 128 pages. The
 testbench case is ``tests/cases/protocol/partial_frames_hold_pages.txt``.
 
+A burst continues across a lost start of burst
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's drop filter section lets a segment continue its
+channel's burst when no sequence number is expected. With that rule
+(``CONTINUE_UNEXPECTED=true``) the filter configuration fails in three
+segments of channel 0, right after a reset or a rejoin of link 0.
+
+1. Segment 0 (SOB, a passed SID) passes its header CRC and fails its payload
+   CRC. Its header opens the channel's burst with the pass decision, and
+   no number is expected, because nothing has been committed since the
+   reset or the FLUSH.
+2. Segment 1 (SOB, a dropped SID), the first of a dropped burst, fails its
+   header CRC or is passed over at a full segment FIFO, so staging never
+   sees it.
+3. Segment 2 (no SOB, the dropped burst) finds the burst open and no number
+   expected, so it continues segment 0's burst and is committed.
+
+The model has no EOB, so its passed burst ends at segment 0. In a real
+stream the passed burst's EOB segment must be lost at its header as well,
+because a header with EOB closes the burst. From then on a number is
+expected, and every later segment of the dropped burst continues the pass
+decision. The rest of the burst therefore takes
+staging pages and lane cycles, counts as committed and never as dropped,
+which the interface document's SID drop filter section rules out for a
+dropped burst whose first segment was lost. No frame is delivered, because
+the walk waits for a start of burst. With the two SIDs swapped, the rest of
+a passed burst is counted as dropped by the filter.
+
+The rule needed is that a segment continues a burst only when a sequence
+number is expected and the segment carries it, so a segment that follows
+nothing but a failed header is judged by its own SID. The model passes with
+that rule (the default). With it, the FLUSH's clear of the open bits no
+longer changes any decision, because the FLUSH also forgets the expected
+numbers (shown in a scratch run that kept the open bits). No testbench case
+covers this trace yet.
+
 Decisions
 ---------
 
@@ -472,6 +650,14 @@ document.
   needs less space.
 * The lane's choice between its links and the merge's priority for requests
   are free choices in the message model, which covers both.
+* A gap-only descriptor's start, the channel's committed position when the
+  skip completes, is always the end of the last segment of the channel that
+  the lane walked, so the lane may release the open frame to either. The
+  model checks that they agree and releases to the walked end.
+* A frame left open by a burst that ended without an EOB segment stays open,
+  with its pages, behind dropped bursts that find no gap, as the interface
+  document has it. The space for one open frame per channel already covers
+  it, so the truncated-bursts configuration passes.
 
 Running
 -------
@@ -485,11 +671,15 @@ Running
    cc -O2 -mcx16 -o model model.c -lpthread
    timeout 300 ./model
 
-The message model uses stuck detection and the pipeline model stuttering
-detection, except for the pipeline mutant that only the liveness check is
-meant to catch, which runs with deadlock detection off. A run that must pass uses 2 threads. A run that must fail uses 1
-thread, so that the first error and its trace are the same on every run, and
-passes only when the verifier stops on the expected message. A missing tool,
+The filter configurations are the make variables ``MURPHI_FILTER``,
+``MURPHI_FILTER_LINKS`` and ``MURPHI_FILTER_CHANNEL0`` of
+``formal/murphi/model.mk``. The message model uses stuck detection and the
+pipeline model stuttering detection, except for the pipeline mutant that
+only the liveness check is meant to catch, which runs with deadlock
+detection off. A run that must pass uses 2 threads. A run that must fail
+uses 1 thread, so that the first error and its trace are the same on every
+run, and passes only when the verifier stops on the expected message. A
+missing tool,
 a constant that is not found exactly once, a compile error, a run past 300 s
 or an output with no state count or no verdict fails the target. Mutants
 (``MUTANT``) plant one fault each, and probes (``PROBE``) state that a
@@ -506,42 +696,51 @@ clock.
    ====================================== ================================ ==================== =========== =======
    Run                                    Fault or question                Result               States      Time
    ====================================== ================================ ==================== =========== =======
-   link_flush                             none                             pass                 1,551,644   35 s
-   ALIGNER_IN_ORDER_RELEASE=false         release while a record is read   page used while it   5,307       0.1 s
+   link_flush                             none                             pass                 1,581,516   63 s
+   ALIGNER_IN_ORDER_RELEASE=false         release while a record is read   page used while it   5,429       0.2 s
                                                                            is not held
-   POOL_LINK0=3                           staging one page short           deadlock             1,088,976   48 s
-   MUTANT=1                               failed segment committed         delivered a frame    267         0.0 s
-                                                                           that is not
-                                                                           deliverable
-   MUTANT=2                               rejoin without waiting for SOB   walk met an          10,807      0.4 s
+   POOL_LINK0=3                           staging one page short           deadlock             1,116,005   85 s
+   MUTANT=1                               failed segment committed         sequence gap missed  20          0.0 s
+   MUTANT=2                               rejoin without waiting for SOB   walk met an          11,077      0.4 s
                                                                            unexpected fragment
-   MUTANT=3                               aligner never releases           every walked page is 358,094     14 s
+   MUTANT=3                               aligner never releases           every walked page is 369,930     25 s
                                                                            freed
-   MUTANT=4                               newest request sent first        overtook an earlier  6,515       0.2 s
+   MUTANT=4                               newest request sent first        overtook an earlier  6,652       0.3 s
                                                                            frame of its kind
-   MUTANT=5                               marker clears both links         every committed      392,257     17 s
+   MUTANT=5                               marker clears both links         every committed      404,093     28 s
                                                                            frame is delivered
-   MUTANT=6                               release frees one page too many  page freed that is   1,028       0.0 s
+   MUTANT=6                               release frees one page too many  page freed that is   1,040       0.0 s
                                                                            not held
-   MUTANT=7                               no ``flush_done``                deadlock             285,337     10 s
-   MUTANT=8                               marker ahead of committed        delivered a frame    195,532     6.5 s
+   MUTANT=7                               no ``flush_done``                deadlock             300,062     23 s
+   MUTANT=8                               marker ahead of committed        delivered a frame    206,271     12 s
                                           segments                         that is not
                                                                            deliverable
-   MUTANT=9                               request sent twice               delivered a frame    1,563       0.0 s
+   MUTANT=9                               request sent twice               delivered a frame    1,593       0.1 s
                                                                            that is not
                                                                            deliverable
-   MUTANT=10                              lane takes a link's newest       overtook an earlier  1,402       0.0 s
+   MUTANT=10                              lane takes a link's newest       overtook an earlier  1,418       0.0 s
                                           segment                          frame of its kind
    MUTANT=11                              CRC failure treated as a flush   flush_done for a     32          0.0 s
                                                                            link that is not cut
-   MUTANT=12                              lane ignores descriptor room     queue overflow       1,300       0.0 s
-   PROBE=1 to 4                           a request overtakes data, a      each probe reached   41 to       0.2 s
-                                          committed segment waits ahead                         10,699
+   MUTANT=12                              lane ignores descriptor room     queue overflow       1,316       0.0 s
+   PROBE=1 to 4                           a request overtakes data, a      each probe reached   41 to       0.5 s
+                                          committed segment waits ahead                         10,969
                                           of the marker, the marker
                                           flushes an open frame, a walk
                                           restarts after the rejoin
-   lane_pipeline                          none (rule 1)                    pass                 613,447     12 s
-   FLUSH_RULE=2                           none (lane RTL)                  pass                 484,347     11 s
+   filter                                 none                             pass                 906,357     37 s
+   filter, TRUNCATED_BURSTS=true          none                             pass                 2,609,846   103 s
+   both links                             none                             pass                 734,721     31 s
+   filter, CONTINUE_UNEXPECTED=true       the specification's text         segment decided      615         0.0 s
+                                                                           against its own SID
+   filter, MUTANT=13 to 23                see Filter mutants               the expected message 100 to      0.0 to
+                                                                           each                 469,478     35 s
+   filter, PROBE=5 to 11                  see Drop filter                  each probe reached   100 to      0.0 to
+                                                                                                42,857      2.5 s
+   channel 0 alone, PROBE=12              a frame stays open behind a skip probe reached        4,177       0.2 s
+                                          without a gap (truncated bursts)
+   lane_pipeline                          none (rule 1)                    pass                 613,447     7.5 s
+   FLUSH_RULE=2                           none (lane RTL)                  pass                 484,347     5.5 s
    FLUSH_RULE=0                           the specification's text         descriptor emitted   51,626      0.1 s
                                                                            on the wrong side of
                                                                            its link's flush
@@ -558,7 +757,7 @@ clock.
                                                                            context before its
                                                                            write-back
    MUTANT=4                               T stalls while any marker waits  deadlock             27          0.0 s
-   MUTANT=4, no deadlock detection        T stalls while any marker waits  the lane drains      446,115     12 s
+   MUTANT=4, no deadlock detection        T stalls while any marker waits  the lane drains      446,115     7.2 s
                                                                            violated
    MUTANT=5                               bypass takes W's input           segment started from 5,151       0.0 s
                                                                            the wrong context
@@ -576,18 +775,24 @@ clock.
    ====================================== ================================ ==================== =========== =======
    Run                                    Fault or question                Result               States      Time
    ====================================== ================================ ==================== =========== =======
-   lane_stores                            none                             pass                 533,630     20.2 s
-   UNWRITTEN=1                            every channel starts unwritten   pass                 1,487,336   56.7 s
-   DRAIN_CHECK=1                          liveness                         pass                 533,630     76.6 s
+   lane_stores                            none                             pass                 533,630     21.3 s
+   UNWRITTEN=1                            every channel starts unwritten   pass                 1,487,336   58.9 s
+   DRAIN_CHECK=1                          liveness                         pass                 533,630     78.3 s
    MUTANT=1 to 12 and 14 to 17            see Context store model mutants  the expected         2,745 to    0.0 to
-                                                                           message each         90,084      2.0 s
-   MUTANT=13                              T stays held after the flush     deadlock             247,351     8.4 s
-   MUTANT=13 DRAIN_CHECK=1 HOLD=0         T stays held after the flush,    the lane drains      149,890     21.8 s
+                                                                           message each         90,084      1.8 s
+   MUTANT=13                              T stays held after the flush     deadlock             247,351     8.1 s
+   MUTANT=13 DRAIN_CHECK=1 HOLD=0         T stays held after the flush,    the lane drains      149,890     19.5 s
    MAX_BEATS=2, no deadlock detection     segments of 1 or 2 beats         violated
    PROBE=1 to 10                          see Context store model          each probe reached   60 to       0.0 to
                                                                                                 12,719      0.2 s
    ====================================== ================================ ==================== =========== =======
 
 Each context store model run also spends about 11 s compiling the generated
-C. The whole target, 65 runs, took 646 s on a 15-core machine at commit
-dab18b0.
+C. The whole target, 88 runs, took 1,252 s on the shared 15-core machine.
+Times follow the machine's other load.
+
+The ghost checks added with the filter also apply to the release 1.0
+configuration. MUTANT=1 now stops at "sequence gap missed", two segments in,
+because the failed segment that it commits sets the expected number past the
+lost segment. Before the sequence check existed it stopped at the delivery of
+that segment's frame, which MUTANT=8 and MUTANT=9 still show.

@@ -1,6 +1,11 @@
 MURPHI_RUN := formal/murphi/run.sh
 export MURPHI_BUILD := $(or $(BUILD),build)/murphi
 
+# drop filter configurations of the message model
+MURPHI_FILTER := FILTERED_CHANNELS=1 SEGMENTS_CHANNEL0=3 SEGMENTS_CHANNEL1=1 SEGMENTS_CHANNEL2=1 LOSSES=1 WHOLE_THEN_HEAD=true
+MURPHI_FILTER_LINKS := FILTERED_CHANNELS=3 SEGMENTS_CHANNEL1=1 LOSSES=1
+MURPHI_FILTER_CHANNEL0 := FILTERED_CHANNELS=1 SEGMENTS_CHANNEL0=3 SEGMENTS_CHANNEL1=0 SEGMENTS_CHANNEL2=0 LOSSES=1
+
 .PHONY: model
 
 model:
@@ -8,7 +13,7 @@ model:
 	$(MURPHI_RUN) link_flush pass --deadlock=stuck
 	$(MURPHI_RUN) link_flush "page used while it is not held" ALIGNER_IN_ORDER_RELEASE=false --deadlock=stuck
 	$(MURPHI_RUN) link_flush deadlock POOL_LINK0=3 --deadlock=stuck
-	$(MURPHI_RUN) link_flush "delivered a frame that is not deliverable" MUTANT=1 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "sequence gap missed" MUTANT=1 --deadlock=stuck
 	$(MURPHI_RUN) link_flush "walk met an unexpected fragment" MUTANT=2 --deadlock=stuck
 	$(MURPHI_RUN) link_flush "every walked page is freed" MUTANT=3 --deadlock=stuck
 	$(MURPHI_RUN) link_flush "overtook an earlier frame of its kind" MUTANT=4 --deadlock=stuck
@@ -24,6 +29,30 @@ model:
 	$(MURPHI_RUN) link_flush "probe 2" PROBE=2 --deadlock=stuck
 	$(MURPHI_RUN) link_flush "probe 3" PROBE=3 --deadlock=stuck
 	$(MURPHI_RUN) link_flush "probe 4" PROBE=4 --deadlock=stuck
+# message model with the drop filter
+	$(MURPHI_RUN) link_flush pass $(MURPHI_FILTER) --deadlock=stuck
+	$(MURPHI_RUN) link_flush pass $(MURPHI_FILTER) TRUNCATED_BURSTS=true --deadlock=stuck
+	$(MURPHI_RUN) link_flush pass $(MURPHI_FILTER_LINKS) --deadlock=stuck
+	$(MURPHI_RUN) link_flush "segment decided against its own SID" $(MURPHI_FILTER) CONTINUE_UNEXPECTED=true --deadlock=stuck
+	$(MURPHI_RUN) link_flush "false sequence gap" $(MURPHI_FILTER) MUTANT=13 --deadlock=stuck
+	$(MURPHI_RUN) link_flush 'invariant "an open frame outlived its flush" failed' $(MURPHI_FILTER) MUTANT=14 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "sequence gap missed" $(MURPHI_FILTER) MUTANT=15 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "segment decided against its own SID" $(MURPHI_FILTER) MUTANT=16 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "delivered a frame of a dropped SID" $(MURPHI_FILTER) MUTANT=17 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "gap-only descriptor away from the end of the walked segments" $(MURPHI_FILTER) MUTANT=18 --deadlock=stuck
+	$(MURPHI_RUN) link_flush 'invariant "every walked page is freed" failed' $(MURPHI_FILTER) MUTANT=19 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "page used while it is not held" $(MURPHI_FILTER) MUTANT=20 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "segment decided against its own SID" $(MURPHI_FILTER) MUTANT=21 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "false sequence gap" $(MURPHI_FILTER) MUTANT=22 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "queue overflow" $(MURPHI_FILTER) MUTANT=23 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "probe 5" $(MURPHI_FILTER) PROBE=5 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "probe 6" $(MURPHI_FILTER) PROBE=6 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "probe 7" $(MURPHI_FILTER) PROBE=7 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "probe 8" $(MURPHI_FILTER) PROBE=8 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "probe 9" $(MURPHI_FILTER) PROBE=9 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "probe 10" $(MURPHI_FILTER) PROBE=10 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "probe 11" $(MURPHI_FILTER) PROBE=11 --deadlock=stuck
+	$(MURPHI_RUN) link_flush "probe 12" $(MURPHI_FILTER_CHANNEL0) TRUNCATED_BURSTS=true PROBE=12 --deadlock=stuck
 # lane pipeline model
 	$(MURPHI_RUN) lane_pipeline pass
 	$(MURPHI_RUN) lane_pipeline pass FLUSH_RULE=2
