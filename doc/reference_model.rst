@@ -12,11 +12,11 @@ The model works in four stages. The generator turns the description into
 link words, with training blocks, segments and clock stops. A receiver per
 link decodes the words as the interface document's receive rules say, and
 yields committed segments, header, payload and sync errors, cuts and
-rejoins. A staging and walk stage per link applies the sequence-gap rule and
-the walk rules to the committed segments and yields data records, requests,
-the channel counters and every error that the error capture can take. A
-timeline turns the timed events into per-link schedules, register values
-over time, loss windows and request deadlines.
+rejoins. A staging and walk stage per link applies the drop filter, the
+sequence-gap rule and the walk rules to the committed segments and yields
+data records, requests, the channel counters and every error that the error
+capture can take. A timeline turns the timed events into per-link schedules,
+register values over time, loss windows and request deadlines.
 Because the receiver sees only the words, a description that is wrong about
 its own intent still yields a correct prediction of what the device must do.
 
@@ -61,7 +61,14 @@ until the end of the run.
        channel counters followed by the two channel filter counters) and
        ``tx.training_runs``, in the index order of the interface document's
        counter tables. A counter that the events make timing-dependent is
-       ``null``.
+       ``null``. A counter that depends on an open filter decision (see Drop
+       filter below) is the sorted list of the values it may read, for
+       example ``[0, 1]``.
+   * - ``reads.json``
+     - One object per register read of the description, in time order, with
+       ``time_ns``, ``kind``, ``address`` and ``values``, the sorted list of
+       values the read may return. The list is empty when the description
+       reads nothing.
    * - ``capture.json``
      - Every value the error capture registers may hold after the traffic
        (see Error capture below)
@@ -71,7 +78,9 @@ until the end of the run.
    * - ``summary.json``
      - Counts for quick checks: word times per link, stopped word times,
        segments sent and committed, cuts, records, requests, lines that may
-       be lost, the largest request deadline, null counters and ``end_ns``.
+       be lost, the largest request deadline, null counters, counters given
+       as lists, the number of filter outcomes per link, dropped segments
+       per link, reads and ``end_ns``.
 
 .. list-table:: Keys of an ``expected.jsonl`` line
    :header-rows: 1
@@ -101,8 +110,37 @@ until the end of the run.
        ``last_word`` at the receive pins to the end of the request word at
        the transmit pins.
    * - ``may_lose``
-     - Present and true when a timed event may discard the line. Such a
-       line may be missing, but never duplicated or out of order.
+     - Present and true when a timed event may discard the line, or when
+       the line comes from a burst whose drop decision is open. Such a line
+       may be missing, but never duplicated or out of order.
+
+Files for the testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/top/case_inputs.py`` turns an output folder into plain files for the
+testbench and fails on any file it cannot read. Three of them carry the drop
+filter.
+
+.. list-table:: Testbench files of the drop filter
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Lines after the count on the first line
+   * - ``tb_counters.txt``
+     - ``address value skip name`` for every counter, 357 in all: nine per
+       link at 0x0200 + 16n, eight per channel at 0x0400 + 8c, two per
+       channel at 0x0500 + 2c and the training runs. ``skip`` is 1 for a
+       ``null`` counter and for a counter given as a list.
+   * - ``tb_counter_sets.txt``
+     - ``address count value... name`` for each counter given as a list
+   * - ``tb_reads.txt``
+     - ``time_ns kind address count value...`` for each read, in the order of
+       the read events of ``tb_events.txt``
+
+``tb_events.txt`` keeps its four columns. ``register_read`` and
+``first_cycle_read`` give the address and 0, ``first_cycle_write`` the
+address and data, and ``filter_fill`` the link mask and data.
 
 Traffic descriptions
 --------------------
@@ -303,9 +341,12 @@ An event gives ``time_ns`` or ``word`` (converted at 20/3 ns a word) and a
      - Keys
      - Model
    * - ``core_reset``
-     - ``duration_ns``
+     - ``duration_ns``, optional ``first_cycle``
      - Every link is cut, counters, registers, channel tables and drop tables
-       return to their reset values, and the transmit link trains again
+       return to their reset values, and the transmit link trains again.
+       ``first_cycle`` lists host accesses made from the first core cycle
+       after the reset ends, ``{"read": address}`` or ``{"write": address,
+       "data": value}`` (FILTER_TABLE only)
    * - ``tx_reset``, ``left_pll_unlock``
      - ``duration_ns``
      - The transmit link resets and trains again. The core keeps running.
@@ -314,23 +355,43 @@ An event gives ``time_ns`` or ``word`` (converted at 20/3 ns a word) and a
      - LINK_ENABLE, TX_CONTROL, CRC_ERROR_LIMIT, ERROR_CAPTURE_CONTROL,
        CHANNEL_TABLE and FILTER_TABLE change the prediction. Other addresses
        do not.
+   * - ``register_read``
+     - ``address``
+     - A read of ID, VERSION, LINK_ENABLE, CRC_ERROR_LIMIT, CHANNEL_TABLE or
+       FILTER_TABLE, whose allowed values go to ``reads.json``
+   * - ``filter_fill``
+     - ``links``, ``data``
+     - One transaction that writes ``data`` to all 512 window words of each
+       link in ``links`` (a list of link numbers, or a mask in
+       ``events.json``), lowest link first
    * - ``tx_phase``
      - ``right_ps``, ``left_ps``
      - Phases of the two transmit PLLs. It must be at time 0, before the
        core leaves reset.
+
+Events at one time are issued in the order given. In ``events.json`` the
+accesses of ``first_cycle`` follow their core reset as events of their own
+(``first_cycle_read`` with ``address``, ``first_cycle_write`` with
+``address`` and ``data``), in the order given, each with the time at which
+the reset ends at the testbench (``time_ns`` plus ``duration_ns`` of the
+reset). The testbench issues them once the core reset has ended, the first
+one with its chip select in the first core cycle after it and each later one
+as soon as the port is free, one word per transaction.
 
 Receive rules
 -------------
 
 A link is down at power-up, after a cut and during a core reset. It comes up
 at the end of the fourth of four back-to-back complete blocks that lie wholly
-after its release from reset. The release time is known only within a
-window, so the model finds the earliest possible rejoin (four blocks after
-the earliest release) and the latest (five blocks after the latest release,
-one block more for the receiver's start-up) and requires the link to carry
-nothing but training between them. Words of a link that is down are not
-counted. After a rejoin each channel waits for its next start of burst,
-because the cut cleared its walk context.
+after its release from reset. After a core reset the links are released no
+earlier than the end of the table sweep (1,025 core cycles, 10.93 µs after
+the reset ends) and no later than the recovery bound below. The release time
+is known only within a window, so the model finds the earliest possible
+rejoin (four blocks after the earliest release) and the latest (five blocks
+after the latest release, one block more for the receiver's start-up) and
+requires the link to carry nothing but training between them. Words of a link
+that is down are not counted. After a rejoin each channel waits for its next
+start of burst, because the cut cleared its walk context.
 
 While a link is up the receiver looks at every word outside a segment.
 Idle and marker words are skipped. The sync word starts a segment. Any other
@@ -359,6 +420,54 @@ The first committed segment of a channel after a core reset or after a cut of
 its link is never a gap. Failed segments do not advance the expected number,
 so a lost segment shows up as a gap at the next committed segment of its
 channel.
+
+Drop filter
+-----------
+
+Staging judges every segment whose header passed its CRC, whether its
+payload then passes or not, because the header is looked up before the
+payload CRC is known. A segment continues its channel's burst when the
+channel has an open burst, the segment has no SOB and its sequence number is
+the expected one or none is expected. Otherwise it takes the drop bit of its
+own grant SID from its link's table. Either way the channel's burst is open
+after it unless it has EOB, and the drop decision is held for the burst. A
+core reset and a cut close every burst of the link.
+
+A dropped segment that passes its payload CRC is committed. It counts in
+link counter 0, updates the expected sequence number and finds a gap like
+any other segment, and adds one to its channel's filter counter 0 and its
+payload length to counter 1. It takes no stream positions and never reaches
+the walk, so nothing of it is delivered or counted by the walk. A gap found
+at it flushes the channel's open frame as a partial frame (walk rule 7), and
+the channel then waits for its next start of burst. A dropped segment without
+a gap leaves the walk as it was, so a frame left open by an earlier passed
+burst stays open. A dropped segment that fails its payload CRC counts only the
+payload error.
+
+The table word of a header is looked up between the header's last word at the
+pins and 2 µs later. A window write takes effect between its issue and 2 µs
+after the port can start it (the port takes 1.4 µs a word, so accesses close
+together queue), and the lookup may meet it for 1 µs more. A lookup whose
+window and a write's overlap may see the word before or after the write. When
+the two values give the looked-up SID the same bit the decision is exact.
+Otherwise the decision is open. The lookups of one link come in order and
+so do the writes to one word, so a lookup never sees fewer writes to its word
+than an earlier lookup of the same word. The model runs the link once for
+each pattern of open decisions that this order allows, and merges the runs:
+a line missing from some run gets ``may_lose``, and a counter that differs
+between runs becomes the list of its values. The lists of two counters are
+not joint, so a device result must fall in each list but may combine values
+that no single run gives. A read has the same kind of window, from its issue
+to 2 µs after the port can start it, and gets every value the word may hold
+in it. Reads return only the defined bits of a register.
+
+The accesses of a core reset's ``first_cycle`` are made while the table is
+known to be clear. A read of the window returns zero unless an earlier
+first-cycle access wrote that word. Their window opens when the sweep can
+have ended (10.93 µs after the reset ends) and closes 3 µs after the
+recovery bound, which leaves room for one testbench transaction of up to
+three words ahead of them, plus 1.4 µs for each access before it in the
+list.
 
 Walk rules
 ----------
@@ -413,7 +522,8 @@ The rules of the interface document are applied as follows.
 10. The channel table is read at the segment in which an outcome is
     decided. On a disabled channel each data frame that passes its CRC-32
     and each request counts a disabled drop instead of a delivery. Errors
-    count as usual.
+    count as usual. A dropped segment of a disabled channel counts in the
+    filter counters only.
 
 Request frames, queue-depth requests and concatenation headers are judged at
 their HCS. An unsupported frame with a good HCS counts once and is stepped
@@ -437,10 +547,15 @@ Counters
 --------
 
 Each link keeps its own counters, and a core reset clears them at the reset
-word, so the prediction holds exactly what follows the reset. Segments
-dropped for lack of staging space are predicted as 0, and so are segments
-dropped at a full segment FIFO. The filter counters are predicted exactly,
-from the drop table in force at each start of burst. FIFO entries discarded
+word, so the prediction holds exactly what follows the reset. Segments held
+for lack of staging space and segments passed over at a full segment FIFO are
+predicted as 0, and a description in which either could happen is rejected
+(see Timing assumptions). A segment passed over at a full FIFO changes the
+sequence gaps, partial frames, records and captures of its channel at a time
+the model cannot know, so a list for link counter 8 alone would not make the
+rest of the prediction sound. The filter counters are predicted from the
+drop decision of each burst, as lists where a decision is open. FIFO entries
+discarded
 by a reset are predicted as 0 for a link that was never cut or reset and as
 ``null`` otherwise, because the number of entries in the FIFO at a cut
 depends on timing. ``training_runs`` is 1 for the training after the last
@@ -457,7 +572,12 @@ segment that its link has committed for it since the last core reset, modulo
 arrives while the channel waits for its next start of burst still takes
 positions. A segment that fails its header or payload CRC, or is lost at a
 cut, is never committed and takes none, and a segment that the drop filter
-drops takes none either. A cut does not restart the count.
+drops takes none either. A cut does not restart the count. The filter never
+records an error of its own. A gap found at a dropped segment is recorded as
+a link error (0x23), and the frame it flushes as a partial frame (0x16) with
+that frame's SID and position, both at the last word of the dropped segment.
+A segment passed over at a full FIFO would be 0x28 at its last header word,
+but the model never predicts one.
 
 Every byte the walk holds carries its stream position and the SID of its
 segment. Whenever the walk counts a channel error (counter indices 2 to 7), it
@@ -503,7 +623,9 @@ is certain, the allowed captures are the errors around a re-arm and every
 error whose window opens before the window of the first certain error
 closes. Otherwise they are all the errors left and no error (valid 0 and
 every field 0). Errors with the same code, channel, SID and position are one
-capture. ``capture.json`` holds ``candidates``, a list ordered by word with
+capture. When filter decisions are open the rules are applied to every
+combination of the links' runs and the allowed captures are their union.
+``capture.json`` holds ``candidates``, a list ordered by word with
 ``valid``, ``code``, ``channel``, ``sid``, ``position``, ``word`` (``null``
 for no error) and ``error`` (a description), and ``reason``, one line naming
 the arm and the first certain error.
@@ -522,19 +644,29 @@ clear of the windows they imply, or the model rejects it.
    * - Bound
      - Value
      - Used for
-   * - core and transmit link out of reset at power-up, with the drop table
-       sweep
-     - 15 µs
+   * - core and transmit link out of reset at power-up
+     - 4 µs
      - first rejoin and power-up training
    * - register write takes effect after its time
      - within 2 µs
      - every register write
+   * - host port busy per single-word access, and per further word of a
+       ``filter_fill``
+     - 1.4 µs, 0.512 µs
+     - window writes and reads that queue
+   * - header looked up after its last word, and a write seen by lookups
+       after it takes effect
+     - within 2 µs, 1 µs
+     - open drop decisions
+   * - core reset ends after the core PLL locks again (the table sweep)
+     - at least 10.93 µs
+     - earliest rejoin and first-cycle accesses
    * - link released after its cut, clock return or LINK_ENABLE set
      - within 4 µs
      - latest rejoin
    * - links released after a core reset ends, with the drop table sweep
      - within 21 µs
-     - latest rejoin
+     - latest rejoin and first-cycle accesses
    * - transmit link running again after a transmit reset or unlock ends
      - within 10 µs
      - end of training
@@ -568,10 +700,19 @@ from 33 words before to the end of the window of a LINK_ENABLE clear, or
 the link is already down; when a header or payload error falls within the
 window of a CRC_ERROR_LIMIT write, or the limit is written below the running
 count; when a segment of a channel ends from 2 µs before to 3 µs after a
-write to its CHANNEL_TABLE entry; when a header that decides a burst of its
-link (SOB set, or no open burst) with a SID of a written FILTER_TABLE word
-arrives from 2 µs before to 3 µs after that write; and when an event other
-than ``tx_phase`` comes before 15 µs.
+write to its CHANNEL_TABLE entry; when open drop decisions give more than
+64 runs of a link or more than 256 combinations over the links; when a window
+write or a read may be issued while a core reset or its first-cycle accesses
+hold the port; when a read is of a register other than those the
+``register_read`` event names, or a first-cycle write is not of FILTER_TABLE;
+when, around a transmit reset, left PLL unlock or TX_CONTROL training (from
+12 µs before it to the end of the training after it), a link commits more
+passed payload bytes than staging can hold beside an open frame, a partly
+used page per channel and a segment being written (32,768 less 512 less
+16,448 bytes); when in that span more than 125 requests reach one lane, so
+that the lane may stop, and the segments of one of its links beyond the 64
+of the segment queue need more than the 472 free segment FIFO entries; and
+when an event other than ``tx_phase`` comes before 4 µs.
 
 A data record whose last byte falls from 12 µs before a transmit reset, left
 PLL unlock, TX_CONTROL training or core reset up to the end of that event
@@ -609,12 +750,25 @@ them as stated.
 * The order of two errors whose decision windows overlap is not predicted,
   even on one channel or in one segment, because the interface leaves it
   free. Each of them is an allowed capture.
+* The power-up bound stays at 4 µs although the core reset now includes the
+  table sweep, because the testbench starts the word files only after every
+  link is up and the transmit link has trained.
+* A header whose payload then fails its CRC still takes its burst decision,
+  because staging looks the header up before the END entry. This matters
+  when no sequence number is expected, after a core reset or a cut, where
+  the next segment continues the failed segment's burst.
+* A read returns zero in the bits that the register map leaves undefined
+  (LINK_ENABLE above bit 3, CRC_ERROR_LIMIT above bit 7, CHANNEL_TABLE above
+  bit 0).
+* Writes to one window word are taken in the order of their events, and two
+  events at one time in the order listed.
 
 Cases
 -----
 
-The cases in ``tests/cases/`` whose names start with ``full_rate_`` are for
-the full-length runs and are not run by the testbench in CI. Their segments
+The cases in ``tests/cases/`` whose names start with ``full_rate_`` or
+``filter_full_rate_`` are for the full-length runs and are not run by the
+testbench in CI. Their segments
 follow each other with no training in between, and each link carries at
 least 58,000 words of traffic (about 390 µs).
 
@@ -682,6 +836,29 @@ least 58,000 words of traffic (about 390 µs).
        then one CRC-32 error in a frame split across segments
    * - ``error_capture_link``
      - One payload CRC error, a link error with zero SID and position
+   * - ``filter_dropped_sid``
+     - Link 1 drops two table words of SIDs that all four links carry
+   * - ``filter_mid_burst_write``
+     - A drop bit set in a passed burst and cleared in a dropped one
+   * - ``filter_write_meets_lookup``
+     - Writes to a table word while its SIDs are looked up at every segment
+   * - ``filter_core_reset_first_cycle``
+     - A core reset with tables set, window accesses in the first cycle
+       after it and traffic at once
+   * - ``filter_dropped_requests``
+     - Dropped bursts full of requests beside the same bursts passed
+   * - ``filter_first_segment_lost``
+     - Dropped bursts whose first segment is lost in four ways
+   * - ``filter_gap_in_dropped_burst``
+     - Sequence gaps inside dropped bursts, one flushing an open frame
+   * - ``filter_gap_at_skip_open_frame``
+     - A gap found at a skip while a passed frame is open
+   * - ``filter_link_cut_rejoin``
+     - A clock stop and an alignment loss inside dropped bursts
+   * - ``filter_full_rate_dropped_share``
+     - Line rate with a quarter of the SIDs dropped on every link
+   * - ``filter_full_rate_every_sid_dropped``
+     - Every drop bit set by one fill, then line rate with random SIDs
    * - ``full_rate_requests``
      - Back-to-back 6-byte request frames in 256-byte segments
    * - ``full_rate_queue_depth``
@@ -715,4 +892,13 @@ segments, a cut, a core reset, the 32 KB wrap, a header split across
 segments of two SIDs), the fields of each error kind, the single capture of
 each ``error_capture_*`` case, and the allowed captures of errors in a free
 order, of errors next to a re-arm, of a cut and its discard, of a
-LINK_ENABLE clear and of a core reset.
+LINK_ENABLE clear and of a core reset. The filter tests check each decision
+rule on hand-built streams, the lookup and read windows, the runs of open
+decisions and their order, the core reset with its first-cycle accesses and
+release window, the staging room rejection, the captures of a gap found at a
+skip and of open decisions, and the flat files that the testbench reads.
+
+The tests in ``tests/model_spec/`` are written from the interface document
+alone. Their own decoder, walk and drop table predict every line, counter and
+read of their cases from the word files and the case's intent, and each
+check is shown to fail on a damaged copy of the model's output.

@@ -7,7 +7,7 @@ DECISION_NS = timing.DATA_DRAIN_NS
 CHANNEL_ERRORS = {2: "HCS error", 3: "CRC-32 error", 4: "unsupported frame", 5: "length error",
                   6: "partial frame", 7: "disabled drop"}
 LINK_ERRORS = {1: "header error", 2: "payload CRC error", 3: "sequence gap", 4: "sync error", 5: "link cut",
-               6: "segment held", 7: "FIFO discard"}
+               6: "segment held", 7: "FIFO discard", 8: "segment passed over at a full FIFO"}
 FIELDS = ("valid", "code", "channel", "sid", "position")
 
 

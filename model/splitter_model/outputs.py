@@ -1,13 +1,88 @@
+import itertools
 import json
 import os
 
 from . import timing
-from .capture import expected_capture
+from .capture import FIELDS, expected_capture
+from .errors import DescriptionError
 from .generator import Case
 from .link import LINKS
 from .receiver import Receiver
 from .schedule import Timeline
 from .walk import DISCARDS, LinkWalk
+
+MAX_LINK_OUTCOMES = 64
+MAX_OUTCOMES = 256
+TRANSMIT_STALLS = ("tx_reset", "left_pll_unlock", "tx_control")
+
+
+class Chooser:
+    """Drop bit of each deciding lookup of one outcome, in lookup order."""
+
+    def __init__(self, lookups, assignment):
+        self.lookups = lookups
+        self.assignment = assignment
+        self.index = 0
+
+    def __call__(self, segment):
+        index = self.index
+        self.index += 1
+        if index >= len(self.lookups) or self.lookups[index].key[0] != segment.link:
+            raise AssertionError("deciding lookups differ between filter outcomes")
+        return self.assignment.get(index, self.lookups[index].bits[0])
+
+
+def word_outcomes(lookups, indices):
+    """Bit patterns that one table word can give its lookups. The lookups of a link come in order
+    and the writes to one word too, so each later lookup has seen at least as many writes."""
+    patterns = set()
+
+    def walk(position, least, bits):
+        if position == len(indices):
+            patterns.add(tuple(bits))
+            return
+        lookup = lookups[indices[position]]
+        for count in range(max(least, lookup.surely), lookup.surely + len(lookup.bits)):
+            walk(position + 1, count, bits + [lookup.bits[count - lookup.surely]])
+
+    walk(0, 0, [])
+    if not patterns:
+        raise AssertionError("the lookups of a table word admit no order of its writes")
+    return sorted(patterns)
+
+
+def link_assignments(link, lookups):
+    groups = {}
+    for index, lookup in enumerate(lookups):
+        if len(set(lookup.bits)) > 1:
+            groups.setdefault(lookup.key, []).append(index)
+    if not groups:
+        return [{}]
+    choices = []
+    for key in sorted(groups):
+        indices = groups[key]
+        choices.append([dict(zip(indices, bits)) for bits in word_outcomes(lookups, indices)])
+    total = 1
+    for options in choices:
+        total *= len(options)
+    if total > MAX_LINK_OUTCOMES:
+        raise DescriptionError(
+            f"link {link}: {sum(len(indices) for indices in groups.values())} burst decisions meet FILTER_TABLE "
+            f"writes and give {total} outcomes, more than {MAX_LINK_OUTCOMES}; move the writes away from headers "
+            f"of the SIDs whose bits they change")
+    out = []
+    for combination in itertools.product(*choices):
+        assignment = {}
+        for part in combination:
+            assignment.update(part)
+        out.append(assignment)
+    return out
+
+
+def line_key(kind, record):
+    if kind == "data":
+        return (kind, record.channel, record.data, record.first_word, record.last_word)
+    return (kind, record.channel, record.slot, record.last_word)
 
 
 class Prediction:
@@ -15,30 +90,113 @@ class Prediction:
         self.case = case
         total = len(case.words[0])
         self.timeline = Timeline(case.events, total)
-        self.walks = []
+        self.outcomes = []
         self.receiver_events = []
         for link in range(LINKS):
             events = Receiver(link, case.words[link], self.timeline.links[link]).run()
             self.receiver_events.append(events)
-            walk = LinkWalk(link, self.timeline.channel_enabled).run(events)
-            self.timeline.check_table_windows(walk.segments)
+            outcomes = self.link_outcomes(link, events)
+            self.timeline.check_table_windows(outcomes[0].segments)
             if any(event.kind in ("cut", "reset") for event in events):
                 self.timeline.cut_links.add(link)
-            self.walks.append(walk)
+            self.outcomes.append(outcomes)
+        self.walks = [outcomes[0] for outcomes in self.outcomes]
+        self.check_staging_room()
         self.expected = self.expected_lines()
         self.counters = self.counter_table()
-        self.capture = expected_capture(self.walks, self.timeline)
+        self.capture = self.capture_set()
+
+    # filter outcomes
+
+    def link_outcomes(self, link, events):
+        lookups = []
+
+        def record(segment):
+            lookup = self.timeline.filters.lookup(link, segment.sid, segment.header_word)
+            lookups.append(lookup)
+            return lookup.bits[0]
+
+        enabled = self.timeline.channel_enabled
+        base = LinkWalk(link, enabled, record).run(events)
+        assignments = link_assignments(link, lookups)
+        if assignments == [{}]:
+            return [base]
+        return [LinkWalk(link, enabled, Chooser(lookups, assignment)).run(events) for assignment in assignments]
+
+    def combinations(self):
+        total = 1
+        for outcomes in self.outcomes:
+            total *= len(outcomes)
+        if total > MAX_OUTCOMES:
+            raise DescriptionError(f"the filter gives {total} outcomes over the four links, more than {MAX_OUTCOMES}")
+        return itertools.product(*self.outcomes)
+
+    # a full segment fifo would lose segments at a time the model cannot know
+
+    def check_staging_room(self):
+        for stall in self.timeline.disruptions[1:]:
+            if stall.kind not in TRANSMIT_STALLS:
+                continue
+            margin = timing.margin_ns(stall.ready)
+            start = stall.start - timing.DATA_DRAIN_NS - margin
+            end = stall.ready + margin
+            for link, outcomes in enumerate(self.outcomes):
+                held = 0
+                for walk in outcomes:
+                    dropped = {id(segment) for segment in walk.dropped}
+                    held = max(held, sum(len(segment.payload) for segment in walk.segments
+                                         if id(segment) not in dropped
+                                         and start <= timing.ns_of(segment.last_word) <= end))
+                if held + timing.STAGING_HELD_BYTES > timing.STAGING_BYTES - timing.STAGING_HEADER_ROOM:
+                    raise DescriptionError(
+                        f"link {link}: {held} payload bytes arrive around the {stall.kind} at {stall.start:.0f} ns, "
+                        f"so staging may fill and the segment FIFO may pass over segments")
+            start = stall.start - timing.REQUEST_DRAIN_NS - margin
+            for lane in range(2):
+                requests = set()
+                for link in (2 * lane, 2 * lane + 1):
+                    for walk in self.outcomes[link]:
+                        requests.update(line_key("request", record) for record in walk.requests
+                                        if start <= timing.ns_of(record.last_word) <= end)
+                if len(requests) <= timing.REQUESTS_BEFORE_LANE_STOP:
+                    continue
+
+                # the lane may stop until the stall ends, so its segments wait in the queue and the fifo
+                for link in (2 * lane, 2 * lane + 1):
+                    for walk in self.outcomes[link]:
+                        dropped = {id(segment) for segment in walk.dropped}
+                        waiting = [segment for segment in walk.segments if id(segment) not in dropped
+                                   and start <= timing.ns_of(segment.last_word) <= end]
+                        entries = sum(2 + (len(segment.payload) + 7) // 8
+                                      for segment in waiting[timing.SEGMENT_QUEUE:])
+                        if entries > timing.FIFO_ENTRIES_FREE:
+                            raise DescriptionError(
+                                f"lane {lane}: {len(requests)} requests arrive around the {stall.kind} at "
+                                f"{stall.start:.0f} ns, so the lane may stop, and the {len(waiting)} segments of "
+                                f"link {link} behind it may fill the segment FIFO")
+
+    # outputs
 
     def expected_lines(self):
-        lines = []
-        for walk in self.walks:
-            lines += [("data", record) for record in walk.data]
-            lines += [("request", record) for record in walk.requests]
-        lines.sort(key=lambda line: (line[1].channel, line[1].last_word, line[0] == "data"))
+        lines = {}
+        varying = set()
+        for outcomes in self.outcomes:
+            seen = []
+            for walk in outcomes:
+                keys = set()
+                for kind, records in (("data", walk.data), ("request", walk.requests)):
+                    for record in records:
+                        key = line_key(kind, record)
+                        lines.setdefault(key, (kind, record))
+                        keys.add(key)
+                seen.append(keys)
+            varying.update(set.union(*seen) - set.intersection(*seen))
+        ordered = sorted(lines.items(), key=lambda item: (item[1][1].channel, item[1][1].last_word,
+                                                          item[1][0] == "data"))
         out = []
         data_index = {}
         request_index = {}
-        for kind, record in lines:
+        for key, (kind, record) in ordered:
             time = timing.ns_of(record.last_word)
             if kind == "data":
                 index = data_index.get(record.channel, 0)
@@ -51,7 +209,7 @@ class Prediction:
                 line = {"kind": "request", "channel": record.channel, "index": index,
                         "slot": f"{record.slot:09x}", "link": record.link, "last_word": record.last_word,
                         "deadline_ns": self.timeline.deadline(time)}
-            if self.timeline.may_lose(time, kind == "request"):
+            if key in varying or self.timeline.may_lose(time, kind == "request"):
                 line["may_lose"] = True
             out.append(line)
         return out
@@ -59,13 +217,32 @@ class Prediction:
     def counter_table(self):
         link_rows = []
         channel_rows = []
-        for walk in self.walks:
-            row = list(walk.link_counters)
-            if walk.link in self.timeline.cut_links:
+        for link, outcomes in enumerate(self.outcomes):
+            row = merged([walk.link_counters for walk in outcomes])
+            if link in self.timeline.cut_links:
                 row[DISCARDS] = None
             link_rows.append(row)
-            channel_rows += [list(counters) for counters in walk.channel_counters]
+            for channel in range(len(outcomes[0].channel_counters)):
+                channel_rows.append(merged([walk.channel_counters[channel] + walk.filter_counters[channel]
+                                            for walk in outcomes]))
         return {"link": link_rows, "channel": channel_rows, "tx": {"training_runs": self.timeline.training_runs}}
+
+    def capture_set(self):
+        captures = [expected_capture(walks, self.timeline) for walks in self.combinations()]
+        if len(captures) == 1:
+            return captures[0]
+        candidates = []
+        seen = set()
+        for capture in captures:
+            for entry in capture["candidates"]:
+                value = tuple(entry[key] for key in FIELDS)
+                if value not in seen:
+                    seen.add(value)
+                    candidates.append(entry)
+        candidates.sort(key=lambda entry: -1 if entry["word"] is None else entry["word"])
+        reason = (f"{len(captures)} filter outcomes, first: {captures[0]['reason'].split(';')[0]}; "
+                  f"{len(candidates)} allowed")
+        return {"candidates": candidates, "reason": reason}
 
     def summary(self):
         words = self.case.words
@@ -88,6 +265,12 @@ class Prediction:
             "end_ns": self.timeline.end_ns,
             "null_counters": sum(value is None for row in self.counters["link"] + self.counters["channel"]
                                  for value in row) + (self.counters["tx"]["training_runs"] is None),
+            "counter_sets": sum(isinstance(value, list) for row in self.counters["link"] + self.counters["channel"]
+                                for value in row),
+            "filter_outcomes": [len(outcomes) for outcomes in self.outcomes],
+            "dropped_segments": [merged([[sum(row[0] for row in walk.filter_counters)] for walk in outcomes])[0]
+                                 for outcomes in self.outcomes],
+            "reads": len(self.timeline.reads),
             "error_capture": self.capture,
         }
 
@@ -135,6 +318,9 @@ def generate(case_path, out_dir):
     with open(os.path.join(out_dir, "capture.json"), "w") as handle:
         json.dump(prediction.capture, handle, indent=1)
         handle.write("\n")
+    with open(os.path.join(out_dir, "reads.json"), "w") as handle:
+        json.dump(prediction.timeline.reads, handle, indent=1)
+        handle.write("\n")
     with open(os.path.join(out_dir, "events.json"), "w") as handle:
         json.dump(prediction.timeline.output_events(), handle, indent=1)
         handle.write("\n")
@@ -143,3 +329,12 @@ def generate(case_path, out_dir):
         handle.write("\n")
     return prediction
 
+
+
+def merged(rows):
+    """One row of counters from every filter outcome: a value, or the sorted list of values it may take."""
+    out = []
+    for values in zip(*rows):
+        distinct = sorted(set(values))
+        out.append(distinct[0] if len(distinct) == 1 else distinct)
+    return out

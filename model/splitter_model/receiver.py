@@ -21,6 +21,10 @@ class Segment:
     def byte_word(self, index):
         return self.first_word + HEADER_WORDS + index // 2
 
+    @property
+    def header_word(self):
+        return self.first_word + HEADER_WORDS - 1
+
 
 @dataclass
 class Event:
@@ -245,14 +249,16 @@ class Receiver:
             check = int.from_bytes(data[-2:], "big")
             last_activity = end
             position = end + 1
+            segment = Segment(self.link, header.channel, header.sid, header.sequence, header.sob,
+                              header.eob, payload, header_end - HEADER_WORDS + 1, end)
+
+            # staging has already looked up the header of a segment that then fails
             if crc.payload_crc(payload) != check:
-                self.emit("payload_error", end, detail=f"channel {header.channel}")
+                self.emit("payload_error", end, segment, detail=f"channel {header.channel}")
                 if crc_failure(end):
                     self.emit("cut", end, detail="crc_limit")
                     return "cut", self.release_after(end)
                 continue
-            segment = Segment(self.link, header.channel, header.sid, header.sequence, header.sob,
-                              header.eob, payload, header_end - HEADER_WORDS + 1, end)
             self.emit("segment", end, segment)
             good_run += 1
             if good_run >= timing.GOOD_RUN_SEGMENTS:

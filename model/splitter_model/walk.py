@@ -7,10 +7,13 @@ from .frames import (EH_REQUEST_FIRST, FC_CONCATENATION, FC_PDU, FC_PDU_EHDR, FC
 from .link import CHANNELS_PER_LINK
 
 # link counter indices
-SEGMENTS, HEADER_ERRORS, PAYLOAD_ERRORS, GAPS, SYNC_ERRORS, CUTS, NO_SPACE, DISCARDS = range(8)
+SEGMENTS, HEADER_ERRORS, PAYLOAD_ERRORS, GAPS, SYNC_ERRORS, CUTS, NO_SPACE, DISCARDS, FIFO_DROPS = range(9)
+LINK_COUNTERS = 9
 
-# channel counter indices
+# channel counter indices, then the two filter counters of the channel
 DELIVERED, REQUESTS, HCS_ERRORS, CRC_ERRORS, UNSUPPORTED, LENGTH_ERRORS, PARTIALS, DISABLED = range(8)
+DROPPED_SEGMENTS, DROPPED_BYTES = range(2)
+CHANNEL_COUNTERS = 8
 
 TRIM_BYTES = 1 << 16
 STREAM_BYTES = 1 << 15
@@ -51,8 +54,19 @@ class CaptureError:
 
 
 class Staging:
-    def __init__(self):
-        self.expected = [None] * CHANNELS_PER_LINK
+    def __init__(self, lookup=None):
+        self.lookup = lookup or (lambda segment: False)
+        self.forget()
+
+    def decide(self, segment):
+        """Drop decision of a segment whose header reached staging, passed or failed later."""
+        channel = segment.channel
+        expected = self.expected[channel]
+        continues = self.open[channel] and not segment.sob and expected in (None, segment.sequence)
+        if not continues:
+            self.drop[channel] = bool(self.lookup(segment))
+        self.open[channel] = not segment.eob
+        return self.drop[channel]
 
     def gap(self, segment):
         expected = self.expected[segment.channel]
@@ -61,6 +75,8 @@ class Staging:
 
     def forget(self):
         self.expected = [None] * CHANNELS_PER_LINK
+        self.open = [False] * CHANNELS_PER_LINK
+        self.drop = [False] * CHANNELS_PER_LINK
 
 
 class ChannelWalk:
@@ -88,6 +104,10 @@ class ChannelWalk:
         if self.is_open():
             self.count(PARTIALS, self.start)
         self.clear()
+
+    def gap_only(self):
+        # a dropped segment that found a gap flushes as walk rule 7 and takes no positions
+        self.flush()
 
     def count(self, index, start=None):
         self.owner.count(self.channel, index)
@@ -254,13 +274,15 @@ class ChannelWalk:
 
 
 class LinkWalk:
-    def __init__(self, link, channel_enabled=None):
+    def __init__(self, link, channel_enabled=None, lookup=None):
         self.link = link
         self.channel_enabled = channel_enabled or (lambda channel, word: True)
-        self.staging = Staging()
+        self.staging = Staging(lookup)
         self.channels = [ChannelWalk(self, channel) for channel in range(CHANNELS_PER_LINK)]
-        self.link_counters = [0] * 8
-        self.channel_counters = [[0] * 8 for _ in range(CHANNELS_PER_LINK)]
+        self.link_counters = [0] * LINK_COUNTERS
+        self.channel_counters = [[0] * CHANNEL_COUNTERS for _ in range(CHANNELS_PER_LINK)]
+        self.filter_counters = [[0, 0] for _ in range(CHANNELS_PER_LINK)]
+        self.dropped = []
         self.data = []
         self.requests = []
         self.segments = []
@@ -289,15 +311,26 @@ class LinkWalk:
             if event.kind == "segment":
                 segment = event.segment
                 self.segments.append(segment)
+                drop = self.staging.decide(segment)
                 self.link_counters[SEGMENTS] += 1
                 gap = self.staging.gap(segment)
                 if gap:
                     self.link_error(GAPS)
+                if drop:
+                    self.dropped.append(segment)
+                    counters = self.filter_counters[segment.channel]
+                    counters[DROPPED_SEGMENTS] += 1
+                    counters[DROPPED_BYTES] += len(segment.payload)
+                    if gap:
+                        self.channels[segment.channel].gap_only()
+                    continue
                 enabled = self.channel_enabled(self.link * CHANNELS_PER_LINK + segment.channel, segment.last_word)
                 self.channels[segment.channel].segment(segment, gap, enabled)
             elif event.kind == "header_error":
                 self.link_error(HEADER_ERRORS)
             elif event.kind == "payload_error":
+                if event.segment is not None:
+                    self.staging.decide(event.segment)
                 self.link_error(PAYLOAD_ERRORS)
             elif event.kind == "sync_error":
                 self.link_error(SYNC_ERRORS)
@@ -313,6 +346,7 @@ class LinkWalk:
                     channel.clear()
                     channel.committed = 0
                 self.staging.forget()
-                self.link_counters = [0] * 8
-                self.channel_counters = [[0] * 8 for _ in range(CHANNELS_PER_LINK)]
+                self.link_counters = [0] * LINK_COUNTERS
+                self.channel_counters = [[0] * CHANNEL_COUNTERS for _ in range(CHANNELS_PER_LINK)]
+                self.filter_counters = [[0, 0] for _ in range(CHANNELS_PER_LINK)]
         return self

@@ -9,17 +9,26 @@ import sys
 
 LINKS = 4
 CHANNELS = 32
+LINK_COUNTERS = 9
+CHANNEL_COUNTERS = 8
+FILTER_COUNTERS = 2
 LINK_COUNTER_BASE = 0x0200
 CHANNEL_COUNTER_BASE = 0x0400
+FILTER_COUNTER_BASE = 0x0500
 TX_COUNTER_BASE = 0x0300
 EVENT_KINDS = {
     "core_reset": ("duration_ns",),
     "tx_reset": ("duration_ns",),
     "left_pll_unlock": ("duration_ns",),
     "register_write": ("address", "data"),
+    "register_read": ("address",),
+    "filter_fill": ("links", "data"),
+    "first_cycle_write": ("address", "data"),
+    "first_cycle_read": ("address",),
     "tx_phase": ("right_ps", "left_ps"),
     "end_ns": (),
 }
+READ_KINDS = ("register_read", "first_cycle_read")
 
 
 class CaseError(Exception):
@@ -130,23 +139,32 @@ def read_counters(path):
     counters = load_json(path)
     rows = []
 
+    # a counter is a value, null when not predicted, or the list of values it may take
     def value(item, where):
         if item is None:
             return None
+        if isinstance(item, list):
+            if len(item) < 2 or sorted(set(as_int(entry, where) for entry in item)) != item:
+                raise CaseError(f"{where}: a counter set is a sorted list of two or more distinct values")
+            return tuple(item)
         return as_int(item, where)
 
     links = need(counters, "link", path)
-    if len(links) != LINKS or any(len(row) != 8 for row in links):
-        raise CaseError(f"{path}: 'link' must be 4 lists of 8")
+    if len(links) != LINKS or any(len(row) != LINK_COUNTERS for row in links):
+        raise CaseError(f"{path}: 'link' must be {LINKS} lists of {LINK_COUNTERS}")
     for link, row in enumerate(links):
         for index, item in enumerate(row):
             rows.append((LINK_COUNTER_BASE + 16 * link + index, value(item, path), f"link{link}[{index}]"))
     channels = need(counters, "channel", path)
-    if len(channels) != CHANNELS or any(len(row) != 8 for row in channels):
-        raise CaseError(f"{path}: 'channel' must be 32 lists of 8")
+    width = CHANNEL_COUNTERS + FILTER_COUNTERS
+    if len(channels) != CHANNELS or any(len(row) != width for row in channels):
+        raise CaseError(f"{path}: 'channel' must be {CHANNELS} lists of {width}")
     for channel, row in enumerate(channels):
-        for index, item in enumerate(row):
+        for index, item in enumerate(row[:CHANNEL_COUNTERS]):
             rows.append((CHANNEL_COUNTER_BASE + 8 * channel + index, value(item, path), f"channel{channel}[{index}]"))
+    for channel, row in enumerate(channels):
+        for index, item in enumerate(row[CHANNEL_COUNTERS:]):
+            rows.append((FILTER_COUNTER_BASE + 2 * channel + index, value(item, path), f"filter{channel}[{index}]"))
     tx = need(counters, "tx", path)
     rows.append((TX_COUNTER_BASE, value(need(tx, "training_runs", path), path), "tx[0]"))
     return rows
@@ -192,6 +210,8 @@ def read_events(path):
         if time_ns < 0:
             raise CaseError(f"{where}: negative time")
         arguments = [as_int(need(event, key, where), where) for key in EVENT_KINDS[kind]]
+        if kind == "filter_fill" and not 0 < arguments[0] < 1 << LINKS:
+            raise CaseError(f"{where}: filter_fill links {arguments[0]} is not a mask of links")
         if kind == "end_ns":
             if end is not None:
                 raise CaseError(f"{where}: second end_ns")
@@ -205,6 +225,31 @@ def read_events(path):
     if rows and rows[-1][0] >= end:
         raise CaseError(f"{path}: an event at or after end_ns")
     return rows, end
+
+
+def read_reads(path, events):
+    """Allowed values of each register read, in the order of the read events."""
+    reads = load_json(path)
+    if not isinstance(reads, list):
+        raise CaseError(f"{path}: expected a list")
+    wanted = [(time_ns, kind, first) for time_ns, kind, first, _ in events if kind in READ_KINDS]
+    if len(reads) != len(wanted):
+        raise CaseError(f"{path}: {len(reads)} reads, events.json has {len(wanted)} read events")
+    rows = []
+    for number, (read, event) in enumerate(zip(reads, wanted)):
+        where = f"{path}[{number}]"
+        row = (as_int(need(read, "time_ns", where), where), need(read, "kind", where),
+               as_int(need(read, "address", where), where))
+        if row != event:
+            raise CaseError(f"{where}: read {row} does not match the read event {event}")
+        values = need(read, "values", where)
+        if not isinstance(values, list) or not values:
+            raise CaseError(f"{where}: 'values' must be a list of at least one value")
+        for item in values:
+            if not 0 <= as_int(item, where) < 1 << 32:
+                raise CaseError(f"{where}: value {item} does not fit in 32 bits")
+        rows.append(row + (values,))
+    return rows
 
 
 def link_settings(name, overrides):
@@ -269,6 +314,7 @@ def main():
         data, requests = read_expected(os.path.join(folder, "expected.jsonl"), link_words)
         counters = read_counters(os.path.join(folder, "counters.json"))
         events, end = read_events(os.path.join(folder, "events.json"))
+        reads = read_reads(os.path.join(folder, "reads.json"), events)
         capture, capture_reason = read_capture(os.path.join(folder, "capture.json"))
     except (OSError, CaseError, json.JSONDecodeError) as error:
         print(f"case_inputs: {error}", file=sys.stderr)
@@ -284,13 +330,23 @@ def main():
         for channel in range(CHANNELS):
             for index, link, last, deadline, may_lose, slot in requests[channel]:
                 out.write(f"{channel} {index} {link} {last} {deadline} {int(may_lose)} {slot}\n")
+    # a counter with several allowed values is skipped here and listed with its values beside
+    sets = [(address, expected, name) for address, expected, name in counters if isinstance(expected, tuple)]
     with open(os.path.join(folder, "tb_counters.txt"), "w") as out:
         out.write(f"{len(counters)}\n")
         for address, expected, name in counters:
-            if expected is None:
+            if expected is None or isinstance(expected, tuple):
                 out.write(f"{address} 0 1 {name}\n")
             else:
                 out.write(f"{address} {expected & 0xFFFFFFFF} 0 {name}\n")
+    with open(os.path.join(folder, "tb_counter_sets.txt"), "w") as out:
+        out.write(f"{len(sets)}\n")
+        for address, values, name in sets:
+            out.write(f"{address} {len(values)} {' '.join(str(value & 0xFFFFFFFF) for value in values)} {name}\n")
+    with open(os.path.join(folder, "tb_reads.txt"), "w") as out:
+        out.write(f"{len(reads)}\n")
+        for time_ns, kind, address, values in reads:
+            out.write(f"{time_ns} {kind} {address} {len(values)} {' '.join(str(value) for value in values)}\n")
     with open(os.path.join(folder, "tb_capture.txt"), "w") as out:
         out.write(f"{len(capture)}\n")
         for row in capture:

@@ -28,15 +28,19 @@ class Stream:
         self.sequence = {}
         self.events = []
 
-    def segment(self, payload, channel=0, sob=False, eob=False, sid=0x155, sequence=None):
+    def segment(self, payload, channel=0, sob=False, eob=False, sid=0x155, sequence=None, kind="segment"):
         if sequence is None:
             sequence = self.sequence.get(channel, 0)
         self.sequence[channel] = (sequence + 1) & 0xFF
         last = self.word + HEADER_WORDS + payload_words(len(payload))
         segment = Segment(self.link, channel, sid, sequence, sob, eob, bytes(payload), self.word, last)
-        self.events.append(Event("segment", last, segment))
+        self.events.append(Event(kind, last, segment))
         self.word = last + 1
         return self
+
+    def failed(self, payload, **keys):
+        """A segment whose header reached staging and whose payload CRC then failed."""
+        return self.segment(payload, kind="payload_error", **keys)
 
     def burst(self, payload, channel=0, size=256, sid=0x155):
         pieces = [payload[index:index + size] for index in range(0, len(payload), size)]
@@ -48,8 +52,9 @@ class Stream:
         self.events.append(Event("cut", self.word))
         return self
 
-    def walk(self, enabled=None):
-        return LinkWalk(self.link, enabled).run(self.events)
+    def walk(self, enabled=None, dropped=()):
+        """The walk behind a drop table that holds the SIDs in dropped."""
+        return LinkWalk(self.link, enabled, lambda segment: segment.sid in dropped).run(self.events)
 
 
 # filler for frames built in tests, independent of the case generator

@@ -150,7 +150,8 @@ def test_traffic_while_cut_is_not_counted():
 
 
 def test_core_reset_clears_counters_and_registers():
-    links = [[requests(3), {"fill_to": 4000, "items": [requests(1)]}, {"blocks": 112}, requests(2)]]
+    # the links stay down through the table sweep and the reset recovery, up to 21 us after the reset
+    links = [[requests(3), {"fill_to": 4000, "items": [requests(1)]}, {"blocks": 210}, requests(2)]]
     events = [{"time_ns": 5000, "kind": "register_write", "address": 0x100, "data": 0},
               {"word": 3950, "kind": "core_reset", "duration_ns": 1000}]
     prediction = predict(links, events)

@@ -8,9 +8,11 @@ from splitter_model.link import IDLE, MARKER
 from splitter_model.outputs import generate, read_words
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
-CI_CASES = sorted(path.stem for path in CASES.glob("*.json") if not path.stem.startswith("full_rate_"))
-FULL_RATE_CASES = sorted(path.stem for path in CASES.glob("full_rate_*.json"))
-EVENT_KINDS = {"core_reset", "tx_reset", "left_pll_unlock", "register_write", "tx_phase", "end_ns"}
+FULL_RATE_PREFIXES = ("full_rate_", "filter_full_rate_")
+CI_CASES = sorted(path.stem for path in CASES.glob("*.json") if not path.stem.startswith(FULL_RATE_PREFIXES))
+FULL_RATE_CASES = sorted(path.stem for path in CASES.glob("*.json") if path.stem.startswith(FULL_RATE_PREFIXES))
+EVENT_KINDS = {"core_reset", "tx_reset", "left_pll_unlock", "register_write", "register_read", "filter_fill",
+               "first_cycle_read", "first_cycle_write", "tx_phase", "end_ns"}
 
 # data records, requests, link counters 1 to 5 and channel counters 2 to 7 summed over the device
 TOTALS = {
@@ -44,6 +46,28 @@ TOTALS = {
     "error_capture_hcs": (31, 4, [0, 0, 0, 0, 0], [1, 0, 0, 0, 0, 0]),
     "error_capture_crc": (25, 16, [0, 1, 1, 0, 1], [1, 1, 0, 0, 2, 0]),
     "error_capture_link": (12, 5, [0, 1, 0, 0, 0], [0, 0, 0, 0, 0, 0]),
+    "filter_core_reset_first_cycle": (82, 20, [0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0]),
+    "filter_dropped_requests": (32, 272, [0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0]),
+    "filter_dropped_sid": (56, 148, [0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0]),
+    "filter_first_segment_lost": (12, 12, [10, 3, 12, 1314, 0], [0, 0, 0, 0, 0, 0]),
+    "filter_gap_at_skip_open_frame": (32, 4, [0, 8, 8, 0, 0], [0, 0, 0, 0, 8, 0]),
+    "filter_gap_in_dropped_burst": (20, 4, [0, 0, 16, 0, 0], [0, 0, 0, 0, 4, 0]),
+    "filter_link_cut_rejoin": (44, 40, [0, 0, 0, 160, 2], [0, 0, 0, 0, 1, 0]),
+    "filter_mid_burst_write": (8, 4, [0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0]),
+    "filter_write_meets_lookup": (4, 2548, [0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0]),
+}
+
+# dropped segments and their payload bytes summed over the device, None where a channel's count is a set
+FILTER_TOTALS = {
+    "filter_core_reset_first_cycle": (18, 4255),
+    "filter_dropped_requests": (240, 27200),
+    "filter_dropped_sid": (46, 4385),
+    "filter_first_segment_lost": (538, 95279),
+    "filter_gap_at_skip_open_frame": (141, 33378),
+    "filter_gap_in_dropped_burst": (80, 6664),
+    "filter_link_cut_rejoin": (21, 1976),
+    "filter_mid_burst_write": (48, 4448),
+    "filter_write_meets_lookup": (None, None),
 }
 
 
@@ -101,8 +125,8 @@ def test_expected_lines(generated, name):
 def test_counters_and_events(generated, name):
     prediction, out = generated[name]
     counters = json.loads((out / "counters.json").read_text())
-    assert len(counters["link"]) == 4 and all(len(row) == 8 for row in counters["link"])
-    assert len(counters["channel"]) == 32 and all(len(row) == 8 for row in counters["channel"])
+    assert len(counters["link"]) == 4 and all(len(row) == 9 for row in counters["link"])
+    assert len(counters["channel"]) == 32 and all(len(row) == 10 for row in counters["channel"])
     events = json.loads((out / "events.json").read_text())
     assert [event["time_ns"] for event in events] == sorted(event["time_ns"] for event in events)
     assert events[-1]["kind"] == "end_ns" and {event["kind"] for event in events} <= EVENT_KINDS
@@ -116,11 +140,23 @@ def test_counters_and_events(generated, name):
     assert [sum(row[index] for row in counters["link"]) for index in range(1, 6)] == link_totals
     assert [sum(row[index] for row in counters["channel"]) for index in range(2, 8)] == channel_totals
 
-    # without a core reset every delivered frame is counted, lost or not
+    dropped = FILTER_TOTALS.get(name, (0, 0))
+    for index, total in zip((8, 9), dropped):
+        values = [row[index] for row in counters["channel"]]
+        assert (None if any(isinstance(value, list) for value in values) else sum(values)) == total
+    assert all(row[8] == 0 for row in counters["link"])
+
+    # without a core reset every delivered frame is counted, lost or not, and a count that depends on
+    # the filter's outcome lies between the lines that are sure and all of them
     if not prediction.timeline.core_resets:
         for channel, row in enumerate(counters["channel"]):
-            assert row[0] == sum(line["kind"] == "data" and line["channel"] == channel for line in lines)
-            assert row[1] == sum(line["kind"] == "request" and line["channel"] == channel for line in lines)
+            for index, kind in ((0, "data"), (1, "request")):
+                mine = [line for line in lines if line["kind"] == kind and line["channel"] == channel]
+                if isinstance(row[index], list):
+                    sure = sum(not line.get("may_lose") for line in mine)
+                    assert sure <= min(row[index]) and max(row[index]) <= len(mine)
+                else:
+                    assert row[index] == len(mine)
 
 
 @pytest.mark.parametrize("name", CI_CASES)
@@ -158,3 +194,34 @@ def test_forged_request_after_a_failed_hcs_is_never_sent(generated):
     forged = request_slot(31, 0x3002, 10, False)
     slots = [int(line["slot"], 16) for line in prediction.expected if line["kind"] == "request" and line["channel"] == 31]
     assert len(slots) == 2 and forged not in slots
+
+
+def test_full_rate_with_a_dropped_share_loses_nothing_of_the_passed_sids(tmp_path):
+    prediction = generate(CASES / "filter_full_rate_dropped_share.json", tmp_path)
+    counters = prediction.counters
+    assert all(row[8] == 0 and row[6] == 0 for row in counters["link"])
+    dropped = sum(row[8] for row in counters["channel"])
+    committed = sum(row[0] for row in counters["link"])
+    assert 0.15 < dropped / committed < 0.35
+    assert not any(line.get("may_lose") for line in prediction.expected)
+    assert all(line["deadline_ns"] == 3000 for line in prediction.expected if line["kind"] == "request")
+    for line in prediction.expected:
+        sid = int(line["bytes"][2:6], 16) if line["kind"] == "data" else None
+        assert sid is None or not 0x0C00 <= sid <= 0x0C0F
+
+
+def test_every_sid_dropped_delivers_nothing(tmp_path):
+    prediction = generate(CASES / "filter_full_rate_every_sid_dropped.json", tmp_path)
+    assert prediction.expected == []
+    for link, row in enumerate(prediction.counters["link"]):
+        channels = prediction.counters["channel"][8 * link:8 * link + 8]
+        assert row[0] == sum(channel[8] for channel in channels) > 500
+        assert all(channel[:8] == [0] * 8 for channel in channels)
+
+
+def test_reads_in_the_first_cycle_after_a_core_reset(generated):
+    prediction, out = generated["filter_core_reset_first_cycle"]
+    reads = json.loads((out / "reads.json").read_text())
+    assert [(read["kind"], read["address"], read["values"]) for read in reads] == [
+        ("first_cycle_read", 0x1030, [0]), ("first_cycle_read", 0x1031, [0xFFFFFFFF]),
+        ("first_cycle_read", 0x0001, [0x00020000])]

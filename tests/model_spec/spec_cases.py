@@ -5,6 +5,7 @@ import os
 from spec_codec import (build_header, build_segment, fcs_bytes, hcs_bytes, hcs_ok, make_slot,
                         make_tag, segment_from_header, segment_words, slot_hex, words_to_bytes,
                         IDLE, MARKER)
+from spec_filter import Plan, filter_address
 from spec_walk import COUNTER_NAMES as COUNTERS
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -154,6 +155,34 @@ class Case:
         self.disabled_windows = []
         self.bursts = {}
         self.frames = Frames(name)
+        self.plan = None
+        self.link_resets = ()
+        self.reads = []
+        self.outcomes = False
+
+    def table(self):
+        if self.plan is None:
+            self.plan = Plan()
+        return self.plan
+
+    def table_write(self, link, sid, value, time_ns):
+        """A FILTER_TABLE write of the word that holds sid."""
+        self.events.append({"time_ns": time_ns, "kind": "register_write",
+                            "address": f"0x{filter_address(link, sid):04x}", "data": f"0x{value:08x}"})
+        self.table().write(link, sid // 32, value, time_ns)
+
+    def read(self, address, values, time_ns):
+        self.events.append({"time_ns": time_ns, "kind": "register_read", "address": f"0x{address:04x}"})
+        self.reads.append({"kind": "register_read", "address": address, "values": values})
+
+    def raw_segments(self, link, pieces):
+        """Segments built here, each (channel, sid, sequence, sob, eob, payload), then a training block."""
+        words = []
+        for channel, sid, sequence, sob, eob, payload in pieces:
+            words += build_segment(payload, channel=channel, sid=sid, sequence=sequence, sob=sob, eob=eob)
+        self.item(link, {"words": [f"{word:04x}" for word in words + [IDLE] * 15 + [MARKER]]})
+        self.raw_committed[link] = self.raw_committed.get(link, 0) + len(pieces)
+        self.lenient_training.add(link)
 
     def item(self, link, item):
         self.links[link].append(item)
@@ -725,13 +754,252 @@ def case_findings():
     return case
 
 
+def case_filter():
+    case = Case("spec_filter", "Drop tables of three links set before traffic: dropped bursts holding "
+                "requests, a gap in a dropped burst, a dropped burst whose first header fails, a gap found "
+                "at a skip while a frame is open, a dropped burst that leaves an open frame alone, a dropped "
+                "segment that fails its payload CRC, a burst that follows its first segment's decision "
+                "whatever SID later segments carry, and a disabled channel whose dropped burst is counted "
+                "by the filter.")
+    f = case.frames
+    case.table_write(0, 0x120, 0x0000FFFF, 4000)
+    case.table_write(1, 0x120, 0xFFFFFFFF, 5400)
+    case.table_write(2, 0x3FFF, 0x80000000, 6800)
+    case.events.append({"time_ns": 8200, "kind": "register_write", "address": "0x0109", "data": 0})
+    case.disabled_windows = [(9, 0, 10 ** 9)]
+    for link in range(4):
+        case.item(link, {"until_word": 2000})
+
+    # requests inside a dropped burst go with it
+    case.burst(0, 0, 0x130, [f.pdu(94), f.request(3, 0x130)])
+    case.burst(0, 0, 0x121, [f.pdu(200).lost(), f.request(4, 0x121).lost(), f.pdu(64, request=(5, 0x121)).lost()],
+               segment_bytes=60)
+    case.burst(0, 0, 0x130, [f.pdu(64)])
+    case.expect(0, dropped=5, dropped_bytes=286)
+
+    # a gap in mid-burst: the next segment is judged by its own SID
+    case.burst(0, 1, 0x131, [f.pdu(94)])
+    case.burst(0, 1, 0x122, [f.pdu(294).lost()], segment_bytes=60, segments={"2": {"drop": True}})
+    case.burst(0, 1, 0x131, [f.pdu(64)])
+    case.expect(1, dropped=4, dropped_bytes=240)
+
+    # the first header fails, so the rest finds no open burst
+    case.burst(0, 2, 0x131, [f.pdu(94)])
+    case.burst(0, 2, 0x123, [f.pdu(294).lost()], segment_bytes=60, segments={"0": {"corrupt": "header_crc"}})
+    case.burst(0, 2, 0x131, [f.pdu(64)])
+    case.expect(2, dropped=4, dropped_bytes=240)
+
+    # the tail of a passed burst fails, and the skip that follows finds the gap
+    case.burst(0, 3, 0x131, [f.pdu(94), f.pdu(300).lost()], segment_bytes=103,
+               segments={"3": {"corrupt": "payload_crc"}})
+    case.burst(0, 3, 0x124, [f.pdu(94).lost()])
+    case.burst(0, 3, 0x131, [f.pdu(64)])
+    case.expect(3, partial=1, dropped=1, dropped_bytes=100)
+
+    # without a gap the dropped burst leaves the open frame to the next passed start of burst
+    case.burst(0, 4, 0x132, [f.pdu(94), f.pdu(200).truncated(60)], eob=False)
+    case.burst(0, 4, 0x125, [f.pdu(94).lost()])
+    case.burst(0, 4, 0x132, [f.pdu(64)])
+    case.expect(4, partial=1, dropped=1, dropped_bytes=100)
+
+    case.burst(0, 5, 0x126, [f.pdu(294).lost()], segment_bytes=60, segments={"1": {"corrupt": "payload_crc"}})
+    case.burst(0, 5, 0x133, [f.pdu(64)])
+    case.expect(5, dropped=4, dropped_bytes=240)
+
+    case.burst(0, 6, 0x120, [f.request(1, 0x120 + index).lost() for index in range(10)], segment_bytes=6)
+    case.burst(0, 6, 0x13F, [f.request(1, 0x13F)])
+    case.expect(6, dropped=10, dropped_bytes=60)
+
+    first, second = f.pdu(94), f.pdu(150)
+    third, fourth = f.pdu(94), f.pdu(94)
+    case.raw_segments(0, [(7, 0x130, 10, True, False, first.data), (7, 0x121, 11, False, True, second.data),
+                          (7, 0x121, 12, True, False, third.data), (7, 0x130, 13, False, True, fourth.data)])
+    case.records[7] = [
+        {"kind": "data", "bytes": (make_tag(0, 7, 0x130, 94, 0) + first.data[6:]).hex()},
+        {"kind": "data", "bytes": (make_tag(0, 7, 0x121, 150, 0) + second.data[6:]).hex()},
+    ]
+    case.expect(7, dropped=2, dropped_bytes=200)
+    case.expect_link(0, header=1, payload=2, gaps=4, sync=31)
+
+    # link 1 drops the whole word, and the disabled channel counts its dropped burst as dropped only
+    case.burst(1, 0, 0x130, [f.pdu(94).lost(), f.request(2, 0x130).lost()])
+    case.expect(8, dropped=1, dropped_bytes=106)
+    case.burst(1, 1, 0x131, [f.pdu(94).lost()])
+    case.burst(1, 1, 0x200, [f.pdu(64).lost(), f.request(2, 0x200).lost()])
+    case.expect(9, dropped=1, dropped_bytes=100, disabled=2)
+    case.burst(1, 2, 0x140, [f.pdu(64)])
+
+    case.burst(2, 0, 0x3FFF, [f.pdu(94).lost()])
+    case.burst(2, 0, 0x3FFE, [f.pdu(94)])
+    case.burst(2, 0, 0x0000, [f.request(1, 0)])
+    case.expect(16, dropped=1, dropped_bytes=100)
+
+    case.burst(3, 0, 0x121, [f.pdu(64)])
+    return case
+
+
+def case_filter_timing():
+    case = Case("spec_filter_timing", "A table write in the middle of a passed burst and of a dropped one, "
+                "a write that changes one SID of a word while headers of another SID of that word and one "
+                "header of the changed SID are looked up, a link cut inside a dropped burst with the rest "
+                "of the burst after the rejoin, and reads of the window.")
+    f = case.frames
+    case.stops = True
+
+    case.item(0, {"until_word": 2000})
+    case.burst(0, 0, 0x150, [f.pdu(994)], segment_bytes=100, gap_words=100)
+    case.table_write(0, 0x150, 0x00010000, 20000)
+    case.item(0, {"until_word": 3700})
+    case.burst(0, 0, 0x150, [f.pdu(94).lost()])
+    case.item(0, {"until_word": 4000})
+    case.burst(0, 0, 0x150, [f.pdu(994).lost()], segment_bytes=100, gap_words=100)
+    case.table_write(0, 0x150, 0, 30000)
+    case.item(0, {"until_word": 5800})
+    case.burst(0, 0, 0x150, [f.pdu(64)])
+    case.expect(0, dropped=11, dropped_bytes=1100)
+
+    # the same edge cannot be placed from the pins, so the changed SID's burst has two outcomes
+    case.item(1, {"until_word": 2000})
+    case.table_write(1, 0x161, 0x00000002, 21400)
+    for index in range(140):
+        case.burst(1, index % 4, 0x160, [f.request(1, index)])
+    case.burst(1, 4, 0x161, [f.pdu(64), f.request(6, 0x161)])
+    for index in range(80):
+        case.burst(1, index % 4, 0x160, [f.request(2, index)])
+    case.item(1, {"until_word": 4000})
+    case.burst(1, 4, 0x161, [f.pdu(64).lost()])
+    case.table().open_sids.add((1, 0x161))
+    case.outcomes = True
+    case.expect(12, data=[0, 1], requests=[0, 1], dropped=[1, 2], dropped_bytes=[70, 146])
+
+    case.table_write(2, 0x170, 0x00010000, 22800)
+    case.item(2, {"until_word": 4000})
+    case.burst(2, 1, 0x171, [f.pdu(94), f.pdu(300).truncated(100)], eob=False)
+    case.burst(2, 0, 0x170, [f.pdu(594).lost()], segment_bytes=100, name="cut", pause_after=4, gap_words=40,
+               segments={"3": {"stop": 300, "stop_at": 20}})
+    case.item(2, {"blocks": 60})
+    case.item(2, {"resume": "cut"})
+    case.burst(2, 1, 0x171, [f.pdu(64)])
+    case.expect(16, dropped=5, dropped_bytes=500)
+    case.expect(17, partial=1)
+    case.expect_link(2, cuts=1)
+    case.broken[2] = 1
+    case.other_words[2] = segment_words(100) - 20
+    case.lenient_training.add(2)
+
+    case.item(3, {"until_word": 6000})
+    case.read(0x1000 + 512 + 0x161 // 32, [2], 32000)
+    case.read(0x0001, [0x00020000], 33400)
+    case.read(0x1000 + 0x150 // 32, [0], 34800)
+    return case
+
+
+def case_filter_fill():
+    case = Case("spec_filter_fill", "Every SID of link 3 dropped by one window fill, with link 0 passing the "
+                "same SIDs meanwhile, then one word cleared again.")
+    f = case.frames
+    case.events.append({"time_ns": 4000, "kind": "filter_fill", "links": [3], "data": "0xFFFFFFFF"})
+    case.table().fill(3, 0xFFFFFFFF, 4000)
+
+    case.item(0, {"until_word": 2000})
+    for sid in (0x0000, 0x1234, 0x3FFF):
+        case.burst(0, 1, sid, [f.pdu(94), f.request(1, sid)])
+
+    case.item(3, {"until_word": 41000})
+    sids = [0x0000, 0x0001, 0x1234, 0x2000, 0x3FFF, 0x1260]
+    for channel, sid in enumerate(sids):
+        case.burst(3, channel, sid, [f.pdu(94).lost(), f.request(1, sid).lost()], segment_bytes=53)
+    for channel in range(len(sids)):
+        case.expect(24 + channel, dropped=2, dropped_bytes=106)
+    case.read(0x1000 + 3 * 512 + 0x1234 // 32, [0xFFFFFFFF], 275000)
+    case.table_write(3, 0x1234, 0, 280000)
+    case.item(3, {"until_word": 43000})
+    case.burst(3, 6, 0x1234, [f.pdu(64)])
+    case.burst(3, 6, 0x1235, [f.request(3, 0x1235)])
+    case.burst(3, 7, 0x1260, [f.pdu(64).lost()])
+    case.expect(31, dropped=1, dropped_bytes=70)
+    return case
+
+
+def case_filter_reset():
+    case = Case("spec_filter_reset", "Drop tables set on links 0 and 1, reads of VERSION and the window, a core "
+                "reset in mid-traffic followed by window reads and a write in the first cycle after it, and "
+                "traffic at once when the links rejoin, in which the cleared SIDs pass and the written one is "
+                "dropped.")
+    f = case.frames
+    case.table_write(0, 0x150, 0xFFFFFFFF, 4000)
+    case.table_write(1, 0x150, 0xFFFFFFFF, 5400)
+    case.read(0x0001, [0x00020000], 20000)
+    case.read(0x1000 + 0x150 // 32, [0xFFFFFFFF], 21400)
+
+    accesses = [{"read": "0x100a"}, {"write": "0x100b", "data": 1}, {"read": "0x100b"}, {"read": "0x0001"}]
+    case.events.append({"time_ns": 40000, "kind": "core_reset", "duration_ns": 1000, "first_cycle": accesses})
+    case.table().reset(40000, 41000)
+    case.table().first_cycle_write(0, 0x160 // 32, 1, 41000, 1)
+    case.reads += [{"kind": "first_cycle_read", "address": 0x100A, "values": [0]},
+                   {"kind": "first_cycle_read", "address": 0x100B, "values": [1]},
+                   {"kind": "first_cycle_read", "address": 0x0001, "values": [0x00020000]}]
+    case.link_resets = [(6018, 9319)]
+
+    for link in (0, 1):
+        case.item(link, {"until_word": 2000})
+        case.burst(link, 0, 0x150, [f.pdu(94).lost()])
+        case.burst(link, 1, 0x160, [f.pdu(94)])
+        case.item(link, {"until_word": 9500})
+        for _ in range(8):
+            case.burst(link, 0, 0x150, [f.pdu(200)])
+        case.item(link, {"until_word": 10500})
+        for index in range(12):
+            case.burst(link, 0, 0x150, [f.pdu(200), f.request(1, index)])
+        case.expect(8 * link, data=20, requests=12)
+        case.expect(8 * link + 1, data=0)
+    case.item(0, {"until_word": 12000})
+    case.burst(0, 2, 0x160, [f.pdu(94).lost()])
+    case.burst(0, 3, 0x161, [f.pdu(64)])
+    case.expect(2, dropped=1, dropped_bytes=100)
+    case.expect_link(0, committed=22)
+    case.expect_link(1, committed=20)
+    return case
+
+
 def all_cases():
     return [case_frames(), case_walk(), case_sequence(), case_segments(), case_disabled(), case_cuts(),
-            case_links()]
+            case_links(), case_filter(), case_filter_timing(), case_filter_fill(), case_filter_reset()]
+
+
+def case_finding_f4():
+    case = Case("spec_finding_f4", "A dropped burst of 40 segments whose first segment fails its header CRC: "
+                "the other 39 find no open burst and a gap, and are dropped by their own grant SID.")
+    f = case.frames
+    case.table_write(1, 0x012C, 1 << (0x012C % 32), 4000)
+    case.item(1, {"until_word": 2000})
+    case.burst(1, 0, 0x0140, [f.pdu(94)])
+    frames = [f.pdu(1018).lost() for _ in range(10)]
+    case.burst(1, 0, 0x012C, frames, segments={"0": {"corrupt": "header_crc"}})
+    case.burst(1, 0, 0x0140, [f.pdu(64)])
+    case.expect(8, dropped=39, dropped_bytes=9984)
+    case.expect_link(1, header=1, gaps=1, sync=129)
+    return case
+
+
+def case_finding_f5():
+    case = Case("spec_finding_f5", "A passed frame spans the last seven segments of its burst and the last one "
+                "fails its payload CRC; the next segment of the channel starts a dropped burst and finds the gap.")
+    f = case.frames
+    case.table_write(0, 0x0124, 1 << (0x0124 % 32), 4000)
+    case.item(0, {"until_word": 2000})
+    case.burst(0, 3, 0x0131, [f.pdu(94), f.pdu(1518).lost()], segment_bytes=232,
+               segments={"6": {"corrupt": "payload_crc"}})
+    case.burst(0, 3, 0x0124, [f.pdu(94).lost()])
+    case.burst(0, 3, 0x0124, [f.pdu(94).lost()])
+    case.burst(0, 3, 0x0131, [f.pdu(64)])
+    case.expect(3, partial=1, dropped=2, dropped_bytes=200)
+    case.expect_link(0, payload=1, gaps=1)
+    return case
 
 
 CASES = {case.name: case for case in all_cases()}
-FINDINGS = {case.name: case for case in [case_findings()]}
+FINDINGS = {case.name: case for case in [case_findings(), case_finding_f4(), case_finding_f5()]}
 
 
 def main():

@@ -10,6 +10,7 @@ from spec_walk import indexed, predict
 WORD_NS = 20 / 3
 DATA_KEYS = {"kind", "channel", "index", "bytes", "link", "first_word", "last_word"}
 REQUEST_KEYS = {"kind", "channel", "index", "slot", "link", "last_word", "deadline_ns"}
+VERSION_VALUE = 0x00020000
 TAIL_WORDS = 2048
 LEAD_IN_WORDS = 1664
 
@@ -32,11 +33,14 @@ class Outputs:
             self.events = json.load(handle)
         with open(os.path.join(folder, "summary.json")) as handle:
             self.summary = json.load(handle)
+        with open(os.path.join(folder, "reads.json")) as handle:
+            self.reads = json.load(handle)
 
     def decoders(self, case):
         if not hasattr(self, "_decoders"):
             try:
-                self._decoders = [LinkDecoder(link).run(self.words[link], case.link_disabled.get(link, ()))
+                self._decoders = [LinkDecoder(link).run(self.words[link], case.link_disabled.get(link, ()),
+                                                        case.link_resets)
                                   for link in range(4)]
             except DecodeError as error:
                 raise AssertionError(f"receive decode failed: {error}")
@@ -55,10 +59,10 @@ def check_files(case, out):
     check(len(set(lengths)) == 1, f"links hold different numbers of word times: {lengths}")
     check(out.summary.get("word_times_per_link") == lengths[0],
           f"summary word times {out.summary.get('word_times_per_link')} but files hold {lengths[0]}")
-    check(len(out.counters.get("link", [])) == 4 and all(len(row) == 8 for row in out.counters["link"]),
-          "counters.json link table is not 4 rows of 8")
-    check(len(out.counters.get("channel", [])) == 32 and all(len(row) == 8 for row in out.counters["channel"]),
-          "counters.json channel table is not 32 rows of 8")
+    check(len(out.counters.get("link", [])) == 4 and all(len(row) == 9 for row in out.counters["link"]),
+          "counters.json link table is not 4 rows of 9")
+    check(len(out.counters.get("channel", [])) == 32 and all(len(row) == 10 for row in out.counters["channel"]),
+          "counters.json channel table is not 32 rows of 10")
     check(out.counters.get("tx", {}).get("training_runs") == case.training_runs,
           f"training_runs is {out.counters.get('tx')}, the case expects {case.training_runs}")
     check(out.events and out.events[-1].get("kind") == "end_ns", "events.json does not end with end_ns")
@@ -203,6 +207,8 @@ def check_line_layout(case, out):
     for number, line in enumerate(out.lines):
         kind = line.get("kind")
         keys = set(line)
+        if line.get("may_lose") is True and case.outcomes:
+            keys.discard("may_lose")
         if kind == "data":
             check(keys == DATA_KEYS, f"line {number}: data keys {sorted(keys)}")
             try:
@@ -272,9 +278,48 @@ def first_difference(have, want):
     return ""
 
 
+class Merged:
+    """Walk results over every drop decision the case leaves open: counters that differ become the
+    sorted list of their values, and a record missing from some outcome may be lost."""
+
+    def __init__(self, walkers):
+        self.counters = []
+        for number in range(32):
+            row = []
+            for values in zip(*(walker.counters[number] for walker in walkers)):
+                distinct = sorted(set(values))
+                row.append(distinct[0] if len(distinct) == 1 else distinct)
+            self.counters.append(row)
+        keyed = []
+        for walker in walkers:
+            keyed.append({json.dumps(record, sort_keys=True): record for record in walker.records})
+        every = set.intersection(*(set(records) for records in keyed))
+        union = {}
+        for records in keyed:
+            union.update(records)
+        self.records = []
+        for key, record in union.items():
+            record = dict(record)
+            if key not in every:
+                record["may_lose"] = True
+            self.records.append(record)
+        self.records.sort(key=lambda record: (record["channel"], record["last_word"], record["kind"] == "data"))
+        self.burst_ends = sorted({end for walker in walkers for end in walker.burst_ends})
+        self.dropped = walkers[0].dropped
+
+
 def predicted(case, out):
-    walker = predict(out.decoders(case), case.enabled)
-    return walker, indexed(walker.records)
+    decoders = out.decoders(case)
+    if case.plan is None:
+        walkers = [predict(decoders, case.enabled)]
+    else:
+        found = []
+        walkers = [predict(decoders, case.enabled, case.plan.drop(None, found))]
+        if found:
+            walkers = [predict(decoders, case.enabled, case.plan.drop(choice))
+                       for choice in case.plan.outcomes(found)]
+    merged = Merged(walkers)
+    return merged, indexed(merged.records)
 
 
 def check_lines_against_decoder(case, out):
@@ -306,8 +351,9 @@ def check_counters_against_hand(case, out):
                 wanted = hand.get(name, 0)
             check(row[index] == wanted, f"link {link} {name} is {row[index]}, the case expects {wanted}")
         check(row[6] == 0, f"link {link} staging drops {row[6]}")
-        cut = hand.get("cuts", 0) > 0
+        cut = hand.get("cuts", 0) > 0 or bool(case.link_resets)
         check(row[7] == (None if cut else 0), f"link {link} FIFO discards {row[7]}")
+        check(row[8] == 0, f"link {link} segments passed over at a full FIFO {row[8]}")
 
 
 def committed_segments(case, link, out):
@@ -365,7 +411,29 @@ def check_nothing_after_burst_end(case, out):
                   f"follows the burst-ending failure at word {word}")
 
 
+def check_reads(case, out):
+    """Every read the case makes returns what the register map and the writes before it give."""
+    check(len(out.reads) == len(case.reads), f"{len(out.reads)} reads predicted, the case makes {len(case.reads)}")
+    for number, (read, wanted) in enumerate(zip(out.reads, case.reads)):
+        check(read["address"] == wanted["address"] and read["kind"] == wanted["kind"],
+              f"read {number} is {read['kind']} of {read['address']:#06x}, the case makes {wanted}")
+        check(read["values"] == wanted["values"],
+              f"read {number} of {read['address']:#06x} allows {read['values']}, the case expects {wanted['values']}")
+
+
+def check_filter_counts(case, out):
+    """The filter counters add up to the committed segments that no walk has seen."""
+    walker, _ = predicted(case, out)
+    for number in range(32):
+        row = out.counters["channel"][number]
+        if isinstance(row[8], list):
+            continue
+        dropped = [segment for segment in walker.dropped if 8 * segment.link + segment.channel == number]
+        check(row[8] == len(dropped) and row[9] == sum(segment.length for segment in dropped),
+              f"channel {number} filter counters {row[8:]}, {len(dropped)} segments dropped")
+
+
 ALL_CHECKS = [check_files, check_training, check_segments, check_streams, check_line_layout,
               check_lines_against_description, check_lines_against_decoder,
               check_counters_against_hand, check_counters_against_decoder,
-              check_nothing_after_burst_end]
+              check_nothing_after_burst_end, check_reads, check_filter_counts]

@@ -317,9 +317,10 @@ class LinkDecoder:
         self.link = link
         self.crc_error_limit = crc_error_limit
 
-    def run(self, words, disabled=()):
-        """disabled holds (first, end) word spans in which LINK_ENABLE is clear."""
-        self.counters = [0] * 8
+    def run(self, words, disabled=(), resets=()):
+        """disabled holds (first, end) word spans in which LINK_ENABLE is clear, resets the spans from a
+        core reset to the end of its recovery, in which the link is down and counts nothing."""
+        self.counters = [0] * 9
         self.events = []
         self.segments = []
         self.failed_segments = []
@@ -347,6 +348,18 @@ class LinkDecoder:
         total = len(words)
         while position < total:
             word = words[position]
+            reset = next((span for span in resets if span[0] == position), None)
+            if reset is not None:
+                self.counters = [0] * 9
+                self.events.append(("reset", position))
+                self.cut_ever = True
+                up = False
+                blocks = idle_run = unexpected = crc_errors = good_run = 0
+                expected_sequence.clear()
+            if any(first <= position < end for first, end in resets):
+                blocks = idle_run = 0
+                position += 1
+                continue
             if word is None or any(first <= position < end for first, end in disabled):
                 if up:
                     cut(position)
@@ -413,6 +426,7 @@ class LinkDecoder:
             if not segment.payload_crc_ok:
                 self.counters[2] += 1
                 self.failed_segments.append(segment)
+                self.events.append(("failed", segment))
                 crc_errors += 1
                 good_run = 0
                 if self.crc_error_limit and crc_errors >= self.crc_error_limit:
@@ -433,6 +447,10 @@ class LinkDecoder:
 
         self.counters[7] = None if self.cut_ever else 0
         return self
+
+    @property
+    def segment_headers(self):
+        return [segment for kind, segment in self.events if kind in ("segment", "failed")]
 
 
 def scan_structure(words):

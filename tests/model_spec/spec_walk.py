@@ -1,7 +1,8 @@
 from spec_codec import fcs_ok, hcs_ok, make_slot, make_tag, slot_hex
 
-DATA, REQUESTS, HCS, CRC32, UNSUPPORTED, LENGTH, PARTIAL, DISABLED = range(8)
-COUNTER_NAMES = ["data", "requests", "hcs", "crc32", "unsupported", "length", "partial", "disabled"]
+DATA, REQUESTS, HCS, CRC32, UNSUPPORTED, LENGTH, PARTIAL, DISABLED, DROPPED, DROPPED_BYTES = range(10)
+COUNTER_NAMES = ["data", "requests", "hcs", "crc32", "unsupported", "length", "partial", "disabled",
+                 "dropped", "dropped_bytes"]
 
 MAX_LEN = 1762
 MAX_ELEN = 240
@@ -39,25 +40,67 @@ class Channel:
 
 
 class Walker:
-    """Walk rules applied to the committed segments of every link."""
+    """Walk rules applied to the committed segments of every link, behind the drop filter."""
 
-    def __init__(self, enabled=None):
+    def __init__(self, enabled=None, drop=None):
         self.enabled = enabled or (lambda channel, word: True)
-        self.counters = [[0] * 8 for _ in range(32)]
+        self.drop = drop or (lambda link, sid, word: False)
+        self.counters = [[0] * 10 for _ in range(32)]
         self.records = []
         self.channels = [Channel() for _ in range(32)]
         self.burst_ends = []
+        self.bursts = {}
+        self.last_sequence = {}
+        self.dropped = []
 
     def run(self, decoder):
         for kind, value in decoder.events:
             if kind == "segment":
-                self.segment(value)
+                self.filtered(value, committed=True)
+            elif kind == "failed":
+                self.filtered(value, committed=False)
             elif kind == "cut":
                 self.cut(decoder.link)
+            elif kind == "reset":
+                self.dropped = [segment for segment in self.dropped if segment.link != decoder.link]
+                for number in range(8 * decoder.link, 8 * decoder.link + 8):
+                    self.channels[number].reset()
+                    self.counters[number] = [0] * 10
+                    self.bursts.pop(number, None)
+                    self.last_sequence.pop(number, None)
         return self
 
     def cut(self, link):
         for number in range(8 * link, 8 * link + 8):
+            state = self.channels[number]
+            if state.is_open():
+                self.counters[number][PARTIAL] += 1
+            state.reset()
+            self.bursts.pop(number, None)
+            self.last_sequence.pop(number, None)
+
+    def filtered(self, segment, committed):
+        """The burst decision at the header, then a skip or the walk for a segment that passes its CRC."""
+        number = 8 * segment.link + segment.channel
+        header_word = segment.start_word + 3
+        last = self.last_sequence.get(number)
+        in_order = last is None or segment.sequence == (last + 1) & 0xFF
+        burst = self.bursts.get(number)
+        if burst is not None and not segment.sob and in_order:
+            dropped = burst
+        else:
+            dropped = bool(self.drop(segment.link, segment.sid, header_word))
+        self.bursts[number] = None if segment.eob else dropped
+        if not committed:
+            return
+        self.last_sequence[number] = segment.sequence
+        if not dropped:
+            self.segment(segment)
+            return
+        self.dropped.append(segment)
+        self.counters[number][DROPPED] += 1
+        self.counters[number][DROPPED_BYTES] += segment.length
+        if segment.gap:
             state = self.channels[number]
             if state.is_open():
                 self.counters[number][PARTIAL] += 1
@@ -193,8 +236,8 @@ class Walker:
             state.position = end
 
 
-def predict(decoders, enabled=None):
-    walker = Walker(enabled)
+def predict(decoders, enabled=None, drop=None):
+    walker = Walker(enabled, drop)
     for decoder in decoders:
         walker.run(decoder)
     return walker

@@ -295,3 +295,76 @@ def test_changed_training_runs_fails(copy):
     folder = copy("spec_walk")
     edit_counters(folder, lambda counters: counters["tx"].__setitem__("training_runs", 2))
     fails("spec_walk", folder, spec_checks.check_files)
+
+
+# drop filter
+
+def edit_reads(folder, edit):
+    path = os.path.join(folder, "reads.json")
+    with open(path) as handle:
+        reads = json.load(handle)
+    edit(reads)
+    with open(path, "w") as handle:
+        json.dump(reads, handle)
+
+
+def test_changed_filter_counter_fails(copy):
+    folder = copy("spec_filter")
+    edit_counters(folder, lambda counters: counters["channel"][0].__setitem__(8, 4))
+    fails("spec_filter", folder, spec_checks.check_counters_against_hand,
+          spec_checks.check_counters_against_decoder, spec_checks.check_filter_counts)
+    folder = copy("spec_filter")
+    edit_counters(folder, lambda counters: counters["channel"][3].__setitem__(9, 103))
+    fails("spec_filter", folder, spec_checks.check_counters_against_hand,
+          spec_checks.check_counters_against_decoder, spec_checks.check_filter_counts)
+
+
+def test_fifo_drop_counter_fails(copy):
+    folder = copy("spec_filter")
+    edit_counters(folder, lambda counters: counters["link"][2].__setitem__(8, 1))
+    fails("spec_filter", folder, spec_checks.check_counters_against_hand,
+          spec_checks.check_counters_against_decoder)
+    folder = copy("spec_filter")
+    edit_counters(folder, lambda counters: counters["link"][2].pop())
+    fails("spec_filter", folder, spec_checks.check_files)
+
+
+def test_request_of_a_dropped_burst_fails(copy):
+    folder = copy("spec_filter")
+
+    def edit(lines):
+        line = lines[first(lines, "request", 0)]
+        extra = dict(line, slot=f"{(4 << 14) | 0x121:09x}", last_word=line["last_word"] + 20, index=1)
+        index = lines.index(line)
+        return lines[:index + 1] + [extra] + lines[index + 1:]
+    edit_lines(folder, edit)
+    fails("spec_filter", folder, spec_checks.check_lines_against_description,
+          spec_checks.check_lines_against_decoder)
+
+
+def test_one_outcome_instead_of_both_fails(copy):
+    folder = copy("spec_filter_timing")
+    edit_counters(folder, lambda counters: counters["channel"][12].__setitem__(0, 1))
+    fails("spec_filter_timing", folder, spec_checks.check_counters_against_hand,
+          spec_checks.check_counters_against_decoder)
+    folder = copy("spec_filter_timing")
+
+    def edit(lines):
+        for line in lines:
+            if line["channel"] == 12:
+                line.pop("may_lose")
+        return lines
+    edit_lines(folder, edit)
+    fails("spec_filter_timing", folder, spec_checks.check_lines_against_decoder)
+
+
+def test_changed_read_value_fails(copy):
+    folder = copy("spec_filter_reset")
+    edit_reads(folder, lambda reads: reads[2].__setitem__("values", [0xFFFFFFFF]))
+    fails("spec_filter_reset", folder, spec_checks.check_reads)
+    folder = copy("spec_filter_reset")
+    edit_reads(folder, lambda reads: reads[0].__setitem__("values", [0x00010000]))
+    fails("spec_filter_reset", folder, spec_checks.check_reads)
+    folder = copy("spec_filter_reset")
+    edit_reads(folder, lambda reads: reads.pop())
+    fails("spec_filter_reset", folder, spec_checks.check_reads)

@@ -111,7 +111,7 @@ def test_rule_9_cut_flushes_open_frames(outputs):
 def test_rule_10_disabled_channel(outputs):
     out = outputs("spec_disabled")
     assert counters(out, 9) == {"data": 1, "requests": 1, "hcs": 1, "crc32": 1, "unsupported": 1,
-                                "length": 1, "partial": 1, "disabled": 5}
+                                "length": 1, "partial": 1, "disabled": 5, "dropped": 0, "dropped_bytes": 0}
     assert all(line["last_word"] > 6000 for line in out.lines if line["channel"] == 9)
     assert [line for line in out.lines if line["channel"] == 2] == []
     assert counters(out, 2)["disabled"] == 2
