@@ -123,11 +123,16 @@ Structure
    channel            256   per lane, three partial arrays of one read-modify-
                             128 x 32 bits, each with a copy   write pipeline
                             for host reads (12 EBRs)          per lane slot
-   link and transmit  36    36 x 32 bits in distributed RAM   drain scan, one
+   link and transmit  40    40 x 32 bits in distributed RAM   drain scan, one
                             and one pending-increment         counter a cycle
                             register per counter
    event queues       2     512 x 24 bits (2 EBRs)            one row a cycle
    ================== ===== ================================= ================
+
+Link counters 0 to 7 of link n are at entry 8n + index of the link array and
+the transmit counters at entries 32 to 35. Counter 8 of link n, the segments
+dropped at a full segment FIFO, is at entry 36 + n, so the other entries keep
+their release 1.0 places.
 
 Event slot s of lane l always updates partial array s of lane l, at the
 address {link within the lane, channel, outcome}. A channel counter is the sum
@@ -140,9 +145,10 @@ updates ahead of it are not yet in the array when it reads, so their results
 are taken from two result registers instead when the address matches. This
 is the only bypass and it lets a slot update the same counter every cycle.
 
-Every input is registered once before it is used. The sync error count is a
-running count, and the difference between two consecutive values is added.
-The discard counts are added in the cycle their event is set.
+Every input is registered once before it is used. The sync error count and
+the FIFO drop count of each link are running counts, and the difference
+between two consecutive values is added. The discard counts are added in the
+cycle their event is set.
 
 No event is lost
 ~~~~~~~~~~~~~~~~
@@ -159,8 +165,8 @@ A link or transmit counter collects its increments in its pending register
 until the scan drains it into the array. The scan visits one counter a
 cycle. A host read drains its counter in place of a scan step, and host
 drains are kept at least four cycles apart, so the scan keeps three cycles
-in four and visits every counter within 48 cycles. After reset the array is
-cleared first (36 cycles), so the first visit comes within 85 cycles. Each
+in four and visits every counter within 54 cycles. After reset the array is
+cleared first (40 cycles), so the first visit comes within 95 cycles. Each
 pending register is sized for 96 cycles of its largest increment.
 
 .. table:: Pending register widths
@@ -173,21 +179,22 @@ pending register is sized for 96 cycles of its largest increment.
    cuts, no space, training runs, data records
    request words                                      2         8
    FIFO entries discarded, words discarded            1,023     17
-   sync errors (largest step of a 16-bit count)       65,535    23
+   sync errors and segments dropped at a full         65,535    23
+   segment FIFO (largest step of a 16-bit count)
    ================================================== ========= ======
 
-The testbench drives every link and transmit counter at its largest
-increment every cycle, also across a core reset. Simulation checks inside
-the RTL fail the run when a pending register would overflow, when a counter
-waits more than 96 cycles for its drain or when a queue holds more than 130
-rows.
+The testbench drives every link and transmit counter except link counter 8
+at its largest increment every cycle, also across a core reset. Simulation
+checks inside the RTL fail the run when a pending register would overflow,
+when a counter waits more than 96 cycles for its drain or when a queue holds
+more than 130 rows.
 
 Reset
 ~~~~~
 
 A core reset clears the pending registers and the queues at once, and the
 arrays are cleared by a sweep of one entry a cycle (128 cycles for the
-channel arrays, 36 for the link array). Events arriving during the sweep wait
+channel arrays, 40 for the link array). Events arriving during the sweep wait
 in the queue or in the pending registers. A channel counter read during the
 sweep returns zero, because no event has been counted yet. A link or
 transmit counter read waits for the end of its sweep. The QSPI port cannot
@@ -222,13 +229,13 @@ Error capture
    ======================================= ================= ================
    lane 0 slots 0 to 2, then lane 1 slots  0x10 + outcome    8 x (2 x lane +
    0 to 2, outcome 2 to 7                  (0x12 to 0x17)    link) + channel
-   link 0 to 3, counter index 1 to 7       0x20 + index      8 x link
-                                           (0x21 to 0x27)
+   link 0 to 3, counter index 1 to 8       0x20 + index      8 x link
+                                           (0x21 to 0x28)
    ======================================= ================= ================
 
 A link source counts as an error in any cycle in which its counter grows, so
-a sync error is a change of the running count and a discard needs a
-non-zero count. Transmit counters are not captured.
+a sync error or a FIFO drop is a change of its running count and a discard
+needs a non-zero count. Transmit counters are not captured.
 
 The capture is armed by the core reset and by ``error_rearm``. While armed,
 the first cycle with an error stores the highest-priority one and sets
@@ -257,7 +264,8 @@ Verification
 ------------
 
 The smoke testbench in tb/unit/host connects the three modules with a QSPI
-host model running SCK at 64 ns and drives every event input. It checks the
+host model running SCK at 64 ns and drives every event input except the FIFO
+drop counts, which it leaves unconnected. It checks the
 reset values and access of every register, bursts of the channel table,
 reserved addresses, unknown commands and cut writes, error capture and its
 priority, transactions inside a core reset and across its release (no bus
@@ -271,6 +279,10 @@ at one cycle of its read window, and every counter is compared with the
 expected total when the traffic stops. ``make -C tb/unit/host broken`` runs
 the same test on a copy of the RTL with the bypass removed and fails unless
 the test catches it.
+
+Link counter 8 and capture code 0x28 are not covered by this testbench. It
+still expects link addresses 0x0208 + 16n to read zero, which holds only
+because nothing drives the FIFO drop counts.
 
 The error capture's SID and stream position are read back for a marked
 error in every slot of both lanes with all-ones and alternating values, for

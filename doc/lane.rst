@@ -418,11 +418,16 @@ that segment's head beat, whose bytes then belong to the frame's PDU and give
 no other request.
 
 The merge raises ``request_almost_full`` from its next count when more than
-22 of its 128 entries are stored, so in the first cycle the flag is high at
-most 25 are stored and at least 103 are free, against the 103 above. The lane
-therefore needs no earlier stop. The unit testbench raises the flag in the
-cycle after a segment of back-to-back request frames is taken, with the
-pipeline full of them, and counts 94 requests after it.
+22 of its 192 entries are stored, so in the first cycle the flag is high at
+most 25 are stored and at least 167 are free, 64 more than the 103 above
+(the specification's Request queue room). The lane therefore needs no earlier
+stop. The unit testbench raises the flag in the cycle after a segment of
+back-to-back request frames is taken, with the pipeline full of them, and
+counts 94 requests after it, against the bound of 103. It also keeps the
+occupancy of a merge queue that pops nothing while the flag is high. The
+queue is taken to hold 22 in every cycle with the flag low, the most that
+the flag allows, every request adds one, and a request pushed into a full
+queue fails the run. The queue peaks at 118 of its 192 entries.
 
 Unit testbench
 --------------

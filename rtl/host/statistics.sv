@@ -8,6 +8,7 @@ module statistics
   input  logic [3:0]              rx_event_payload_error,
   input  logic [3:0]              rx_event_cut,
   input  logic [3:0][15:0]        rx_sync_error_count,
+  input  logic [3:0][15:0]        rx_fifo_drop_count,
   input  logic [3:0][9:0]         rx_discard_count,
   input  logic [3:0]              rx_event_discard,
 
@@ -39,14 +40,17 @@ module statistics
   output logic                    stat_read_valid
 );
 
-  // link counters 0..31 are 8 * link + index, transmit counters follow
-  localparam int LINK_ARRAY = 36;
+  // link counters 0..7 of link n are at 8 * n + index, then come the four
+  // transmit counters and counter 8 of each link
+  localparam int LINK_ARRAY = 40;
   localparam int TX_BASE    = 32;
+  localparam int DROP_BASE  = 36;
 
   // a pending increment waits at most this many cycles for its drain
   localparam int DRAIN_BOUND = 96;
 
   function automatic int largest_increment(input int index);
+    if (index >= DROP_BASE) return 65535;
     if (index >= TX_BASE) begin
       if (index == TX_BASE + 1) return 1023;
       if (index == TX_BASE + 3) return 2;
@@ -72,6 +76,7 @@ module statistics
   logic [3:0]              discard_event;
   logic [3:0][9:0]         discard_amount;
   logic [3:0][15:0]        sync_count, sync_count_last;
+  logic [3:0][15:0]        drop_count, drop_count_last;
   logic                    training, record_sent, tx_discard_event;
   logic [1:0]              request_words;
   logic [9:0]              tx_discard_amount;
@@ -92,6 +97,8 @@ module statistics
       discard_amount    <= '0;
       sync_count        <= '0;
       sync_count_last   <= '0;
+      drop_count        <= '0;
+      drop_count_last   <= '0;
       training          <= 1'b0;
       record_sent       <= 1'b0;
       request_words     <= '0;
@@ -112,6 +119,8 @@ module statistics
       discard_amount    <= rx_discard_count;
       sync_count        <= rx_sync_error_count;
       sync_count_last   <= sync_count;
+      drop_count        <= rx_fifo_drop_count;
+      drop_count_last   <= drop_count;
       training          <= tx_event_training;
       record_sent       <= tx_event_record;
       request_words     <= tx_event_request_word;
@@ -120,12 +129,20 @@ module statistics
     end
   end
 
-  // the sync error difference is registered, so no subtractor feeds a pending adder
-  logic [3:0][15:0] sync_delta;
+  // the differences of the running counts are registered, so no subtractor
+  // feeds a pending adder
+  logic [3:0][15:0] sync_delta, drop_delta;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) sync_delta <= '0;
-    else            for (int n = 0; n < LINKS; n++) sync_delta[n] <= sync_count[n] - sync_count_last[n];
+    if (core_reset) begin
+      sync_delta <= '0;
+      drop_delta <= '0;
+    end else begin
+      for (int n = 0; n < LINKS; n++) begin
+        sync_delta[n] <= sync_count[n] - sync_count_last[n];
+        drop_delta[n] <= drop_count[n] - drop_count_last[n];
+      end
+    end
   end
 
   // link and transmit increments this cycle
@@ -142,6 +159,7 @@ module statistics
       increment[8 * n + LINK_CUTS]           = PENDING_WIDE'(cut[n]);
       increment[8 * n + LINK_NO_SPACE]       = PENDING_WIDE'(no_space[n]);
       increment[8 * n + LINK_DISCARDS]       = discard_event[n] ? PENDING_WIDE'(discard_amount[n]) : '0;
+      increment[DROP_BASE + n]               = PENDING_WIDE'(drop_delta[n]);
     end
     increment[TX_BASE + 0] = PENDING_WIDE'(training);
     increment[TX_BASE + 1] = tx_discard_event ? PENDING_WIDE'(tx_discard_amount) : '0;
@@ -166,6 +184,10 @@ module statistics
     if (stat_read_address[15:8] == 8'h02 && stat_read_address[7:6] == 2'b00 && !stat_read_address[3]) begin
       read_kind       = READ_LINK;
       read_link_index = {1'b0, stat_read_address[5:4], stat_read_address[2:0]};
+    end else if (stat_read_address[15:8] == 8'h02 && stat_read_address[7:6] == 2'b00
+                 && stat_read_address[3:0] == 4'(LINK_FIFO_DROPS)) begin
+      read_kind       = READ_LINK;
+      read_link_index = 6'(DROP_BASE) + 6'(stat_read_address[5:4]);
     end else if (stat_read_address[15:8] == 8'h03 && stat_read_address[7:2] == '0) begin
       read_kind       = READ_LINK;
       read_link_index = 6'(TX_BASE) + 6'(stat_read_address[1:0]);
@@ -421,7 +443,8 @@ module statistics
   end
 
   // error capture: channel outcomes first, lane 0 first and in slot order, then links in index order
-  localparam int ERROR_SOURCES = 6 + 7 * LINKS;
+  localparam int LINK_ERRORS   = LINK_COUNTERS - 1;
+  localparam int ERROR_SOURCES = 6 + LINK_ERRORS * LINKS;
 
   logic [ERROR_SOURCES-1:0] error_seen, error_first;
   logic [5:0][7:0]          slot_code;
@@ -455,13 +478,14 @@ module statistics
         end
       end
       for (int n = 0; n < LINKS; n++) begin
-        error_seen[6 + 7 * n + LINK_HEADER_ERRORS - 1]  <= header_error[n];
-        error_seen[6 + 7 * n + LINK_PAYLOAD_ERRORS - 1] <= payload_error[n];
-        error_seen[6 + 7 * n + LINK_GAPS - 1]           <= gap[n];
-        error_seen[6 + 7 * n + LINK_SYNC_ERRORS - 1]    <= sync_count[n] != sync_count_last[n];
-        error_seen[6 + 7 * n + LINK_CUTS - 1]           <= cut[n];
-        error_seen[6 + 7 * n + LINK_NO_SPACE - 1]       <= no_space[n];
-        error_seen[6 + 7 * n + LINK_DISCARDS - 1]       <= discard_event[n] && discard_amount[n] != '0;
+        error_seen[6 + LINK_ERRORS * n + LINK_HEADER_ERRORS - 1]  <= header_error[n];
+        error_seen[6 + LINK_ERRORS * n + LINK_PAYLOAD_ERRORS - 1] <= payload_error[n];
+        error_seen[6 + LINK_ERRORS * n + LINK_GAPS - 1]           <= gap[n];
+        error_seen[6 + LINK_ERRORS * n + LINK_SYNC_ERRORS - 1]    <= sync_count[n] != sync_count_last[n];
+        error_seen[6 + LINK_ERRORS * n + LINK_CUTS - 1]           <= cut[n];
+        error_seen[6 + LINK_ERRORS * n + LINK_NO_SPACE - 1]       <= no_space[n];
+        error_seen[6 + LINK_ERRORS * n + LINK_DISCARDS - 1]       <= discard_event[n] && discard_amount[n] != '0;
+        error_seen[6 + LINK_ERRORS * n + LINK_FIFO_DROPS - 1]     <= drop_count[n] != drop_count_last[n];
       end
     end
   end
@@ -487,8 +511,8 @@ module statistics
       end
     end
     for (int n = 0; n < LINKS; n++) begin
-      for (int i = 1; i < CHANNELS_PER_LINK; i++) begin
-        if (error_first[6 + 7 * n + i - 1]) begin
+      for (int i = 1; i < LINK_COUNTERS; i++) begin
+        if (error_first[6 + LINK_ERRORS * n + i - 1]) begin
           found_code    |= 8'h20 + 8'(i);
           found_channel |= {2'(n), 3'b000};
         end

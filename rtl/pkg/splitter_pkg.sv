@@ -28,6 +28,10 @@ package splitter_pkg;
   localparam int TRAINING_BLOCKS  = 64;
   localparam int TRAINING_TAIL_IDLE = 16;
 
+  // merge request queue of each lane
+  localparam int REQUEST_QUEUE_DEPTH = 192;
+  localparam int REQUEST_QUEUE_ABOVE = 22;   // almost full with more than this stored
+
   // receive link words
   localparam logic [15:0] RX_IDLE_WORD   = 16'hEEEE;
   localparam logic [15:0] RX_MARKER_WORD = 16'h1111;
@@ -157,6 +161,8 @@ package splitter_pkg;
   localparam int LINK_CUTS          = 5;
   localparam int LINK_NO_SPACE      = 6;
   localparam int LINK_DISCARDS      = 7;
+  localparam int LINK_FIFO_DROPS    = 8;
+  localparam int LINK_COUNTERS      = 9;
 
   // transmit word with its strobe code
   typedef struct packed {

@@ -227,50 +227,55 @@ module rx_deframer
     end
   end
 
-  // Control entries: sync errors, header errors and alignment loss. Events
-  // are registered first and gathered in the pending registers, which are
-  // written only in states that write no segment entry (quiet), so the two
-  // kinds never meet at the fifo.
-  logic event_unexpected, event_sync, event_header_error, event_lost;
+  // Control entries: sync errors, header errors, segments passed over for
+  // lack of room and alignment loss. Events are registered first and
+  // gathered in the pending registers, which are written only in states that
+  // write no segment entry (quiet), so the two kinds never meet at the fifo.
+  logic event_unexpected, event_sync, event_header_error, event_fifo_drop, event_lost;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       event_unexpected   <= 1'b0;
       event_sync         <= 1'b0;
       event_header_error <= 1'b0;
+      event_fifo_drop    <= 1'b0;
       event_lost         <= 1'b0;
     end else begin
       event_unexpected   <= active && (state == SCAN) && current_unexpected;
       event_sync         <= active && (state == SCAN) && current_sync;
       event_header_error <= active && (state == HEADER_2) && !header_good;
+      event_fifo_drop    <= active && (state == HEADER_2) && header_good && !header_taken;
       event_lost         <= lost_now;
     end
   end
 
-  logic [15:0] pending_sync;
+  logic [15:0] pending_sync, pending_drop;
   logic        pending_any, pending_header, pending_lost;
   logic        control_write;
   logic        control_new, control_more;
 
   assign control_write = pending_write && room_control && quiet;
-  assign control_new   = event_header_error || event_lost;
+  assign control_new   = event_header_error || event_fifo_drop || event_lost;
   assign control_more  = (event_sync && pending_any) || pending_sync[$clog2(SYNC_BATCH)];
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       pending_sync   <= '0;
+      pending_drop   <= '0;
       pending_any    <= 1'b0;
       pending_header <= 1'b0;
       pending_lost   <= 1'b0;
       pending_write  <= 1'b0;
     end else if (control_write) begin
       pending_sync   <= 16'(event_unexpected);
+      pending_drop   <= 16'(event_fifo_drop);
       pending_any    <= event_unexpected;
       pending_header <= event_header_error;
       pending_lost   <= event_lost;
       pending_write  <= control_new;
     end else begin
       pending_sync   <= pending_sync + 16'(event_unexpected);
+      pending_drop   <= pending_drop + 16'(event_fifo_drop);
       pending_any    <= pending_any || event_unexpected;
       pending_header <= pending_header || event_header_error;
       pending_lost   <= pending_lost || event_lost;
@@ -283,7 +288,7 @@ module rx_deframer
   // of an end entry is registered on its own and put in at the second stage.
   logic        segment_valid, control_valid;
   rx_entry_t   segment_held;
-  logic [17:0] control_held;
+  logic [33:0] control_held;
   logic        crc_good;
   logic        end_held;
 
@@ -301,12 +306,12 @@ module rx_deframer
       segment_valid <= segment_write;
       control_valid <= control_write;
       segment_held  <= segment_entry;
-      control_held  <= {pending_lost, pending_header, pending_sync};
+      control_held  <= {pending_lost, pending_drop, pending_header, pending_sync};
       crc_good      <= (payload_crc == {byte_low, byte_high});
       end_held      <= (state == CHECK);
       write_en      <= segment_valid || control_valid;
       if (segment_valid) write_data <= {2'b00, segment_held[69:1], segment_held[0] || (end_held && crc_good)};
-      else               write_data <= {1'b1, control_held[17], 53'd0, control_held[16:0]};
+      else               write_data <= {1'b1, control_held[33], 37'd0, control_held[32:0]};
     end
   end
 

@@ -21,6 +21,7 @@ module rx_fabric
   output logic        event_payload_error,
   output logic        event_cut,
   output logic [15:0] sync_error_count,
+  output logic [15:0] fifo_drop_count,
   output logic [9:0]  discard_count,
   output logic        event_discard
 );
@@ -162,6 +163,7 @@ module rx_fabric
     .event_payload_error (event_payload_error),
     .event_cut           (event_cut),
     .sync_error_count    (sync_error_count),
+    .fifo_drop_count     (fifo_drop_count),
     .discard_count       (discard_count),
     .event_discard       (event_discard)
   );

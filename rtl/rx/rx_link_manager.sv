@@ -28,6 +28,7 @@ module rx_link_manager
   output logic        event_payload_error,
   output logic        event_cut,
   output logic [15:0] sync_error_count,
+  output logic [15:0] fifo_drop_count,
   output logic [9:0]  discard_count,
   output logic        event_discard
 );
@@ -217,6 +218,7 @@ module rx_link_manager
       buffer_tail         <= '0;
       buffer_count        <= '0;
       sync_error_count    <= '0;
+      fifo_drop_count     <= '0;
       discard_count       <= '0;
       link_up             <= 1'b0;
       event_header_error  <= 1'b0;
@@ -235,7 +237,10 @@ module rx_link_manager
       if (flush_done) flush_pending <= 1'b0;
 
       // counts carried in order through the fifo
-      if (processing && is_control) sync_error_count <= sync_error_count + arriving.data[15:0];
+      if (processing && is_control) begin
+        sync_error_count <= sync_error_count + arriving.data[15:0];
+        fifo_drop_count  <= fifo_drop_count + arriving.data[32:17];
+      end
       if (arrival_valid && discarding) dropped <= dropped + 1'b1;
 
       if (error_in) begin

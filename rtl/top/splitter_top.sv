@@ -153,7 +153,7 @@ module splitter_top
   // receive links and their staging units
   logic [3:0]              link_up, link_aligned, link_clock_present;
   logic [3:0]              rx_event_header_error, rx_event_payload_error, rx_event_cut, rx_event_discard;
-  logic [3:0][15:0]        rx_sync_error_count;
+  logic [3:0][15:0]        rx_sync_error_count, rx_fifo_drop_count;
   logic [3:0][9:0]         rx_discard_count;
   logic [3:0]              staging_event_segment, staging_event_gap, staging_event_no_space;
   logic [3:0][15:0]        staging_occupancy;
@@ -189,6 +189,7 @@ module splitter_top
       .link_up(link_up[n]), .aligned(link_aligned[n]), .clock_present(link_clock_present[n]),
       .event_header_error(rx_event_header_error[n]), .event_payload_error(rx_event_payload_error[n]),
       .event_cut(rx_event_cut[n]), .sync_error_count(rx_sync_error_count[n]),
+      .fifo_drop_count(rx_fifo_drop_count[n]),
       .discard_count(rx_discard_count[n]), .event_discard(rx_event_discard[n])
     );
 
@@ -301,6 +302,7 @@ module splitter_top
     .core_clk(core_clk), .core_reset(counters_reset),
     .rx_event_header_error(rx_event_header_error), .rx_event_payload_error(rx_event_payload_error),
     .rx_event_cut(rx_event_cut), .rx_sync_error_count(rx_sync_error_count),
+    .rx_fifo_drop_count(rx_fifo_drop_count),
     .rx_discard_count(rx_discard_count), .rx_event_discard(rx_event_discard),
     .staging_event_segment(staging_event_segment), .staging_event_gap(staging_event_gap),
     .staging_event_no_space(staging_event_no_space),

@@ -1,7 +1,8 @@
 module request_queue
   import splitter_pkg::*;
 #(
-  parameter int MINIMUM_FREE = 106
+  parameter int DEPTH = REQUEST_QUEUE_DEPTH,
+  parameter int ABOVE = REQUEST_QUEUE_ABOVE
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -15,10 +16,11 @@ module request_queue
   input  logic [2:0]           pop_count
 );
 
-  // 128 entries in four interleaved banks of 32, so three writes and four
-  // reads a cycle each touch a bank only once and every bank stays a plain
+  // four interleaved banks of DEPTH / 4 rows, so three writes and four reads
+  // a cycle each touch a bank only once and every bank stays a plain
   // one-write one-read distributed memory
-  localparam int DEPTH = 128;
+  localparam int ROWS = DEPTH / 4;
+  localparam int ROW_BITS = $clog2(ROWS);
 
   logic [7:0] write_pointer, read_pointer;
   logic [7:0] count;
@@ -36,24 +38,32 @@ module request_queue
   request_desc_t [3:0] bank_head;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    request_desc_t memory [32];
-    logic [1:0] write_offset;
-    logic [4:0] write_address, read_address;
-    logic       write_enable;
+    request_desc_t memory [ROWS];
+    logic [1:0]          write_offset;
+    logic [2:0]          write_low;
+    logic [ROW_BITS-1:0] write_row, write_address, read_address;
+    logic                write_enable;
 
     assign write_offset  = 2'(b) - write_pointer[1:0];
-    assign write_address = 5'((write_pointer[6:0] + 7'(write_offset)) >> 2);
+    assign write_low     = 3'(write_pointer[1:0]) + 3'(write_offset);
+    assign write_row     = ROW_BITS'(write_pointer[7:2]) + ROW_BITS'(write_low >> 2);
+    assign write_address = (write_row == ROW_BITS'(ROWS)) ? '0 : write_row;
     assign write_enable  = write_offset < push_count;
 
     always_ff @(posedge clk) begin
       if (write_enable) memory[write_address] <= packed_push[write_offset];
     end
 
-    // the next read address of this bank is (pointer + pops + 3 - b) / 4,
-    // picked from addresses formed ahead of the late pop count
-    logic [7:0][4:0] address_choice;
+    // the next read address of this bank is row (pointer + pops + 3 - b) / 4,
+    // wrapped, picked from addresses formed ahead of the late pop count
+    logic [7:0][ROW_BITS-1:0] address_choice;
     for (genvar j = 0; j < 8; j++) begin : g_choice
-      assign address_choice[j] = 5'((read_pointer[6:0] + 7'(j)) >> 2);
+      logic [3:0]        low;
+      logic [ROW_BITS:0] row;
+      assign low = 4'(read_pointer[1:0]) + 4'(j);
+      assign row = (ROW_BITS + 1)'(read_pointer[7:2]) + (ROW_BITS + 1)'(low >> 2);
+      assign address_choice[j] = (row >= (ROW_BITS + 1)'(ROWS)) ? ROW_BITS'(row - (ROW_BITS + 1)'(ROWS))
+                                                              : ROW_BITS'(row);
     end
 
     always_ff @(posedge clk or posedge reset) begin
@@ -66,6 +76,18 @@ module request_queue
 
   for (genvar k = 0; k < 4; k++) begin : g_head
     assign head[k] = bank_head[2'(read_pointer[1:0] + 2'(k))];
+  end
+
+  // pointers wrap at DEPTH, and the read pointer's wrapped choices are formed
+  // from registers ahead of the late pop count
+  logic [7:0] write_next;
+  logic [4:0][7:0] read_choice;
+
+  assign write_next = (write_pointer + 8'(push_count) >= 8'(DEPTH)) ? write_pointer + 8'(push_count) - 8'(DEPTH)
+                                                                   : write_pointer + 8'(push_count);
+
+  for (genvar k = 0; k < 5; k++) begin : g_read_choice
+    assign read_choice[k] = (read_pointer >= 8'(DEPTH - k)) ? read_pointer - 8'(DEPTH - k) : read_pointer + 8'(k);
   end
 
   // count and its flags are registers. The sum with this cycle's pushes is
@@ -82,7 +104,7 @@ module request_queue
   assign next_count   = pushed_count - 8'(pop_count);
 
   for (genvar k = 0; k < 5; k++) begin : g_over
-    assign pushed_over[k] = pushed_count > 8'(DEPTH - MINIMUM_FREE + k);
+    assign pushed_over[k] = pushed_count > 8'(ABOVE + k);
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -93,8 +115,8 @@ module request_queue
       head_count    <= '0;
       almost_full   <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 8'(push_count);
-      read_pointer  <= read_pointer + 8'(pop_count);
+      write_pointer <= write_next;
+      read_pointer  <= read_choice[pop_count];
       count         <= next_count;
       if (pushed_large)                      head_count <= 3'd4;
       else if (pushed_small - pop_count > 3'd4) head_count <= 3'd4;
@@ -104,16 +126,23 @@ module request_queue
   end
 
 `ifndef SYNTHESIS
-  // nothing is checked at the first edge, which falls in reset
-  logic clocked;
+  // the core clock can run before the first reset, so the checks start from
+  // reset, not from the random start of the registers
+  logic armed;
 
-  initial clocked = 1'b0;
+  initial armed = 1'b0;
 
+  always @(posedge clk or posedge reset) begin
+    if (reset) armed <= 1'b0;
+    else       armed <= 1'b1;
+  end
+
+  // entries popped at this edge are free for its writes
   always @(posedge clk) begin
-    clocked <= 1'b1;
-    if (clocked && 32'(count) - 32'(pop_count) + 32'(push_count) > DEPTH)
-      $error("request_queue overflow: %0d queued, %0d pushed", count, push_count);
-    if (clocked && pop_count > head_count)
+    if (armed && 32'(count) - 32'(pop_count) + 32'(push_count) > DEPTH)
+      $error("request_queue overflow: %0d stored, %0d popped, %0d pushed into %0d entries",
+             count, pop_count, push_count, DEPTH);
+    if (armed && pop_count > head_count)
       $error("request_queue underflow: %0d popped from %0d", pop_count, head_count);
   end
 `endif

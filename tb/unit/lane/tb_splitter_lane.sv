@@ -313,13 +313,34 @@ module tb_splitter_lane;
     end
   end
 
-  // requests that leave while the request flag is high
-  localparam int REQUEST_ROOM = 128 - 25;
+  // requests that leave while the request flag is high, against the lane's own bound
+  localparam int REQUEST_BOUND = 103;
   bit counting = 1'b0;
   int late_requests = 0;
 
   always @(posedge core_clk)
     if (counting) for (int number = 0; number < 3; number++) late_requests += int'(request_valid[number]);
+
+  // The merge's request queue, popping nothing while the flag is high. A cycle
+  // with the flag low is taken to hold REQUEST_QUEUE_ABOVE, the most the flag
+  // allows, so each rise starts from the fullest queue the lane can meet.
+  int queue_fill = 0;
+  int queue_peak = 0;
+
+  always @(posedge core_clk) begin
+    int pushed;
+    pushed = $countones(request_valid);
+    if (core_reset) begin
+      queue_fill = 0;
+    end else begin
+      if (!request_almost_full) queue_fill = REQUEST_QUEUE_ABOVE;
+      if (pushed != 0 && queue_fill + pushed > REQUEST_QUEUE_DEPTH)
+        fail($sformatf("%0d requests pushed into a request queue holding %0d of %0d", pushed, queue_fill,
+                       REQUEST_QUEUE_DEPTH));
+      queue_fill += pushed;
+      if (queue_fill > queue_peak) queue_peak = queue_fill;
+    end
+  end
 
   // the bound rests on the beat stage starting no segment while a flag is high
   always @(posedge core_clk)
@@ -724,8 +745,8 @@ module tb_splitter_lane;
     wait_idle();
 
     // 0.6 and 1.6: full segments of back-to-back request frames on both links; the request flag
-    // rises in the cycle after a segment is taken, and the requests that still leave must fit the
-    // room the merge keeps (128 entries, flag above 24)
+    // rises in the cycle after a segment is taken, and the requests that still leave must stay
+    // within the lane's bound and fit the merge's queue
     for (int link = 0; link < 2; link++) begin
       for (int number = 0; number < 600; number++) begin
         void'(append(link, 6, request_frame(number & 255, 900 + number)));
@@ -754,9 +775,9 @@ module tb_splitter_lane;
     repeat (30) @(posedge core_clk);
     #1 request_almost_full = 1'b0;
     wait_idle();
-    if (late_requests > REQUEST_ROOM)
-      fail($sformatf("%0d requests after the request flag rose, the queue keeps room for %0d", late_requests,
-                     REQUEST_ROOM));
+    if (late_requests > REQUEST_BOUND)
+      fail($sformatf("%0d requests after the request flag rose, the lane's bound is %0d", late_requests,
+                     REQUEST_BOUND));
 
     // 0.2 and 1.2: ten-byte packets with a piggybacked request and a length error, two outcomes
     // each, in full segments on both links; the rows of outcomes come faster than they leave, and
@@ -899,7 +920,8 @@ module tb_splitter_lane;
              rows_waiting, residue_forwards);
     $display("headers parked before the head beat walked on: %0d in the table, %0d on the far path, %0d from the store",
              table_hops, far_hops, stored_hops);
-    $display("%0d requests left after the request flag rose, room %0d", late_requests, REQUEST_ROOM);
+    $display("%0d requests left after the request flag rose, bound %0d", late_requests, REQUEST_BOUND);
+    $display("request queue of the merge: at most %0d of %0d stored", queue_peak, REQUEST_QUEUE_DEPTH);
     $display("%0d error places marked", marked_errors);
     if (back_resumes < 3 || mid_beat_resumes < 2 || sid_fills < 2 || walk_bypasses < 6 || residue_forwards < 2
         || marked_errors < 1 || table_hops < 1 || far_hops < 1 || stored_hops < 1)
