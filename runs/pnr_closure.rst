@@ -865,3 +865,42 @@ first core clock edge, where the walk's new check of the parked place read
 the walk state before any reset. Verilator starts that state at random, and
 the core clock runs before the first reset. The run was stopped during place
 and route, and the check now starts disarmed and looks only at valid beats.
+
+Sixteenth run: release 1.0
+--------------------------
+
+``make release`` on a clean clone of commit df63fa2, with an empty HOME. The
+RTL and constraints are those of b36b44e, and synthesis gave the same JSON
+(sha256 d0cf795f). The flow now writes every clock's routed arrivals with a
+post-route script and judges the transmit gearbox phase and hold with the
+routed skew (``runs/clock_arrival.rst``). The whole target took 19 minutes
+41 seconds.
+
+Every seed reproduced its fifteenth-run frequencies exactly, so seeds 2 and
+3 meet every clock and the committed seed 3 was packed (1,556,760 bytes)::
+
+  seeds that met every clock: 2 3  of 1 2 3 4
+  bitstream from seed 3 exit 0
+
+.. table:: New checks on every seed, commit df63fa2
+
+   =================================== ======== ======== ======== ========
+   Check                               Seed 1   Seed 2   Seed 3   Seed 4
+   =================================== ======== ======== ======== ========
+   hold, worst slack with routed skew  +0.203   +0.159   +0.203   +0.164
+   (ns, 95,363 endpoints, none fail)
+   largest routed skew charged (ns)    0.334    0.334    0.334    0.334
+   gearbox phase, worst margin of 20   +1.567   +1.567   +1.567   +1.567
+   (ns, window 1.667 ns)
+   =================================== ======== ======== ======== ========
+
+Seeds 2 and 4 have their worst hold endpoint at the write address of a
+distributed RAM in lane 1's aligner, whose net is driven by the RAM's own
+write slice, so the clock's earliest arrival stood in for the launch. The
+crossing check passed on every seed (216 endpoints), seed 3's path report
+has no late endpoint and seed 2's the one endpoint 0.03 ns late of the
+fifteenth run. The steps beside the seeds passed: 8 of 8 full-rate cases,
+each with its error capture checked, worst request latency 1,933.1 ns over
+81,600 requests, staging peak 13,312 bytes, coverage 96.7%, four-state, gate
+level and 65 Murphi checks. The placement is that of the fifteenth run
+(``pnr_balanced_walk_seed3.png``).

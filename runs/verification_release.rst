@@ -303,3 +303,14 @@ documents to b36b44e, took 1,384 s alone and closed with
 ``90 passed, 0 failed``, no listed miss and 16 capture checks not run. Seed 3
 met every clock (core_clk 102.54 MHz) with 216 crossing endpoints, none
 failing.
+
+CI at commit df63fa2
+--------------------
+
+``.ci/run`` on a clean clone of commit df63fa2, beside the sixteenth release
+run, took 1,215 s and closed with ``112 passed, 0 failed``, no listed miss
+and no check left without a verdict. Every one of the 30 top-level cases
+checked its error capture against the set the model allows, and each of the
+five wrong expectations failed the check as it must. The place and route of
+the committed seed 3 met every clock and passed the crossing, hold (routed
+skew, worst +0.203 ns) and gearbox phase (worst margin +1.567 ns) checks.

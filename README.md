@@ -38,9 +38,11 @@ whole-design synthesis, place, route and pack on the committed seed with
 its timing, crossing and hold checks, and the planted bugs, and ends with
 `N passed, N failed`. A check listed in
 `tests/known_misses.txt` prints as MISS with its reason and does not fail
-the run. Each is in the known issues below. An error capture check for
-which the model has no certain expectation prints as SKIP with the reason
-and is counted apart.
+the run. Each is in the known issues below. Every top-level case checks the
+error capture registers against the captures the interface document
+allows, and one case runs five more times, each with one field of the
+expectation made wrong, and must fail that check each time. A check left
+without a verdict counts as failed.
 
 Full-size runs are outside CI:
 
@@ -50,17 +52,20 @@ Full-size runs are outside CI:
 
 ## Status
 
-Release figures come from `make release` on a clean clone of commit
-`b36b44e` (`runs/pnr_closure.rst`, fifteenth run), which met every clock on
-seeds 2 and 3, the committed seed 3 among them, passed every other step and
-packed the image itself. Seeds 1 and 4 missed (see known issue 1). The
-commits after it change no design, constraint or place-and-route input; they
-add records and documents. CI figures come from `.ci/run` on a clean clone
-of `4a5330a` (`runs/verification_release.rst`), which has the design of
-`b36b44e`, with an empty HOME and no standard input: it ended
-`90 passed, 0 failed` with no listed miss and 16 error capture checks not
-run for want of an expectation, in 1,384 s. Its place and route of the
-committed seed 3 met every clock, with 216 crossing endpoints.
+### Release 1.0
+
+Release 1.0 is commit `df63fa2`. `make release` on a clean clone of it, with
+an empty HOME, met every clock on seeds 2 and 3, the committed seed 3 among
+them, passed every other step and packed the image itself in 19 minutes 41
+seconds (`runs/pnr_closure.rst`, sixteenth run). Seeds 1 and 4 missed (see
+known issue 1). The RTL, constraints and synthesized netlist are those of
+`b36b44e`, and every seed reproduced its frequencies; the flow now also
+checks the transmit gearbox phase and hold with the routed clock skew
+(`runs/clock_arrival.rst`). `.ci/run` on a clean clone of `df63fa2` with an
+empty HOME and no standard input ended `112 passed, 0 failed` with no listed
+miss and no check left without a verdict, in 1,215 s
+(`runs/verification_release.rst`). The commits after `df63fa2` on this
+branch add records and documents only.
 
 The lane walks one beat a cycle. A header parked in the six bytes before a
 segment's head beat is walked on from that beat itself, through its first
@@ -81,16 +86,17 @@ walks such a channel a second time.
 | every clock met on the committed seed and on at least one of the three others | seeds 2 and 3; seed 3 (committed): core_clk 102.54 MHz against 93.76, rx_sclk 154.27-196.58 against 150.01, tx_sclk 234.52, tx_left_sclk 204.62; seed 2: core_clk 94.38, rx_sclk 175.87 at worst (see known issue 1) | release |
 | release target packing the committed seed unattended | packed from seed 3 by `make release` (1,556,760 bytes), every other step passing | release |
 | edge clocks (seven at 300 MHz) | each reaches only gearboxes, its ECLKSYNCB and its divider, so there is no fabric path to time (checked on the netlist) | release, CI |
-| hold | 95,363 endpoints of every seed hold against the Trellis speed-8 hold figures, worst slack +0.407 ns, with no clock skew allowance (see known issue 2) | release, CI |
+| hold | 95,363 endpoints of every seed hold against the Trellis speed-8 hold figures, each charged its routed clock skew (up to 0.334 ns), worst slack +0.159 ns (seed 2), +0.203 ns on seed 3; +0.407 ns without skew (see known issue 2) | release, CI |
+| transmit gearbox phase, slow clock against edge clock | 20 of 20 gearboxes within the 1.667 ns window on every seed, worst margin +1.567 ns, offset -0.100 to +0.100 ns (window and clock delays assumed, known issue 6) | release, CI |
 | routed clock-domain crossings | 216 crossing endpoints on every seed, counted through the gates in front of each, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | release, CI |
 | no core_clk path with logic in two units | 0 nets (44 before the unit boundaries) | CI, `runs/cross_unit.rst` |
 | lint (`verilator -Wall`, waivers with reasons) | clean | CI |
-| reference model tests, own and independent | 387 pass | CI |
+| reference model tests, own and independent | 393 pass | CI |
 | pin plan against the Trellis database, bad LPFs rejected | 67 pass | CI |
-| flow checkers on good and bad inputs | 25 pass | CI |
+| flow checkers on good and bad inputs, and the clock arrival script on a small routed design | 33 pass | CI |
 | top-level testbench, 30 cases against the model, with boundary checks | 30 pass | tb-ci |
 | host port, register bank and statistics testbench, three seeds, with the capture's SID, position, priority, re-arm and timing; a planted counter fault caught | pass | CI |
-| error capture registers against the model | valid, code, channel, SID and stream position match in the 14 cases with an expectation; 16 have none, each with its reason (known issue 4) | tb-ci |
+| error capture registers against the model | valid, code, channel, SID and stream position equal an allowed capture in 30 of 30 cases and in the 8 full-rate cases; a wrong expectation in each of the five fields fails the check | tb-ci, release |
 | protocol counterexamples as top-level cases | 3 of 3 pass (`flush_behind_last_beat`, `release_behind_record`, `partial_frames_hold_pages`) | CI |
 | request burst with the merge stopped | 4,096 requests emitted and delivered in order (`request_burst`) | CI |
 | lane testbench, 29 cases against the model, and a check that must fail | 29 pass, `rate_line_1`, `rate_replay_1` and `rate_parked_1` at 1.000 beats a cycle; the failing check fails | lane-model-test |
@@ -108,7 +114,7 @@ walks such a channel a second time.
 
 ### Open
 
-No target of the specification is open at `b36b44e`. The known issues below
+No target of the specification is open at release 1.0. The known issues below
 list what remains: weaknesses, one part not started and the figures that
 rest on assumptions.
 
@@ -129,12 +135,15 @@ weakness, with its reason.
    single route of 7.94 ns), so a small change to the design can move which
    seeds meet. A box beside each output gearbox for its reset registers
    stalled the placer's legalisation and was not kept.
-2. **Hold without clock skew.** nextpnr-ecp5 does not check hold and models
-   no skew within a clock network. `flow/check_hold.py` holds every
-   same-clock endpoint to the Trellis hold figures with no skew allowance;
-   a skew above 0.407 ns between two flip-flops of one clock would break the
-   tightest endpoint. The 20 gearbox reset inputs have no hold figure and
-   are held to the database's largest, with half a period in hand.
+2. **Clock skew from nextpnr's model.** The hold check charges each
+   endpoint the routed arrival of its clock at the capturing cell less that
+   at the launching cell, from `flow/clock_arrival.py`. nextpnr gives every
+   clock pip 0.05 ns and the clock buffers nothing, and its global router
+   leaves the spine hops without a pip, so the arrivals are bounds on its own
+   model, not silicon figures. Where the report names logic as the net's
+   driver, the clock's earliest arrival stands in for the launch. The 20
+   gearbox reset inputs have no hold figure and are held to the database's
+   largest, with half a period in hand.
 3. **Request bound by argument.** The lane emits at most 103 requests after
    `request_almost_full` rises, against 103 entries of room in the merge's
    128-entry queue, so the bound has no margin. It is a hand argument in
@@ -142,13 +151,12 @@ weakness, with its reason.
    and 86 waiting, and the lane's smoke testbench 94 after the flag.
 4. **Error capture corners.** SID and position read zero if the capture is
    re-armed while the outcomes of one beat are still leaving a lane and the
-   error captured is not that beat's first. The host testbench checks that
-   rule at the statistics unit's ports, with the two rounds hundreds of
-   cycles apart rather than a real beat's few, and no lane case drives it. The
-   top-level check has an expectation in 14 of 30 cases, because the model
-   cannot order errors less than 12 µs apart or the discards around a cut
-   or reset, and the 32 KB wrap of the position is exercised by a model
-   test only.
+   error captured is not that beat's first. The interface document does not
+   allow this. The host testbench checks the behaviour at the statistics
+   unit's ports and no top-level case drives it. No top-level case puts an
+   error or a cut inside a re-arm's decision window, so those captures are
+   checked only by model tests, and the 32 KB wrap of the position is
+   exercised by a model test only.
 5. **Resources over the plan.** 76% of logic cells placed against the plan's
    56%, the lanes 29,239 and 29,182 placed cells (`flow/draw_placement.py`,
    seed 3 of the fifteenth run), 17,187 logic cells each alone against an
@@ -160,11 +168,15 @@ weakness, with its reason.
    code rather than the vendor's waveform, and the ODDRX2F order and PLL
    phase rule from the vendor's simulation model. The DP16KD model's output
    enable and reset behaviour with its output register is assumed; the
-   design ties both enables high and both resets low. They are marked in
-   `doc/timing_budget.rst` and `doc/ecp5_models.rst`.
+   design ties both enables high and both resets low. The transmit
+   gearbox's window for the slow clock phase (half an edge clock period) and
+   the clock network delays behind its margin are assumed, since the vendor
+   publishes neither. They are marked in `doc/timing_budget.rst` and
+   `doc/ecp5_models.rst`.
 7. **Dropped segments.** A segment the receive FIFO cannot take is dropped
    whole and shows only as a sequence gap of its channel.
-8. **Per-SID drop filter.** Not started; it follows the first release.
+8. **Per-SID drop filter.** Not in release 1.0; it is the second release's
+   work and not yet on this branch.
 9. **Context store model simplifications.** The context store model
    (`formal/murphi/lane_stores.m`) lines the five stores up on one stream
    of four tokens, walks two channels in a flush instead of eight, and
