@@ -176,8 +176,10 @@ segment that finds no open burst on its channel is judged by its own grant
 SID. A channel has no open burst after a segment with EOB set, after a core
 reset and after a link cut, and a segment whose sequence number shows a gap
 never continues a burst. A gap is a sequence number other than the one after
-the channel's last committed segment, and no number is expected after a core
-reset or a cut. The rest of a dropped burst is therefore dropped even when
+the channel's last committed segment. No number is expected after a core
+reset or a cut, and while none is expected no burst is continued, so a
+burst whose end and the next burst's start were both lost is not carried
+into the next burst. The rest of a dropped burst is therefore dropped even when
 its first segment was lost, and a burst is never split between dropped and
 passed segments unless a gap splits it.
 

@@ -428,7 +428,8 @@ Staging judges every segment whose header passed its CRC, whether its
 payload then passes or not, because the header is looked up before the
 payload CRC is known. A segment continues its channel's burst when the
 channel has an open burst, the segment has no SOB and its sequence number is
-the expected one or none is expected. Otherwise it takes the drop bit of its
+the expected one, and no burst is continued while no number is expected.
+Otherwise it takes the drop bit of its
 own grant SID from its link's table. Either way the channel's burst is open
 after it unless it has EOB, and the drop decision is held for the burst. A
 core reset and a cut close every burst of the link.

@@ -400,7 +400,9 @@ Each channel keeps two bits of burst state, open and drop. A HEADER entry
 is looked up at the edge that loads it into the held slot, and it then
 spends one lookup cycle there before it is worked on. In the lookup cycle
 the segment continues its channel's burst when open is set, SOB is clear
-and the sequence number is the expected one or none is expected. Otherwise
+and the sequence number is the expected one. While no number is expected
+(after a reset, a flush or a cut) no burst is continued, because a lost
+end and start of burst in between cannot be seen. Otherwise
 it takes the drop bit of its own SID. At the end of the cycle the decision
 is registered for the segment, drop takes the decision and open takes the
 inverse of EOB. A FLUSH entry and a core reset clear the eight open bits.

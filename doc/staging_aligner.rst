@@ -181,7 +181,7 @@ sit in front of the hold decision and the page allocation.
    ======= ====================================================================
 
 A segment continues its channel's burst when ``burst_open`` is set, SOB is
-clear and either ``expected_valid`` is clear or the sequence number equals
+clear, ``expected_valid`` is set and the sequence number equals
 ``expected``. It is then dropped when ``burst_drop`` is set. Any other segment
 is dropped when its own drop bit is set. ``burst_drop`` takes the decision
 and ``burst_open`` the inverse of EOB. The burst state changes for every

@@ -62,7 +62,7 @@ class Staging:
         """Drop decision of a segment whose header reached staging, passed or failed later."""
         channel = segment.channel
         expected = self.expected[channel]
-        continues = self.open[channel] and not segment.sob and expected in (None, segment.sequence)
+        continues = self.open[channel] and not segment.sob and expected is not None and expected == segment.sequence
         if not continues:
             self.drop[channel] = bool(self.lookup(segment))
         self.open[channel] = not segment.eob

@@ -160,8 +160,10 @@ def test_dropped_segment_failing_its_payload_crc_counts_only_the_error():
     assert walk.link_counters[GAPS] == 1 and walk.link_counters[PAYLOAD_ERRORS] == 1
 
 
-def test_failed_first_segment_after_a_cut_opens_the_burst():
-    # the header was looked up before its payload failed, and no number is expected after the cut
+def test_no_burst_continued_while_no_number_is_expected():
+    # The failed header opens a dropped burst, but after the cut no number is
+    # expected, so the next segment cannot show that the end of that burst and
+    # the start of its own were lost in between. It is judged by its own SID.
     frame = pdu(300)
     stream = Stream()
     stream.cut()
@@ -169,7 +171,7 @@ def test_failed_first_segment_after_a_cut_opens_the_burst():
     stream.segment(frame[100:200], sid=PASS)
     stream.segment(frame[200:], eob=True, sid=PASS)
     walk = stream.walk(dropped={DROP})
-    assert walk.filter_counters[0] == [2, 206]
+    assert walk.filter_counters[0] == [0, 0]
     assert walk.link_counters[GAPS] == 0
 
 

@@ -43,6 +43,7 @@ TOTALS = {
     "release_behind_record": (55, 1, [0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0]),
     "partial_frames_hold_pages": (19, 0, [0, 7, 7, 0, 0], [0, 0, 0, 0, 7, 0]),
     "request_burst": (288, 4384, [0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0]),
+    "request_almost_full_burst": (0, 1344, [0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0]),
     "error_capture_hcs": (31, 4, [0, 0, 0, 0, 0], [1, 0, 0, 0, 0, 0]),
     "error_capture_crc": (25, 16, [0, 1, 1, 0, 1], [1, 1, 0, 0, 2, 0]),
     "error_capture_link": (12, 5, [0, 1, 0, 0, 0], [0, 0, 0, 0, 0, 0]),

@@ -84,7 +84,7 @@ class Walker:
         number = 8 * segment.link + segment.channel
         header_word = segment.start_word + 3
         last = self.last_sequence.get(number)
-        in_order = last is None or segment.sequence == (last + 1) & 0xFF
+        in_order = last is not None and segment.sequence == (last + 1) & 0xFF
         burst = self.bursts.get(number)
         if burst is not None and not segment.sob and in_order:
             dropped = burst
