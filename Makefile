@@ -5,7 +5,7 @@ PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: all ci release model-test pins-test flow-test host-test pack-check timing-check crossings-check hold-check \
-  gearbox-phase-check
+  gearbox-phase-check release-seeds
 
 all: ci
 
@@ -108,6 +108,7 @@ release:
 	@for check in $(RELEASE_CHECKS); do echo $$check; done | \
 	  xargs -P 8 -I{} sh -c '$(MAKE) -k -j 4 --no-print-directory {} > $(BUILD)/release/{}.log 2>&1 < /dev/null; \
 	    echo "{} exit $$?"' | tee -a $(BUILD)/release/summary.txt
+	@$(MAKE) --no-print-directory release-seeds | tee -a $(BUILD)/release/summary.txt
 	@met=$$(for seed in $(SEEDS); do test -f $(PNR_DIR)/seed$$seed/splitter_top.config && echo $$seed; done | tr "\n" " "); \
 	  echo "seeds that met every clock: $${met:-none} of $(SEEDS)" | tee -a $(BUILD)/release/summary.txt; \
 	  others=$$(echo $$met | tr ' ' '\n' | grep -vx '$(SEED)' | grep -c .); \
@@ -116,4 +117,12 @@ release:
 	    echo "bitstream from seed $(SEED) exit $$?" | tee -a $(BUILD)/release/summary.txt; \
 	  else echo "bitstream exit 1 (seed $(SEED) and at least one other must meet every clock)" \
 	    | tee -a $(BUILD)/release/summary.txt; fi
-	@! grep -v -e ' exit 0$$' -e '^pnr-seeds exit' -e '^seeds that met' $(BUILD)/release/summary.txt
+	@! grep -v -e ' exit 0$$' -e '^pnr-seeds exit' -e '^seeds that met' -e '^seed [0-9]*: ' $(BUILD)/release/summary.txt
+
+# one line per seed: the clock check and the path report
+release-seeds:
+	@for seed in $(SEEDS); do \
+	  echo "seed $$seed: $$(grep -h '^check_timing:' $(PNR_DIR)/seed$$seed/timing_check.txt 2>/dev/null || echo 'no timing check')," \
+	    "$$(grep -h ' core_clk ' $(PNR_DIR)/seed$$seed/timing_check.txt 2>/dev/null | head -n 1 | tr -s ' ');" \
+	    "$$(head -n 1 $(PNR_DIR)/seed$$seed/core_paths.txt 2>/dev/null || echo 'no path report')"; \
+	done

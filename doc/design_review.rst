@@ -114,3 +114,47 @@ These were found on the built design at its first release, not in the plan.
       together or near a reset.                gives that set and the testbench
                                                passes one member only.
    == =============================== ======== ================================== ==================================
+
+Drop filter review
+------------------
+
+The plan's drop filter for the second release was reviewed by working cases
+through it, and its message model found one more.
+
+.. table:: Findings on the drop filter plan
+
+   == =============================== ======== ================================== ==================================
+   #  Failing case                    Severity Fix                                Covered by
+   == =============================== ======== ================================== ==================================
+   F1 A table sweep after the core    serious  The sweep runs inside the core     Testbench case
+      reset stalls the window, so a            reset, whose unit copies stay set  ``filter_core_reset_first_cycle``
+      read in the first cycle after            until every table is swept.        (table set, core reset in
+      it returns a stale word and a                                               traffic, window read and write in
+      reload loses drop bits.                                                     the first cycle after it).
+   F2 The sweep stall fills the       serious  As F1: the links stay in reset     The same case, with full-rate
+      segment FIFOs, so segments and           during the sweep.                  traffic from the first cycle and
+      their requests are lost.                                                    the request latency checked.
+   F3 A host write and a lookup on    moderate The lookup takes the written bit   Testbench case
+      one table word in one cycle              when its word is written in that   ``filter_write_meets_lookup``.
+      read undefined block RAM data.           cycle.
+   F4 A dropped burst whose first     moderate A segment with no open burst is    Testbench cases
+      segment is lost passes                   judged by its own grant SID.       ``filter_first_segment_lost`` and
+      unfiltered.                                                                 ``filter_gap_in_dropped_burst``.
+   F5 A gap found at a skip entry     moderate A skip that finds a gap queues a   Testbench case
+      never reaches the lane, so an            gap-only descriptor, which         ``filter_gap_at_skip_open_frame``
+      open frame keeps its pages.              flushes the open frame.            and the message model.
+   20 While no sequence number is     moderate No burst is continued while no     Message model (its default rule,
+      expected, a burst's decision             number is expected.                and a run of the old rule that
+      carries across a lost end and                                               must fail), testbench case
+      start of burst into the next                                                ``filter_lost_end_and_start``.
+      burst.
+   21 The lane can emit 103 requests  moderate The request queue is 192 deep, so  Overflow check at the queue's
+      after the almost-full flag,              at least 167 entries are free      write in every top-level case, a
+      against exactly 103 free                 when the flag rises.               queue model in the lane
+      entries.                                                                    testbench, case
+                                                                                  ``request_almost_full_burst``.
+   22 A segment dropped at a full     minor    Link counter 8 and capture code    Reference model rule (such
+      receive FIFO shows only as a             0x28 count it.                     traffic is refused as a case);
+      sequence gap.                                                               the receive unit testbench does
+                                                                                  not check the count.
+   == =============================== ======== ================================== ==================================

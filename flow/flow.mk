@@ -60,7 +60,9 @@ $(PNR_DIR)/seed%/inputs.sha256: $(SYNTH_DIR)/splitter_top.json flow-force
 # The placement picture and the clock check are made even when nextpnr
 # stops on a failed clock, and the stage then fails with nextpnr's status.
 # The routed clock arrivals feed the hold check's skew and the transmit
-# gearbox phase check.
+# gearbox phase check. A seed meets core_clk only when the path report, which
+# adds the setup time nextpnr leaves out of a flip-flop's data input, finds
+# no late endpoint either.
 # router2 is used because router1 had not resolved the congestion of the
 # whole design after 40 minutes, where router2 needs about 10.
 NEXTPNR_ARGS = --85k --package CABGA381 --speed 8 --json $(SYNTH_DIR)/splitter_top.json \
@@ -87,8 +89,9 @@ $(PNR_DIR)/seed%/splitter_top.config: $(PNR_DIR)/seed%/inputs.sha256
 	  > $(@D)/gearbox_phase.txt; \
 	phase_status=$$?; cat $(@D)/gearbox_phase.txt; \
 	$(PYTHON) flow/path_report.py $(@D)/report.json --clock core_clk --period 10.667 > $(@D)/core_paths.txt; \
+	path_status=$$?; head -n 1 $(@D)/core_paths.txt; \
 	test $$nextpnr_status -eq 0 && test $$check_status -eq 0 && test $$crossings_status -eq 0 \
-	  && test $$hold_status -eq 0 && test $$phase_status -eq 0
+	  && test $$hold_status -eq 0 && test $$phase_status -eq 0 && test $$path_status -eq 0
 	mv $@.partial $@
 
 pnr: $(PNR_DIR)/seed$(SEED)/splitter_top.config
