@@ -22,8 +22,8 @@ TB_HEADERS := tb/top/tb_hooks.svh
 MODEL_SOURCES := $(sort $(wildcard model/splitter_model/*.py))
 
 TB_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/*.json))))
-TB_CI_CASES ?= $(filter-out full_rate_%,$(TB_CASES))
-TB_FULL_CASES ?= $(filter full_rate_%,$(TB_CASES))
+TB_CI_CASES ?= $(filter-out full_rate_% filter_full_rate_%,$(TB_CASES))
+TB_FULL_CASES ?= $(filter full_rate_% filter_full_rate_%,$(TB_CASES))
 TB_SMOKE ?= smoke
 
 VERILATOR_TB_FLAGS := --binary --timing --top-module tb_top -Itb/top -Wno-fatal -Wno-lint -Wno-style \

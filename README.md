@@ -64,8 +64,43 @@ checks the transmit gearbox phase and hold with the routed clock skew
 (`runs/clock_arrival.rst`). `.ci/run` on a clean clone of `df63fa2` with an
 empty HOME and no standard input ended `112 passed, 0 failed` with no listed
 miss and no check left without a verdict, in 1,215 s
-(`runs/verification_release.rst`). The commits after `df63fa2` on this
-branch add records and documents only.
+(`runs/verification_release.rst`). The tag `release-1.0` names it.
+
+### Second release, in progress
+
+The second release adds a per-SID drop filter ahead of staging and closes
+the image again on the release 1.0 pins. At the head of `main` it has:
+
+* its interface and specification (`doc/interface.rst`, SID drop filter,
+  register map and counters; `doc/specification.rst`, Drop filter, core
+  reset length and Request queue room), with the reset sweep inside the
+  core reset, the write and lookup bypass, skip entries and gap-only
+  descriptors;
+* the reference model of the filter with 574 model tests, and eleven
+  `filter_*` top-level cases written from it;
+* the message model with skip entries and gap-only descriptors, which found
+  that a burst's decision could carry across a lost end and start of burst
+  while no sequence number is expected, now closed in the documents and the
+  model (`doc/protocol_models.rst`, `doc/design_review.rst` row 20);
+* a request queue of 192 entries with an overflow check in simulation and a
+  queue model in the lane testbench, and the case
+  `request_almost_full_burst`;
+* link counter 8 and capture code 0x28 for segments passed over at a full
+  receive FIFO;
+* the two lane clean-ups held back from release 1.0 (logic proven equal,
+  out of context run 53: 133.03-139.18 MHz on eight seeds);
+* a CI check that the LOCATE and IOBUF lines are those of release 1.0
+  (`tests/pins/release_1_0_pins.txt`), and a place and route that counts a
+  seed as meeting core_clk only when the path report finds no late
+  endpoint.
+
+The filter itself is not built in the RTL, the lane does not yet take a
+gap-only descriptor, and the testbench does not yet perform the model's
+window writes and reads; the nine `filter_*` cases in CI fail and are
+listed misses (known issue 8). The netlist at the head of `main` differs
+from release 1.0 (request queue, FIFO drop counter, lane clean-ups) and has
+not been through a release run; the figures below are release 1.0's unless
+a row says otherwise.
 
 The lane walks one beat a cycle. A header parked in the six bytes before a
 segment's head beat is walked on from that beat itself, through its first
@@ -114,9 +149,10 @@ walks such a channel a second time.
 
 ### Open
 
-No target of the specification is open at release 1.0. The known issues below
-list what remains: weaknesses, one part not started and the figures that
-rest on assumptions.
+No target of the specification is open at release 1.0. The second
+release's drop filter is open: specified and modelled, not built (known
+issues 8 and 13). The known issues below list what else remains: weaknesses
+and the figures that rest on assumptions.
 
 ## Known issues
 
@@ -144,11 +180,13 @@ weakness, with its reason.
    driver, the clock's earliest arrival stands in for the launch. The 20
    gearbox reset inputs have no hold figure and are held to the database's
    largest, with half a period in hand.
-3. **Request bound by argument.** The lane emits at most 103 requests after
-   `request_almost_full` rises, against 103 entries of room in the merge's
-   128-entry queue, so the bound has no margin. It is a hand argument in
-   `doc/lane.rst`, not a proof; `request_burst` measured 62 after the flag
-   and 86 waiting, and the lane's smoke testbench 94 after the flag.
+3. **Request bound by argument.** In release 1.0 the lane emits at most 103
+   requests after `request_almost_full` rises, against 103 entries of room
+   in the merge's 128-entry queue, so the bound has no margin. It is a hand
+   argument in `doc/lane.rst`, not a proof. At the head of `main` the queue
+   has 192 entries (at least 167 free when the flag rises) and an overflow
+   check; `request_almost_full_burst` emits 82 after the flag, the lane's
+   smoke testbench 94. That netlist is not yet released.
 4. **Error capture corners.** SID and position read zero if the capture is
    re-armed while the outcomes of one beat are still leaving a lane and the
    error captured is not that beat's first. The interface document does not
@@ -173,10 +211,21 @@ weakness, with its reason.
    the clock network delays behind its margin are assumed, since the vendor
    publishes neither. They are marked in `doc/timing_budget.rst` and
    `doc/ecp5_models.rst`.
-7. **Dropped segments.** A segment the receive FIFO cannot take is dropped
-   whole and shows only as a sequence gap of its channel.
-8. **Per-SID drop filter.** Not in release 1.0; it is the second release's
-   work and not yet on this branch.
+7. **Dropped segments.** In release 1.0 a segment the receive FIFO cannot
+   take is dropped whole and shows only as a sequence gap of its channel. At
+   the head of `main` it is counted in link counter 8 (capture code 0x28),
+   but no case drives a full FIFO: the reference model refuses such traffic,
+   and the receive unit testbench does not check the count.
+8. **Per-SID drop filter not built.** Specified and modelled, but the RTL
+   (staging filter, table, reset sweep, window, filter counters), the lane's
+   gap-only descriptor and the testbench's window accesses are not on
+   `main`, so the nine `filter_*` CI cases fail (listed misses in
+   `tests/known_misses.txt`) and the two `filter_full_rate_*` cases would
+   fail in the release run. The out-of-context staging bar (110% of release
+   1.0), the second release's closure and its release run are not done.
+13. **Head of `main` not closed.** The request queue, the FIFO drop counter
+    and the lane clean-ups change the netlist, and no release run has placed
+    it; release 1.0 (`df63fa2`) is the closed image.
 9. **Context store model simplifications.** The context store model
    (`formal/murphi/lane_stores.m`) lines the five stores up on one stream
    of four tokens, walks two channels in a flush instead of eight, and
