@@ -224,8 +224,13 @@ weakness, with its reason.
    fail in the release run. The out-of-context staging bar (110% of release
    1.0), the second release's closure and its release run are not done.
 13. **Head of `main` not closed.** The request queue, the FIFO drop counter
-    and the lane clean-ups change the netlist, and no release run has placed
-    it; release 1.0 (`df63fa2`) is the closed image.
+    and the lane clean-ups change the netlist. Placed on seeds 1 to 4 at
+    820cf7c (`runs/pnr_closure.rst`, seventeenth run), it missed core_clk on
+    every seed (best 92.57 MHz on seed 3, 3 endpoints late in lane 0's
+    checks), while every other clock, hold and the gearbox phase passed.
+    CI's place and route of seed 3 therefore fails its clock check, a listed
+    miss. Release 1.0 (`df63fa2`) is the closed image, and the second
+    release must close again with the filter in.
 9. **Context store model simplifications.** The context store model
    (`formal/murphi/lane_stores.m`) lines the five stores up on one stream
    of four tokens, walks two channels in a flush instead of eight, and
