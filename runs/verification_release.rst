@@ -324,3 +324,11 @@ four-seed place and route and closed with ``122 passed, 1 failed``. The
 nine ``filter_*`` cases failed as listed misses. The one failure was the
 clock check of the place and route of seed 3 (core_clk 92.57 MHz), the
 seventeenth run's finding, which is now a listed miss too.
+
+CI at commit 94660fc
+--------------------
+
+``.ci/run`` on a clean clone of commit 94660fc, which lists the clock check
+of the seventeenth run as a miss, took 1,706 s and closed with
+``122 passed, 0 failed`` and 10 listed misses: the nine ``filter_*`` cases
+and the place and route clock check of seed 3.

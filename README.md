@@ -100,7 +100,9 @@ window writes and reads; the nine `filter_*` cases in CI fail and are
 listed misses (known issue 8). The netlist at the head of `main` differs
 from release 1.0 (request queue, FIFO drop counter, lane clean-ups) and has
 not been through a release run; the figures below are release 1.0's unless
-a row says otherwise.
+a row says otherwise. `.ci/run` on a clean clone of `94660fc` ended
+`122 passed, 0 failed` with 10 listed misses (the nine filter cases and the
+clock check of known issue 13) in 1,706 s (`runs/verification_release.rst`).
 
 The lane walks one beat a cycle. A header parked in the six bytes before a
 segment's head beat is walked on from that beat itself, through its first
