@@ -312,3 +312,28 @@ Not covered
 The gearboxes, their edge clocks and the slow clock to edge clock phase are
 not timed by an out-of-context run. They are only seen in the whole-design
 place and route.
+
+Request queue of 192 entries
+----------------------------
+
+``make ooc-merge-tx`` on seeds 1 to 4 with the request queue deepened from
+128 to 192 entries (four banks of 48 rows, pointers wrapping at 192), beside
+the same run of the 128-entry queue on the same tools. The figures are from
+the run's own summary; the logs were kept in a scratch folder only.
+
+.. table:: core_clk (MHz), out of context at 125 MHz
+
+   ==== =========== ===========
+   Seed 128 entries 192 entries
+   ==== =========== ===========
+   1    139.2       142.9
+   2    140.4       150.4
+   3    141.9       131.1
+   4    153.6       138.3
+   ==== =========== ===========
+
+Every seed keeps the 125 MHz target. The worst path of seed 3 runs from the
+merge's pop count into a bank's read address and is mostly routing. Each
+queue grew by about 220 LUT4 and 36 TRELLIS_DPR16X4. In the whole design the
+merge's word plan into that read address was late on two of four seeds
+(``runs/pnr_closure.rst``, seventeenth run).

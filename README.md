@@ -128,12 +128,12 @@ walks such a channel a second time.
 | routed clock-domain crossings | 216 crossing endpoints on every seed, counted through the gates in front of each, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | release, CI |
 | no core_clk path with logic in two units | 0 nets (44 before the unit boundaries) | CI, `runs/cross_unit.rst` |
 | lint (`verilator -Wall`, waivers with reasons) | clean | CI |
-| reference model tests, own and independent | 393 pass | CI |
-| pin plan against the Trellis database, bad LPFs rejected | 67 pass | CI |
+| reference model tests, own and independent | 393 pass at release 1.0; 574 at `94660fc`, with the drop filter | CI |
+| pin plan against the Trellis database, bad LPFs rejected | 67 pass at release 1.0; 71 at `94660fc`, with the check against release 1.0's pins | CI |
 | flow checkers on good and bad inputs, and the clock arrival script on a small routed design | 33 pass | CI |
-| top-level testbench, 30 cases against the model, with boundary checks | 30 pass | tb-ci |
+| top-level testbench, cases against the model, with boundary checks | 30 of 30 at release 1.0; at `94660fc` 31 of 31 outside the filter (with `request_almost_full_burst`) and the nine `filter_*` cases as listed misses (known issue 8) | tb-ci |
 | host port, register bank and statistics testbench, three seeds, with the capture's SID, position, priority, re-arm and timing; a planted counter fault caught | pass | CI |
-| error capture registers against the model | valid, code, channel, SID and stream position equal an allowed capture in 30 of 30 cases and in the 8 full-rate cases; a wrong expectation in each of the five fields fails the check | tb-ci, release |
+| error capture registers against the model | valid, code, channel, SID and stream position equal an allowed capture in 30 of 30 cases and in the 8 full-rate cases (40 of 40 CI cases at `94660fc`); a wrong expectation in each of the five fields fails the check | tb-ci, release |
 | protocol counterexamples as top-level cases | 3 of 3 pass (`flush_behind_last_beat`, `release_behind_record`, `partial_frames_hold_pages`) | CI |
 | request burst with the merge stopped | 4,096 requests emitted and delivered in order (`request_burst`) | CI |
 | lane testbench, 29 cases against the model, and a check that must fail | 29 pass, `rate_line_1`, `rate_replay_1` and `rate_parked_1` at 1.000 beats a cycle; the failing check fails | lane-model-test |
