@@ -61,7 +61,7 @@ after the requests of their beat.
 
 T alternates between the two links when both have a segment and takes the
 next one from the queue in the cycle the current segment's last beat is
-issued. It takes nothing while ``desc_almost_full``, ``request_almost_full``
+issued. A gap-only descriptor takes one cycle and issues no read. It takes nothing while ``desc_almost_full``, ``request_almost_full``
 or the event queue backlog is asserted, and nothing from taking a flush marker
 until that flush is done.
 
@@ -170,7 +170,9 @@ always a start in or after that beat:
 
 In each case the selection is made before the head beat enters W, so the loop
 is unchanged. A segment is at least six bytes long, so a header parked before
-its head beat is always complete in it, and the testbench asserts this.
+its head beat is always complete in it, and the testbench asserts this for
+every token except a gap-only one, which holds no byte (see Gap-only
+descriptors).
 
 The walk state is the next start as an absolute position and, when that start
 lies in the current beat, as a one-hot spot. A start parked in the six bytes
@@ -385,6 +387,44 @@ state. After the eighth channel the arbiter resumes, and ``flush_done`` goes
 through the event queue as a row of its own, so it pulses behind the link's
 last outcomes.
 
+Gap-only descriptors
+--------------------
+
+A descriptor with ``length`` zero is a gap-only descriptor, which staging
+queues for a dropped segment that found a sequence gap. Its ``gap`` is set,
+SOB and EOB are clear, and ``start`` is the channel's committed position,
+which is the end of the channel's last walked segment. The port queue works
+out its token as it enters, like a segment's, but gives it one cycle and ends
+it where it starts. T issues it as one token with ``first``, ``head``,
+``last`` and ``gap_only`` set and ``lo`` and ``hi`` both at the start's beat
+offset, so no byte of it is present, and ``read_en`` stays low in its cycle.
+The capture stage writes no tail for it, so the tail keeps the bytes before
+the committed position.
+
+From there the token follows the rules of a segment's first and last beat. It
+takes the channel's state from the contexts, or from the stages' own outputs
+when it directly follows a beat of the same channel, and writes the contexts
+back. Z2 applies it as the first beat of a segment with a gap and no start of
+burst (walk rule 7). The open frame, unless it is being stepped over, is
+reported as a partial frame in the token's row, the state stops walking, and
+Z3 releases up to ``hi``, which is the token's start. A channel with nothing
+open still gets that release, which then repeats its last release point. The
+token moves
+down the pipeline behind every beat ahead of it, so a frame that the last of
+those beats completes is delivered first, and the partial frame and release
+leave behind every descriptor and row of that beat.
+
+The walk, the successor table and the checks see a beat without bytes. No
+start in it is complete, so it has no slot and the walk state it computes is
+never used by Z2, because the channel is not walking. The next segment that
+the channel walks starts a burst and loads its own start. A header parked
+before a gap-only token stays incomplete in it, so the walk's check that such
+a header is complete skips gap-only tokens. When the token directly follows a
+segment that filled its last beat, B still takes the first hops of that
+header from the token (the first row of A header parked before the head
+beat), and the parked place stays in the exit, so the segment's own outputs
+are those it has without the token.
+
 Queue room
 ----------
 
@@ -463,8 +503,15 @@ six-byte segments at full rate, a header whose ELEN exceeds its LEN with its
 HCS two segments on, a walk context stored with the next start beyond a
 segment that fills its last beat, and the queues' almost-full flags, including
 the requests that still leave after ``request_almost_full`` rises (see Queue
-room) and a descriptor that waits in the port queue behind the flag. The
-testbench prints how often the harder paths were taken and fails when one was
-not. It checks that a marked error place holds an error outcome and that no
+room) and a descriptor that waits in the port queue behind the flag.
+Gap-only descriptors come with an open frame, with a header parked in the
+last bytes of a full beat (from the context and directly behind its segment),
+with nothing open and in front of a segment without a start of burst, which
+must not be walked, directly behind a last beat that completes a frame (with
+and without a next frame opened in it), and back to back. The testbench fails
+when a gap-only token issues a read, and when a partial frame of those cases
+is reported ahead of a delivery of the same channel that comes before it in
+the stream. It prints how often the harder paths were taken and fails when
+one was not. It checks that a marked error place holds an error outcome and that no
 lower place of the same cycle does, but it has no expected SID or stream
 position for the marked errors.

@@ -429,11 +429,13 @@ module lane_checks
   (* keep *) logic [SLOTS:0][ENDS-1:0]       header_hot_3;
   (* keep *) logic [SLOTS:0][BEAT_BYTES-1:0] header_below_3;
 
+  // whether a header ends in the beat is a compare of its end with hi, beside the one-hot
+  // decode rather than behind it
   for (genvar number = 0; number < SLOTS; number++) begin : g_mask
     assign header_hot_3[number]   = end_hot(header_3[number].header_end);
     assign header_below_3[number] = below_end(header_3[number].header_end);
     assign check_end_3[number]    = any_3[number] ? header_hot_3[number] & up_to_hi_3 : '0;
-    assign resolves_3[number]     = |check_end_3[number];
+    assign resolves_3[number]     = any_3[number] && header_3[number].header_end <= 10'(token_3.hi);
     assign check_mask_3[number]   = from_spot(slot_3[number]) & header_below_3[number] & present_3;
   end
 
@@ -444,7 +446,7 @@ module lane_checks
   // six bytes before the beat; it is the last header when no slot follows it
   assign back_any_3      = |back_slot_3;
   assign back_end_3      = back_any_3 ? header_hot_3[SLOTS] & up_to_hi_3 : '0;
-  assign back_resolves_3 = |back_end_3;
+  assign back_resolves_3 = back_any_3 && back_header_3.header_end <= 10'(token_3.hi);
   assign back_mask_3     = header_below_3[SLOTS] & present_3;
   assign last_back_3     = last_pick_3[SLOTS];
 

@@ -23,7 +23,6 @@ module lane_emit
   output frame_desc_t            desc,
   output logic [2:0]             request_valid,
   output request_desc_t [2:0]    request,
-  output logic                   row_valid,
   output logic                   row_link,
   output logic [2:0]             row_channel,
   output logic [SOURCES-1:0]     row_events,
@@ -278,7 +277,7 @@ module lane_emit
   logic                      continuing_resolves, continuing_hcs_ok, continuing_ends, crc_ok;
   logic [1:0][7:0]           lo_bytes;
   logic [POS_BITS-1:0]       walked_to;
-  logic                      restart, burst_end, segment_end, parks;
+  logic                      restart, burst_end, segment_end, parks, carried_ready;
   logic [SLOTS-1:0][3:0]     slot_index;
   logic [SLOTS-1:0]          slot_early;
 
@@ -305,6 +304,8 @@ module lane_emit
     burst_end           <= token_1.valid && token_1.last && token_1.eob;
     segment_end         <= token_1.valid && token_1.last;
     parks               <= token_1.valid && parked_1;
+    carried_ready       <= token_1.valid && !(token_1.first && (token_1.sob || token_1.gap)) && token_1.enable
+                        && continuing_resolves_1 && continuing_hcs_ok_1;
     for (int number = 0; number < SLOTS; number++) begin
       slot_index[number] <= slots_1[number].index;
       slot_early[number] <= slots_1[number].early;
@@ -367,11 +368,14 @@ module lane_emit
   walk_state_t            entry, s;
   logic [SOURCES-1:0]     events;
   outcome_t [SOURCES-1:0] outcomes;
-  logic                   carried_ask, slots_go;
+  logic                   slots_go;
   request_desc_t          carried_request;
   logic                   deliver, needed;
   frame_desc_t            delivered;
+  // lint: the carried frame's request is asked by carried_ask, so the verdict's request_out is not read
+  /* verilator lint_off UNUSEDSIGNAL */
   verdict_t               verdict;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                   walking_0, open_0, skip_0, parked_0;
   logic                   continuing, judged, stopped, walking_1, ended, walking_2, slots_apply;
   logic                   open_end, skip_end;
@@ -399,7 +403,6 @@ module lane_emit
     verdict.request_event   = judged && continuing_hcs_ok && entry.request;
     if (token.enable) verdict.request_outcome = OUTCOME_REQUEST;
     else              verdict.request_outcome = OUTCOME_DISABLED;
-    verdict.request_out     = judged && continuing_hcs_ok && entry.request && token.enable;
     verdict.kind_event      = judged && (!continuing_hcs_ok || entry.header_event);
     if (continuing_hcs_ok) verdict.kind_outcome = entry.header_outcome;
     else                   verdict.kind_outcome = OUTCOME_HCS_ERROR;
@@ -508,9 +511,15 @@ module lane_emit
     outcomes[PARTIAL_LAST]  = OUTCOME_PARTIAL;
   end
 
+  // the carried frame's request is the request verdict, with the terms that do not come from
+  // the channel's state taken a stage early. It selects every request bit, so it is kept two
+  // levels from the state instead of behind the verdict.
+  (* keep *) logic carried_ask;
+
+  assign carried_ask = carried_ready && entry.walking && entry.open && !entry.parked && !entry.skip && entry.request;
+
   always_comb begin
     // the carried request's sid may have just been completed from this beat's first bytes
-    carried_ask     = verdict.request_out;
     carried_request = {token.link, token.channel, entry.bytes,
                        !filling ? entry.request_sid
                      : entry.missing == 2'd2 ? {lo_bytes[0][5:0], lo_bytes[1]} : {entry.request_sid[13:8], lo_bytes[0]},
@@ -702,11 +711,9 @@ module lane_emit
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       desc_valid     <= 1'b0;
-      row_valid      <= 1'b0;
       flush_complete <= 1'b0;
     end else begin
       desc_valid     <= deliver_3 || release_now || flush_release;
-      row_valid      <= |events || flush_partial || flush_last;
       flush_complete <= flush_last;
     end
   end

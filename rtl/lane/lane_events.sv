@@ -5,7 +5,6 @@ module lane_events
   input  logic                   core_clk,
   input  logic                   core_reset,
 
-  input  logic                   row_valid,
   input  logic                   row_link,
   input  logic [2:0]             row_channel,
   input  logic [SOURCES-1:0]     row_events,
@@ -65,7 +64,9 @@ module lane_events
       counted <= 1'b0;
       placed  <= 1'b0;
     end else begin
-      pending <= row_valid;
+      // a row holds an outcome or the end of a flush, so its valid is formed from the row's
+      // registers here instead of from the emit stage's whole cone of outcomes
+      pending <= |row_events || |row_flush;
       counted <= pending;
       placed  <= counted;
     end

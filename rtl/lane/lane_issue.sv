@@ -26,6 +26,7 @@ module lane_issue
     logic [2:0]               channel;
     logic [SID_BITS-1:0]      sid;
     logic                     sob, eob, gap;
+    logic                     gap_only;
     logic                     enable;
     logic [3:0]               lo;
     logic [BEAT_POS_BITS-1:0] first_beat;
@@ -47,13 +48,23 @@ module lane_issue
     entry.sob        = segment.sob;
     entry.eob        = segment.eob;
     entry.gap        = segment.gap;
+    entry.gap_only   = !segment.marker && segment.length == '0;
     entry.enable     = enable;
     entry.lo         = segment.start[3:0];
     entry.first_beat = segment.start[POS_BITS-1:4];
-    entry.last_end   = {1'b0, span[3:0]} + 5'd1;
-    entry.cycles     = segment.marker ? 5'd0 : 5'(span[8:4]) + 5'd1;
-    entry.within_two = !segment.marker && span[8:4] < 5'd2;
-    entry.one_cycle  = !segment.marker && span[8:4] == '0;
+
+    // a gap-only descriptor holds no byte, so it ends where it starts and takes one cycle
+    if (entry.gap_only) begin
+      entry.last_end   = {1'b0, segment.start[3:0]};
+      entry.cycles     = 5'd1;
+      entry.within_two = 1'b1;
+      entry.one_cycle  = 1'b1;
+    end else begin
+      entry.last_end   = {1'b0, span[3:0]} + 5'd1;
+      entry.cycles     = segment.marker ? 5'd0 : 5'(span[8:4]) + 5'd1;
+      entry.within_two = !segment.marker && span[8:4] < 5'd2;
+      entry.one_cycle  = !segment.marker && span[8:4] == '0;
+    end
     return entry;
   endfunction
 
@@ -89,7 +100,7 @@ module lane_issue
   logic                     enabled;
   logic [2:0]               channel;
   logic [SID_BITS-1:0]      sid;
-  logic                     sob, eob, gap;
+  logic                     sob, eob, gap, gap_only;
   logic [3:0]               lo;
   logic [BEAT_POS_BITS-1:0] beat;
   logic [4:0]               last_end;
@@ -146,6 +157,7 @@ module lane_issue
       sob      <= head.sob;
       eob      <= head.eob;
       gap      <= head.gap;
+      gap_only <= head.gap_only;
       lo       <= head.lo;
       enabled  <= head.enable;
       beat     <= head.first_beat;
@@ -205,6 +217,7 @@ module lane_issue
       issuing.sob     = sob;
       issuing.eob     = eob;
       issuing.gap     = gap;
+      issuing.gap_only = gap_only;
       issuing.enable  = enabled;
       issuing.sid     = sid;
     end
@@ -216,7 +229,7 @@ module lane_issue
       read_en <= '0;
     end else begin
       issued  <= issuing;
-      read_en <= {active && link, active && !link};
+      read_en <= {active && !gap_only && link, active && !gap_only && !link};
     end
   end
 

@@ -30,6 +30,7 @@ package lane_pkg;
     logic                     sob;
     logic                     eob;
     logic                     gap;
+    logic                     gap_only;
     logic                     enable;
     logic [SID_BITS-1:0]      sid;
   } beat_t;

@@ -332,8 +332,9 @@ module lane_walk
     else            armed <= 1'b1;
   end
 
+  // a gap-only token holds no byte, and a header parked before it stays incomplete
   always_ff @(posedge core_clk) begin
-    if (armed && token.valid && (|back_q) && !(|back_slot))
+    if (armed && token.valid && !token.gap_only && (|back_q) && !(|back_slot))
       $error("lane_walk: a header parked before the head beat is not complete in it");
     if (armed && token.valid && place_q != (park_q ? far_place(carry_q[3:0]) : '0))
       $error("lane_walk: the parked place does not follow the parked start");

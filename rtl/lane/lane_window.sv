@@ -63,8 +63,9 @@ module lane_window
   logic [BEAT_BYTES-1:0][7:0] tail_last;
   logic [5:0][7:0]            tail_before;
 
+  // a gap-only token holds no byte, so it leaves the tail as it is
   always_ff @(posedge core_clk) begin
-    if (captured.valid && captured.last)
+    if (captured.valid && captured.last && !captured.gap_only)
       tail_store[context_index(captured)] <= {data[BEAT_BYTES-1:BEAT_BYTES-6], captured_data};
   end
 

@@ -155,7 +155,7 @@ module splitter_lane
   );
 
   // descriptors, requests, rows of outcomes and the flush
-  logic                   row_valid, row_link;
+  logic                   row_link;
   logic [2:0]             row_channel;
   logic [SOURCES-1:0]     row_events;
   outcome_t [SOURCES-1:0] row_outcome;
@@ -173,14 +173,14 @@ module splitter_lane
     .continuing_resolves_in(continuing_resolves), .continuing_hcs_in(continuing_hcs),
     .continuing_ends_in(continuing_ends), .continuing_fcs_in(continuing_fcs), .lo_bytes_in(check_lo_bytes),
     .desc_valid, .desc, .request_valid, .request,
-    .row_valid, .row_link, .row_channel, .row_events, .row_outcome, .row_flush,
+    .row_link, .row_channel, .row_events, .row_outcome, .row_flush,
     .row_carried_sid, .row_carried_start, .row_slot_sid, .row_slot_start, .row_open_sid, .row_open_start,
     .flush_complete
   );
 
   lane_events event_queue (
     .core_clk, .core_reset,
-    .row_valid, .row_link, .row_channel, .row_events, .row_outcome, .row_flush,
+    .row_link, .row_channel, .row_events, .row_outcome, .row_flush,
     .row_carried_sid, .row_carried_start, .row_slot_sid, .row_slot_start, .row_open_sid, .row_open_start,
     .frame_event, .event_error_place, .event_error_sid, .event_error_position, .flush_done, .backlog
   );

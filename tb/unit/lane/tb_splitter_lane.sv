@@ -166,6 +166,8 @@ module tb_splitter_lane;
   int            released [2][8];
   bit            used [2][8];
   int            flushes [2];
+  int            delivery_total [2][8];
+  int            partial_order [2][8][$];
   int            errors = 0;
   int            delivered_count = 0;
   int            request_count = 0;
@@ -203,6 +205,16 @@ module tb_splitter_lane;
     pending[link][channel].push_back(entry);
   endfunction
 
+  // a gap-only descriptor: a segment that the drop filter removed and that found a gap
+  function automatic void gap_only(int link, int channel, int sid);
+    segment_desc_t entry = '0;
+    entry.channel = 3'(channel);
+    entry.sid     = 14'(sid);
+    entry.gap     = 1'b1;
+    entry.start   = 15'(segment_position[link][channel]);
+    pending[link][channel].push_back(entry);
+  endfunction
+
   function automatic int sid_of(int link, int channel, int number);
     return 100 * link + 10 * channel + number;
   endfunction
@@ -234,6 +246,13 @@ module tb_splitter_lane;
     entry.sid     = sid;
     expected_delivery[link][channel].push_back(entry);
     expected_outcome[link][channel][OUTCOME_DELIVERED]++;
+    delivery_total[link][channel]++;
+  endfunction
+
+  // a partial frame that must be reported behind every delivery expected so far on its channel
+  function automatic void expect_partial_behind(int link, int channel);
+    expected_outcome[link][channel][OUTCOME_PARTIAL]++;
+    partial_order[link][channel].push_back(delivery_total[link][channel]);
   endfunction
 
   function automatic void expect_outcome(int link, int channel, outcome_t outcome);
@@ -299,8 +318,16 @@ module tb_splitter_lane;
               fail($sformatf("request on %0d.%0d: %h, expected %h", link, channel, request[number], want));
           end
         end
-        if (frame_event[number].valid)
-          seen_outcome[frame_event[number].link][frame_event[number].channel][frame_event[number].outcome]++;
+        if (frame_event[number].valid) begin
+          automatic int link = frame_event[number].link, channel = frame_event[number].channel;
+          if (frame_event[number].outcome == OUTCOME_PARTIAL && partial_order[link][channel].size() > 0) begin
+            automatic int behind = partial_order[link][channel].pop_front();
+            if (seen_outcome[link][channel][OUTCOME_DELIVERED] < behind)
+              fail($sformatf("partial frame on %0d.%0d after %0d deliveries, expected behind %0d", link, channel,
+                             seen_outcome[link][channel][OUTCOME_DELIVERED], behind));
+          end
+          seen_outcome[link][channel][frame_event[number].outcome]++;
+        end
       end
       // a flush reports every open frame of its link before flush_done
       for (int link = 0; link < 2; link++)
@@ -365,6 +392,28 @@ module tb_splitter_lane;
         if (is_error(frame_event[place])) fail($sformatf("error at place %0d ahead of the marked one", place));
       end
     end
+  end
+
+  // a gap-only token issues no read
+  always @(posedge core_clk)
+    if (!core_reset && dut.issue.issued.valid && dut.issue.issued.gap_only && read_en != 0)
+      fail("a gap-only descriptor issued a staging read");
+
+  // how often the gap-only paths were taken
+  int gap_only_tokens = 0, gap_only_bypasses = 0, gap_only_stored = 0, gap_only_converted = 0;
+  int gap_only_partials = 0, gap_only_behind_delivery = 0, gap_only_pairs = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.issue.issued.valid && dut.issue.issued.gap_only) gap_only_tokens++;
+    if (dut.walk.token_in.valid && dut.walk.token_in.gap_only && dut.walk.load_own) gap_only_bypasses++;
+    if (dut.walk.token_in.valid && dut.walk.token_in.gap_only && dut.walk.load_store && |dut.walk.stored_back)
+      gap_only_stored++;
+    if (dut.compose.convert_1 && dut.compose.token_in.valid && dut.compose.token_in.gap_only) gap_only_converted++;
+    if (dut.emit.token.valid && dut.emit.token.gap_only && dut.emit.events[0]) gap_only_partials++;
+    if (dut.emit.token.valid && dut.emit.token.gap_only && dut.emit.deliver_3) gap_only_behind_delivery++;
+    if (dut.emit.token.valid && dut.emit.token.gap_only && dut.emit.token_3.valid && dut.emit.token_3.gap_only
+        && dut.emit.token_3.link == dut.emit.token.link && dut.emit.token_3.channel == dut.emit.token.channel)
+      gap_only_pairs++;
   end
 
   // how often the harder paths were taken
@@ -896,6 +945,98 @@ module tb_splitter_lane;
     release_segments(1, 0);
     wait_idle();
 
+    // 0.0: gap-only descriptors between segments of 0.6, so each loads the walk context. The
+    // first flushes an open frame, the second a header parked in the last bytes of a full
+    // beat, the segment after it is not walked for want of a start of burst, and the last
+    // two come back to back with nothing open
+    write_position[0][0] = segment_position[0][0];
+    write_position[0][6] = segment_position[0][6];
+    void'(append(0, 0, request_frame(11, 411)));
+    expect_request(0, 0, 11, 411);
+    frame = pdu_frame(120, '{});
+    void'(append(0, 0, frame[0:49]));
+    expect_outcome(0, 0, OUTCOME_PARTIAL);
+    segment(0, 0, 56, 1, 0, 0, 14'h410);
+    gap_only(0, 0, 14'h411);
+    length = 0;
+    if (write_position[0][0] & 1) begin
+      void'(append(0, 0, queue_depth_frame(16'h0412, 412)));
+      expect_request(0, 0, 16'h0412, 412, 1);
+      length = 7;
+    end
+    while ((write_position[0][0] & 15) != 12) begin
+      void'(append(0, 0, request_frame(12, 413)));
+      expect_request(0, 0, 12, 413);
+      length += 6;
+    end
+    part = request_frame(13, 414);
+    void'(append(0, 0, part[0:3]));
+    expect_outcome(0, 0, OUTCOME_PARTIAL);
+    segment(0, 0, length + 4, 1, 0, 0, 14'h412);
+    gap_only(0, 0, 14'h413);
+    void'(append(0, 0, request_frame(14, 415)));
+    segment(0, 0, 6, 0, 0, 0, 14'h414);
+    gap_only(0, 0, 14'h415);
+    gap_only(0, 0, 14'h416);
+    void'(append(0, 0, request_frame(15, 416)));
+    expect_request(0, 0, 15, 416);
+    segment(0, 0, 6, 1, 1, 0, 14'h417);
+    for (int number = 0; number < 5; number++) request_burst(0, 6, number, 460 + number);
+    release_segments(0);
+    wait_idle();
+
+    // 1.1: gap-only descriptors directly behind segments of their channel, on link 1 alone, so
+    // each takes the walk state through the bypass: behind an open frame, behind a last beat
+    // that completes a frame, behind one that completes a frame and opens the next, two back
+    // to back, and at byte 0 of the beat after a full last beat with a header parked in it
+    write_position[1][1] = segment_position[1][1];
+    frame = pdu_frame(100, '{});
+    void'(append(1, 1, frame[0:39]));
+    expect_partial_behind(1, 1);
+    segment(1, 1, 40, 1, 0, 0, 14'h510);
+    gap_only(1, 1, 14'h511);
+    frame = pdu_frame(80, '{});
+    start = append(1, 1, frame);
+    expect_delivery(1, 1, start, frame, 14'h512);
+    segment(1, 1, 86, 1, 0, 0, 14'h512);
+    gap_only(1, 1, 14'h513);
+    length = 0;
+    while (((write_position[1][1] + 76) & 15) == 0 || ((write_position[1][1] + 76) & 15) > 6) begin
+      void'(append(1, 1, request_frame(16, 516)));
+      expect_request(1, 1, 16, 516);
+      length += 6;
+    end
+    frame = pdu_frame(70, '{});
+    start = append(1, 1, frame);
+    expect_delivery(1, 1, start, frame, 14'h514);
+    part = pdu_frame(90, '{});
+    void'(append(1, 1, part[0:9]));
+    expect_partial_behind(1, 1);
+    segment(1, 1, length + 86, 1, 0, 0, 14'h514);
+    gap_only(1, 1, 14'h515);
+    gap_only(1, 1, 14'h516);
+    length = 0;
+    if (write_position[1][1] & 1) begin
+      void'(append(1, 1, queue_depth_frame(16'h0517, 517)));
+      expect_request(1, 1, 16'h0517, 517, 1);
+      length = 7;
+    end
+    while ((write_position[1][1] & 15) != 12) begin
+      void'(append(1, 1, request_frame(17, 518)));
+      expect_request(1, 1, 17, 518);
+      length += 6;
+    end
+    part = request_frame(18, 519);
+    void'(append(1, 1, part[0:3]));
+    expect_partial_behind(1, 1);
+    segment(1, 1, length + 4, 1, 0, 0, 14'h517);
+    gap_only(1, 1, 14'h518);
+    void'(append(1, 1, request_frame(19, 520)));
+    expect_request(1, 1, 19, 520);
+    segment(1, 1, 6, 1, 1, 0, 14'h519);
+    release_segments(1, 0);
+    wait_idle();
+
     // results
     for (int link = 0; link < 2; link++)
       for (int channel = 0; channel < 8; channel++) begin
@@ -923,6 +1064,13 @@ module tb_splitter_lane;
     $display("%0d requests left after the request flag rose, bound %0d", late_requests, REQUEST_BOUND);
     $display("request queue of the merge: at most %0d of %0d stored", queue_peak, REQUEST_QUEUE_DEPTH);
     $display("%0d error places marked", marked_errors);
+    $display("gap-only descriptors: %0d taken, %0d through the bypass, %0d on a stored parked place, %0d behind a converted exit",
+             gap_only_tokens, gap_only_bypasses, gap_only_stored, gap_only_converted);
+    $display("gap-only descriptors: %0d partial frames, %0d behind a delivery, %0d back to back",
+             gap_only_partials, gap_only_behind_delivery, gap_only_pairs);
+    if (gap_only_bypasses < 1 || gap_only_stored < 1 || gap_only_converted < 1 || gap_only_partials < 4
+        || gap_only_behind_delivery < 2 || gap_only_pairs < 2)
+      fail("a gap-only path was not exercised");
     if (back_resumes < 3 || mid_beat_resumes < 2 || sid_fills < 2 || walk_bypasses < 6 || residue_forwards < 2
         || marked_errors < 1 || table_hops < 1 || far_hops < 1 || stored_hops < 1)
       fail("a park, resume or bypass path was not exercised");

@@ -12,7 +12,7 @@ from splitter_model.frames import (EH_REQUEST_FIRST, FC_CONCATENATION, FC_PDU, F
 from splitter_model.generator import Case, LinkBuilder
 from splitter_model.link import CHANNELS_PER_LINK
 from splitter_model.outputs import Prediction
-from splitter_model.walk import ChannelWalk, LinkWalk, Staging
+from splitter_model.walk import PARTIALS, ChannelWalk, LinkWalk, Staging
 
 POSITIONS = 1 << 15
 BEAT_BYTES = 16
@@ -23,6 +23,10 @@ class CaseError(Exception):
 
 
 class RecordingStaging(Staging):
+    def decide(self, segment):
+        self.dropped = super().decide(segment)
+        return self.dropped
+
     def gap(self, segment):
         self.last = super().gap(segment)
         return self.last
@@ -105,9 +109,9 @@ class TracedChannel(ChannelWalk):
 
 
 class TracedLink(LinkWalk):
-    def __init__(self, link, channel_enabled, stream_starts):
+    def __init__(self, link, channel_enabled, stream_starts, lookup=None):
         super().__init__(link, channel_enabled)
-        self.staging = RecordingStaging()
+        self.staging = RecordingStaging(lookup)
         self.channels = [TracedChannel(self, channel) for channel in range(CHANNELS_PER_LINK)]
         self.trace = []
         self.parks = []
@@ -144,6 +148,15 @@ class TracedLink(LinkWalk):
                 self.trace.append(item)
                 super().run([event])
                 item[2]["gap"] = int(self.staging.last)
+
+                # a dropped segment takes no positions, and reaches the lane only as a gap-only
+                # descriptor when it finds a gap
+                if self.staging.dropped:
+                    self.write[segment.channel] -= len(segment.payload)
+                    if not self.staging.last:
+                        self.trace.remove(item)
+                        continue
+                    item[0] = "gap_only"
                 item[2]["release"] = self.channels[segment.channel].release_point(self.write[segment.channel])
                 self.previous = segment.channel
             elif event.kind == "cut":
@@ -171,10 +184,22 @@ def stream_starts(rng, spread):
     return starts
 
 
+# the drop decision of each burst, which a lane case needs to be certain
+def drop_lookup(prediction, link):
+    def lookup(segment):
+        result = prediction.timeline.filters.lookup(link, segment.sid, segment.header_word)
+        if len(set(result.bits)) > 1:
+            raise CaseError(f"link {link}: the drop bit of SID {segment.sid:#06x} at word {segment.header_word} "
+                            f"depends on the order of a table write, which a lane case cannot follow")
+        return bool(result.bits[0])
+    return lookup
+
+
 def lane_walks(prediction, lane, rng, spread):
     walks = []
     for link in (2 * lane, 2 * lane + 1):
-        walk = TracedLink(link, prediction.timeline.channel_enabled, stream_starts(rng, spread))
+        walk = TracedLink(link, prediction.timeline.channel_enabled, stream_starts(rng, spread),
+                          drop_lookup(prediction, link))
         walks.append(walk.run_traced(prediction.receiver_events[link]))
         model = prediction.walks[link]
         if walk.channel_counters != model.channel_counters or len(walk.data) != len(model.data):
@@ -197,6 +222,9 @@ def lane_lines(walks):
                 lines.append(f"S {local} {channel} {segment.sid} {int(segment.sob)} {int(segment.eob)} "
                              f"{fields['gap']} {segment.stream_start} {len(segment.payload)} {fields['enable']} "
                              f"{segment.payload.hex()}")
+            elif kind == "gap_only":
+                segment = fields["segment"]
+                lines.append(f"S {local} {channel} {segment.sid} 0 0 1 {segment.stream_start} 0 {fields['enable']} -")
             elif kind == "marker":
                 lines.append(f"M {local}")
             elif kind == "flushed":
@@ -234,6 +262,12 @@ def trace_lines(walks):
                 lines.append(f"{local} segment {index} channel {channel} start {segment.stream_start} length "
                              f"{len(segment.payload)} sob {int(segment.sob)} eob {int(segment.eob)} gap "
                              f"{fields['gap']} enable {fields['enable']} words {segment.first_word}-{segment.last_word} "
+                             f"model release point {fields['release']}")
+                index += 1
+            elif kind == "gap_only":
+                segment = fields["segment"]
+                lines.append(f"{local} gap-only {index} channel {channel} start {segment.stream_start} sid "
+                             f"{segment.sid:#06x} words {segment.first_word}-{segment.last_word} "
                              f"model release point {fields['release']}")
                 index += 1
             elif kind == "marker":
@@ -345,6 +379,24 @@ def parked_missing(parks):
     return missing
 
 
+# gap-only descriptors by what they meet: an open frame, and the link's descriptor before them
+def gap_only_counts(walks):
+    counts = {"open": 0, "behind_segment": 0, "behind_gap_only": 0, "behind_delivery": 0}
+    for walk in walks:
+        before = None
+        for index, (kind, channel, _) in enumerate(walk.trace):
+            if kind == "gap_only":
+                following = walk.trace[index + 1] if index + 1 < len(walk.trace) else None
+                counts["open"] += following is not None and following[0] == "event" and following[2] == PARTIALS
+                if before is not None and before[1] == channel:
+                    counts["behind_segment"] += before[0] == "segment"
+                    counts["behind_gap_only"] += before[0] == "gap_only"
+                    counts["behind_delivery"] += before[0] == "segment" and walk.trace[index - 1][0] == "deliver"
+            if kind in ("segment", "gap_only", "marker"):
+                before = (kind, channel)
+    return counts
+
+
 def summary(walks, name, lane, parks):
     segments = [sum(1 for item in walk.trace if item[0] == "segment") for walk in walks]
     return {
@@ -353,6 +405,8 @@ def summary(walks, name, lane, parks):
         "delivers": sum(1 for walk in walks for item in walk.trace if item[0] == "deliver"),
         "requests": sum(1 for walk in walks for item in walk.trace if item[0] == "request"),
         "events": sum(sum(row) for walk in walks for row in walk.channel_counters),
+        "gap_only": [sum(1 for item in walk.trace if item[0] == "gap_only") for walk in walks],
+        "gap_only_meets": gap_only_counts(walks),
         "six_byte_segments": sum(1 for walk in walks for item in walk.trace
                                  if item[0] == "segment" and len(item[2]["segment"].payload) == 6),
         "parked": [parked_count(parks, offset=offset) for offset in range(BEAT_BYTES)],
@@ -368,9 +422,11 @@ def expect(arguments):
         case = Case(replay_case(arguments.case, arguments.seed), arguments.case)
     elif arguments.case.startswith("rate_parked_"):
         case = Case(parked_case(arguments.case, arguments.seed), arguments.case)
+    elif arguments.case.startswith("gap_only_"):
+        case = Case(gap_case(arguments.case, arguments.seed), arguments.case)
     else:
         raise CaseError("not a .json description nor a drawn case name (random_*, rate_min*, rate_line*, "
-                        "replay_crowd_*, rate_replay_*, rate_parked_*)")
+                        "replay_crowd_*, rate_replay_*, rate_parked_*, gap_only_*)")
     name = os.path.basename(arguments.case).removesuffix(".json")
     prediction = Prediction(case)
     rng = random.Random(f"{name}/{arguments.lane}/{arguments.seed}")
@@ -715,10 +771,87 @@ def parked_case(name, seed):
     return {"description": f"parked headers at segment ends {name}", "seed": seed, "links": links}
 
 
+# bursts around dropped segments that find a gap, so staging queues gap-only descriptors
+
+DROPPED_SID = 0x0B00
+DROPPED_SIDS = 4
+PASSED_SID = 0x0A00
+FILTER_WINDOW = 0x1000
+FILTER_LINK_WORDS = 0x200
+
+
+def dropped_burst(rng, channel, segments):
+    # a dropped burst whose listed segments skip a sequence number, so each is a skip that finds a gap
+    frames = [{"type": "pdu", "size": rng.randint(300, 900)}, {"type": "request", "repeat": rng.randint(1, 4)}]
+    return {"channel": channel, "sid": DROPPED_SID + rng.randrange(DROPPED_SIDS), "frames": frames,
+            "segment_bytes": rng.choice([[6, 60], 40, [20, 100]]),
+            "segments": {str(index): {"skip_sequence": 1} for index in segments}}
+
+
+def passed_burst(rng, channel, pattern):
+    # the passed burst ahead of the gap, ending as the pattern needs
+    sid = PASSED_SID + rng.randrange(32)
+    sizes = rng.choice([[6, 60], [20, 256], 48, {"cycle": [6, 7, 30]}])
+    lead = [{"type": "request", "repeat": rng.randint(0, 3)}]
+    first = rng.randint(64, 300)
+    if pattern == "open":
+        # ends without end of burst inside a pdu, or inside a header
+        frames = lead + [{"type": "pdu", "size": first}, {"type": "pdu", "size": rng.randint(200, 600)}]
+        cut = 6 * lead[0]["repeat"] + 6 + first + rng.choice([2, 4, 5, rng.randint(6, 150)])
+        return {"channel": channel, "sid": sid, "frames": frames, "segment_bytes": sizes, "truncate_bytes": cut,
+                "eob": False}
+    if pattern == "complete":
+        # ends without end of burst at the end of a pdu, whose last beat completes it
+        return {"channel": channel, "sid": sid, "frames": lead + [{"type": "pdu", "size": first}],
+                "segment_bytes": sizes, "eob": False}
+    if pattern == "complete_open":
+        # the last beat completes a pdu and opens the next
+        frames = lead + [{"type": "pdu", "size": first}, {"type": "pdu", "size": 100}]
+        cut = 6 * lead[0]["repeat"] + 6 + first + rng.randint(1, 12)
+        return {"channel": channel, "sid": sid, "frames": frames, "segment_bytes": sizes, "truncate_bytes": cut,
+                "eob": False}
+    # ends with end of burst, so nothing is open
+    return {"channel": channel, "sid": sid, "frames": lead + [{"type": "pdu", "size": first}],
+            "segment_bytes": sizes}
+
+
+def gap_stream(rng, channel):
+    pattern = rng.choice(["open", "open", "complete", "complete_open", "closed"])
+    gaps = rng.choice([[0], [0], [1], [0, 1], [1, 2], [0, 2]])
+    after = {"channel": channel, "sid": PASSED_SID + rng.randrange(32),
+             "frames": [{"type": "pdu", "size": rng.randint(64, 200)}, {"type": "request"}],
+             "segment_bytes": rng.choice([[6, 60], 256])}
+    return [passed_burst(rng, channel, pattern), dropped_burst(rng, channel, gaps), after]
+
+
+def gap_case(name, seed):
+    rng = random.Random(f"{name}/{seed}")
+    links = []
+    for _ in range(4):
+        items = []
+        for _ in range(12):
+            if rng.random() < 0.4:
+                # one channel alone, so its gap-only descriptors follow its segments directly
+                items.append({"interleave": [gap_stream(rng, rng.randrange(CHANNELS_PER_LINK))]})
+            else:
+                channels = rng.sample(range(CHANNELS_PER_LINK), rng.randint(2, 5))
+                items.append({"interleave": [gap_stream(rng, channel) for channel in channels],
+                              "order": rng.choice(["random", "round_robin"])})
+        links.append(items)
+    # the table is written before the traffic starts
+    word = DROPPED_SID // 32
+    bits = ((1 << DROPPED_SIDS) - 1) << (DROPPED_SID % 32)
+    events = [{"time_ns": 4000 + 1400 * link, "kind": "register_write",
+               "address": hex(FILTER_WINDOW + FILTER_LINK_WORDS * link + word), "data": hex(bits)}
+              for link in range(4)]
+    return {"description": f"gap-only descriptors {name}", "seed": seed, "lead_in_words": 1904, "links": links,
+            "events": events}
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="lane_case.py")
     parser.add_argument("case", help="a traffic description, or a drawn case name (random_*, rate_min*, rate_line*, "
-                        "replay_crowd_*, rate_replay_*, rate_parked_*)")
+                        "replay_crowd_*, rate_replay_*, rate_parked_*, gap_only_*)")
     parser.add_argument("--lane", type=int, choices=(0, 1), required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)

@@ -12,9 +12,11 @@ LANE_MODEL_FLAGS ?=
 LANE_MODEL_CASES ?= smoke split_frames concat_requests piggyback corrupt_hcs corrupt_crc sequence_gap \
                     open_at_eob sob_mid_frame unsupported length_elen_over_len disabled_channel \
                     link_cut_clock link_cut_alignment link_cut_crc link_disable corrupt_segment \
-                    request_latency
+                    request_latency filter_gap_at_skip_open_frame filter_gap_in_dropped_burst \
+                    filter_first_segment_lost
 LANE_MODEL_RANDOM ?= random_1 random_2 random_slow_3 random_slow_4 rate_min_1 rate_line_1 \
-                     replay_crowd_8 replay_crowd_12 replay_crowd_16 rate_replay_1 rate_parked_1
+                     replay_crowd_8 replay_crowd_12 replay_crowd_16 rate_replay_1 rate_parked_1 \
+                     gap_only_1 gap_only_2
 LANE_MODEL_ALL := $(LANE_MODEL_CASES) $(LANE_MODEL_RANDOM)
 
 LANE_MODEL_PACKAGES := rtl/pkg/splitter_pkg.sv $(sort $(wildcard rtl/lane/*_pkg.sv))

@@ -145,7 +145,9 @@ module tb_lane_model;
         int sob, eob, gap, enable;
         count = $fscanf(handle, "%d %d %d %d %d %d %d %d %d %s", link, entry.channel, entry.sid, sob, eob,
                         gap, entry.start, entry.length, enable, hex);
-        if (count != 10 || hex.len() != 2 * entry.length) $fatal(1, "%s: bad segment line", file);
+        // a gap-only descriptor has no payload, written as a dash
+        if (count != 10 || (entry.length == 0 ? hex != "-" : hex.len() != 2 * entry.length))
+          $fatal(1, "%s: bad segment line", file);
         entry.sob = sob[0];
         entry.eob = eob[0];
         entry.gap = gap[0];
@@ -277,6 +279,7 @@ module tb_lane_model;
   endfunction
 
   function automatic int segment_beats(segment_entry entry);
+    if (entry.length == 0) return 1;
     return int'(((entry.start + entry.length - 1) >> 4) - (entry.start >> 4) + 1);
   endfunction
 
@@ -347,8 +350,10 @@ module tb_lane_model;
         continue;
       end
       taken_end[link][entry.channel] = entry.start + entry.length;
-      taken_start[link][entry.channel].push_back(entry.start);
-      taken_cycle[link][entry.channel].push_back(cycle);
+      if (entry.length != 0) begin
+        taken_start[link][entry.channel].push_back(entry.start);
+        taken_cycle[link][entry.channel].push_back(cycle);
+      end
       last_take[8 * link + entry.channel] = cycle;
       if (first_take < 0) first_take = cycle;
       if (last_take_cycle >= 0 && available_since_take) begin
