@@ -61,9 +61,10 @@ after the requests of their beat.
 
 T alternates between the two links when both have a segment and takes the
 next one from the queue in the cycle the current segment's last beat is
-issued. A gap-only descriptor takes one cycle and issues no read. It takes nothing while ``desc_almost_full``, ``request_almost_full``
-or the event queue backlog is asserted, and nothing from taking a flush marker
-until that flush is done.
+issued. A gap-only descriptor takes one cycle and issues no read. T takes
+nothing while ``desc_almost_full``, ``request_almost_full`` or the event
+queue backlog is asserted, and nothing from taking a flush marker until that
+flush is done.
 
 ``segment_ready`` is a register, raised for one link at a time in the cycle
 before T can use the descriptor: when the queue will be empty and the segment
@@ -94,6 +95,8 @@ or two.
    head      beat holding the segment's first byte (``lo``); the same beat
              as ``first``
    last      beat holding the segment's last byte (``hi``)
+   gap_only  the token of a gap-only descriptor, which holds no byte; first,
+             head and last are set with it
    ========= =================================================================
 
 The tail store keeps, for each of the 16 channels, the last staging beat of
@@ -279,8 +282,10 @@ head beat that continues in the same staging beat as the previous segment
 ended (``lo`` above 0), which uses it as it is and starts its sum at ``lo``.
 Each slot has one HCS tree, summed to its header end when the header ends in
 the beat and to the end of the beat otherwise, so the same tree gives the
-check or the residue to carry. A header that starts in the six bytes before a
-head beat is checked from scratch in X4, with six more HCS contributions for
+check or the residue to carry. Whether a header ends in the beat is a compare
+of its end with ``hi`` in X3, formed beside the one-hot decode of the end and
+not from it. A header that starts in the six bytes before a head beat is
+checked from scratch in X4, with six more HCS contributions for
 those bytes, and its result replaces the carried header's check. The residue
 that the beat's last header carries on is its own tree's value, picked in S.
 S has one more HCS tree for a carried header. A carried header that goes on
@@ -301,7 +306,11 @@ the walk of its burst when its HCS fails, when it is untrusted, or when its
 length cannot be stepped over. Every outcome after it in the beat is dropped.
 Whether a slot stops the walk and whether it sends a request once its HCS
 passes are formed in K, so Z1 forms the slots that count and packs their
-requests from the HCS results alone.
+requests from the HCS results alone. The request of the frame carried into
+the beat selects every bit of the request outputs. Its terms that do not come
+from the channel's state (a valid beat that restarts nothing, the channel
+table bit and the carried header's check) are combined in Z1 into one
+register, so in Z2 it is two levels from the state.
 
 A header that starts in the six bytes before a head beat is judged as the
 header carried into that beat. Z1 works out what it will do once its HCS
@@ -339,8 +348,10 @@ that is still open, and whether everything walked is released. They decide
 whether a release is owed at the end of a segment and whether a flush must
 release.
 
-A beat can report up to eleven outcomes. Rows of outcomes wait in a 32-entry
-queue, ranked so that three leave each cycle, and T takes no segment in the
+A beat can report up to eleven outcomes. A row is valid when it holds an
+outcome or the end of a flush, which E works out from the row's registers
+rather than Z2 from the whole cone of outcomes. Rows of outcomes wait in a
+32-entry queue, ranked so that three leave each cycle, and T takes no segment in the
 cycle after four or more rows wait. Rows keep coming after that from the beats
 in the pipeline (about 23) and from the rest of the segment being walked (up to
 17 beats). The densest stream of outcomes, ten-byte packet headers that each
@@ -409,8 +420,7 @@ burst (walk rule 7). The open frame, unless it is being stepped over, is
 reported as a partial frame in the token's row, the state stops walking, and
 Z3 releases up to ``hi``, which is the token's start. A channel with nothing
 open still gets that release, which then repeats its last release point. The
-token moves
-down the pipeline behind every beat ahead of it, so a frame that the last of
+token moves down the pipeline behind every beat ahead of it, so a frame that the last of
 those beats completes is delivered first, and the partial frame and release
 leave behind every descriptor and row of that beat.
 
@@ -512,6 +522,6 @@ and without a next frame opened in it), and back to back. The testbench fails
 when a gap-only token issues a read, and when a partial frame of those cases
 is reported ahead of a delivery of the same channel that comes before it in
 the stream. It prints how often the harder paths were taken and fails when
-one was not. It checks that a marked error place holds an error outcome and that no
-lower place of the same cycle does, but it has no expected SID or stream
+one was not. It checks that a marked error place holds an error outcome and
+that no lower place of the same cycle does, but it has no expected SID or stream
 position for the marked errors.
