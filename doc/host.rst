@@ -4,8 +4,9 @@ Host port, register bank and statistics
 The card controller reaches the device through ``qspi_slave``, which turns
 each QSPI word into one Wishbone B4 classic cycle on a 32-bit bus. The only
 slave on that bus is ``register_bank``, which holds the control registers
-and the channel table and forwards counter reads to ``statistics``. All three
-modules run on core_clk and are reset by the core reset. The register map and
+and the channel table, forwards counter reads to ``statistics`` and drop
+table accesses to the staging units. All three modules run on core_clk and
+are reset by the core reset. The register map and
 the QSPI transaction format are in the interface document. This document
 describes how the three modules meet them.
 
@@ -67,10 +68,30 @@ the words before it have already been written.
 Reads run one word ahead. The word at the address is read when the address
 is complete, and each following word is read when the previous one starts to
 shift out, so a read transaction always reads one word more than it sends.
-No register or counter has a read side effect. The word must be back before
-its first nibble is due, which is 24 core cycles after the read is issued.
-The slowest answer, a link counter read that waits for the drain scan, takes
-at most 15.
+No register, counter or table word has a read side effect. The word must be
+back before its first nibble is due, which is 24 core cycles after the read
+is issued (four dummy SCK cycles of six core cycles each). The slowest
+answer, a link counter read that waits for the drain scan, takes at most
+15.
+
+.. table:: Window read, core cycles after the read is issued
+
+   ================================================ ======
+   Step                                             Cycle
+   ================================================ ======
+   read issued on the SCK rise                      0
+   request waits in ``qspi_slave``                  1
+   ``wb_cyc`` and ``wb_stb`` high                   2
+   ``filter_read`` high, staging reads word 2w      3
+   staging reads word 2w+1                          4
+   ``filter_read_valid`` high                       5
+   word registered in the register bank             6
+   ``wb_ack`` high, word into the read buffer       7
+   word ready to shift out                          8
+   ================================================ ======
+
+A window read is therefore back 16 cycles before its first nibble is due,
+and the port needs no wait state for it.
 
 The port keeps one bus cycle in flight and one request waiting. A read
 answer that arrives after CS has risen is dropped.
@@ -81,13 +102,25 @@ Register bank
 A write is acknowledged in the cycle after the request. A register read
 takes its address into a register first and is acknowledged two cycles after
 the request, so the read multiplexer starts from registers of the bank. A
-counter read (addresses 0x0200 to 0x04FF) is passed to the statistics read
+counter read (addresses 0x0200 to 0x05FF) is passed to the statistics read
 port, and the bank registers ``stat_read_valid`` and ``stat_read_data`` on
 arrival and acknowledges in the cycle after that register. Writes to
 counters and to reserved addresses are acknowledged and have no effect.
 
-Every writable field lies in bits 7:0, so only ``wb_sel[0]`` gates a write.
-The port always drives 0xF.
+A FILTER_TABLE access (0x1000 to 0x17FF, link in address bits 10:9, window
+word in bits 8:0) goes to the link's staging unit. The bank registers the
+word address and, for a write, the data, and raises ``filter_write[n]`` or
+``filter_read[n]`` for one cycle after the request. Staging writes or reads
+the two table words of the window word at that edge and the next, so the
+address and data registers change only with a later access, which cannot be
+issued before the second edge. A window write is acknowledged in the cycle
+after the request like any other write. For a read, the bank registers
+``filter_read_data[n]`` whenever ``filter_read_valid[n]`` is high and
+acknowledges in the cycle after, five cycles after the request.
+
+The control fields lie in bits 7:0, so only ``wb_sel[0]`` gates a register
+write. A window write replaces all 32 drop bits and is made only when all
+four select bits are set. The port always drives 0xF.
 
 .. table:: Register bank outputs
 
@@ -101,11 +134,15 @@ The port always drives 0xF.
    error_rearm            one-cycle pulse for a write of 1 to
                           ERROR_CAPTURE_CONTROL bit 0
    staging_peak_clear[n]  one-cycle pulse for any write to STAGING_PEAK[n]
+   filter_write[n],       one-cycle pulse for a window write or read of link
+   filter_read[n]         n, in the cycle after the request
+   filter_address[8:0],   window word and write data of the last window
+   filter_write_data      access, reset zero
    ====================== ===================================================
 
 Every input from another unit is registered before any logic: the link and
-transmit status bits, the staging occupancies, the error capture and the
-counter read result.
+transmit status bits, the staging occupancies, the error capture, the
+counter read result and the window words of the four links.
 STAGING_PEAK[n] follows the largest registered occupancy of link n. A write
 sets it to zero and it follows the occupancy again from the next cycle.
 
@@ -126,6 +163,9 @@ Structure
    link and transmit  40    40 x 32 bits in distributed RAM   drain scan, one
                             and one pending-increment         counter a cycle
                             register per counter
+   filter             64    32 x 32 bits for segments and     one read-modify-
+                            32 x 32 for bytes, each with a    write pipeline
+                            copy for host reads (4 EBRs)      for both
    event queues       2     512 x 24 bits (2 EBRs)            one row a cycle
    ================== ===== ================================= ================
 
@@ -133,6 +173,9 @@ Link counters 0 to 7 of link n are at entry 8n + index of the link array and
 the transmit counters at entries 32 to 35. Counter 8 of link n, the segments
 dropped at a full segment FIFO, is at entry 36 + n, so the other entries keep
 their release 1.0 places.
+
+The filter counters of channel c are at entry c of the segment and byte
+arrays.
 
 Event slot s of lane l always updates partial array s of lane l, at the
 address {link within the lane, channel, outcome}. A channel counter is the sum
@@ -144,6 +187,8 @@ increment two cycles later and writes the result in the same cycle. The two
 updates ahead of it are not yet in the array when it reads, so their results
 are taken from two result registers instead when the address matches. This
 is the only bypass and it lets a slot update the same counter every cycle.
+The filter arrays share one such pipeline, which adds one to the segment
+array and the payload length to the byte array at the same address.
 
 Every input is registered once before it is used. The sync error count and
 the FIFO drop count of each link are running counts, and the difference
@@ -152,6 +197,17 @@ cycle their event is set.
 
 No event is lost
 ~~~~~~~~~~~~~~~~
+
+A staging unit reports a dropped segment (``event_drop``, with its channel
+and payload length) at most once every four cycles, because a header spends
+two cycles in the input buffer and the segment has a DATA and an END entry.
+Each link's report is registered and waits in a register of its own, and the
+filter pipeline takes one report a cycle, from the links in turn starting
+after the link it took last. A report therefore waits at most four cycles,
+behind one report of each other link, and its register is free, or freed in
+the same cycle, when the link's next report arrives. A simulation check in
+the RTL fails the run when a report would overwrite one that has not been
+counted.
 
 A lane slot carries at most one event a cycle, and its pipeline takes one
 update every cycle without a stall. Three events per lane every cycle, all on
@@ -184,7 +240,8 @@ pending register is sized for 96 cycles of its largest increment.
    ================================================== ========= ======
 
 The testbench drives every link and transmit counter except link counter 8
-at its largest increment every cycle, also across a core reset. Simulation
+at its largest increment every cycle, and every link's filter report every
+four cycles, also across a core reset. Simulation
 checks inside the RTL fail the run when a pending register would overflow,
 when a counter waits more than 96 cycles for its drain or when a queue holds
 more than 130 rows.
@@ -195,7 +252,11 @@ Reset
 A core reset clears the pending registers and the queues at once, and the
 arrays are cleared by a sweep of one entry a cycle (128 cycles for the
 channel arrays, 40 for the link array). Events arriving during the sweep wait
-in the queue or in the pending registers. A channel counter read during the
+in the queue or in the pending registers. The filter arrays are cleared
+inside the reset instead, by the drop tables' sweep, which writes zero at the
+low five bits of ``table_sweep_address`` in every one of its 1,024 cycles, so
+a report is counted from the first cycle after the reset and never waits for
+a sweep. A channel counter read during the
 sweep returns zero, because no event has been counted yet. A link or
 transmit counter read waits for the end of its sweep. The QSPI port cannot
 issue one that early, because a command and address take 36 core cycles.
@@ -205,7 +266,7 @@ Host reads
 
 The read port takes one read at a time. A ``stat_read_en`` while a read is
 in progress is ignored, and the register bank never issues one. Addresses in
-0x0200 to 0x04FF that are not in the counter tables read as zero.
+0x0200 to 0x05FF that are not in the counter tables read as zero.
 
 A link or transmit counter read is a drain of that counter. The result of
 the drain, its array value plus its pending count, is returned and written
@@ -218,6 +279,10 @@ register, so all three are read as of the same edge, and their sum is the
 exact count at that edge. ``stat_read_valid`` follows ``stat_read_en`` by 4
 cycles. An event is in the copies six cycles after the edge that samples
 it, or later while the queue holds rows after a reset.
+
+A filter counter read addresses the copy of its array in the same way and
+also answers 4 cycles after ``stat_read_en``. A report is in the copies
+between six and ten cycles after the edge that samples it.
 
 Error capture
 ~~~~~~~~~~~~~
@@ -265,15 +330,24 @@ Verification
 
 The smoke testbench in tb/unit/host connects the three modules with a QSPI
 host model running SCK at 64 ns and drives every event input except the FIFO
-drop counts, which it leaves unconnected. It checks the
+drop counts, which it leaves unconnected. Its core reset passes through
+``reset_sync``, ``reset_sweep`` and ``reset_copy`` as in the top, and a model
+of the four staging units' windows answers window reads two cycles after
+the request and checks that the address and data hold for both halves. It
+checks the
 reset values and access of every register, bursts of the channel table,
 reserved addresses, unknown commands and cut writes, error capture and its
 priority, transactions inside a core reset and across its release (no bus
 cycle, ``qspi_io`` never driven) and a read whose CS falls 1 ns after the
-reset ends. Counters are hammered at three events per lane every cycle on one
-counter and spread over all counters, with every link and transmit counter
-at its largest increment every cycle or at random amounts, across a core
-reset and across the 2^32 wrap.
+reset ends. The windows of all four links read zero after the sweep, take
+bursts of writes that read back in bursts without reaching another link,
+keep words that differ only in address bit 8 apart, and read zero in the
+first cycle after a reset that followed a write, where a write is also kept.
+Counters are hammered at three events per lane every cycle on one counter
+and spread over all counters, with every link and transmit counter at its
+largest increment every cycle or at random amounts and every link's filter
+report of 256 bytes every four cycles or at random, across a core reset and
+across the 2^32 wrap.
 Every counter value returned at the read port must equal the expected count
 at one cycle of its read window, and every counter is compared with the
 expected total when the traffic stops. ``make -C tb/unit/host broken`` runs

@@ -35,7 +35,8 @@ the lanes below it taking the next beat, which may lie in the next page. A
 lane that is not written keeps its byte, so a segment that starts inside a
 beat leaves the earlier bytes of that beat alone. All lanes share one read
 address. The synthesis log shows one ``mapping memory ... via $__DP16KD_``
-line for each ``byte_lane[j].memory`` and one for the ring.
+line for each ``byte_lane[j].memory``, one for the ring and one for the drop
+table (``table_memory.table_word``).
 
 Pages
 ~~~~~
@@ -59,12 +60,13 @@ committed, and reads the page numbers that are about to be freed.
    tail             7     first page index still held
    target           7     page index up to which pages are to be freed
    expected         8     sequence number the next committed segment should
-                          carry
+                          carry (distributed RAM)
    expected_valid   1     the expected number is known
    page flags       2     the committed position is on a page boundary, or in
                           a page's last beat
    burst_open       1     a burst of the channel is open in the filter
-   burst_drop       1     the open burst is dropped
+                          (distributed RAM)
+   burst_drop       1     the open burst is dropped (distributed RAM)
    ================ ===== =====================================================
 
 A page is taken when the first byte is written into it. A segment of at most
@@ -155,29 +157,42 @@ Drop filter
 ~~~~~~~~~~~
 
 The drop table is one DP16KD in true dual-port use, both ports 1,024 x 18
-with 16 bits used, laid out as the specification gives. Port A writes and
-reads for the host and writes for the reset sweep. Port B only reads, for
-the lookup. Each header is decided in a lookup cycle of its own between its
-load and its work, because port B's data comes about 4.3 ns after the clock
-edge (the block RAM has no output register here) and the bit select, bypass and burst test behind it would otherwise
-sit in front of the hold decision and the page allocation.
+with 16 bits used, laid out as the specification gives (``drop_table``).
+Port A writes and reads for the host and writes for the reset sweep. Port B
+only reads, for the lookup. Synthesis infers the block RAM from a memory
+with ``no_rw_check``, so it adds no read-during-write logic, and the
+collision of a host write with a lookup is handled in fabric. Port B's data
+comes about 4.3 ns after the clock edge (the block RAM has no output register
+here), so each header is decided in a lookup cycle of its own between its
+load and its work, and everything that the decision needs besides the table
+word is worked out before the edge that loads the header. Only the bit
+select lies behind the block RAM.
 
 .. table:: Header timing
 
    ======= ====================================================================
    Cycle   Action
    ======= ====================================================================
-   L       The held slot is free and the header is the next entry. Port B's
-           address is SID[13:4] of the header, and the edge that loads the
-           held slot clocks the read. At the same edge the bypass registers whether port A
-           writes that word, and if so the written bit SID[3:0].
-   L+1     Lookup cycle, the header is held. The drop bit is bit SID[3:0] of
-           port B's data, or the bypass bit on a match. The burst test
-           compares the sequence number with ``expected`` of the channel.
-           The decision, ``burst_drop`` and ``burst_open`` are written at the
-           end of the cycle.
+   L       The held slot is free and the header is the next entry, from the
+           waiting slot or from ``in_entry``. Port B's address is SID[13:4],
+           and the edge that loads the held slot clocks the read. In the same
+           cycle the channel's expected number and burst state are read from
+           distributed RAM, the burst and gap tests are made, and a host
+           write of the same table word at that edge is found, with the bit
+           it writes for the SID. An END that completes in this cycle is
+           passed straight to a header of its own channel. The edge registers
+           a one-hot SID[3:0], whether the table bit decides, the decision
+           when it does not (the burst's drop bit or the written bit), and
+           the gap.
+   L+1     Lookup cycle, the header is held. The table bit is an AND-OR of
+           port B's data with the one-hot SID[3:0], and the decision and its
+           inverse go into ``is_skip`` and ``is_header`` three look-ups from
+           the block RAM output. Both are zero outside the lookup cycle,
+           because the registers loaded in L are.
    L+2     The header is worked on as in the entry table, with the decision
-           from its register. A skip header never waits for pages.
+           from its register. A skip header never waits for pages. The burst
+           state is written from ``is_skip`` in every cycle until the header
+           is taken.
    ======= ====================================================================
 
 A segment continues its channel's burst when ``burst_open`` is set, SOB is
@@ -185,22 +200,34 @@ clear, ``expected_valid`` is set and the sequence number equals
 ``expected``. It is then dropped when ``burst_drop`` is set. Any other segment
 is dropped when its own drop bit is set. ``burst_drop`` takes the decision
 and ``burst_open`` the inverse of EOB. The burst state changes for every
-header that reaches the lookup cycle, whether or not its segment commits,
-and a core reset and a FLUSH clear ``burst_open`` of all eight channels.
-Because the previous segment's END has been worked on before the header is
-loaded, ``expected`` is settled in the lookup cycle.
+header that reaches the lookup cycle, whether or not its segment commits.
+
+``expected`` and the burst state sit in distributed RAM, eight entries each,
+which cannot be cleared at once. Both are read only together with
+``expected_valid``, which a core reset and a FLUSH clear, so clearing that
+bit closes every open burst of the link, and the channel's state is
+rewritten by its next header before a segment of it can complete and set
+``expected_valid`` again.
+
+A header loaded in the cycle in which another header is taken would read the
+burst state before the other's write. The receive link never sends two
+headers in a row, because every segment has at least one DATA entry, and
+such a header continues no burst.
 
 The header sets ``open_skip`` for a dropped segment. A skip segment's DATA
 entries are checked and counted against its length but write no byte lane,
-take no page and never wait for the spare. Its END completes the skip under
-the conditions of a commit: ``expected`` and ``expected_valid`` are set as by
-a commit, ``gap`` comes from the same comparison, ``event_segment`` and
-``event_drop`` pulse (with the channel and ``open_length``), and
-``event_gap`` pulses on a gap. The committed position, its page and page
-flags, the ring and the free pages stay as they were. A skip with a gap
-writes a gap-only descriptor into the segment queue and waits like a commit
-while the queue is full. A skip without a gap writes nothing there and never
-waits.
+take no page and never wait for the spare, because its header loads page
+flags that say the write page is valid and no page boundary is near, and its
+DATA entries keep them so. Its END completes the skip under the conditions
+of a commit: ``expected`` and ``expected_valid`` are set as by a commit,
+``gap`` comes from the same comparison, ``event_segment`` and ``event_drop``
+pulse, and ``event_gap`` pulses on a gap. ``event_drop_channel`` and
+``event_drop_bytes`` are the open segment's channel and length registers,
+which keep their values until the next header is taken, at least two cycles
+after the END. The committed position, its page and page flags, the ring and
+the free pages stay as they were. A skip with a gap writes a gap-only
+descriptor into the segment queue and waits like a commit while the queue is
+full. A skip without a gap writes nothing there and never waits.
 
 A host write in cycle W writes table word 2w with bits 15:0 at the end of W
 and word 2w+1 with bits 31:16 at the end of W+1. A host read in cycle R
@@ -211,6 +238,10 @@ write data until the access is done and starts no other access meanwhile.
 While ``table_sweep`` is high, port A writes zero at
 ``table_sweep_address`` in every cycle. Staging and the register bank are in
 reset for the whole sweep, so it never meets a lookup or a host access.
+
+In simulation a port B read of the word that port A writes at the same edge
+returns random data, as the device leaves it undefined, so a lookup that
+missed the written bit would show.
 
 Releases
 ~~~~~~~~
@@ -419,6 +450,23 @@ specification is set, and the drop table is an eighteenth. Out-of-context
 timing is recorded in the run record "Channel staging and frame aligner,
 out-of-context timing".
 
+.. table:: Channel staging with the drop filter, synth_ecp5 -nowidelut
+
+   ======================== ========== ======= ===== ======
+   Version                  LUT4+CCU2C DPR16X4 FF    DP16KD
+   ======================== ========== ======= ===== ======
+   release 1.0, same tools  1,540      64      1,203 17
+   with the drop filter     1,617      67      1,185 18
+   limit                    1,648      70      1,299 18
+   ======================== ========== ======= ===== ======
+
+The filter takes 77 LUT4 (1,515 against 1,438, with 102 CCU2C in both),
+three DPR16X4 and one block RAM. The flip-flop
+count falls by 18, because the eight expected sequence numbers moved into
+distributed RAM, which more than pays for the filter's own registers.
+``make -C tb/unit/staging ooc-seeds`` synthesizes the unit once and places
+and routes it on seeds 1 to 4 side by side at 140 MHz, one thread each.
+
 Smoke tests
 -----------
 
@@ -433,6 +481,23 @@ read queue and checks the grant in every cycle, the cycle in which each read
 is served and its data. A last phase has the lane read in bursts of 12
 cycles while the aligner requests in every cycle, and fails unless the grant
 held requests back and some read waited behind the lane.
+
+The drop table starts with random contents, and the testbench drives the
+reset sweep as the top does and reads the window back as zero. The filter
+phases set drop bits through the window and compare descriptors, events and
+the dropped segments and bytes of each channel with the model's decisions:
+whole bursts dropped and passed, later segments of a burst that carry other
+SIDs, a table write in mid-burst, segments with no open burst after an EOB
+and after a gap, skips with and without a gap (gap-only descriptors), a
+failed skip, a FLUSH inside a dropped burst, skips at a full segment queue
+and with one free page, skips with the reads held back (no byte written),
+window writes that start two cycles before to one cycle after a header's
+lookup on the same word for SIDs in both halves and both bit values, random
+traffic with window accesses beside it, and core resets with the table set
+followed by a window read or write in the first cycle after them. Removing
+the bypass, the sweep, the expected-number gate on burst continuation, the
+gap-only descriptor, the END passed to the next header, the skip's write
+gate or the skip's page flags each makes it fail.
 
 ``aligner_tb`` drives a behavioural staging model with the same read queue
 on each link and a lane that reads at random or in bursts of up to 32

@@ -3,10 +3,13 @@ module counter_ram #(
   parameter int ADDRESS_BITS = $clog2(ENTRIES),
   parameter int AMOUNT_BITS  = 1,
   parameter bit SHADOW       = 1'b0,
-  parameter bit DISTRIBUTED  = 1'b0
+  parameter bit DISTRIBUTED  = 1'b0,
+  parameter bit SWEEP        = 1'b1
 ) (
   input  logic                    core_clk,
   input  logic                    core_reset,
+  input  logic                    clear,
+  input  logic [ADDRESS_BITS-1:0] clear_address,
   output logic                    ready,
 
   input  logic                    update_valid,
@@ -22,13 +25,14 @@ module counter_ram #(
   output logic [31:0]             shadow_value
 );
 
-  // clearing sweep after reset, one entry a cycle
+  // Clearing sweep after reset, one entry a cycle. Without it the memory
+  // is cleared through clear while the core reset holds the unit.
   logic                    sweeping;
   logic [ADDRESS_BITS-1:0] sweep_address;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      sweeping      <= 1'b1;
+      sweeping      <= SWEEP;
       sweep_address <= '0;
     end else if (sweeping) begin
       sweep_address <= sweep_address + 1'b1;
@@ -113,9 +117,9 @@ module counter_ram #(
   assign result_valid = recent_valid;
   assign result_value = recent_value;
 
-  assign write_enable  = sweeping || stage2_valid;
-  assign write_address = sweeping ? sweep_address : stage2_address;
-  assign write_data    = sweeping ? 32'd0 : sum;
+  assign write_enable  = sweeping || clear || stage2_valid;
+  assign write_address = sweeping ? sweep_address : clear ? clear_address : stage2_address;
+  assign write_data    = (sweeping || clear) ? 32'd0 : sum;
 
   // memories
   if (DISTRIBUTED) begin : distributed
@@ -168,7 +172,7 @@ module counter_ram #(
 
   always @(posedge core_clk) begin
     clocked <= 1'b1;
-    if (clocked && sweeping && stage2_valid)
+    if (clocked && (sweeping || clear) && stage2_valid)
       $error("counter_ram: update during the clearing sweep");
   end
 `endif

@@ -38,11 +38,18 @@ module register_bank
   output logic             stat_read_en,
   output logic [15:0]      stat_read_address,
   input  logic [31:0]      stat_read_data,
-  input  logic             stat_read_valid
+  input  logic             stat_read_valid,
+
+  output logic [3:0]       filter_write,
+  output logic [3:0]       filter_read,
+  output logic [8:0]       filter_address,
+  output logic [31:0]      filter_write_data,
+  input  logic [3:0][31:0] filter_read_data,
+  input  logic [3:0]       filter_read_valid
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h53504C54;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020000;
 
   localparam logic [15:0] ADDRESS_ID              = 16'h0000;
   localparam logic [15:0] ADDRESS_VERSION         = 16'h0001;
@@ -68,6 +75,8 @@ module register_bank
   logic [14:0]      error_position_seen;
   logic             stat_valid_seen;
   logic [31:0]      stat_data_seen;
+  logic [3:0]       filter_valid_seen;
+  logic [3:0][31:0] filter_data_seen;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -83,6 +92,8 @@ module register_bank
       error_position_seen <= '0;
       stat_valid_seen     <= 1'b0;
       stat_data_seen      <= '0;
+      filter_valid_seen   <= '0;
+      filter_data_seen    <= '0;
     end else begin
       link_up_seen        <= link_up;
       link_aligned_seen   <= link_aligned;
@@ -96,16 +107,22 @@ module register_bank
       error_position_seen <= error_position;
       stat_valid_seen     <= stat_read_valid;
       stat_data_seen      <= stat_read_data;
+      filter_valid_seen   <= filter_read_valid;
+      for (int n = 0; n < LINKS; n++)
+        if (filter_read_valid[n]) filter_data_seen[n] <= filter_read_data[n];
     end
   end
 
   // decode
-  logic access, counter_space, peak_space, table_space;
+  logic access, counter_space, peak_space, table_space, window_space;
+  logic [1:0] window_link;
 
   assign access        = wb_cyc && wb_stb && !wb_ack;
-  assign counter_space = wb_adr >= 16'h0200 && wb_adr <= 16'h04FF;
+  assign counter_space = wb_adr >= 16'h0200 && wb_adr <= 16'h05FF;
   assign peak_space    = wb_adr[15:2] == 14'h0004;
   assign table_space   = wb_adr[15:5] == 11'h008;
+  assign window_space  = wb_adr[15:11] == 5'b00010;
+  assign window_link   = wb_adr[10:9];
 
   // a register read takes its address into a register and is answered a
   // cycle later, so the read multiplexer starts from this unit's registers
@@ -137,8 +154,12 @@ module register_bank
   end
 
   // bus cycles: writes answer in one cycle, register reads in two, counters
-  // a cycle after statistics returns the value
-  logic waiting;
+  // and window reads a cycle after the value comes back. A window write
+  // takes the table in the cycle after the request and the next one, and
+  // the address and data registers hold until a later access.
+  logic       waiting;
+  logic       window_waiting;
+  logic [1:0] window_read_link;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -149,6 +170,12 @@ module register_bank
       read_address        <= '0;
       stat_read_en        <= 1'b0;
       stat_read_address   <= '0;
+      window_waiting      <= 1'b0;
+      window_read_link    <= '0;
+      filter_write        <= '0;
+      filter_read         <= '0;
+      filter_address      <= '0;
+      filter_write_data   <= '0;
       link_enable         <= 4'hF;
       crc_error_limit     <= 8'd8;
       channel_enable      <= '1;
@@ -161,12 +188,24 @@ module register_bank
       tx_training_request <= 1'b0;
       error_rearm         <= 1'b0;
       staging_peak_clear  <= '0;
+      filter_write        <= '0;
+      filter_read         <= '0;
 
       if (access && !waiting) begin
+        if (window_space) begin
+          filter_address <= wb_adr[8:0];
+          if (wb_we) filter_write_data <= wb_dat_w;
+        end
+
         if (!wb_we && counter_space) begin
           waiting           <= 1'b1;
           stat_read_en      <= 1'b1;
           stat_read_address <= wb_adr;
+        end else if (!wb_we && window_space) begin
+          waiting                  <= 1'b1;
+          window_waiting           <= 1'b1;
+          window_read_link         <= window_link;
+          filter_read[window_link] <= 1'b1;
         end else if (!wb_we) begin
           waiting      <= 1'b1;
           read_pending <= 1'b1;
@@ -187,6 +226,7 @@ module register_bank
             endcase
           end
           if (peak_space) staging_peak_clear[wb_adr[1:0]] <= 1'b1;
+          if (window_space && wb_sel == 4'hF) filter_write[window_link] <= 1'b1;
         end
       end
 
@@ -202,11 +242,16 @@ module register_bank
         wb_ack   <= 1'b1;
         wb_dat_r <= stat_data_seen;
       end
+
+      if (window_waiting && filter_valid_seen[window_read_link]) begin
+        waiting        <= 1'b0;
+        window_waiting <= 1'b0;
+        wb_ack         <= 1'b1;
+        wb_dat_r       <= filter_data_seen[window_read_link];
+      end
     end
   end
 
-  logic unused_bits;
-  assign unused_bits = ^{wb_sel[3:1], wb_dat_w[31:8]};
 
   // staging peaks
   always_ff @(posedge core_clk or posedge core_reset) begin

@@ -15,6 +15,14 @@ module statistics
   input  logic [3:0]              staging_event_segment,
   input  logic [3:0]              staging_event_gap,
   input  logic [3:0]              staging_event_no_space,
+  input  logic [3:0]              staging_event_drop,
+  input  logic [3:0][2:0]         staging_event_drop_channel,
+  input  logic [3:0][8:0]         staging_event_drop_bytes,
+
+  input  logic                    table_sweep,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [9:0]              table_sweep_address,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  frame_event_t [1:0][2:0] lane_event,
   input  logic [1:0][2:0]         lane_error_place,
@@ -73,6 +81,9 @@ module statistics
   logic [1:0][13:0]        error_sid_in;
   logic [1:0][14:0]        error_position_in;
   logic [3:0]              header_error, payload_error, cut, segment, gap, no_space;
+  logic [3:0]              drop;
+  logic [3:0][2:0]         drop_channel;
+  logic [3:0][8:0]         drop_bytes;
   logic [3:0]              discard_event;
   logic [3:0][9:0]         discard_amount;
   logic [3:0][15:0]        sync_count, sync_count_last;
@@ -93,6 +104,9 @@ module statistics
       segment           <= '0;
       gap               <= '0;
       no_space          <= '0;
+      drop              <= '0;
+      drop_channel      <= '0;
+      drop_bytes        <= '0;
       discard_event     <= '0;
       discard_amount    <= '0;
       sync_count        <= '0;
@@ -115,6 +129,9 @@ module statistics
       segment           <= staging_event_segment;
       gap               <= staging_event_gap;
       no_space          <= staging_event_no_space;
+      drop              <= staging_event_drop;
+      drop_channel      <= staging_event_drop_channel;
+      drop_bytes        <= staging_event_drop_bytes;
       discard_event     <= rx_event_discard;
       discard_amount    <= rx_discard_count;
       sync_count        <= rx_sync_error_count;
@@ -168,11 +185,12 @@ module statistics
   end
 
   // host read requests
-  typedef enum logic [1:0] {
-    READ_NONE    = 2'd0,
-    READ_LINK    = 2'd1,
-    READ_CHANNEL = 2'd2,
-    READ_ZERO    = 2'd3
+  typedef enum logic [2:0] {
+    READ_NONE    = 3'd0,
+    READ_LINK    = 3'd1,
+    READ_CHANNEL = 3'd2,
+    READ_ZERO    = 3'd3,
+    READ_FILTER  = 3'd4
   } read_kind_t;
 
   read_kind_t read_kind;
@@ -193,6 +211,8 @@ module statistics
       read_link_index = 6'(TX_BASE) + 6'(stat_read_address[1:0]);
     end else if (stat_read_address[15:8] == 8'h04) begin
       read_kind       = READ_CHANNEL;
+    end else if (stat_read_address[15:6] == 10'h014) begin
+      read_kind       = READ_FILTER;
     end
   end
 
@@ -280,6 +300,8 @@ module statistics
     .ENTRIES(LINK_ARRAY), .AMOUNT_BITS(PENDING_WIDE), .SHADOW(1'b0), .DISTRIBUTED(1'b1)
   ) link_counters (
     .core_clk, .core_reset,
+    .clear          (1'b0),
+    .clear_address  ('0),
     .ready          (link_ready),
     .update_valid   (link_ready),
     .update_address (drain_index),
@@ -344,6 +366,8 @@ module statistics
         .ENTRIES(128), .AMOUNT_BITS(1), .SHADOW(1'b1), .DISTRIBUTED(1'b0)
       ) counters (
         .core_clk, .core_reset,
+        .clear          (1'b0),
+        .clear_address  ('0),
         .ready          (slot_ready[s]),
         .update_valid   (row_valid && row[8 * s + 7]),
         .update_address (row[8 * s +: 7]),
@@ -372,8 +396,89 @@ module statistics
     clocked <= 1'b1;
     if (clocked && (queue_level[0] > 10'd130 || queue_level[1] > 10'd130))
       $error("statistics: event queue holds %0d and %0d rows", queue_level[0], queue_level[1]);
+    for (int n = 0; n < LINKS; n++)
+      if (clocked && drop[n] && queue_valid[n] && !filter_serve[n])
+        $error("statistics: filter report of link %0d arrives before the last one is counted", n);
   end
 `endif
+
+  // Filter counters. A staging unit reports a dropped segment at most once
+  // every four cycles, because its header takes two cycles of the input
+  // buffer and the segment has a DATA and an END entry. Each link's report
+  // waits in a register, and the links are served in turn, one report a
+  // cycle, into two counter memories (segments and bytes) at the address
+  // {link, channel}. A report is served within four cycles of its arrival,
+  // so the register is free, or freed in the same cycle, when the link's
+  // next report comes. Host reads use
+  // the copies of both memories, as the channel counters do. The memories
+  // are cleared inside the core reset by the drop tables' sweep, so reports
+  // are counted from the first cycle after it and never pile up behind a
+  // sweep of their own.
+  logic [3:0]      queue_valid;
+  logic [3:0][2:0] queue_channel;
+  logic [3:0][8:0] queue_bytes;
+  logic [1:0]      filter_turn;
+  logic [3:0]      filter_serve;
+  logic [1:0]      filter_link;
+  logic            filter_update;
+  logic [1:0]      filter_ready;
+  logic [4:0]      filter_address;
+  logic [1:0][31:0] filter_value;
+
+  always_comb begin
+    filter_serve = '0;
+    filter_link  = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (queue_valid[2'(filter_turn + 2'(k))]) begin
+        filter_serve = 4'b0001 << (2'(filter_turn + 2'(k)));
+        filter_link  = 2'(filter_turn + 2'(k));
+      end
+    end
+    if (!(&filter_ready)) filter_serve = '0;
+  end
+
+  assign filter_update = |filter_serve;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      queue_valid   <= '0;
+      queue_channel <= '0;
+      queue_bytes   <= '0;
+      filter_turn   <= '0;
+    end else begin
+      if (filter_update) filter_turn <= filter_link + 2'd1;
+      for (int n = 0; n < LINKS; n++) begin
+        if (drop[n] || filter_serve[n]) queue_valid[n] <= drop[n];
+        if (drop[n]) begin
+          queue_channel[n] <= drop_channel[n];
+          queue_bytes[n]   <= drop_bytes[n];
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : filter
+    logic        unused_result_valid, unused_result_tag;
+    logic [31:0] unused_result_value;
+
+    counter_ram #(
+      .ENTRIES(32), .AMOUNT_BITS(9), .SHADOW(1'b1), .DISTRIBUTED(1'b0), .SWEEP(1'b0)
+    ) counters (
+      .core_clk, .core_reset,
+      .clear          (table_sweep),
+      .clear_address  (table_sweep_address[4:0]),
+      .ready          (filter_ready[k]),
+      .update_valid   (filter_update),
+      .update_address ({filter_link, queue_channel[filter_link]}),
+      .update_amount  (k == 0 ? 9'd1 : queue_bytes[filter_link]),
+      .update_tag     (1'b0),
+      .result_valid   (unused_result_valid),
+      .result_tag     (unused_result_tag),
+      .result_value   (unused_result_value),
+      .shadow_address (filter_address),
+      .shadow_value   (filter_value[k])
+    );
+  end
 
   // host read port
   logic [2:0][31:0] lane_partial;
@@ -381,6 +486,8 @@ module statistics
   logic [2:0]       channel_stage;
   logic             channel_lane;
   logic             channel_zero;
+  logic             channel_filter;
+  logic             filter_index;
   logic             zero_stage;
 
   assign lane_partial = channel_lane ? partial[1] : partial[0];
@@ -394,6 +501,9 @@ module statistics
       channel_stage     <= '0;
       channel_lane      <= 1'b0;
       channel_zero      <= 1'b0;
+      channel_filter    <= 1'b0;
+      filter_index      <= 1'b0;
+      filter_address    <= '0;
       zero_stage        <= 1'b0;
       stat_read_valid   <= 1'b0;
       stat_read_data    <= '0;
@@ -413,6 +523,14 @@ module statistics
             shadow_address   <= stat_read_address[6:0];
             channel_lane     <= stat_read_address[7];
             channel_zero     <= !channel_ready[stat_read_address[7]];
+            channel_filter   <= 1'b0;
+            channel_stage[0] <= 1'b1;
+          end
+          READ_FILTER: begin
+            filter_address   <= stat_read_address[5:1];
+            filter_index     <= stat_read_address[0];
+            channel_zero     <= !(&filter_ready);
+            channel_filter   <= 1'b1;
             channel_stage[0] <= 1'b1;
           end
           default: zero_stage <= 1'b1;
@@ -431,7 +549,9 @@ module statistics
       if (channel_stage[2]) begin
         read_busy       <= 1'b0;
         stat_read_valid <= 1'b1;
-        stat_read_data  <= channel_zero ? '0 : lane_partial[0] + lane_partial[1] + lane_partial[2];
+        if (channel_zero)        stat_read_data <= '0;
+        else if (channel_filter) stat_read_data <= filter_value[filter_index];
+        else                     stat_read_data <= lane_partial[0] + lane_partial[1] + lane_partial[2];
       end
 
       if (zero_stage) begin

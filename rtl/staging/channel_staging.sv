@@ -30,7 +30,19 @@ module channel_staging
   output logic [15:0]               occupancy,
   output logic                      event_segment,
   output logic                      event_gap,
-  output logic                      event_no_space
+  output logic                      event_no_space,
+
+  input  logic                      filter_write,
+  input  logic                      filter_read,
+  input  logic [8:0]                filter_address,
+  input  logic [31:0]               filter_write_data,
+  output logic [31:0]               filter_read_data,
+  output logic                      filter_read_valid,
+  input  logic                      table_sweep,
+  input  logic [9:0]                table_sweep_address,
+  output logic                      event_drop,
+  output logic [2:0]                event_drop_channel,
+  output logic [8:0]                event_drop_bytes
 );
 
   localparam int CHANNEL_COUNT = CHANNELS_PER_LINK;
@@ -50,41 +62,80 @@ module channel_staging
   logic            waiting_valid_next;
   logic            next_valid;
   rx_entry_t       next_entry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  segment_header_t next_header;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic            next_header_kind;
 
   assign held_header = segment_header_t'(held.data[$bits(segment_header_t)-1:0]);
   assign in_take     = in_valid && in_ready;
   assign held_free   = !held_busy;
   assign next_valid  = waiting_valid || in_take;
   assign next_entry  = waiting_valid ? waiting : in_entry;
+  assign next_header = segment_header_t'(next_entry.data[$bits(segment_header_t)-1:0]);
+  assign next_header_kind = next_valid && (next_entry.kind == ENTRY_HEADER);
 
   assign waiting_valid_next = held_free ? (waiting_valid && in_take) : (waiting_valid || in_take);
 
   // The held entry's kind, with its valid bit, and the checks that need
   // only its own fields are decoded as it is loaded, so the hold decision
-  // starts from registers and stays two look-ups deep.
-  logic is_header, is_data, is_end, is_flush;
-  logic end_passed;
+  // starts from registers and stays two look-ups deep. A header spends its
+  // first cycle in the lookup and is then either a passed header or a skip.
+  logic is_lookup, is_header, is_skip, is_data, is_end, is_flush;
+  logic end_passed, end_queues;
   logic data_count_ok;
+  logic open_queues;
+  logic drop, pass;
+  logic next_gap, next_use_table, next_forced;
+  logic header_gap, header_use_table, header_forced, header_pass_forced;
+  logic [15:0] header_select;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
+      header_gap         <= 1'b0;
+      header_select      <= '0;
+      header_use_table   <= 1'b0;
+      header_forced      <= 1'b0;
+      header_pass_forced <= 1'b0;
+      is_lookup     <= 1'b0;
       is_header     <= 1'b0;
+      is_skip       <= 1'b0;
       is_data       <= 1'b0;
       is_end        <= 1'b0;
       is_flush      <= 1'b0;
       end_passed    <= 1'b0;
+      end_queues    <= 1'b0;
       data_count_ok <= 1'b0;
       waiting_valid <= 1'b0;
       in_ready      <= 1'b0;
     end else begin
+      // the lookup's inputs other than the table word are registered here
+      // and are zero outside the lookup cycle, so pass and drop are too
       if (held_free) begin
-        is_header  <= next_valid && (next_entry.kind == ENTRY_HEADER);
+        header_gap         <= next_gap;
+        header_forced      <= next_header_kind && next_forced;
+        header_pass_forced <= next_header_kind && !next_use_table && !next_forced;
+        header_use_table   <= next_header_kind && next_use_table;
+        for (int b = 0; b < 16; b++)
+          header_select[b] <= next_header_kind && next_header.sid[3:0] == 4'(b);
+        is_lookup  <= next_header_kind;
         is_data    <= next_valid && (next_entry.kind == ENTRY_DATA);
         is_end     <= next_valid && (next_entry.kind == ENTRY_END);
         is_flush   <= next_valid && (next_entry.kind == ENTRY_FLUSH);
         end_passed <= next_valid && (next_entry.kind == ENTRY_END) && next_entry.data[0];
+        end_queues <= next_valid && (next_entry.kind == ENTRY_END) && next_entry.data[0] && open_queues;
         data_count_ok <= next_valid && (next_entry.kind == ENTRY_DATA)
                          && (next_entry.count != 4'd0) && (next_entry.count <= 4'd8);
+      end else if (is_lookup) begin
+        is_lookup          <= 1'b0;
+        header_select      <= '0;
+        header_use_table   <= 1'b0;
+        header_forced      <= 1'b0;
+        header_pass_forced <= 1'b0;
+      end
+      if (held_free || is_lookup) begin
+        is_header <= pass;
+        is_skip   <= drop;
       end
       waiting_valid <= waiting_valid_next;
       in_ready      <= !waiting_valid_next;
@@ -101,18 +152,19 @@ module channel_staging
   logic [PAGE_BITS-1:0] committed_page [CHANNEL_COUNT];
   logic [PAGE_BITS-1:0] tail           [CHANNEL_COUNT];
   logic [PAGE_BITS-1:0] target         [CHANNEL_COUNT];
-  logic [7:0]           expected       [CHANNEL_COUNT];
   logic [CHANNEL_COUNT-1:0] expected_valid;
   logic [CHANNEL_COUNT-1:0] committed_page_start;
   logic [CHANNEL_COUNT-1:0] committed_last_beat;
 
-  // open segment
+  // open segment, a skip when the filter drops it
   logic                 open;
   logic                 open_good;
+  logic                 open_skip;
+  logic                 open_gap;
   logic [2:0]           open_channel;
   logic [13:0]          open_sid;
   logic                 open_sob, open_eob;
-  logic [7:0]           open_sequence;
+  logic [7:0]           open_next_sequence;
   logic [8:0]           open_length;
   logic [8:0]           remaining;
   logic                 remaining_zero;
@@ -295,13 +347,15 @@ module channel_staging
     end
   end
 
-  // entry outcomes
+  // entry outcomes: a passed segment commits at its END, a skip completes
+  // there and queues a gap-only descriptor when it found a gap
   logic commit_ok;
   logic end_commits;
+  logic complete;
   logic commit;
+  logic skip_done;
   logic abort;
   logic marker;
-  logic gap;
   logic header_wait;
   logic header_take;
   logic end_done;
@@ -311,19 +365,20 @@ module channel_staging
   assign commit_ok   = open_good && held.data[0] && remaining_zero;
   assign end_commits = end_passed && open_good && remaining_zero;
   assign header_wait = is_header && free_wait;
-  assign header_take = is_header && !header_wait;
-  assign end_done    = is_end && !(end_commits && queue_full);
+  assign header_take = is_skip || (is_header && !free_wait);
+  assign end_done    = is_end && !hold_end;
 
-  // the hold is built from three kept terms of four registers each, which
-  // keeps it two look-ups deep
+  // the hold is built from three kept terms of four registers each and the
+  // lookup cycle, which keeps it two look-ups deep
   assign hold_header = (is_header && free_wait) || (is_flush && queue_full);
-  assign hold_end    = end_passed && open_good && remaining_zero && queue_full;
-  assign held_busy   = hold_header || data_hold || hold_end;
+  assign hold_end    = end_queues && open_good && remaining_zero && queue_full;
+  assign held_busy   = is_lookup || hold_header || data_hold || hold_end;
 
-  assign commit = end_commits && !queue_full;
-  assign marker = is_flush && !queue_full;
-  assign abort  = open && (header_take || (is_end && !commit_ok) || marker);
-  assign gap    = expected_valid[open_channel] && (open_sequence != expected[open_channel]);
+  assign complete  = end_commits && !hold_end;
+  assign commit    = complete && !open_skip;
+  assign skip_done = complete && open_skip;
+  assign marker    = is_flush && !queue_full;
+  assign abort     = open && (header_take || (is_end && !commit_ok) || marker);
 
   always_comb begin
     queue_desc = '0;
@@ -332,26 +387,29 @@ module channel_staging
     end else begin
       queue_desc.channel = open_channel;
       queue_desc.sid     = open_sid;
-      queue_desc.sob     = open_sob;
-      queue_desc.eob     = open_eob;
-      queue_desc.gap     = gap;
+      queue_desc.sob     = open_sob && !open_skip;
+      queue_desc.eob     = open_eob && !open_skip;
+      queue_desc.gap     = open_gap;
       queue_desc.start   = open_start;
-      queue_desc.length  = open_length;
+      queue_desc.length  = open_skip ? 9'd0 : open_length;
     end
   end
 
-  assign queue_write = commit || marker;
+  assign queue_write = (complete && open_queues) || marker;
 
   // segment state
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       open             <= 1'b0;
       open_good        <= 1'b0;
+      open_skip        <= 1'b0;
+      open_gap         <= 1'b0;
+      open_queues      <= 1'b0;
       open_channel     <= '0;
       open_sid         <= '0;
       open_sob         <= 1'b0;
       open_eob         <= 1'b0;
-      open_sequence    <= '0;
+      open_next_sequence <= '0;
       open_length      <= '0;
       remaining        <= '0;
       remaining_zero   <= 1'b1;
@@ -371,15 +429,16 @@ module channel_staging
       end
 
       // A header and a data take never meet. The header is written last,
-      // so the late take reaches these registers as an enable only.
+      // so the late take reaches these registers as an enable only. A skip
+      // keeps the page flags that let it take no page and never wait.
       if (data_take) begin
         write_position   <= write_position_next;
         remaining        <= remaining_after;
         remaining_zero   <= (remaining_after == 9'd0);
         remaining_eight  <= (remaining_after >= 9'd8);
-        write_page_valid <= (write_position_next[7:0] != 8'd0);
-        page_risk        <= (write_position_next[7:0] == 8'd0) || (write_position_next[7:4] == 4'hF);
-        last_beat        <= (write_position_next[7:4] == 4'hF);
+        write_page_valid <= open_skip || (write_position_next[7:0] != 8'd0);
+        page_risk        <= !open_skip && ((write_position_next[7:0] == 8'd0) || (write_position_next[7:4] == 4'hF));
+        last_beat        <= !open_skip && (write_position_next[7:4] == 4'hF);
       end
 
       // The page is recorded a cycle after the allocation, while it is
@@ -393,11 +452,14 @@ module channel_staging
       if (header_take) begin
         open             <= 1'b1;
         open_good        <= 1'b1;
+        open_skip        <= is_skip;
+        open_gap         <= header_gap;
+        open_queues      <= !is_skip || header_gap;
         open_channel     <= held_header.channel;
         open_sid         <= held_header.sid;
         open_sob         <= held_header.sob;
         open_eob         <= held_header.eob;
-        open_sequence    <= held_header.sequence_number;
+        open_next_sequence <= held_header.sequence_number + 8'd1;
         open_length      <= held_header.length;
         remaining        <= held_header.length;
         remaining_zero   <= (held_header.length == 9'd0);
@@ -405,9 +467,9 @@ module channel_staging
         open_start       <= committed[held_header.channel];
         write_position   <= committed[held_header.channel];
         write_page       <= committed_page[held_header.channel];
-        write_page_valid <= !committed_page_start[held_header.channel];
-        page_risk        <= committed_page_start[held_header.channel] || committed_last_beat[held_header.channel];
-        last_beat        <= committed_last_beat[held_header.channel];
+        write_page_valid <= is_skip || !committed_page_start[held_header.channel];
+        page_risk        <= !is_skip && (committed_page_start[held_header.channel] || committed_last_beat[held_header.channel]);
+        last_beat        <= !is_skip && committed_last_beat[held_header.channel];
         new_page_valid   <= 1'b0;
       end
 
@@ -415,14 +477,13 @@ module channel_staging
     end
   end
 
-  // committed positions and sequence numbers, with the page flags of
-  // each position kept beside it for the header
+  // committed positions, with the page flags of each position kept beside
+  // it for the header, and whether a sequence number is expected
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       for (int c = 0; c < CHANNEL_COUNT; c++) begin
         committed[c]      <= '0;
         committed_page[c] <= '0;
-        expected[c]       <= '0;
       end
       expected_valid       <= '0;
       committed_page_start <= '1;
@@ -433,12 +494,90 @@ module channel_staging
         committed_page[open_channel]       <= page_current;
         committed_page_start[open_channel] <= !write_page_valid;
         committed_last_beat[open_channel]  <= last_beat;
-        expected[open_channel]             <= open_sequence + 8'd1;
-        expected_valid[open_channel]       <= 1'b1;
       end
+      if (complete) expected_valid[open_channel] <= 1'b1;
       if (marker) expected_valid <= '0;
     end
   end
+
+  // Drop filter. The table word of the next entry's SID is read at the
+  // edge that loads it, and everything else that the header's decision needs
+  // is worked out before that edge into registers, because the block RAM's
+  // data comes late in the lookup cycle. An END that completes in the loading
+  // cycle is passed straight to the next header of its channel.
+  logic [15:0] lookup_word;
+  logic        lookup_hit, lookup_written;
+  logic        burst_open, burst_drop;
+  logic        burst_write;
+  logic [7:0]  expected;
+  logic        completes_channel;
+  logic        next_known;
+  logic        next_match;
+  logic        next_continues;
+
+  drop_table table_memory (
+    .core_clk, .core_reset,
+    .filter_write, .filter_read, .filter_address, .filter_write_data,
+    .filter_read_data, .filter_read_valid,
+    .table_sweep, .table_sweep_address,
+    .lookup_sid(next_header.sid),
+    .lookup_word, .lookup_hit, .lookup_written
+  );
+
+  // Expected sequence numbers and the burst state of each channel sit in
+  // distributed RAM, read at the next entry's channel. Both are used only
+  // while expected_valid is set, which a core reset and a FLUSH clear, so
+  // clearing that bit closes every open burst of the link.
+  (* ram_style = "distributed" *) logic [7:0] expected_number [CHANNEL_COUNT];
+  (* ram_style = "distributed" *) logic [1:0] burst_state [CHANNEL_COUNT];
+
+  assign expected                 = expected_number[next_header.channel];
+  assign {burst_open, burst_drop} = burst_state[next_header.channel];
+
+  always_ff @(posedge core_clk) begin
+    if (complete) expected_number[open_channel] <= open_next_sequence;
+  end
+
+  // A header's burst state is written in every cycle after its lookup
+  // until it is taken, from its registered decision. A header loaded as
+  // another is taken would read the state before that write. The receive
+  // link never sends one, because every segment has a DATA entry, and such
+  // a header continues no burst.
+  assign burst_write = is_header || is_skip;
+
+  always_ff @(posedge core_clk) begin
+    if (burst_write) burst_state[held_header.channel] <= {!held_header.eob, is_skip};
+  end
+
+  assign completes_channel = complete && (open_channel == next_header.channel);
+  assign next_known        = completes_channel || (expected_valid[next_header.channel] && !marker);
+  assign next_match        = completes_channel ? (next_header.sequence_number == open_next_sequence)
+                                               : (next_header.sequence_number == expected);
+  assign next_continues    = burst_open && !next_header.sob && next_known && next_match && !burst_write;
+  assign next_gap          = next_known && !next_match;
+  assign next_use_table    = !next_continues && !lookup_hit;
+  assign next_forced       = next_continues ? burst_drop : lookup_hit && lookup_written;
+
+  // The table bit is an AND-OR of the block RAM's data with the registered
+  // one-hot SID[3:0], three look-ups deep. The pass decision is a second
+  // AND-OR beside it, so neither register waits for an inverter, and both
+  // are zero outside the lookup cycle.
+  (* keep *) logic [7:0] drop_pair, pass_pair;
+  (* keep *) logic [1:0] drop_half, pass_half;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      drop_pair[p] = (lookup_word[2 * p] && header_select[2 * p]) || (lookup_word[2 * p + 1] && header_select[2 * p + 1]);
+      pass_pair[p] = (!lookup_word[2 * p] && header_select[2 * p]) || (!lookup_word[2 * p + 1] && header_select[2 * p + 1]);
+    end
+    for (int h = 0; h < 2; h++) begin
+      drop_half[h] = |drop_pair[4 * h +: 4];
+      pass_half[h] = |pass_pair[4 * h +: 4];
+    end
+  end
+
+  assign drop = (header_use_table && |drop_half) || header_forced;
+  assign pass = (header_use_table && |pass_half) || header_pass_forced;
 
   // ring of page numbers, one per channel, indexed by position[14:8]
   (* no_rw_check *) logic [PAGE_BITS-1:0] ring [CHANNEL_COUNT * PAGES];
@@ -736,7 +875,7 @@ module channel_staging
     end
 
     always_ff @(posedge core_clk) begin
-      if (store_take && store_in_range) memory[store_address] <= store_byte;
+      if (store_take && store_in_range && !open_skip) memory[store_address] <= store_byte;
     end
 
     always_ff @(posedge core_clk) begin
@@ -767,14 +906,22 @@ module channel_staging
       event_segment  <= 1'b0;
       event_gap      <= 1'b0;
       event_no_space <= 1'b0;
+      event_drop     <= 1'b0;
       no_space_seen  <= 1'b0;
     end else begin
       occupancy      <= {8'(PAGES) - free_count, 8'h00};
-      event_segment  <= commit;
-      event_gap      <= commit && gap;
+      event_segment  <= complete;
+      event_gap      <= complete && open_gap;
       event_no_space <= header_wait && !no_space_seen;
+      event_drop     <= skip_done;
       no_space_seen  <= header_wait;
     end
   end
+
+  // The next header is taken two cycles after a skip's END at the
+  // earliest, so the open segment's channel and length still describe the
+  // skip in the cycle of event_drop.
+  assign event_drop_channel = open_channel;
+  assign event_drop_bytes   = open_length;
 
 endmodule

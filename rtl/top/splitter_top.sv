@@ -85,48 +85,60 @@ module splitter_top
     .clk(core_clk), .async_reset(core_reset_request), .reset(core_reset)
   );
 
-  // One copy of core_reset per unit, placed near its loads, so no reset net
-  // spans the die. Every copy is set with the synchronizer and released in the
-  // same cycle, one after core_reset.
+  // The drop tables are cleared inside the core reset, one word of each a
+  // cycle from the synchronizer's release. The flag is set with the
+  // synchronizer and stays high until the sweep ends.
+  logic       table_sweep;
+  logic [9:0] table_sweep_address;
+
+  reset_sweep core_sweep (
+    .clk(core_clk), .async_reset(core_reset_request), .reset(core_reset),
+    .sweep(table_sweep), .address(table_sweep_address)
+  );
+
+  // One copy of the core reset per unit, placed near its loads, so no reset
+  // net spans the die. Every copy is set with the synchronizer and takes the
+  // sweep flag, which is high whenever the synchronizer's output is, so all
+  // are released in the same cycle, one after the flag falls.
   logic [3:0] link_reset, staging_reset;
   logic [1:0] lane_reset, aligner_reset;
   logic       merge_reset, egress_reset, counters_reset, host_reset, registers_reset, top_reset;
 
   for (genvar n = 0; n < LINKS; n++) begin : g_link_reset
     reset_copy receive_copy (
-      .clk(core_clk), .async_reset(core_reset_request), .reset_in(core_reset), .reset(link_reset[n])
+      .clk(core_clk), .async_reset(core_reset_request), .reset_in(table_sweep), .reset(link_reset[n])
     );
     reset_copy staging_copy (
-      .clk(core_clk), .async_reset(core_reset_request), .reset_in(core_reset), .reset(staging_reset[n])
+      .clk(core_clk), .async_reset(core_reset_request), .reset_in(table_sweep), .reset(staging_reset[n])
     );
   end
 
   for (genvar l = 0; l < 2; l++) begin : g_lane_reset
     reset_copy lane_copy (
-      .clk(core_clk), .async_reset(core_reset_request), .reset_in(core_reset), .reset(lane_reset[l])
+      .clk(core_clk), .async_reset(core_reset_request), .reset_in(table_sweep), .reset(lane_reset[l])
     );
     reset_copy aligner_copy (
-      .clk(core_clk), .async_reset(core_reset_request), .reset_in(core_reset), .reset(aligner_reset[l])
+      .clk(core_clk), .async_reset(core_reset_request), .reset_in(table_sweep), .reset(aligner_reset[l])
     );
   end
 
   reset_copy merge_copy (
-    .clk(core_clk), .async_reset(core_reset_request), .reset_in(core_reset), .reset(merge_reset)
+    .clk(core_clk), .async_reset(core_reset_request), .reset_in(table_sweep), .reset(merge_reset)
   );
   reset_copy egress_copy (
-    .clk(core_clk), .async_reset(core_reset_request), .reset_in(core_reset), .reset(egress_reset)
+    .clk(core_clk), .async_reset(core_reset_request), .reset_in(table_sweep), .reset(egress_reset)
   );
   reset_copy counters_copy (
-    .clk(core_clk), .async_reset(core_reset_request), .reset_in(core_reset), .reset(counters_reset)
+    .clk(core_clk), .async_reset(core_reset_request), .reset_in(table_sweep), .reset(counters_reset)
   );
   reset_copy host_copy (
-    .clk(core_clk), .async_reset(core_reset_request), .reset_in(core_reset), .reset(host_reset)
+    .clk(core_clk), .async_reset(core_reset_request), .reset_in(table_sweep), .reset(host_reset)
   );
   reset_copy registers_copy (
-    .clk(core_clk), .async_reset(core_reset_request), .reset_in(core_reset), .reset(registers_reset)
+    .clk(core_clk), .async_reset(core_reset_request), .reset_in(table_sweep), .reset(registers_reset)
   );
   reset_copy top_copy (
-    .clk(core_clk), .async_reset(core_reset_request), .reset_in(core_reset), .reset(top_reset)
+    .clk(core_clk), .async_reset(core_reset_request), .reset_in(table_sweep), .reset(top_reset)
   );
 
   reset_sync tx_reset_sync (
@@ -157,6 +169,15 @@ module splitter_top
   logic [3:0][9:0]         rx_discard_count;
   logic [3:0]              staging_event_segment, staging_event_gap, staging_event_no_space;
   logic [3:0][15:0]        staging_occupancy;
+  logic [3:0]              staging_event_drop;
+  logic [3:0][2:0]         staging_event_drop_channel;
+  logic [3:0][8:0]         staging_event_drop_bytes;
+
+  // drop table window
+  logic [3:0]              filter_write, filter_read, filter_read_valid;
+  logic [8:0]              filter_address;
+  logic [31:0]             filter_write_data;
+  logic [3:0][31:0]        filter_read_data;
 
   logic [1:0][1:0]         segment_valid, segment_ready;
   segment_desc_t [1:0][1:0] segment_desc;
@@ -208,7 +229,13 @@ module splitter_top
       .release_valid(release_valid[LANE][SIDE]), .release_channel(release_channel[LANE][SIDE]),
       .release_to(release_to[LANE][SIDE]),
       .occupancy(staging_occupancy[n]), .event_segment(staging_event_segment[n]),
-      .event_gap(staging_event_gap[n]), .event_no_space(staging_event_no_space[n])
+      .event_gap(staging_event_gap[n]), .event_no_space(staging_event_no_space[n]),
+      .filter_write(filter_write[n]), .filter_read(filter_read[n]), .filter_address(filter_address),
+      .filter_write_data(filter_write_data), .filter_read_data(filter_read_data[n]),
+      .filter_read_valid(filter_read_valid[n]),
+      .table_sweep(table_sweep), .table_sweep_address(table_sweep_address),
+      .event_drop(staging_event_drop[n]), .event_drop_channel(staging_event_drop_channel[n]),
+      .event_drop_bytes(staging_event_drop_bytes[n])
     );
   end
 
@@ -306,6 +333,9 @@ module splitter_top
     .rx_discard_count(rx_discard_count), .rx_event_discard(rx_event_discard),
     .staging_event_segment(staging_event_segment), .staging_event_gap(staging_event_gap),
     .staging_event_no_space(staging_event_no_space),
+    .staging_event_drop(staging_event_drop), .staging_event_drop_channel(staging_event_drop_channel),
+    .staging_event_drop_bytes(staging_event_drop_bytes),
+    .table_sweep(table_sweep), .table_sweep_address(table_sweep_address),
     .lane_event(lane_event), .lane_error_place(lane_error_place), .lane_error_sid(lane_error_sid),
     .lane_error_position(lane_error_position),
     .tx_event_training(tx_event_training), .tx_event_record(tx_event_record),
@@ -352,7 +382,10 @@ module splitter_top
     .error_valid(error_valid), .error_code(error_code), .error_channel(error_channel),
     .error_sid(error_sid), .error_position(error_position), .error_rearm(error_rearm),
     .stat_read_en(stat_read_en), .stat_read_address(stat_read_address),
-    .stat_read_data(stat_read_data), .stat_read_valid(stat_read_valid)
+    .stat_read_data(stat_read_data), .stat_read_valid(stat_read_valid),
+    .filter_write(filter_write), .filter_read(filter_read), .filter_address(filter_address),
+    .filter_write_data(filter_write_data), .filter_read_data(filter_read_data),
+    .filter_read_valid(filter_read_valid)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -7,6 +7,7 @@ HOST_RTL ?= $(ROOT)/rtl/host
 
 HOST_FILES := counter_ram.sv event_queue.sv statistics.sv register_bank.sv qspi_slave.sv
 RTL = $(ROOT)/rtl/pkg/splitter_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/reset_sync.sv \
+      $(ROOT)/rtl/common/reset_sweep.sv $(ROOT)/rtl/common/reset_copy.sv \
       $(addprefix $(HOST_RTL)/,$(HOST_FILES))
 TB := qspi_model.sv tb_host.sv
 

@@ -5,12 +5,14 @@ module tb_host;
 
   localparam real CORE_HALF_NS = 16.0 / 3.0;
   localparam int  LINK_ARRAY = 36;
+  localparam int  FILTER_ARRAY = 64;
+  localparam int  DRAIN_BOUND = 96;
   localparam int  CHANNEL_ARRAY = 256;
   localparam int  HISTORY = 512;
   localparam int  READ_WINDOW = 200;
 
   localparam logic [31:0] ID_VALUE = 32'h53504C54;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020000;
 
   typedef enum int {TRAFFIC_NONE, TRAFFIC_ONE, TRAFFIC_SPREAD} traffic_t;
 
@@ -25,10 +27,18 @@ module tb_host;
   logic core_clk = 1'b0;
   always #(CORE_HALF_NS) core_clk = ~core_clk;
 
+  // the units leave reset one cycle after the table sweep, as in the top
   logic reset_request = 1'b1;
-  logic core_reset;
+  logic sync_reset, core_reset;
+  logic table_sweep;
+  logic [9:0] table_sweep_address;
 
-  reset_sync core_reset_sync (.clk(core_clk), .async_reset(reset_request), .reset(core_reset));
+  reset_sync core_reset_sync (.clk(core_clk), .async_reset(reset_request), .reset(sync_reset));
+  reset_sweep core_sweep (
+    .clk(core_clk), .async_reset(reset_request), .reset(sync_reset),
+    .sweep(table_sweep), .address(table_sweep_address)
+  );
+  reset_copy units_copy (.clk(core_clk), .async_reset(reset_request), .reset_in(table_sweep), .reset(core_reset));
 
   // QSPI pins
   wire        qspi_sck, qspi_cs_n;
@@ -74,6 +84,13 @@ module tb_host;
   logic [3:0][9:0]         rx_discard_count = '0;
   logic [3:0]              rx_event_discard = '0;
   logic [3:0]              staging_event_segment = '0, staging_event_gap = '0, staging_event_no_space = '0;
+  logic [3:0]              staging_event_drop = '0;
+  logic [3:0][2:0]         staging_event_drop_channel = '0;
+  logic [3:0][8:0]         staging_event_drop_bytes = '0;
+  logic [3:0]              filter_write, filter_read, filter_read_valid;
+  logic [8:0]              filter_address;
+  logic [31:0]             filter_write_data;
+  logic [3:0][31:0]        filter_read_data;
   frame_event_t [1:0][2:0] lane_event = '0;
   logic [1:0][2:0]         lane_error_place = '0;
   logic [1:0][13:0]        lane_error_sid = '0;
@@ -95,7 +112,8 @@ module tb_host;
     .link_up, .link_aligned, .link_clock_present,
     .tx_trained, .tx_training, .tx_right_locked, .tx_left_locked, .staging_occupancy,
     .error_valid, .error_code, .error_channel, .error_sid, .error_position, .error_rearm,
-    .stat_read_en, .stat_read_address, .stat_read_data, .stat_read_valid
+    .stat_read_en, .stat_read_address, .stat_read_data, .stat_read_valid,
+    .filter_write, .filter_read, .filter_address, .filter_write_data, .filter_read_data, .filter_read_valid
   );
 
   statistics stats (
@@ -103,6 +121,8 @@ module tb_host;
     .rx_event_header_error, .rx_event_payload_error, .rx_event_cut,
     .rx_sync_error_count, .rx_discard_count, .rx_event_discard,
     .staging_event_segment, .staging_event_gap, .staging_event_no_space,
+    .staging_event_drop, .staging_event_drop_channel, .staging_event_drop_bytes,
+    .table_sweep, .table_sweep_address,
     .lane_event, .lane_error_place, .lane_error_sid, .lane_error_position,
     .tx_event_training, .tx_event_record, .tx_event_request_word, .tx_discard_count, .tx_event_discard,
     .error_valid, .error_code, .error_channel, .error_sid, .error_position, .error_rearm,
@@ -116,6 +136,13 @@ module tb_host;
   logic [2:0] target_channel [2];
   logic [2:0] target_outcome [2];
   logic [3:0][15:0] sync_running = '0;
+  int         drop_spacing [4] = '{0, 0, 0, 0};
+
+  // a staging unit reports a dropped segment at most once every four cycles
+  function automatic logic drop_now(input int n, input bit always_when_allowed);
+    if (drop_spacing[n] > 0) return 1'b0;
+    return always_when_allowed || ($urandom % 3 == 0);
+  endfunction
 
   function automatic frame_event_t make_event(input logic link, input logic [2:0] channel, input logic [3:0] outcome);
     frame_event_t event_value;
@@ -152,6 +179,9 @@ module tb_host;
       staging_event_gap      = 4'hF;
       staging_event_no_space = 4'hF;
       for (int n = 0; n < 4; n++) begin
+        staging_event_drop[n]         = drop_now(n, 1'b1);
+        staging_event_drop_channel[n] = 3'(n + 2);
+        staging_event_drop_bytes[n]   = 9'd256;
         sync_running[n] += 16'hFFFF;
         rx_event_discard[n] = 1'b1;
         rx_discard_count[n] = 10'h3FF;
@@ -169,6 +199,9 @@ module tb_host;
       staging_event_gap      = 4'($urandom);
       staging_event_no_space = 4'($urandom);
       for (int n = 0; n < 4; n++) begin
+        staging_event_drop[n]         = drop_now(n, 1'b0);
+        staging_event_drop_channel[n] = 3'($urandom);
+        staging_event_drop_bytes[n]   = 9'(6 + $urandom % 251);
         sync_running[n] += ($urandom % 64 == 0) ? 16'($urandom) : 16'($urandom % 3);
         rx_event_discard[n] = $urandom % 4 == 0;
         rx_discard_count[n] = 10'($urandom);
@@ -185,12 +218,15 @@ module tb_host;
       staging_event_segment  = '0;
       staging_event_gap      = '0;
       staging_event_no_space = '0;
+      staging_event_drop     = '0;
       rx_event_discard       = '0;
       tx_event_training      = 1'b0;
       tx_event_record        = 1'b0;
       tx_event_request_word  = '0;
       tx_event_discard       = 1'b0;
     end
+
+    for (int n = 0; n < 4; n++) drop_spacing[n] = staging_event_drop[n] ? 3 : (drop_spacing[n] > 0 ? drop_spacing[n] - 1 : 0);
 
     // the link manager's running count restarts with the core
     if (core_reset) sync_running = '0;
@@ -200,8 +236,10 @@ module tb_host;
   // expected counters and their history, one entry per core cycle
   int unsigned link_expected [LINK_ARRAY];
   int unsigned channel_expected [CHANNEL_ARRAY];
+  int unsigned filter_expected [FILTER_ARRAY];
   int unsigned link_history [HISTORY][LINK_ARRAY];
   int unsigned channel_history [HISTORY][CHANNEL_ARRAY];
+  int unsigned filter_history [HISTORY][FILTER_ARRAY];
   logic [3:0][15:0] sync_previous = '0;
   longint cycle = 0;
   longint reset_cycle = 0;
@@ -220,6 +258,10 @@ module tb_host;
       index = address[7:0];
       return 2;
     end
+    if (address[15:6] == 10'h014) begin
+      index = address[5:0];
+      return 3;
+    end
     return 0;
   endfunction
 
@@ -229,6 +271,7 @@ module tb_host;
     kind = kind_of(address, index);
     if (kind == 1) return link_history[at % HISTORY][index];
     if (kind == 2) return channel_history[at % HISTORY][index];
+    if (kind == 3) return filter_history[at % HISTORY][index];
     return 0;
   endfunction
 
@@ -251,6 +294,10 @@ module tb_host;
       link_expected[8 * n + LINK_CUTS]           += rx_event_cut[n];
       link_expected[8 * n + LINK_NO_SPACE]       += staging_event_no_space[n];
       if (rx_event_discard[n]) link_expected[8 * n + LINK_DISCARDS] += rx_discard_count[n];
+      if (staging_event_drop[n]) begin
+        filter_expected[2 * (8 * n + staging_event_drop_channel[n])]++;
+        filter_expected[2 * (8 * n + staging_event_drop_channel[n]) + 1] += staging_event_drop_bytes[n];
+      end
     end
     sync_previous = rx_sync_error_count;
     link_expected[32] += tx_event_training;
@@ -299,8 +346,8 @@ module tb_host;
   int wb_cycles = 0;
   longint bus_started = 0;
   int worst_bus = 0;
-  int latency_low [3] = '{1000, 1000, 1000};
-  int latency_high [3] = '{0, 0, 0};
+  int latency_low [4] = '{1000, 1000, 1000, 1000};
+  int latency_high [4] = '{0, 0, 0, 0};
   int drive_cycles = 0;
   int training_pulses = 0;
   int rearm_pulses = 0;
@@ -311,6 +358,7 @@ module tb_host;
     if (core_reset) begin
       foreach (link_expected[i]) link_expected[i] = 0;
       foreach (channel_expected[i]) channel_expected[i] = 0;
+      foreach (filter_expected[i]) filter_expected[i] = 0;
       sync_previous = '0;
       reset_cycle = cycle;
     end else begin
@@ -318,6 +366,7 @@ module tb_host;
     end
     link_history[cycle % HISTORY] = link_expected;
     channel_history[cycle % HISTORY] = channel_expected;
+    filter_history[cycle % HISTORY] = filter_expected;
 
     if (!core_reset && stat_read_en) begin
       read_address = stat_read_address;
@@ -347,11 +396,115 @@ module tb_host;
     cycle++;
   end
 
+  // The staging units' windows: the halves of a write land on two
+  // consecutive edges, and a read answers two cycles after its request
+  // with the two halves read at the request's edge and the next. The
+  // register bank must hold the address and data until the access is done.
+  logic [31:0] window_table [4][512];
+  logic [3:0]  window_second_write = '0, window_second_read = '0, window_answer = '0;
+  logic [8:0]  window_address_held;
+  logic [31:0] window_data_held;
+  logic [3:0][15:0] window_low;
+  int          window_writes = 0, window_reads = 0, worst_window_bus = 0;
+
+  always @(posedge core_clk) begin
+    if (table_sweep) foreach (window_table[n, w]) window_table[n][w] = '0;
+    if ($countones({filter_write, filter_read}) > 1) error("two window accesses in one cycle");
+    for (int n = 0; n < 4; n++) begin
+      if (window_second_write[n] || window_second_read[n])
+        if (filter_address !== window_address_held || (window_second_write[n] && filter_write_data !== window_data_held))
+          error($sformatf("window access of link %0d changed its address or data before it was done", n));
+      if (window_second_write[n]) window_table[n][filter_address][31:16] = filter_write_data[31:16];
+      if (filter_write[n]) begin
+        window_table[n][filter_address][15:0] = filter_write_data[15:0];
+        window_writes++;
+      end
+      if (filter_read[n]) begin
+        window_low[n] = window_table[n][filter_address][15:0];
+        window_reads++;
+      end
+      filter_read_valid[n] <= window_second_read[n];
+      filter_read_data[n]  <= window_second_read[n] ? {window_table[n][filter_address][31:16], window_low[n]}
+                                                    : 32'($urandom);
+    end
+    window_second_write <= filter_write;
+    window_second_read  <= filter_read;
+    window_address_held <= filter_address;
+    window_data_held    <= filter_write_data;
+  end
+
+  initial begin
+    filter_read_valid = '0;
+    filter_read_data = '0;
+  end
+
+  always @(posedge core_clk)
+    if (wb_cyc && wb_ack && !wb_we && wb_adr[15:11] == 5'b00010 && cycle - bus_started > worst_window_bus)
+      worst_window_bus = int'(cycle - bus_started);
+
+  task automatic window_tests();
+    logic [31:0] words [4][8];
+    logic [15:0] base;
+
+    // every window reads zero after the sweep
+    for (int n = 0; n < 4; n++) begin
+      host.read_words(16'h1000 + 16'(512 * n), 4);
+      for (int w = 0; w < 4; w++)
+        if (host.data[w] !== 32'h0) error($sformatf("FILTER_TABLE[%0d][%0d] read %08h after reset", n, w, host.data[w]));
+      host.read_words(16'h1000 + 16'(512 * n) + 16'd508, 4);
+      for (int w = 0; w < 4; w++)
+        if (host.data[w] !== 32'h0) error($sformatf("FILTER_TABLE[%0d][%0d] read %08h after reset", n, 508 + w, host.data[w]));
+    end
+
+    // bursts of writes into each link's window, read back in bursts, and no
+    // link's write reaches another link
+    for (int n = 0; n < 4; n++) begin
+      base = 16'h1000 + 16'(512 * n) + 16'(100 + 37 * n);
+      for (int w = 0; w < 8; w++) begin
+        words[n][w] = $urandom;
+        host.data[w] = words[n][w];
+      end
+      host.write_words(base, 8);
+    end
+    for (int n = 0; n < 4; n++) begin
+      base = 16'h1000 + 16'(512 * n) + 16'(100 + 37 * n);
+      host.read_words(base, 8);
+      for (int w = 0; w < 8; w++)
+        if (host.data[w] !== words[n][w])
+          error($sformatf("FILTER_TABLE[%0d][%0d] read %08h, written %08h", n, 100 + 37 * n + w, host.data[w], words[n][w]));
+      for (int w = 0; w < 8; w++)
+        if (window_table[n][100 + 37 * n + w] !== words[n][w])
+          error($sformatf("link %0d table word %0d holds %08h, written %08h", n, 100 + 37 * n + w,
+                          window_table[n][100 + 37 * n + w], words[n][w]));
+    end
+    host.read_words(16'h1000 + 16'd137, 2);
+    if (host.data[0] !== 32'h0 || host.data[1] !== 32'h0) error("a write of link 1 reached link 0");
+
+    // words that differ only in the top address bit
+    host.write_word(16'h1000 + 16'(512 * 2 + 44), 32'h0000_2C2C);
+    host.write_word(16'h1000 + 16'(512 * 2 + 300), 32'h0001_2C2C);
+    expect_register(16'h1000 + 16'(512 * 2 + 44), 32'h0000_2C2C);
+    if (window_table[2][300] !== 32'h0001_2C2C) error("link 2 table word 300 was not written");
+
+    // single words at the ends of a window
+    host.write_word(16'h17FF, 32'h8000_0001);
+    expect_register(16'h17FF, 32'h8000_0001);
+    host.write_word(16'h1600, 32'hFFFF_FFFF);
+    expect_register(16'h1600, 32'hFFFF_FFFF);
+    expect_register(16'h15FF, 32'h0);
+
+    // reserved beyond the windows and beyond the filter counters
+    host.write_word(16'h1800, 32'hFFFF_FFFF);
+    expect_register(16'h1800, 32'h0);
+    expect_register(16'h0540, 32'h0);
+    expect_register(16'h05FF, 32'h0);
+  endtask
+
   // worst case of the drain argument, read from inside statistics
   int worst_age = 0;
   int worst_queue = 0;
 
-  for (genvar i = 0; i < LINK_ARRAY; i++) begin : watch_pending
+  for (genvar i = 0; i < LINK_ARRAY + 4; i++) begin : watch_pending
     always @(posedge core_clk) if (stats.pending[i].age > worst_age) worst_age = stats.pending[i].age;
   end
 
@@ -441,6 +594,22 @@ module tb_host;
     read_check(counter_address, 2);
   endtask
 
+  // a window read and write whose chip selects fall in the first cycle
+  // after the reset: the sweep has cleared the table and the write is kept
+  task automatic first_cycle_window(input logic [15:0] address);
+    @(negedge core_reset);
+    #1.0;
+    host.read_words(address, 1);
+    if (host.data[0] !== 32'h0) error($sformatf("window %04h read %08h in the first cycle after the reset", address, host.data[0]));
+    fork
+      core_reset_pulse(300.0);
+    join_none
+    @(negedge core_reset);
+    #1.0;
+    host.write_word(address, 32'h1234_5678);
+    expect_register(address, 32'h1234_5678);
+  endtask
+
   task automatic release_later(input real delay_ns);
     #(delay_ns);
     reset_request = 1'b0;
@@ -512,6 +681,7 @@ module tb_host;
     expect_register(16'h0240, 32'h0);
     expect_register(16'h0304, 32'h0);
     expect_register(16'h0500, 32'h0);
+    expect_register(16'h053F, 32'h0);
     expect_register(16'hFFFF, 32'h0);
 
     // status inputs
@@ -884,9 +1054,10 @@ module tb_host;
   task automatic read_during_traffic(input int transactions);
     logic [15:0] address;
     for (int t = 0; t < transactions; t++) begin
-      case ($urandom % 4)
+      case ($urandom % 5)
         0: address = 16'h0200 + 16'($urandom % 64);
         1: address = 16'h0300;
+        2: address = 16'h0500 + 16'($urandom % 64);
         default: address = 16'h0400 + 16'($urandom % 256);
       endcase
       #(real'($urandom % 11));
@@ -898,6 +1069,7 @@ module tb_host;
     for (int n = 0; n < 4; n++) read_check(16'h0200 + 16'(16 * n), 16);
     read_check(16'h0300, 8);
     for (int block = 0; block < 4; block++) read_check(16'h0400 + 16'(64 * block), 64);
+    read_check(16'h0500, 64);
   endtask
 
   task automatic compare_all_counters(input string when);
@@ -925,7 +1097,14 @@ module tb_host;
         error($sformatf("%s: channel %0d counter %0d is %0d, expected %0d", when, i / 8, i % 8,
                         host.data[i], channel_expected[i]));
       end
-    $display("NOTE %s: 292 counters compared, %0d differ", when, mismatches);
+    host.read_words(16'h0500, 64);
+    for (int i = 0; i < 64; i++)
+      if (host.data[i] !== filter_expected[i]) begin
+        mismatches++;
+        error($sformatf("%s: channel %0d filter counter %0d is %0d, expected %0d", when, i / 2, i % 2,
+                        host.data[i], filter_expected[i]));
+      end
+    $display("NOTE %s: 356 counters compared, %0d differ", when, mismatches);
   endtask
 
   // a counter pushed close to the wrap by writing the memories directly
@@ -971,6 +1150,7 @@ module tb_host;
     expect_register(16'h0008, 32'h0);
 
     register_tests();
+    window_tests();
     protocol_tests();
     error_capture_tests();
     capture_detail_tests();
@@ -985,6 +1165,14 @@ module tb_host;
     expect_register(16'h0009, 32'h0);
     expect_register(16'h000A, 32'h0);
     expect_register(16'h0107, 32'h1);
+
+    // a set table word is swept by a reset
+    host.write_word(16'h1000 + 16'd100, 32'h0F0F_A5A5);
+    expect_register(16'h1000 + 16'd100, 32'h0F0F_A5A5);
+    fork
+      core_reset_pulse(400.0);
+    join_none
+    first_cycle_window(16'h1000 + 16'd100);
 
     // three events per lane every cycle on one counter, links busy every cycle
     wait_cycles(200);
@@ -1029,10 +1217,13 @@ module tb_host;
     $display("NOTE channel events since the last reset %0d, lane 0 target counter %0d, lane 1 target %0d",
              total, channel_expected[8 * 14 + 1], channel_expected[8 * 18]);
     $display("NOTE %0d counter reads checked at the port, worst lag %0d cycles", port_reads, worst_lag);
-    $display("NOTE read port latency: link %0d to %0d, channel %0d to %0d, other %0d to %0d cycles, longest bus read %0d cycles",
-             latency_low[1], latency_high[1], latency_low[2], latency_high[2], latency_low[0], latency_high[0], worst_bus);
-    $display("NOTE worst drain age %0d cycles (bound 96), largest event queue %0d rows (bound 130)",
-             worst_age, worst_queue);
+    $display("NOTE read port latency: link %0d to %0d, channel %0d to %0d, filter %0d to %0d, other %0d to %0d cycles, longest bus read %0d cycles",
+             latency_low[1], latency_high[1], latency_low[2], latency_high[2], latency_low[3], latency_high[3],
+             latency_low[0], latency_high[0], worst_bus);
+    $display("NOTE worst drain age %0d cycles (bound %0d), largest event queue %0d rows (bound 130)",
+             worst_age, DRAIN_BOUND, worst_queue);
+    $display("NOTE %0d window writes and %0d window reads, longest window read on the bus %0d cycles",
+             window_writes, window_reads, worst_window_bus);
 
     errors += host.errors;
     if (errors == 0) begin

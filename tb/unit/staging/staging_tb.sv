@@ -23,6 +23,14 @@ module staging_tb;
   logic [14:0]   release_to;
   logic [15:0]   occupancy;
   logic          event_segment, event_gap, event_no_space;
+  logic          filter_write, filter_read, filter_read_valid;
+  logic [8:0]    filter_address;
+  logic [31:0]   filter_write_data, filter_read_data;
+  logic          table_sweep;
+  logic [9:0]    table_sweep_address;
+  logic          event_drop;
+  logic [2:0]    event_drop_channel;
+  logic [8:0]    event_drop_bytes;
 
   channel_staging dut (.*);
 
@@ -62,7 +70,32 @@ module staging_tb;
   read_t         aligner_queue [$];
   release_t      release_todo [$];
 
+  // drop filter reference: the table, each channel's burst state, the
+  // window accesses waiting to be driven and the filter counts
+  bit table_model [16384];
+  bit burst_open_model [8];
+  bit burst_drop_model [8];
+  int drop_expected [8], drop_bytes_expected [8];
+  int drop_seen [8], drop_bytes_seen [8];
+  int dropped_segments = 0, gap_only = 0;
+  int window_writes = 0, window_reads = 0;
+
+  typedef struct {
+    bit          write;
+    int          word;
+    logic [31:0] data;
+    int          start;
+  } window_t;
+
+  window_t     window_todo [$];
+  window_t     window_active;
+  int          window_phase = -1;
+  logic [31:0] read_expected;
+  int          read_due = -1;
+  int          traffic_sids [$];
+
   int now = 0;
+  int reset_end = 0;
   int failures = 0;
   int segment_count = 0;
   int good_segments = 0;
@@ -86,19 +119,34 @@ module staging_tb;
   endtask
 
   // segment generation
+  function automatic int pick_sid();
+    if (traffic_sids.size() == 0) return int'($urandom % 16384);
+    return traffic_sids[$urandom % traffic_sids.size()];
+  endfunction
+
+  // the decision of a header at its lookup, from the table as it stands
+  // then, unless the caller gives it (0 pass, 1 drop)
   task automatic send_segment(input int channel, input int length, input bit good,
                               input bit sob = 1'b0, input bit eob = 1'b0,
                               input int sequence_number = -1, input bit random_counts = 1'b0,
-                              input bit finish = 1'b1);
+                              input bit finish = 1'b1, input int sid = -1, input int decision = -1);
     segment_header_t header;
     rx_entry_t       entry;
     byte unsigned    payload [];
     int              start, index, count;
-    bit              gap;
+    bit              gap, continues, drop;
 
     start = generated[channel];
     if (sequence_number < 0) sequence_number = write_sequence[channel];
     write_sequence[channel] = (sequence_number + 1) % 256;
+    if (sid < 0) sid = pick_sid();
+
+    continues = burst_open_model[channel] && !sob && expected_known[channel]
+                && expected_sequence[channel] == sequence_number;
+    if (decision >= 0)  burst_drop_model[channel] = decision[0];
+    else if (!continues) burst_drop_model[channel] = table_model[sid];
+    burst_open_model[channel] = !eob;
+    drop = burst_drop_model[channel];
 
     payload = new[length];
     foreach (payload[i]) payload[i] = 8'($urandom);
@@ -107,7 +155,7 @@ module staging_tb;
     header.sob             = sob;
     header.eob             = eob;
     header.channel         = 3'(channel);
-    header.sid             = 14'($urandom);
+    header.sid             = 14'(sid);
     header.sequence_number = 8'(sequence_number);
     header.length          = 9'(length);
     entry = '0;
@@ -134,7 +182,27 @@ module staging_tb;
     entry.data[0] = good;
     entries.push_back(entry);
 
-    if (good) begin
+    if (good && drop) begin
+      gap = expected_known[channel] && (expected_sequence[channel] != sequence_number);
+      expected_known[channel]    = 1'b1;
+      expected_sequence[channel] = (sequence_number + 1) % 256;
+      drop_expected[channel]++;
+      drop_bytes_expected[channel] += length;
+      dropped_segments++;
+      good_segments++;
+      if (gap) begin
+        segment_desc_t desc;
+        desc = '0;
+        desc.channel = 3'(channel);
+        desc.sid     = header.sid;
+        desc.gap     = 1'b1;
+        desc.start   = 15'(start);
+        expected_desc.push_back(desc);
+        expected_id.push_back(-1);
+        gap_segments++;
+        gap_only++;
+      end
+    end else if (good) begin
       segment_desc_t desc;
       gap = expected_known[channel] && (expected_sequence[channel] != sequence_number);
       expected_known[channel]    = 1'b1;
@@ -170,8 +238,35 @@ module staging_tb;
     desc.marker = 1'b1;
     expected_desc.push_back(desc);
     expected_id.push_back(-1);
-    foreach (expected_known[c]) expected_known[c] = 1'b0;
+    foreach (expected_known[c]) begin
+      expected_known[c]   = 1'b0;
+      burst_open_model[c] = 1'b0;
+    end
     markers++;
+  endtask
+
+  // window accesses, started no earlier than their start cycle, one at a time
+  task automatic window_write(input int word, input logic [31:0] data, input int start = 0);
+    window_todo.push_back('{write: 1'b1, word: word, data: data, start: start});
+  endtask
+
+  task automatic window_read(input int word, input int start = 0);
+    window_todo.push_back('{write: 1'b0, word: word, data: '0, start: start});
+  endtask
+
+  task automatic window_idle();
+    int limit;
+    limit = now + 1000;
+    while ((window_todo.size() > 0 || window_phase >= 0) && now < limit) step();
+    if (now >= limit) fail("window accesses never finished");
+  endtask
+
+  task automatic set_sid(input int sid, input bit value);
+    logic [31:0] word;
+    for (int b = 0; b < 32; b++) word[b] = table_model[(sid & ~31) + b];
+    word[sid % 32] = value;
+    window_write(sid / 32, word);
+    window_idle();
   endtask
 
   // read scheduling after a descriptor reaches the lane side
@@ -250,6 +345,40 @@ module staging_tb;
     if (event_segment)  segment_events++;
     if (event_gap)      gap_events++;
     if (event_no_space) no_space_events++;
+    if (event_drop) begin
+      drop_seen[event_drop_channel]++;
+      drop_bytes_seen[event_drop_channel] += int'(event_drop_bytes);
+    end
+
+    // a read's word is valid two cycles after its request, and only then
+    if (filter_read_valid !== (now == read_due))
+      fail($sformatf("filter_read_valid %b, a read was due at cycle %0d", filter_read_valid, read_due));
+    if (now == read_due && filter_read_data !== read_expected)
+      fail($sformatf("window word %0d read %08h, expected %08h", window_active.word, filter_read_data, read_expected));
+
+    // the register bank holds the address and data until the access is done
+    filter_write = 1'b0;
+    filter_read  = 1'b0;
+    if (window_phase >= 0) begin
+      window_phase++;
+      if (window_phase == 3) window_phase = -1;
+    end
+    if (window_phase < 0 && window_todo.size() > 0 && window_todo[0].start <= now) begin
+      window_active     = window_todo.pop_front();
+      window_phase      = 0;
+      filter_address    = 9'(window_active.word);
+      filter_write_data = window_active.write ? window_active.data : 32'($urandom);
+      filter_write      = window_active.write;
+      filter_read       = !window_active.write;
+      if (window_active.write) begin
+        for (int b = 0; b < 32; b++) table_model[32 * window_active.word + b] = window_active.data[b];
+        window_writes++;
+      end else begin
+        for (int b = 0; b < 32; b++) read_expected[b] = table_model[32 * window_active.word + b];
+        read_due = now + 2;
+        window_reads++;
+      end
+    end
 
     in_valid = (entries.size() > 0) && (($urandom % 100) < in_rate);
     in_entry = (entries.size() > 0) ? entries[0] : '0;
@@ -319,7 +448,7 @@ module staging_tb;
 
     // aligner reads: the grant says that the queue of two has room, and
     // the head is served in a cycle without a lane read
-    if (aligner_read_grant !== (aligner_queue.size() < 2))
+    if (now != reset_end + 1 && aligner_read_grant !== (aligner_queue.size() < 2))
       fail($sformatf("aligner grant %0b with %0d reads queued", aligner_read_grant, aligner_queue.size()));
     if (lane_read_en) begin
       read_t read;
@@ -349,7 +478,7 @@ module staging_tb;
     int start = now;
     while (entries.size() > 0 || expected_desc.size() > 0 || lane_todo.size() > 0
            || aligner_todo.size() > 0 || lane_flight.size() > 0 || aligner_flight.size() > 0
-           || aligner_queue.size() > 0
+           || aligner_queue.size() > 0 || window_todo.size() > 0 || window_phase >= 0
            || release_todo.size() > 0) begin
       step();
       if (now - start > limit) begin
@@ -366,8 +495,73 @@ module staging_tb;
       fail($sformatf("%s: occupancy %0d, expected %0d", phase, occupancy, pages_held() * 256));
     if (segment_events != good_segments) fail($sformatf("%s: %0d segment events for %0d segments", phase, segment_events, good_segments));
     if (gap_events != gap_segments) fail($sformatf("%s: %0d gap events for %0d gaps", phase, gap_events, gap_segments));
-    $display("%-28s cycle %7d occupancy %6d segments %5d gaps %3d markers %2d bytes checked %8d",
-             phase, now, occupancy, good_segments, gap_segments, markers, bytes_checked);
+    for (int c = 0; c < 8; c++)
+      if (drop_seen[c] != drop_expected[c] || drop_bytes_seen[c] != drop_bytes_expected[c])
+        fail($sformatf("%s: channel %0d dropped %0d segments of %0d bytes, expected %0d of %0d", phase, c,
+                       drop_seen[c], drop_bytes_seen[c], drop_expected[c], drop_bytes_expected[c]));
+    $display("%-28s cycle %7d occupancy %6d segments %5d gaps %3d markers %2d dropped %4d gap-only %3d bytes checked %8d",
+             phase, now, occupancy, good_segments, gap_segments, markers, dropped_segments, gap_only, bytes_checked);
+  endtask
+
+  // A core reset in which the table sweep runs, as the top drives it: the
+  // flag and the address count from the first cycle and the unit leaves
+  // reset one cycle after the flag falls.
+  task automatic reset_with_sweep();
+    @(negedge core_clk);
+    core_reset = 1'b1;
+    table_sweep = 1'b1;
+    table_sweep_address = '0;
+    repeat (3) @(negedge core_clk);
+    for (int a = 0; a < 1024; a++) begin
+      table_sweep_address = 10'(a);
+      @(negedge core_clk);
+      if (in_ready || aligner_read_grant) fail("port ready during the sweep");
+    end
+    table_sweep = 1'b0;
+    table_sweep_address = '0;
+    @(posedge core_clk);
+    #1;
+    core_reset = 1'b0;
+    reset_end = now;
+    foreach (table_model[i]) table_model[i] = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      stream[c].delete();
+      generated[c] = 0;
+      released[c] = 0;
+      expected_known[c] = 1'b0;
+      burst_open_model[c] = 1'b0;
+      segment_order[c].delete();
+    end
+  endtask
+
+  // A header presented when the unit is idle is loaded, and its table word
+  // read, at the edge that ends the cycle it is presented in. The window
+  // write of the SID's word starts offset cycles from that cycle, and each
+  // half is seen when it is written at that edge or earlier: the low half
+  // for an offset of 0 or less, the high half for -1 or less.
+  int collisions_tried = 0;
+
+  task automatic write_meets_lookup(input int channel, input int sid, input int offset, input bit value);
+    logic [31:0] word;
+    int          lookup_cycle;
+    bit          seen;
+    bit          decision;
+    run_until_idle();
+    in_rate = 100;
+    for (int b = 0; b < 32; b++) word[b] = table_model[(sid & ~31) + b];
+    word[sid % 32] = value;
+    seen = (sid % 32 < 16) ? (offset <= 0) : (offset <= -1);
+    decision = seen ? value : table_model[sid];
+    if ((sid % 32 < 16 && offset == 0) || (sid % 32 >= 16 && offset == -1)) collisions_tried++;
+    lookup_cycle = now + 3;
+    window_write(sid / 32, word, lookup_cycle + offset);
+    while (now + 1 < lookup_cycle) step();
+    send_segment(channel, 6 + int'($urandom % 40), 1'b1, 1'b1, 1'b1, -1, 1'b0, 1'b1, sid, int'(decision));
+    step();
+    step();
+    if (!dut.is_lookup) fail($sformatf("header of SID %0d not in its lookup in cycle %0d", sid, now));
+    run_until_idle();
+    in_rate = 90;
   endtask
 
   initial begin
@@ -383,25 +577,41 @@ module staging_tb;
     release_valid = 0;
     release_channel = '0;
     release_to = '0;
+    filter_write = 0;
+    filter_read = 0;
+    filter_address = '0;
+    filter_write_data = '0;
+    table_sweep = 0;
+    table_sweep_address = '0;
     foreach (generated[c]) begin
       generated[c] = 0;
       released[c] = 0;
       expected_known[c] = 0;
       write_sequence[c] = 40 + c;
+      burst_open_model[c] = 0;
+      burst_drop_model[c] = 0;
+      drop_expected[c] = 0;
+      drop_bytes_expected[c] = 0;
+      drop_seen[c] = 0;
+      drop_bytes_seen[c] = 0;
     end
 
-    // offers during reset must not be taken
+    // offers during reset must not be taken, and the sweep clears a table
+    // that starts with random contents
     in_valid = 1;
     aligner_read_request = 1;
     repeat (4) begin
       @(negedge core_clk);
       if (in_ready || aligner_read_grant) fail("port ready in reset");
     end
+    reset_with_sweep();
     in_valid = 0;
     aligner_read_request = 0;
-    core_reset = 1'b0;
     repeat (2) step();
     if (occupancy != 0 || segment_valid) fail("not empty after reset");
+    for (int w = 0; w < 512; w += 1 + int'($urandom % 9)) window_read(w);
+    window_read(511);
+    window_idle();
 
     // two channels written through, with failed segments and sequence gaps
     for (int i = 0; i < 60; i++) begin
@@ -496,6 +706,187 @@ module staging_tb;
     $display("lane bursts: %0d aligner requests held back, longest take to data %0d cycles",
              grant_refusals, longest_wait);
     if (longest_wait <= STAGING_READ_LATENCY + 1) fail("no aligner read waited behind the lane");
+
+    // drop filter: a pool of SIDs, half of them dropped, in words 0 to 255
+    for (int i = 0; i < 24; i++) traffic_sids.push_back(int'($urandom % 8192));
+    for (int i = 0; i < 24; i += 2) set_sid(traffic_sids[i], 1'b1);
+    for (int i = 0; i < 24; i++) window_read(traffic_sids[i] / 32);
+    window_idle();
+
+    // whole bursts of one segment, dropped and passed, and bursts of
+    // several segments whose later segments carry other SIDs
+    for (int i = 0; i < 60; i++)
+      send_segment($urandom % 8, 6 + ($urandom % 251), 1'b1, 1'b1, 1'b1, -1, ($urandom % 2) == 1);
+    for (int i = 0; i < 20; i++) begin
+      int channel, length;
+      channel = int'($urandom % 8);
+      length  = 2 + int'($urandom % 4);
+      for (int k = 0; k < length; k++)
+        send_segment(channel, 6 + ($urandom % 251), 1'b1, k == 0, k == length - 1);
+    end
+    run_until_idle();
+    check_occupancy("dropped and passed bursts");
+
+    // a table write in mid-burst applies from the next start of burst
+    begin
+      int sid_moved, sid_other;
+      sid_moved = 8200;
+      sid_other = 8300;
+      set_sid(sid_moved, 1'b0);
+      set_sid(sid_other, 1'b0);
+      send_segment(1, 80, 1'b1, 1'b1, 1'b0, -1, 1'b0, 1'b1, sid_moved);
+      run_until_idle();
+      set_sid(sid_moved, 1'b1);
+      send_segment(1, 90, 1'b1, 1'b0, 1'b0, -1, 1'b0, 1'b1, sid_moved);
+      send_segment(1, 70, 1'b1, 1'b0, 1'b1, -1, 1'b0, 1'b1, sid_moved);
+      send_segment(1, 60, 1'b1, 1'b1, 1'b0, -1, 1'b0, 1'b1, sid_moved);
+      send_segment(1, 50, 1'b1, 1'b0, 1'b0, -1, 1'b0, 1'b1, sid_other);
+      send_segment(1, 40, 1'b1, 1'b0, 1'b1, -1, 1'b0, 1'b1, sid_other);
+      run_until_idle();
+      if (drop_expected[1] != drop_seen[1] || drop_expected[1] < 3) fail("mid-burst write: burst not dropped whole");
+      set_sid(sid_moved, 1'b0);
+      send_segment(1, 30, 1'b1, 1'b1, 1'b1, -1, 1'b0, 1'b1, sid_moved);
+
+      // no open burst: after an EOB, and after a gap, each segment is
+      // judged by its own SID
+      set_sid(sid_other, 1'b1);
+      send_segment(2, 44, 1'b1, 1'b0, 1'b0, -1, 1'b0, 1'b1, sid_other);
+      send_segment(2, 45, 1'b1, 1'b0, 1'b0, -1, 1'b0, 1'b1, sid_moved);
+      send_segment(2, 46, 1'b1, 1'b0, 1'b0, (write_sequence[2] + 3) % 256, 1'b0, 1'b1, sid_moved);
+      send_segment(2, 47, 1'b1, 1'b0, 1'b1, -1, 1'b0, 1'b1, sid_other);
+      run_until_idle();
+      check_occupancy("mid-burst write");
+
+      // a skip that finds a gap queues a gap-only descriptor, one without
+      // a gap queues nothing, and a failed skip leaves the expected number
+      // so that the next segment sees the gap
+      send_segment(3, 120, 1'b1, 1'b1, 1'b0, -1, 1'b0, 1'b1, sid_moved);
+      send_segment(3, 121, 1'b1, 1'b0, 1'b0, -1, 1'b0, 1'b1, sid_moved);
+      send_segment(3, 122, 1'b1, 1'b1, 1'b0, (write_sequence[3] + 2) % 256, 1'b0, 1'b1, sid_other);
+      send_segment(3, 123, 1'b1, 1'b0, 1'b0, -1, 1'b0, 1'b1, sid_moved);
+      send_segment(3, 124, 1'b0, 1'b0, 1'b0, -1, 1'b0, 1'b1, sid_moved);
+      send_segment(3, 125, 1'b1, 1'b0, 1'b1, -1, 1'b0, 1'b1, sid_moved);
+      send_segment(3, 126, 1'b1, 1'b1, 1'b1, (write_sequence[3] + 5) % 256, 1'b0, 1'b1, sid_moved);
+      run_until_idle();
+      check_occupancy("skips with gaps");
+
+      // a FLUSH closes every open burst: the dropped burst's next segment
+      // is judged by its own SID, and the segment after it passes
+      send_segment(4, 60, 1'b1, 1'b1, 1'b0, -1, 1'b0, 1'b1, sid_other);
+      send_flush();
+      send_segment(4, 61, 1'b1, 1'b0, 1'b0, -1, 1'b0, 1'b1, sid_moved);
+      send_segment(4, 62, 1'b1, 1'b0, 1'b1, -1, 1'b0, 1'b1, sid_other);
+      run_until_idle();
+      check_occupancy("flush closes bursts");
+
+      // a skip's header never waits for pages and a skip's END never waits
+      // for a full segment queue unless it found a gap
+      ready_paused = 1;
+      while (!dut.queue_full) begin
+        send_segment(5, 6, 1'b1, 1'b1, 1'b1, -1, 1'b0, 1'b1, sid_moved);
+        while (entries.size() > 0) step();
+        repeat (6) step();
+      end
+      for (int i = 0; i < 5; i++) send_segment(6, 20, 1'b1, 1'b1, 1'b1, -1, 1'b0, 1'b1, sid_other);
+      repeat (60) step();
+      if (entries.size() != 0 || drop_seen[6] != drop_expected[6])
+        fail("a skip without a gap waited for the full segment queue");
+      send_segment(6, 20, 1'b1, 1'b1, 1'b1, (write_sequence[6] + 1) % 256, 1'b0, 1'b1, sid_other);
+      repeat (60) step();
+      if (drop_seen[6] == drop_expected[6]) fail("a skip with a gap did not wait for the full segment queue");
+      ready_paused = 0;
+      run_until_idle();
+      check_occupancy("skips at a full queue");
+
+      releases_paused = 1;
+      while (pages_held() < 127) begin
+        send_segment(7, 256, 1'b1, 1'b1, 1'b1, -1, 1'b0, 1'b1, sid_moved);
+        repeat (100) step();
+      end
+      repeat (200) step();
+      for (int i = 0; i < 4; i++) send_segment(0, 200, 1'b1, 1'b1, 1'b1, -1, 1'b0, 1'b1, sid_other);
+      repeat (200) step();
+      if (entries.size() != 0 || drop_seen[0] != drop_expected[0]) fail("a skip header waited for pages");
+      send_segment(0, 200, 1'b1, 1'b1, 1'b1, -1, 1'b0, 1'b1, sid_moved);
+      send_segment(0, 200, 1'b1, 1'b1, 1'b1, -1, 1'b0, 1'b1, sid_moved);
+      repeat (200) step();
+      if (!(dut.is_header && !in_ready)) fail("a passed header did not wait for pages");
+      // the freer gives back a page every three cycles
+      releases_paused = 0;
+      run_until_idle();
+      repeat (400) step();
+      check_occupancy("skips without pages");
+    end
+
+    // skips write no byte: with the reads held back, every channel commits
+    // a segment and then skips two whole pages' worth, and the committed
+    // bytes are read afterwards
+    begin
+      int lane_rate_kept, aligner_rate_kept;
+      lane_rate_kept    = lane_rate;
+      aligner_rate_kept = aligner_rate;
+      lane_rate    = 0;
+      aligner_rate = 0;
+      for (int c = 0; c < 8; c++) begin
+        send_segment(c, 6 + int'($urandom % 251), 1'b1, 1'b1, 1'b1, -1, 1'b0, 1'b1, traffic_sids[1]);
+        send_segment(c, 256, 1'b1, 1'b1, 1'b0, -1, 1'b1, 1'b1, traffic_sids[0]);
+        send_segment(c, 256, 1'b1, 1'b0, 1'b1, -1, 1'b1, 1'b1, traffic_sids[1]);
+      end
+      while (entries.size() > 0 || expected_desc.size() > 0) step();
+      repeat (50) step();
+      lane_rate    = lane_rate_kept;
+      aligner_rate = aligner_rate_kept;
+      run_until_idle();
+      check_occupancy("skips write no byte");
+    end
+
+    // window writes that meet a lookup on the same word, at the edge and
+    // one edge either side, for SIDs in both halves and both values
+    for (int i = 0; i < 48; i++) begin
+      int sid, offset;
+      sid    = 9024 + 32 * i + ((i % 2 == 0) ? int'($urandom % 16) : 16 + int'($urandom % 16));
+      offset = -2 + (i / 2) % 4;
+      if ((i / 8) % 2 == 1) set_sid(sid, 1'b1);
+      write_meets_lookup(i % 8, sid, offset, (i / 8) % 2 == 0);
+    end
+    check_occupancy("write meets lookup");
+    if (collisions_tried < 12) fail($sformatf("only %0d writes met their lookup on one word", collisions_tried));
+
+    // random traffic with the filter, and window writes and reads of words
+    // no traffic SID uses running beside it
+    for (int i = 0; i < 500; i++) begin
+      int channel;
+      channel = int'($urandom % 8);
+      send_segment(channel, 6 + ($urandom % 251), ($urandom % 8) != 0, ($urandom % 3) == 0, ($urandom % 3) == 0,
+                   ($urandom % 25 == 0) ? int'($urandom % 256) : -1, ($urandom % 2) == 1, ($urandom % 50) != 0);
+      if (i % 131 == 70) send_flush();
+      if (i % 5 == 0) window_write(300 + int'($urandom % 200), $urandom);
+      if (i % 7 == 0) window_read(300 + int'($urandom % 200));
+    end
+    // a segment left without its END holds its page until the next header
+    send_segment(0, 20, 1'b1, 1'b1, 1'b1);
+    run_until_idle();
+    check_occupancy("random with the filter");
+
+    // a core reset with the table set sweeps it, and the window works in
+    // the first cycle after the reset: a read returns zero and a write is kept
+    run_until_idle();
+    window_read(traffic_sids[0] / 32);
+    reset_with_sweep();
+    window_idle();
+    window_write(traffic_sids[1] / 32, 32'hA5C3_0FF0);
+    reset_with_sweep();
+    window_read(traffic_sids[1] / 32);
+    window_idle();
+    if (table_model[traffic_sids[0]]) fail("table model not cleared");
+
+    // skips at the page start where each channel stands after the reset
+    set_sid(traffic_sids[0], 1'b1);
+    for (int c = 0; c < 8; c++) send_segment(c, 6 + int'($urandom % 251), 1'b1, 1'b1, 1'b1, -1, 1'b0, 1'b1, traffic_sids[0]);
+    for (int i = 0; i < 40; i++)
+      send_segment($urandom % 8, 6 + ($urandom % 251), 1'b1, ($urandom % 2) == 1, ($urandom % 2) == 1);
+    run_until_idle();
+    check_occupancy("core reset");
 
     if (collisions == 0) fail("no lane and aligner read collided");
     $display("reads collided %0d times, %0d bytes checked", collisions, bytes_checked);
