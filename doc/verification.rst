@@ -32,6 +32,7 @@ Testbench structure
                                     testbench watches (reset nets and the core_clk
                                     ports between units) or drives (the PLL models'
                                     testbench controls)
+   ``tb/top/lint.vlt``              the testbench's lint waivers
    ``tb/top/case_inputs.py``        turns the model's output into plain files that
                                     both simulators read, and draws the link
                                     settings of the case
@@ -42,8 +43,14 @@ Testbench structure
    ================================ ==================================================
 
 The testbench reads the model's output folder, ``link<N>.words``,
-``expected.jsonl``, ``counters.json``, ``events.json`` and ``capture.json``.
-A missing or malformed file fails the run before the simulation starts.
+``expected.jsonl``, ``counters.json``, ``reads.json``, ``events.json`` and
+``capture.json``, through the plain files that ``case_inputs.py`` writes
+from them. A missing or malformed file fails the run before the simulation
+starts, and so does a file that disagrees with another: a counter file that
+does not list the 357 counters of the register map exactly once, a counter
+set for a counter that the counter file does not skip, a read that does not
+match the read events in number, kind, time and address, or a first-cycle
+access whose time is not the end of a core reset listed before it.
 
 Receive drivers
 ~~~~~~~~~~~~~~~
@@ -159,11 +166,20 @@ The model gives 3,000 ns, and a longer deadline for requests that meet a
 reset or training. The worst latency of the case is reported.
 
 At ``end_ns`` the testbench reads every counter through the host port in
-bursts and compares it with ``counters.json``. A null counter is not
-compared, and the run lists every skipped counter by name. The four
-transmit counters are reported. In a case without a reset or a training
-request, the transmit counters for training runs, data records and request
-words must also equal what the receiver counted at the pins.
+bursts and compares it with ``counters.json``: the nine counters of each
+link (0x0200 + 16n to 0x0208 + 16n), the eight of each channel, the two
+filter counters of each channel (0x0500 to 0x053F) and the training runs. A
+counter that the model gives as a list of values passes when it reads one of
+them. The lists of two counters are not joint, so each is checked on its
+own. A null counter is not compared, and the run lists every skipped counter
+by name. The four transmit counters are reported. In a case without a reset
+or a training request, the transmit counters for training runs, data records
+and request words must also equal what the receiver counted at the pins.
+
+Every register read of the case (``register_read`` and
+``first_cycle_read``) is checked when it is made against the values that
+``reads.json`` allows for it, and the run notes each value read. A read the
+case lists but the run never made fails at the end.
 
 After the counters the testbench reads ERROR_CAPTURE_0 to ERROR_CAPTURE_2
 in one burst and reports the fields it read. ``capture.json`` lists every
@@ -233,9 +249,9 @@ reset. They run in every case, whatever the traffic.
    released
    every request a lane emits is written into   request slot X written where Y
    the word FIFOs once, unchanged and in the    was next, or N requests emitted
-   lane's order, and no more wait than the      and not written
-   128-entry request queue and one cycle of
-   pops hold
+   lane's order, and no more wait than the 128  and not written
+   that the request queue can hold and one
+   cycle of pops
    at the end a link holds at most one page     N bytes of staging still held at
    per channel                                  the end
    ============================================ ==================================
@@ -280,10 +296,14 @@ Bring-up and timed events
 The links send training blocks from the start of the simulation. The
 simulation has no global reset at configuration, so the board reset is
 pulsed low for 500 ns once the three PLLs have locked, which gives every
-reset synchronizer an edge even in the four-state run. When the core reset
-ends, the testbench reads ID, VERSION and LINK_ENABLE in a transaction whose
-chip select falls in the first core cycle after the release, and expects
-0x53504C54, 0x00010000 and 0x0000000F. It then polls LINK_STATUS and TX_STATUS until every link is up
+reset synchronizer an edge even in the four-state run. The end of the core
+reset is the fall of the host port's reset copy. It must come exactly 1,025
+core cycles after the reset synchronizer's output falls, the length that the
+specification's reset table gives for the filter table sweep, and every core
+reset of the run is measured. When the core reset ends, the testbench reads
+ID, VERSION and LINK_ENABLE in a transaction whose chip select falls in the
+first core cycle after the release, and expects 0x53504C54, 0x00020000 and
+0x0000000F. It then polls LINK_STATUS and TX_STATUS until every link is up
 and the transmit link is trained, and the receiver has locked, at most
 400 us. All four links then start their files at the same training block.
 Event times count from the start of word 0 on link 0.
@@ -296,13 +316,28 @@ Event times count from the start of word 0 on link 0.
    core_reset        the core PLL model's ``force_unlock`` for the duration.
                      A read of ID is made while the core is in reset and must
                      find ``qspi_io`` undriven (all ones through the
-                     pull-ups). The first-cycle read follows the release, and
-                     the receiver must see training again within 60 us.
+                     pull-ups). It is a whole word when the duration and the
+                     1,025-cycle sweep leave room for it, and two nibbles
+                     otherwise. The reset's first-cycle accesses follow the
+                     release, then the read of ID, VERSION and LINK_ENABLE,
+                     and the receiver must see training again within 60 us.
+   first_cycle_read, one-word transactions made by their core reset, in the
+   first_cycle_write order listed, the first with its chip select in the first
+                     core cycle after the reset ends and each later one as
+                     soon as the port is free. A read is checked like a
+                     register_read.
    tx_reset          the right transmit PLL's ``force_unlock`` for the
                      duration, then the first-cycle read after the transmit
                      reset ends and training within 60 us
    left_pll_unlock   the same on the left transmit PLL
    register_write    a one-word QSPI write at the event time
+   register_read     a one-word QSPI read at the event time, which must return
+                     one of the values that ``reads.json`` allows
+   filter_fill       one write transaction of 512 words for each link in the
+                     mask, or of 512 words for each link of a run of
+                     neighbouring links, whose windows follow each other. A
+                     fill of all four links is one transaction of 2,048
+                     words (1.05 ms).
    tx_phase          the PLL models' ``phase_shift_ps``, set before the board
                      reset ends because it applies from the next lock. The
                      model only accepts it at time 0.
@@ -345,14 +380,18 @@ Running
    Target               Run
    ==================== ========================================================
    ``lint``             ``verilator --lint-only -Wall`` over the design with
-                        ``splitter_top`` as top, waivers in ``tb/lint.vlt``
+                        ``splitter_top`` as top, waivers in ``tb/lint.vlt``,
+                        then the testbench with the design for errors and
+                        every warning outside the lint and style groups,
+                        waivers in ``tb/top/lint.vlt``
    ``tb CASE=name``     the model, the Verilator build (once for all cases) and
                         one case, log in ``build/tb/cases/<name>/sim.log``
-   ``tb-ci``            every case in ``tests/cases`` except ``full_rate_*``,
-                        eight at a time, and the runs with a wrong capture
-                        expectation
+   ``tb-ci``            every case in ``tests/cases`` except those with
+                        ``full_rate_`` in their name, eight at a time, and the
+                        runs with a wrong capture expectation
    ``tb-capture-wrong`` the runs with a wrong capture expectation alone
-   ``tb-full``          the ``full_rate_*`` cases
+   ``tb-full``          the cases with ``full_rate_`` in their name
+                        (``full_rate_*`` and ``filter_full_rate_*``)
    ``coverage``         the CI cases on a build with line coverage, then the
                         line coverage of every RTL file and in total, failing
                         below 90%
@@ -408,70 +447,100 @@ Cases
 
 .. table:: Testbench cases
 
-   ========================== ==================================================
-   Case                       What it checks
-   ========================== ==================================================
-   smoke                      a few good frames of every kind on every link
-   split_frames               frames split across segments of 6 to 256 bytes,
-                              channels interleaved
-   concat_requests            back-to-back request and queue-depth frames in
-                              concatenations
-   piggyback                  piggybacked requests ahead of their PDU, with
-                              latency measured (finding 5)
-   corrupt_hcs                HCS failures on every header type
-   corrupt_crc                CRC-32 failures next to good frames
-   corrupt_segment            damaged length, sync, reserved bits and payload
-                              CRC, each losing only its own channel (finding 8)
-   sequence_gap               dropped segments and skipped sequence numbers
-   open_at_eob                bursts ending with a frame open
-   sob_mid_frame              start of burst inside an open frame
-   unsupported                frames outside the subset and bad lengths
-   length_elen_over_len       a length error whose extended header runs
-                              past its end, which ends the burst
-   disabled_channel           CHANNEL_TABLE writes before and during traffic
-   link_cut_clock             forwarded clock stops at several points, rejoin
-                              (finding 6)
-   link_cut_alignment         garbage words and alignment loss
-   link_cut_crc               the CRC error limit and its clearing
-   link_disable               LINK_ENABLE clear and set
-   core_reset_mid_traffic     a core reset in traffic, in-reset probe and
-                              first-cycle access (finding 7)
-   tx_reset_mid_traffic       a transmit reset in traffic (finding 7)
-   left_pll_unlock            the left transmit PLL losing lock (finding 4)
-   tx_phases                  the two transmit PLLs at different phases
-                              (finding 4)
-   tx_control_training        training requested through TX_CONTROL
-   request_latency            the backlog traffic of finding 2, every request
-                              within 3 us
-   request_burst              back-to-back request frames on all sixteen
-                              channels of lane 0 at the full rate beside
-                              74-byte records of lane 1, then a training run
-                              while the links still send, so the request queue
-                              fills to its flag with the lane's pipeline full,
-                              every request on the pins
-   flush_behind_last_beat     a flush marker directly behind a segment whose
-                              last beat ends one frame and opens the next
-   release_behind_record      a release descriptor right behind a long data
-                              frame of the same channel
-   partial_frames_hold_pages  seven open frames whose tails failed, holding
-                              their pages while channel 0 streams
-   error_capture_hcs          one HCS error, code 0x12, channel 19, SID
-                              0x02A5, position 25,404
-   error_capture_crc          one CRC-32 error after a re-arm, code 0x13,
-                              channel 13, SID 0x00E7, position 582, after
-                              segments lost to a payload CRC error and a
-                              clock stop
-   error_capture_link         one payload CRC error, code 0x22, channel 24,
-                              SID and position 0
-   full_rate_*                line rate on all links for the throughput,
-                              capacity and occupancy findings (1, 3, 9, 13)
-   ========================== ==================================================
+   ============================= ==================================================
+   Case                          What it checks
+   ============================= ==================================================
+   smoke                         a few good frames of every kind on every link
+   split_frames                  frames split across segments of 6 to 256 bytes,
+                                 channels interleaved
+   concat_requests               back-to-back request and queue-depth frames in
+                                 concatenations
+   piggyback                     piggybacked requests ahead of their PDU, with
+                                 latency measured (finding 5)
+   corrupt_hcs                   HCS failures on every header type
+   corrupt_crc                   CRC-32 failures next to good frames
+   corrupt_segment               damaged length, sync, reserved bits and payload
+                                 CRC, each losing only its own channel (finding 8)
+   sequence_gap                  dropped segments and skipped sequence numbers
+   open_at_eob                   bursts ending with a frame open
+   sob_mid_frame                 start of burst inside an open frame
+   unsupported                   frames outside the subset and bad lengths
+   length_elen_over_len          a length error whose extended header runs
+                                 past its end, which ends the burst
+   disabled_channel              CHANNEL_TABLE writes before and during traffic
+   link_cut_clock                forwarded clock stops at several points, rejoin
+                                 (finding 6)
+   link_cut_alignment            garbage words and alignment loss
+   link_cut_crc                  the CRC error limit and its clearing
+   link_disable                  LINK_ENABLE clear and set
+   core_reset_mid_traffic        a core reset in traffic, in-reset probe and
+                                 first-cycle access (finding 7)
+   tx_reset_mid_traffic          a transmit reset in traffic (finding 7)
+   left_pll_unlock               the left transmit PLL losing lock (finding 4)
+   tx_phases                     the two transmit PLLs at different phases
+                                 (finding 4)
+   tx_control_training           training requested through TX_CONTROL
+   request_latency               the backlog traffic of finding 2, every request
+                                 within 3 us
+   request_burst                 back-to-back request frames on all sixteen
+                                 channels of lane 0 at the full rate beside
+                                 74-byte records of lane 1, then a training run
+                                 while the links still send, so the request queue
+                                 fills to its flag with the lane's pipeline full,
+                                 every request on the pins
+   flush_behind_last_beat        a flush marker directly behind a segment whose
+                                 last beat ends one frame and opens the next
+   release_behind_record         a release descriptor right behind a long data
+                                 frame of the same channel
+   partial_frames_hold_pages     seven open frames whose tails failed, holding
+                                 their pages while channel 0 streams
+   error_capture_hcs             one HCS error, code 0x12, channel 19, SID
+                                 0x02A5, position 25,404
+   error_capture_crc             one CRC-32 error after a re-arm, code 0x13,
+                                 channel 13, SID 0x00E7, position 582, after
+                                 segments lost to a payload CRC error and a
+                                 clock stop
+   error_capture_link            one payload CRC error, code 0x22, channel 24,
+                                 SID and position 0
+   request_almost_full_burst     both lanes at the worst request density when
+                                 ``request_almost_full`` rises, the 192-entry
+                                 request queue filled past the lane's bound
+   filter_dropped_sid            link 1 drops two table words of SIDs that all
+                                 four links carry
+   filter_mid_burst_write        a drop bit set inside a passed burst and cleared
+                                 inside a dropped one, each burst keeping its
+                                 decision
+   filter_write_meets_lookup     table writes in the cycle of a lookup of the
+                                 same word, the open outcomes as counter sets
+   filter_core_reset_first_cycle a core reset with drop bits set, a window read
+                                 and write in the first cycle after it and
+                                 traffic at once, so the sweep must lie inside
+                                 the reset
+   filter_dropped_requests       dropped bursts full of requests beside the same
+                                 bursts passed
+   filter_first_segment_lost     dropped bursts whose first segment is lost in
+                                 four ways, the rest of each burst dropped
+   filter_gap_in_dropped_burst   gaps inside dropped bursts, one flushing an open
+                                 frame
+   filter_gap_at_skip_open_frame a gap found at a dropped segment while a passed
+                                 frame is open, which flushes it at once
+   filter_link_cut_rejoin        a clock stop and an alignment loss inside
+                                 dropped bursts
+   filter_lost_end_and_start     the message model's trace of a burst carried
+                                 across a lost end and start of burst, after a
+                                 core reset and after a cut
+   full_rate_*                   line rate on all links for the throughput,
+                                 capacity and occupancy findings (1, 3, 9, 13)
+   filter_full_rate_*            line rate with a quarter of the SIDs dropped on
+                                 every link, and with every SID dropped by one
+                                 table fill
+   ============================= ==================================================
 
 Protocol counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The counterexamples of the protocol models are described in
-``tests/cases/protocol/`` and are reproduced at the pins by three cases.
+``tests/cases/protocol/`` and are reproduced at the pins by four cases.
 The unit boundary checks make each of them fail on the fault the model
 found, even where the freed page is not written again in time to damage a
 record.
@@ -490,6 +559,11 @@ record.
                                                                    channels 1 to 7), STAGING_PEAK within
                                                                    the worst occupancy, every record, and
                                                                    the end occupancy
+   ``filter_lost_end_and_start.txt`` ``filter_lost_end_and_start`` the filter counters of channels 0 and 1,
+                                                                   link counter 0, and the stream position
+                                                                   of the CRC-32 error captured after the
+                                                                   re-arm (152, or 1,688 when the dropped
+                                                                   segments pass)
    ================================= ============================= =======================================
 
 In ``flush_behind_last_beat`` the lane is held by ``request_almost_full``
@@ -505,6 +579,18 @@ case within the CI length of 20,000 word times, which still takes every
 free page of the link more than once. The end occupancy is at most one
 page per channel rather than zero, because a release keeps the page that
 holds its position.
+
+``filter_lost_end_and_start`` runs the trace where no sequence number is
+expected: first after a core reset, whose first-cycle write sets the drop
+bit of SID 300, and then after a clock stop cuts link 0. The core
+reset clears the counters, so the trace runs after it rather than after the
+power-up reset, and both runs show in the counters at the end. Channel 1
+runs the trace with the two SIDs swapped, which fails if the rule is applied
+the other way round. The walk ignores a segment that arrives without a start
+of burst whether it is dropped or passed, so apart from the counters only
+the stream positions tell the two apart. The case therefore re-arms the
+capture and ends with a CRC-32 error whose stream position would count the
+dropped segments if they were passed (1,688 instead of 152).
 
 Planted bugs
 ------------
@@ -572,7 +658,15 @@ What is not covered
   transmit timing budget is not exercised either.
 * A phase step of a transmit PLL without a loss of lock is not applied. The
   phase is set before the first lock.
-* The gate-level run has no timed events and no first-cycle access.
+* The gate-level run has no timed events, no first-cycle access and no
+  check of the core reset length.
+* The drop tables are read back only where a case reads a window word. No
+  case reads a whole window.
+* A counter given as a list is checked on its own, so a device result that
+  combines values of different runs of the model passes.
+* A fill of links that are not neighbours takes one transaction for each run
+  of links, about 0.2 us more per extra run than the reference model's port
+  bound. No case uses one.
 * The in-reset probe finds an undriven port through the pull-ups, so in the
   two-state simulation a port that drove all ones would not be seen. The
   four-state run sees a driven unknown.

@@ -21,9 +21,11 @@ TB_SOURCES := tb/top/tb_pkg.sv tb/top/rx_link_driver.sv tb/top/tx_link_receiver.
 TB_HEADERS := tb/top/tb_hooks.svh
 MODEL_SOURCES := $(sort $(wildcard model/splitter_model/*.py))
 
+# a case with full_rate_ anywhere in its name (full_rate_*, filter_full_rate_*) runs at line rate for
+# hundreds of microseconds, so it belongs to tb-full and never to CI
 TB_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/*.json))))
-TB_CI_CASES ?= $(filter-out full_rate_%,$(TB_CASES))
-TB_FULL_CASES ?= $(filter full_rate_%,$(TB_CASES))
+TB_FULL_CASES ?= $(foreach case,$(TB_CASES),$(if $(findstring full_rate_,$(case)),$(case)))
+TB_CI_CASES ?= $(filter-out $(TB_FULL_CASES),$(TB_CASES))
 TB_SMOKE ?= smoke
 
 VERILATOR_TB_FLAGS := --binary --timing --top-module tb_top -Itb/top -Wno-fatal -Wno-lint -Wno-style \
@@ -34,10 +36,14 @@ TB_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
 
 # lint
 
+# The testbench is linted with the design below it, for errors and every warning
+# outside the lint and style groups, which it leaves to the simulation build.
 lint:
 	@mkdir -p $(TB_DIR)
 	$(VERILATOR) --lint-only -Wall --timing --timescale 1ns/1ps --top-module splitter_top tb/lint.vlt \
 	  $(RTL_SOURCES) $(SIM_MODELS) 2>&1 | tee $(TB_DIR)/lint.log
+	$(VERILATOR) --lint-only --timing --timescale 1ns/1ps -Wno-lint -Wno-style --top-module tb_top -Itb/top \
+	  tb/lint.vlt tb/top/lint.vlt $(RTL_SOURCES) $(SIM_MODELS) $(TB_SOURCES) 2>&1 | tee -a $(TB_DIR)/lint.log
 	@if grep -q '^%\(Warning\|Error\)' $(TB_DIR)/lint.log; then \
 	  echo "lint: $$(grep -c '^%\(Warning\|Error\)' $(TB_DIR)/lint.log) messages"; exit 1; \
 	else echo "lint: clean"; fi
@@ -136,7 +142,7 @@ tb-ci: $(TB_DIR)/obj/Vtb_top
 	! grep -q '^FAIL' $(TB_DIR)/ci-results && [ $$code -eq 0 ]
 
 tb-full: $(TB_DIR)/obj/Vtb_top
-	@if [ -z "$(TB_FULL_CASES)" ]; then echo "tb-full: no full_rate_* cases in tests/cases"; exit 1; fi
+	@if [ -z "$(TB_FULL_CASES)" ]; then echo "tb-full: no *full_rate_* cases in tests/cases"; exit 1; fi
 	@$(MAKE) --no-print-directory -k -j $(TB_PARALLEL) $(addprefix tb-run-,$(TB_FULL_CASES))
 
 # line coverage of the RTL over the CI cases

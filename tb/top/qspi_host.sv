@@ -112,6 +112,14 @@ module qspi_host (
     write_words(address, 1);
   endtask
 
+  // one transaction that writes the same word count times, for the filter table windows
+  task automatic fill_words(input logic [15:0] address, input int count, input logic [31:0] value);
+    begin_transaction(COMMAND_WRITE, address);
+    for (int w = 0; w < count; w++)
+      for (int n = 7; n >= 0; n--) clock_out(value[4 * n +: 4]);
+    end_transaction();
+  endtask
+
   // nibbles is the number of data nibbles clocked, so a probe can stop inside a word
   task automatic read_nibbles(input logic [15:0] address, input int nibbles);
     logic [3:0] nibble;

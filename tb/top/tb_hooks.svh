@@ -1,8 +1,12 @@
 // names inside the device that the testbench watches or drives
 
-// the units' copies of core_reset are released together, a cycle after core_reset itself
+// the units' copies of core_reset are released together, after the filter table sweep
 `ifndef TB_CORE_RESET
 `define TB_CORE_RESET dut.host_reset
+`endif
+// the core reset synchronizer's output, from which the reset length is counted
+`ifndef TB_CORE_RESET_SYNC
+`define TB_CORE_RESET_SYNC dut.core_reset
 `endif
 `ifndef TB_TX_RESET
 `define TB_TX_RESET dut.tx_reset
@@ -49,7 +53,8 @@
 `define TB_DESC_1 dut.g_lane[1].desc
 `define TB_STAGING_OCCUPANCY dut.staging_occupancy
 
-// entries of each lane's request queue in the merge
+// most requests a lane's queue in the merge ever holds, the threshold and three more plus the lane's
+// bound after the flag, below the queue's 192 entries
 `ifndef TB_REQUEST_QUEUE_ENTRIES
 `define TB_REQUEST_QUEUE_ENTRIES 128
 `endif

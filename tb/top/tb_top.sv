@@ -13,14 +13,23 @@ module tb_top;
   import tb_pkg::*;
 
   localparam logic [31:0] ID_VALUE = 32'h53504C54;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020000;
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_LINK_STATUS = 16'h0003;
   localparam logic [15:0] ADDRESS_TX_STATUS = 16'h0005;
   localparam logic [15:0] ADDRESS_ERROR_CAPTURE = 16'h0008;
   localparam logic [15:0] ADDRESS_STAGING_PEAK = 16'h0010;
   localparam logic [15:0] ADDRESS_TX_COUNTERS = 16'h0300;
+  localparam logic [15:0] ADDRESS_FILTER_TABLE = 16'h1000;
+  localparam int FILTER_WORDS = 512;
   localparam int WORST_OCCUPANCY = 21867;
+
+  // the host port's reset copy is released this many core cycles after the synchronizer, for the table sweep
+  localparam int CORE_RESET_CYCLES = 1025;
+  localparam real CORE_CYCLE_NS = 1000.0 / 93.75;
+
+  // counter map: nine per link, eight per channel, two filter counters per channel and the training runs
+  localparam int COUNTER_ROWS = 4 * 9 + 32 * 8 + 32 * 2 + 1;
 
   logic        ref_clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -113,6 +122,27 @@ module tb_top;
   logic [31:0] counter_expected [];
   bit          counter_skip [];
   string       counter_name [];
+
+  // counters given as a set of allowed values, their values flat in set_values
+  int          set_count = 0;
+  int          set_address [];
+  int          set_first [];
+  int          set_size [];
+  logic [31:0] set_values [];
+
+  // register reads with their allowed values, and the read of each read event
+  int          read_count = 0;
+  int          read_first [];
+  int          read_size [];
+  logic [31:0] read_values [];
+  int          event_read [];
+  int          reads_made = 0;
+  int          reads_wrong = 0;
+
+  // for a first-cycle access, the core reset event that makes it
+  int          event_owner [];
+  longint      core_cycles = 0;
+  int          reset_lengths = 0;
 
   // every capture the model allows, one member of which must be read back
   int          capture_count = 0;
@@ -255,8 +285,111 @@ module tb_top;
       counter_name[i] = name;
     end
     $fclose(handle);
+
+    // every counter of the map once, so a file of the old layout cannot pass
+    if (counter_count != COUNTER_ROWS) begin
+      fail($sformatf("tb_counters.txt has %0d counters, the register map has %0d", counter_count, COUNTER_ROWS));
+      return;
+    end
+    for (int i = 0; i < counter_count; i++) begin
+      if (!in_counter_map(counter_address[i])) begin
+        fail($sformatf("tb_counters.txt lists %s at %04h, outside the counter map", counter_name[i], counter_address[i]));
+        return;
+      end
+      for (int j = 0; j < i; j++)
+        if (counter_address[j] == counter_address[i]) begin
+          fail($sformatf("tb_counters.txt lists %04h twice", counter_address[i]));
+          return;
+        end
+    end
     ok = 1;
   endtask
+
+  function automatic bit in_counter_map(input int address);
+    if (address >= 32'h0200 && address < 32'h0240) return (address % 16) < 9;
+    if (address >= 32'h0400 && address < 32'h0540) return 1;
+    return address == 32'h0300;
+  endfunction
+
+  task automatic load_counter_sets(output bit ok);
+    int handle;
+    int address;
+    int size;
+    int row;
+    longint value;
+    string name;
+    ok = 0;
+    handle = $fopen({case_dir, "/tb_counter_sets.txt"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s/tb_counter_sets.txt", case_dir));
+      return;
+    end
+    if ($fscanf(handle, "%d", set_count) != 1 || set_count < 0) begin
+      fail("tb_counter_sets.txt has no count");
+      $fclose(handle);
+      return;
+    end
+    set_address = new[set_count];
+    set_first = new[set_count];
+    set_size = new[set_count];
+    set_values = new[0];
+    for (int i = 0; i < set_count; i++) begin
+      if ($fscanf(handle, "%d %d", address, size) != 2 || size < 2) begin
+        fail($sformatf("tb_counter_sets.txt line %0d is malformed", i + 2));
+        $fclose(handle);
+        return;
+      end
+      set_address[i] = address;
+      set_first[i] = set_values.size();
+      set_size[i] = size;
+      set_values = new[set_values.size() + size](set_values);
+      for (int k = 0; k < size; k++) begin
+        if ($fscanf(handle, "%d", value) != 1) begin
+          fail($sformatf("tb_counter_sets.txt line %0d has fewer than %0d values", i + 2, size));
+          $fclose(handle);
+          return;
+        end
+        set_values[set_first[i] + k] = value[31:0];
+      end
+      if ($fscanf(handle, "%s", name) != 1) begin
+        fail($sformatf("tb_counter_sets.txt line %0d has no name", i + 2));
+        $fclose(handle);
+        return;
+      end
+
+      // a set stands in for a counter that tb_counters.txt skips
+      row = -1;
+      for (int j = 0; j < counter_count; j++)
+        if (counter_address[j] == address) row = j;
+      if (row < 0 || !counter_skip[row] || counter_name[row] != name) begin
+        fail($sformatf("tb_counter_sets.txt gives a set for %s at %04h, which tb_counters.txt does not skip under that name",
+                       name, address));
+        $fclose(handle);
+        return;
+      end
+    end
+    if ($fscanf(handle, "%s", name) == 1) begin
+      fail("tb_counter_sets.txt has more lines than its count");
+      $fclose(handle);
+      return;
+    end
+    $fclose(handle);
+    ok = 1;
+  endtask
+
+  function automatic int counter_set(input int address);
+    for (int i = 0; i < set_count; i++)
+      if (set_address[i] == address) return i;
+    return -1;
+  endfunction
+
+  function automatic string set_text(input int first, input int size);
+    string text;
+    text = "";
+    for (int k = 0; k < size && k < 8; k++) text = {text, (k > 0) ? ", " : "", $sformatf("%0d", set_values[first + k])};
+    if (size > 8) text = {text, $sformatf(" and %0d more", size - 8)};
+    return text;
+  endfunction
 
   task automatic load_capture(output bit ok);
     int handle;
@@ -356,24 +489,131 @@ module tb_top;
         resets_in_case = 1;
     end
     $fclose(handle);
+
+    // a first-cycle access carries the time at which its core reset ends
+    event_owner = new[event_count];
+    for (int i = 0; i < event_count; i++) begin
+      event_owner[i] = -1;
+      if (event_kind[i] != "first_cycle_read" && event_kind[i] != "first_cycle_write") continue;
+      for (int j = 0; j < i; j++)
+        if (event_kind[j] == "core_reset" && event_time[j] + event_first[j] == event_time[i]) event_owner[i] = j;
+      if (event_owner[i] < 0) begin
+        fail($sformatf("tb_events.txt line %0d: %s at %0.0f ns follows no core reset ending then", i + 2,
+                       event_kind[i], event_time[i]));
+        return;
+      end
+    end
     ok = 1;
+  endtask
+
+  function automatic bit is_read(input int i);
+    return event_kind[i] == "register_read" || event_kind[i] == "first_cycle_read";
+  endfunction
+
+  // the reads come in the order of the read events, each with the values it may return
+  task automatic load_reads(output bit ok);
+    int handle;
+    int time_ns;
+    int address;
+    int size;
+    int k;
+    longint value;
+    string kind;
+    ok = 0;
+    handle = $fopen({case_dir, "/tb_reads.txt"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s/tb_reads.txt", case_dir));
+      return;
+    end
+    if ($fscanf(handle, "%d", read_count) != 1 || read_count < 0) begin
+      fail("tb_reads.txt has no count");
+      $fclose(handle);
+      return;
+    end
+    read_first = new[read_count];
+    read_size = new[read_count];
+    read_values = new[0];
+    event_read = new[event_count];
+    k = 0;
+    for (int i = 0; i < event_count; i++) begin
+      event_read[i] = -1;
+      if (!is_read(i)) continue;
+      if (k >= read_count) begin
+        fail($sformatf("tb_reads.txt has %0d reads, tb_events.txt has more read events", read_count));
+        $fclose(handle);
+        return;
+      end
+      if ($fscanf(handle, "%d %s %d %d", time_ns, kind, address, size) != 4 || size < 1) begin
+        fail($sformatf("tb_reads.txt line %0d is malformed", k + 2));
+        $fclose(handle);
+        return;
+      end
+      if (time_ns != event_time[i] || kind != event_kind[i] || address != event_first[i]) begin
+        fail($sformatf("tb_reads.txt line %0d (%s of %04h at %0d ns) is not the read event %s of %04h at %0.0f ns",
+                       k + 2, kind, address, time_ns, event_kind[i], event_first[i], event_time[i]));
+        $fclose(handle);
+        return;
+      end
+      read_first[k] = read_values.size();
+      read_size[k] = size;
+      read_values = new[read_values.size() + size](read_values);
+      for (int v = 0; v < size; v++) begin
+        if ($fscanf(handle, "%d", value) != 1) begin
+          fail($sformatf("tb_reads.txt line %0d has fewer than %0d values", k + 2, size));
+          $fclose(handle);
+          return;
+        end
+        read_values[read_first[k] + v] = value[31:0];
+      end
+      event_read[i] = k;
+      k++;
+    end
+    if (k != read_count || $fscanf(handle, "%s", kind) == 1) begin
+      fail($sformatf("tb_reads.txt has %0d reads, tb_events.txt has %0d read events", read_count, k));
+      $fclose(handle);
+      return;
+    end
+    $fclose(handle);
+    ok = 1;
+  endtask
+
+  task automatic check_read(input int i, input logic [31:0] value);
+    int k;
+    bit allowed;
+    string text;
+    k = event_read[i];
+    allowed = 0;
+    text = "";
+    for (int v = 0; v < read_size[k]; v++) begin
+      if (value === read_values[read_first[k] + v]) allowed = 1;
+      text = {text, (v > 0) ? ", " : "", $sformatf("%08h", read_values[read_first[k] + v])};
+    end
+    reads_made++;
+    note($sformatf("%s of %04h reads %08h, allowed %s", event_kind[i], event_first[i], value, text));
+    if (!allowed) begin
+      reads_wrong++;
+      fail($sformatf("%s of %04h read %08h, the model allows %s", event_kind[i], event_first[i], value, text));
+    end
   endtask
 
   // host accesses around resets
 
   task automatic check_reset_values(input string after);
     if (host.read_data[0] !== ID_VALUE)
-      fail($sformatf("ID read %08h in the first cycle after %s", host.read_data[0], after));
+      fail($sformatf("ID read %08h after the %s", host.read_data[0], after));
     if (host.read_data[1] !== VERSION_VALUE)
-      fail($sformatf("VERSION read %08h in the first cycle after %s", host.read_data[1], after));
+      fail($sformatf("VERSION read %08h after the %s, expected %08h", host.read_data[1], after, VERSION_VALUE));
     if (after != "transmit reset" && host.read_data[2] !== 32'h0000000F)
-      fail($sformatf("LINK_ENABLE read %08h in the first cycle after %s", host.read_data[2], after));
+      fail($sformatf("LINK_ENABLE read %08h after the %s", host.read_data[2], after));
     first_cycle_accesses++;
   endtask
 
 `ifndef TB_GATE
-  // a transaction whose chip select falls in the first core cycle after the reset ends
-  task automatic first_cycle_read(input string after);
+  // A transaction whose chip select falls in the first core cycle after the
+  // reset ends. The case's own accesses after a core reset go first, one word
+  // each, and the read of ID, VERSION and LINK_ENABLE follows them.
+  task automatic serve_first_cycle(input string after, input int reset_event);
+    logic [31:0] value;
     if (after == "transmit reset") @(negedge `TB_TX_RESET);
     else @(negedge `TB_CORE_RESET);
     if (after == "transmit reset") @(posedge dut.core_clk);
@@ -381,6 +621,18 @@ module tb_top;
     if (!host.try_acquire()) begin
       fail($sformatf("host port busy when the %s ended, no first-cycle access", after));
       return;
+    end
+    for (int j = reset_event + 1; reset_event >= 0 && j < event_count; j++) begin
+      if (event_owner[j] != reset_event) continue;
+      if (event_kind[j] == "first_cycle_write") begin
+        note($sformatf("first-cycle write of %08h to %04h", event_second[j], event_first[j]));
+        host.write_register(event_first[j], event_second[j]);
+      end else begin
+        host.read_words(event_first[j], 1);
+        value = host.read_data[0];
+        check_read(j, value);
+      end
+      first_cycle_accesses++;
     end
     host.read_words(ADDRESS_ID, 3);
     host.release_port();
@@ -390,8 +642,8 @@ module tb_top;
   // the port must ignore a transaction during a core reset and leave qspi_io undriven
   task automatic in_reset_probe(input real duration);
     int nibbles;
-    // the reset outlasts the loss of lock by the relock time, so a short probe always fits
-    nibbles = duration >= host.transaction_ns(8) + 200.0 ? 8 : 2;
+    // the reset outlasts the loss of lock by the relock time and the table sweep, so a short probe always fits
+    nibbles = duration + CORE_RESET_CYCLES * CORE_CYCLE_NS >= host.transaction_ns(8) + 200.0 ? 8 : 2;
     for (real waited = 0.0; waited < duration / 2.0 && `TB_CORE_RESET !== 1'b1; waited += 5.0) #5.0;
     if (`TB_CORE_RESET !== 1'b1) begin
       fail("core reset not asserted after the core PLL lost lock");
@@ -410,6 +662,23 @@ module tb_top;
     if (nibbles == 2 && host.read_data[0][31:24] !== 8'hFF)
       fail($sformatf("host port drove %02h during a core reset", host.read_data[0][31:24]));
   endtask
+
+  always @(posedge `TB_CORE_CLK) core_cycles++;
+
+  // counted from the synchronizer's release to the host port copy's, so the sweep is inside the reset
+  task automatic check_reset_length(input string after);
+    longint released;
+    wait (`TB_CORE_RESET_SYNC === 1'b1);
+    wait (`TB_CORE_RESET_SYNC === 1'b0);
+    released = core_cycles;
+    wait (`TB_CORE_RESET === 1'b0);
+    reset_lengths++;
+    if (core_cycles - released != CORE_RESET_CYCLES)
+      fail($sformatf("the %s ended %0d core cycles after its synchronizer released, the specification gives %0d",
+                     after, core_cycles - released, CORE_RESET_CYCLES));
+    else
+      note($sformatf("the %s ended %0d core cycles after its synchronizer released", after, core_cycles - released));
+  endtask
 `endif
 
   task automatic wait_retrained(input int locks_before, input string after);
@@ -424,8 +693,24 @@ module tb_top;
 
   // timed events
 
+  // one transaction for each run of neighbouring links, whose windows follow each other
+  task automatic fill_tables(input int links, input logic [31:0] value);
+    int first;
+    int n;
+    n = 0;
+    while (n < LINKS) begin
+      if (links[n]) begin
+        first = n;
+        while (n < LINKS && links[n]) n++;
+        note($sformatf("filter fill of %08h, links %0d to %0d, %0d words", value, first, n - 1, FILTER_WORDS * (n - first)));
+        host.fill_words(ADDRESS_FILTER_TABLE + FILTER_WORDS * first, FILTER_WORDS * (n - first), value);
+      end else n++;
+    end
+  endtask
+
   task automatic apply_event(input int i);
     logic [15:0] address;
+    logic [31:0] value;
     real duration;
     int locks_before;
     duration = event_first[i];
@@ -435,19 +720,33 @@ module tb_top;
       address = event_first[i];
       host.write_register(address, event_second[i]);
       host.release_port();
+    end else if (event_kind[i] == "register_read") begin
+      host.acquire();
+      address = event_first[i];
+      host.read_words(address, 1);
+      value = host.read_data[0];
+      host.release_port();
+      check_read(i, value);
+    end else if (event_kind[i] == "filter_fill") begin
+      host.acquire();
+      fill_tables(event_first[i], event_second[i]);
+      host.release_port();
     end
 `ifndef TB_GATE
     else if (event_kind[i] == "core_reset") begin
       disturbances++;
       resets_active++;
       locks_before = mac.locks;
+      fork
+        check_reset_length("core reset");
+      join_none
       `TB_PLL_UNLOCK(`TB_CORE_PLL, 1);
       fork
         in_reset_probe(duration);
       join_none
       #(duration);
       `TB_PLL_UNLOCK(`TB_CORE_PLL, 0);
-      first_cycle_read("core reset");
+      serve_first_cycle("core reset", i);
       resets_active--;
       wait_retrained(locks_before, "core reset");
       disturbances--;
@@ -459,7 +758,7 @@ module tb_top;
       #(duration);
       if (event_kind[i] == "tx_reset") `TB_PLL_UNLOCK(`TB_RIGHT_PLL, 0);
       else `TB_PLL_UNLOCK(`TB_LEFT_PLL, 0);
-      first_cycle_read("transmit reset");
+      serve_first_cycle("transmit reset", -1);
       wait_retrained(locks_before, "transmit reset");
       disturbances--;
     end
@@ -486,7 +785,8 @@ module tb_top;
 
   task automatic run_events();
     for (int i = 0; i < event_count; i++) begin
-      if (event_kind[i] == "tx_phase") continue;
+      // first-cycle accesses are made by their core reset
+      if (event_kind[i] == "tx_phase" || event_owner[i] >= 0) continue;
       if (t0 + event_time[i] > $realtime) #(t0 + event_time[i] - $realtime);
       fork
         automatic int index = i;
@@ -509,9 +809,13 @@ module tb_top;
     int run;
     int mismatches;
     int skipped;
+    int set;
+    int in_sets;
+    bit allowed;
     string skipped_names;
     mismatches = 0;
     skipped = 0;
+    in_sets = 0;
     skipped_names = "";
     host.acquire();
     i = 0;
@@ -521,7 +825,18 @@ module tb_top;
       address = counter_address[i];
       host.read_words(address, run);
       for (int k = 0; k < run; k++) begin
-        if (counter_skip[i + k]) begin
+        set = counter_skip[i + k] ? counter_set(counter_address[i + k]) : -1;
+        if (set >= 0) begin
+          in_sets++;
+          allowed = 0;
+          for (int v = 0; v < set_size[set]; v++)
+            if (host.read_data[k] === set_values[set_first[set] + v]) allowed = 1;
+          if (!allowed) begin
+            mismatches++;
+            fail($sformatf("counter %s at %04h is %0d, the model allows %s", counter_name[i + k], counter_address[i + k],
+                           host.read_data[k], set_text(set_first[set], set_size[set])));
+          end
+        end else if (counter_skip[i + k]) begin
           skipped++;
           skipped_names = {skipped_names, " ", counter_name[i + k]};
         end else if (host.read_data[k] !== counter_expected[i + k]) begin
@@ -532,8 +847,10 @@ module tb_top;
       end
       i += run;
     end
-    note($sformatf("counters: %0d compared, %0d differ, %0d skipped as null:%s",
-                   counter_count - skipped, mismatches, skipped, skipped_names));
+    note($sformatf("counters: %0d compared, %0d of them against a set of values, %0d differ, %0d skipped as null:%s",
+                   counter_count - skipped, in_sets, mismatches, skipped, skipped_names));
+    if (in_sets != set_count)
+      fail($sformatf("%0d counters checked against a set, tb_counter_sets.txt has %0d", in_sets, set_count));
 
     // the model does not predict the peak, but it lies between one page and all 32 KB
     host.read_words(ADDRESS_STAGING_PEAK, 4);
@@ -629,6 +946,11 @@ module tb_top;
 `endif
     // the transmit link may already be training, and its reset is not an error at the pins
     disturbances++;
+`ifndef TB_GATE
+    fork
+      check_reset_length("board reset");
+    join_none
+`endif
     #200.0;
     rst_n = 1'b0;
     #500.0;
@@ -676,6 +998,7 @@ module tb_top;
 
   initial begin
     bit ok;
+    int resets_expected;
     string log_path;
     if (!$value$plusargs("case=%s", case_dir)) begin
       $display("FAIL no +case=folder given");
@@ -691,7 +1014,9 @@ module tb_top;
     load_links(ok);
     if (ok) mac.load_expected(case_dir, ok);
     if (ok) load_counters(ok);
+    if (ok) load_counter_sets(ok);
     if (ok) load_events(ok);
+    if (ok) load_reads(ok);
     if (ok) load_capture(ok);
     if (!ok) finish_run();
 
@@ -706,7 +1031,7 @@ module tb_top;
     board_reset();
 
 `ifndef TB_GATE
-    first_cycle_read("board reset");
+    serve_first_cycle("board reset", -1);
 `endif
     check_host_pins = 1;
     wait_ready();
@@ -727,6 +1052,15 @@ module tb_top;
     #(t0 + end_ns - $realtime);
 
     read_counters();
+    if (reads_made != read_count)
+      fail($sformatf("%0d of the %0d register reads of the case were made", reads_made, read_count));
+`ifndef TB_GATE
+    resets_expected = 1;
+    for (int i = 0; i < event_count; i++)
+      if (event_kind[i] == "core_reset") resets_expected++;
+    if (reset_lengths != resets_expected)
+      fail($sformatf("%0d of the %0d core resets were seen to end", reset_lengths, resets_expected));
+`endif
     read_error_capture();
     mac.check_missing();
 `ifdef TB_BOUNDARY_CHECKS
@@ -743,8 +1077,9 @@ module tb_top;
                      mac.latency_crossed));
     else
       note("no request delivered, no latency measured");
-    note($sformatf("first-cycle accesses %0d, in-reset probes %0d, unknown control outputs %0d, unknown tx_data samples %0d",
-                   first_cycle_accesses, in_reset_probes, unknown_control, unknown_tx_data));
+    note($sformatf("first-cycle accesses %0d, in-reset probes %0d, core reset lengths checked %0d, register reads %0d (%0d wrong), unknown control outputs %0d, unknown tx_data samples %0d",
+                   first_cycle_accesses, in_reset_probes, reset_lengths, reads_made, reads_wrong, unknown_control,
+                   unknown_tx_data));
     finish_run();
   end
 
