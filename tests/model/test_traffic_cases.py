@@ -53,6 +53,7 @@ TOTALS = {
     "filter_first_segment_lost": (12, 12, [10, 3, 12, 1314, 0], [0, 0, 0, 0, 0, 0]),
     "filter_gap_at_skip_open_frame": (32, 4, [0, 8, 8, 0, 0], [0, 0, 0, 0, 8, 0]),
     "filter_gap_in_dropped_burst": (20, 4, [0, 0, 16, 0, 0], [0, 0, 0, 0, 4, 0]),
+    "filter_lost_end_and_start": (6, 1, [8, 4, 0, 620, 1], [0, 1, 0, 0, 0, 0]),
     "filter_link_cut_rejoin": (44, 40, [0, 0, 0, 160, 2], [0, 0, 0, 0, 1, 0]),
     "filter_mid_burst_write": (8, 4, [0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0]),
     "filter_write_meets_lookup": (4, 2548, [0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0]),
@@ -67,6 +68,7 @@ FILTER_TOTALS = {
     "filter_gap_at_skip_open_frame": (141, 33378),
     "filter_gap_in_dropped_burst": (80, 6664),
     "filter_link_cut_rejoin": (21, 1976),
+    "filter_lost_end_and_start": (6, 1536),
     "filter_mid_burst_write": (48, 4448),
     "filter_write_meets_lookup": (None, None),
 }
