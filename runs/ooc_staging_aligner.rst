@@ -391,6 +391,46 @@ page flags of the committed positions.
    frame_aligner   3,240        1,769      84           10
    =============== ============ ========== ============ ======
 
+Drop filter against release 1.0
+-------------------------------
+
+The specification lets the drop filter grow each staging unit by a tenth at
+most, on the same out-of-context flow. ``make -C tb/unit/staging ooc-seeds
+UNIT=staging`` ran on the ``channel_staging`` of release 1.0 (commit
+df63fa2, with ``ROOT``, ``PKG`` and ``STAGING`` pointed at a checkout of
+that commit) and on the unit with its filter (commit d5f14fd), with Yosys
+0.69 and nextpnr 0.11.1 at 140 MHz, seeds 1 to 4. The counts are from
+Yosys's ``stat``; the limit is 110% of the release 1.0 figure, rounded down.
+
+.. table:: channel_staging with and without the drop filter
+
+   ================ =========== =========== ===== ===== ===
+   Resource         Release 1.0 With filter Limit Ratio Met
+   ================ =========== =========== ===== ===== ===
+   LUT4 + CCU2C     1,540       1,617       1,694 1.050 yes
+   TRELLIS_DPR16X4  64          67          70    1.047 yes
+   TRELLIS_FF       1,203       1,185       1,323 0.985 yes
+   DP16KD           17          18          18    1.059 yes
+   ================ =========== =========== ===== ===== ===
+
+LUT4 is 1,438 before and 1,515 after, CCU2C 102 in both. The extra DP16KD
+is the table, the three DPR16X4 hold each channel's expected sequence
+number and burst state, and the flip-flops fall because the expected
+numbers left flip-flops for that distributed RAM.
+
+.. table:: channel_staging, core_clk after routing (MHz), 140 MHz asked
+
+   ============ ======= ======= ======= =======
+   Version      Seed 1  Seed 2  Seed 3  Seed 4
+   ============ ======= ======= ======= =======
+   Release 1.0  153.85  152.11  151.58  164.77
+   With filter  143.76  140.51  145.79  140.77
+   ============ ======= ======= ======= =======
+
+The filter costs the unit about 8 MHz at its worst seed and stays above
+the 140 MHz target, about half as much again as the 93.75 MHz core
+clock.
+
 Not checked here
 ----------------
 
