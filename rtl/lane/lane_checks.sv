@@ -278,8 +278,13 @@ module lane_checks
     end
   end
 
-  assign lo_bytes_1[0] = window_1[token_1.lo];
-  assign lo_bytes_1[1] = window_1[5'(token_1.lo) + 5'd1];
+  // the byte after lo is picked from the window moved down a byte, with the same select, so no
+  // adder stands in front of the multiplexer
+  logic [BEAT_BYTES-1:0][7:0] window_after_1;
+
+  assign window_after_1 = window_1[BEAT_BYTES:1];
+  assign lo_bytes_1[0]  = window_1[token_1.lo];
+  assign lo_bytes_1[1]  = window_after_1[token_1.lo];
 
   // ---- header decode
   beat_t                            token_2;

@@ -66,9 +66,17 @@ module request_queue
                                                               : ROW_BITS'(row);
     end
 
+    // the choices are reordered by pop count at elaboration, so the late pop
+    // count drives a plain multiplexer with no adder in front of it
+    logic [7:0][ROW_BITS-1:0] bank_choice;
+
+    for (genvar p = 0; p < 8; p++) begin : g_pop
+      assign bank_choice[p] = address_choice[(p + 3 - b) % 8];
+    end
+
     always_ff @(posedge clk or posedge reset) begin
       if (reset) read_address <= '0;
-      else       read_address <= address_choice[3'(pop_count + 3'(3 - b))];
+      else       read_address <= bank_choice[pop_count];
     end
 
     assign bank_head[b] = memory[read_address];
@@ -107,6 +115,16 @@ module request_queue
     assign pushed_over[k] = pushed_count > 8'(ABOVE + k);
   end
 
+  // next head count for each pop count, also formed ahead of the pop
+  logic [7:0][2:0] head_choice;
+
+  for (genvar k = 0; k < 8; k++) begin : g_head_choice
+    logic [2:0] left;
+
+    assign left           = pushed_small - 3'(k);
+    assign head_choice[k] = (pushed_large || left > 3'd4) ? 3'd4 : left;
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       write_pointer <= '0;
@@ -118,9 +136,7 @@ module request_queue
       write_pointer <= write_next;
       read_pointer  <= read_choice[pop_count];
       count         <= next_count;
-      if (pushed_large)                      head_count <= 3'd4;
-      else if (pushed_small - pop_count > 3'd4) head_count <= 3'd4;
-      else                                   head_count <= pushed_small - pop_count;
+      head_count    <= head_choice[pop_count];
       almost_full   <= pushed_over[pop_count];
     end
   end
