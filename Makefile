@@ -4,7 +4,7 @@ BUILD ?= build
 PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all ci release model-test pins-test flow-test host-test pack-check timing-check crossings-check hold-check \
+.PHONY: all ci release model-test pins-test flow-test host-test rx-test pack-check timing-check crossings-check hold-check \
   gearbox-phase-check release-seeds
 
 all: ci
@@ -34,7 +34,7 @@ PACK_DIR := $(BUILD)/pack
 
 $(PACK_DIR)/splitter_top.config: $(SYNTH_DIR)/splitter_top.json $(FLOW_LPF) flow/floorplan.py flow/clock_arrival.py
 	@mkdir -p $(@D)
-	CLOCK_ARRIVAL_OUT=$(PACK_DIR)/clock_arrival.json $(NEXTPNR) $(NEXTPNR_ARGS) --seed $(SEED) --timing-allow-fail \
+	CLOCK_ARRIVAL_OUT=$(PACK_DIR)/clock_arrival.json timeout $(PNR_TIME_LIMIT) $(NEXTPNR) $(NEXTPNR_ARGS) --seed $(SEED) --timing-allow-fail \
 	  --post-route flow/clock_arrival.py \
 	  --report $(PACK_DIR)/report.json --textcfg $@.partial -l $(PACK_DIR)/nextpnr.log > /dev/null 2>&1
 	mv $@.partial $@
@@ -88,7 +88,15 @@ flow-ci:
 	  else echo "FAIL gearbox phase"; fi; \
 	  sed 's/^/  /' $(PACK_DIR)/gearbox_phase.txt
 
-CI_CHECKS := lint model-test pins-test tb-ci lane-model-test tx-fifo-test host-test flow-ci cross-unit flow-test mutants
+# the receive link on its own: lint, four seeds with the FIFO filled, and a
+# planted fault in the FIFO drop count that must fail
+rx-test:
+	@mkdir -p $(BUILD)/rx
+	@$(MAKE) --no-print-directory -C tb/unit/rx BUILD=$(abspath $(BUILD))/rx ci > $(BUILD)/rx/test.log 2>&1; code=$$?; \
+	  tail -n 1 $(BUILD)/rx/test.log; test $$code -eq 0 || tail -n 30 $(BUILD)/rx/test.log; exit $$code
+
+CI_CHECKS := lint model-test pins-test tb-ci lane-model-test tx-fifo-test host-test rx-test flow-ci cross-unit flow-test \
+  mutants
 
 ci: ci-all
 

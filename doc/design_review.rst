@@ -153,8 +153,17 @@ through it, and its message model found one more.
       against exactly 103 free                 when the flag rises.               queue model in the lane
       entries.                                                                    testbench, case
                                                                                   ``request_almost_full_burst``.
-   22 A segment dropped at a full     minor    Link counter 8 and capture code    Reference model rule (such
-      receive FIFO shows only as a             0x28 count it.                     traffic is refused as a case);
-      sequence gap.                                                               the receive unit testbench does
-                                                                                  not check the count.
+   22 A segment dropped at a full     minor    Link counter 8 and capture code    Receive unit testbench (the
+      receive FIFO shows only as a             0x28 count it.                     count against the segments
+      sequence gap.                                                               passed over, four seeds, a
+                                                                                  planted double count that must
+                                                                                  fail, ``make rx-test`` in CI).
+                                                                                  No top-level case drives a full
+                                                                                  FIFO, so counter 8 and code
+                                                                                  0x28 are not checked.
+   23 Two behaviour-preserving lane   minor    Both are taken with the filter,    Logic proven equal by Yosys
+      edits were held back from                since the second release places    equivalence, the lane's smoke,
+      release 1.0 because either               the design afresh anyway.          model cases and planted faults
+      would re-place the design.                                                  (out-of-context record, run 53),
+                                                                                  and the second release run.
    == =============================== ======== ================================== ==================================

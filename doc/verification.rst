@@ -249,9 +249,10 @@ reset. They run in every case, whatever the traffic.
    released
    every request a lane emits is written into   request slot X written where Y
    the word FIFOs once, unchanged and in the    was next, or N requests emitted
-   lane's order, and no more wait than the 128  and not written
-   that the request queue can hold and one
-   cycle of pops
+   lane's order, and no more wait than 128      and not written
+   (the almost-full threshold of 22, three
+   more and the lane's bound of 103 after
+   the flag) and one cycle of pops
    at the end a link holds at most one page     N bytes of staging still held at
    per channel                                  the end
    ============================================ ==================================
@@ -405,6 +406,11 @@ Running
    ``host-test``        the host port testbench of ``tb/unit/host`` (lint,
                         three seeds and its planted counter fault), described
                         in the host port document
+   ``rx-test``          the receive link testbench of ``tb/unit/rx`` (lint,
+                        four seeds, each of which fills the segment FIFO and
+                        checks the FIFO drop count against the segments
+                        passed over, and a planted double count that must
+                        fail)
    ``ci-all``           the checks of ``CI_CHECKS`` in parallel, one result
                         line each
    ==================== ========================================================

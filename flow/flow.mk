@@ -69,12 +69,18 @@ NEXTPNR_ARGS = --85k --package CABGA381 --speed 8 --json $(SYNTH_DIR)/splitter_t
   --lpf $(FLOW_LPF) --placer static --router router2 --detailed-timing-report \
   --pre-place flow/floorplan.py
 
+# A seed takes 13 to 15 minutes on the whole design. One whose router does
+# not converge is stopped at the time limit and fails.
+PNR_TIME_LIMIT ?= 2700
+
 $(PNR_DIR)/seed%/splitter_top.config: $(PNR_DIR)/seed%/inputs.sha256
 	rm -f $@ $(@D)/report.json $(@D)/placement.txt $(@D)/placement.png $(@D)/clock_arrival.json
-	PLACEMENT_OUT=$(@D)/placement.txt CLOCK_ARRIVAL_OUT=$(@D)/clock_arrival.json $(NEXTPNR) $(NEXTPNR_ARGS) --seed $* \
+	PLACEMENT_OUT=$(@D)/placement.txt CLOCK_ARRIVAL_OUT=$(@D)/clock_arrival.json timeout $(PNR_TIME_LIMIT) \
+	  $(NEXTPNR) $(NEXTPNR_ARGS) --seed $* \
 	  --pre-route flow/dump_placement.py --post-route flow/clock_arrival.py --report $(@D)/report.json \
 	  --textcfg $@.partial -l $(@D)/nextpnr.log > /dev/null 2>&1; \
 	nextpnr_status=$$?; \
+	test $$nextpnr_status -ne 124 || echo "ERROR: nextpnr stopped after $(PNR_TIME_LIMIT) s" | tee -a $(@D)/nextpnr.log; \
 	grep -E '^(ERROR|Info: Max frequency)' $(@D)/nextpnr.log | tail -n 24; \
 	test ! -f $(@D)/placement.txt || $(PYTHON) flow/draw_placement.py $(@D)/placement.txt \
 	  $(@D)/placement.png > $(@D)/placement_cells.txt; \

@@ -1,7 +1,8 @@
-# developer checks of rx_link: make -C tb/unit/rx [lint|verilator|icarus|synth|levels|ooc]
+# developer checks of rx_link: make -C tb/unit/rx [ci|lint|verilator|drop-fault|icarus|synth|levels|ooc]
 ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/rx
+BUILD ?= $(ROOT)/build/rx
 SEEDS ?= 1 2 3 4
+RX_RTL ?= $(ROOT)/rtl/rx
 
 RTL := $(ROOT)/rtl/pkg/splitter_pkg.sv \
        $(ROOT)/rtl/common/sync_bit.sv \
@@ -9,16 +10,16 @@ RTL := $(ROOT)/rtl/pkg/splitter_pkg.sv \
        $(ROOT)/rtl/common/reset_copy.sv \
        $(ROOT)/rtl/common/cross_reset.sv \
        $(ROOT)/rtl/common/async_fifo.sv \
-       $(ROOT)/rtl/rx/rx_align.sv \
-       $(ROOT)/rtl/rx/rx_deframer.sv \
-       $(ROOT)/rtl/rx/rx_link_manager.sv \
-       $(ROOT)/rtl/rx/rx_fabric.sv \
-       $(ROOT)/rtl/rx/rx_capture.sv \
-       $(ROOT)/rtl/rx/rx_link.sv
+       $(RX_RTL)/rx_align.sv \
+       $(RX_RTL)/rx_deframer.sv \
+       $(RX_RTL)/rx_link_manager.sv \
+       $(RX_RTL)/rx_fabric.sv \
+       $(RX_RTL)/rx_capture.sv \
+       $(RX_RTL)/rx_link.sv
 MODELS := $(ROOT)/sim/ecp5/ECLKSYNCB.sv $(ROOT)/sim/ecp5/CLKDIVF.sv $(ROOT)/sim/ecp5/IDDRX2F.sv
 TB := tb_rx_link.sv
 
-.PHONY: all verilator icarus lint synth levels ooc
+.PHONY: all ci verilator drop-fault icarus lint synth levels ooc
 
 all: lint verilator icarus
 
@@ -40,6 +41,38 @@ verilator: $(BUILD)/verilator/Vtb_rx_link
 	  grep -E "^(seed|PASS|FAIL)" $(BUILD)/verilator/seed$$seed.log | head -8; \
 	  grep -q "^PASS" $(BUILD)/verilator/seed$$seed.log && [ $$rc -eq 0 ] || exit 1; \
 	done
+
+# the same test on a copy of the receive RTL with one planted fault, which
+# must fail on the drop count: every segment passed over is counted twice
+DROP_FAULT_EDIT ?= s/fifo_drop_count + arriving.data\[32:17\]/fifo_drop_count + 2 * arriving.data[32:17]/
+DROP_FAULT_FILE ?= rx_link_manager.sv
+DROP_FAULT_DIR  ?= $(BUILD)/drop_fault
+
+drop-fault:
+	rm -rf $(DROP_FAULT_DIR) && mkdir -p $(DROP_FAULT_DIR)/rtl
+	cp $(ROOT)/rtl/rx/*.sv $(DROP_FAULT_DIR)/rtl/
+	sed -i '$(DROP_FAULT_EDIT)' $(DROP_FAULT_DIR)/rtl/$(DROP_FAULT_FILE)
+	@if cmp -s $(ROOT)/rtl/rx/$(DROP_FAULT_FILE) $(DROP_FAULT_DIR)/rtl/$(DROP_FAULT_FILE); then \
+	  echo "drop-fault: the edit changed nothing"; exit 1; fi
+	@$(MAKE) --no-print-directory RX_RTL=$(DROP_FAULT_DIR)/rtl BUILD=$(DROP_FAULT_DIR) \
+	  $(DROP_FAULT_DIR)/verilator/Vtb_rx_link > /dev/null \
+	  || { tail -n 20 $(DROP_FAULT_DIR)/verilator/build.log; echo "drop-fault: the build failed"; exit 1; }
+	@log=$(DROP_FAULT_DIR)/verilator/seed1.log; \
+	  $(DROP_FAULT_DIR)/verilator/Vtb_rx_link +seed=1 > $$log 2>&1; rc=$$?; \
+	  grep -E "^(seed|PASS|FAIL)" $$log | head -8; \
+	  if [ $$rc -ne 0 ] && grep -q "^FAIL: fifo drop count" $$log && ! grep -q "^PASS" $$log; then \
+	    echo "drop-fault: caught"; \
+	  else echo "drop-fault: the planted fault was not caught"; exit 1; fi
+
+# lint, every seed and the planted fault, with one line at the end
+ci:
+	@start=$$(date +%s); failed=; \
+	  for step in lint verilator drop-fault; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ -z "$$failed" ]; then echo "rx ci: PASS (lint, seeds $(SEEDS), drop-fault) in $$seconds s"; \
+	  else echo "rx ci: FAIL in$$failed after $$seconds s"; exit 1; fi
 
 $(BUILD)/icarus/tb_rx_link.vvp: $(RTL) $(MODELS) $(TB)
 	mkdir -p $(BUILD)/icarus

@@ -34,6 +34,7 @@ module tb_rx_link;
   logic        link_up, aligned, clock_present;
   logic        event_header_error, event_payload_error, event_cut, event_discard;
   logic [15:0] sync_error_count;
+  logic [15:0] fifo_drop_count;
   logic [9:0]  discard_count;
 
   rx_link dut (
@@ -54,6 +55,7 @@ module tb_rx_link;
     .event_payload_error (event_payload_error),
     .event_cut           (event_cut),
     .sync_error_count    (sync_error_count),
+    .fifo_drop_count     (fifo_drop_count),
     .discard_count       (discard_count),
     .event_discard       (event_discard)
   );
@@ -415,6 +417,9 @@ module tb_rx_link;
     training(40);
     set_stall(1'b1);
     for (int index = 0; index < 24; index++) begin
+      // from the 15th segment on every one is passed over, so holding back
+      // control entries here makes one entry carry several drops
+      if (index == 16) hold_control_room(600);
       segment(GOOD, 1, 1, 3'(index), 14'(100 + index), 8'(index), 256);
       training(2);
       if (index % 6 == 5) garbage(12);
@@ -551,6 +556,7 @@ module tb_rx_link;
 
   // staging side: random stalls, flush_done some cycles after a flush
   int flush_wait;
+  int dropped_before;
 
   always @(posedge core_clk) begin
     out_ready  <= ((next_random() % 4) != 0) && !stall;
@@ -572,6 +578,7 @@ module tb_rx_link;
         failures++;
       end else begin
         // a segment the fifo had no room for is skipped whole
+        dropped_before = dropped_segments;
         while (expected.size() != 0 && out_entry !== expected[0] && droppable[0]
                && head_kind(expected[0]) == ENTRY_HEADER) begin
           dropped_segments++;
@@ -579,6 +586,15 @@ module tb_rx_link;
             void'(expected.pop_front());
             void'(droppable.pop_front());
           end while (expected.size() != 0 && head_kind(expected[0]) != ENTRY_HEADER);
+        end
+
+        // The drop count crosses in a control entry ahead of the next accepted
+        // header. The stalled segments are long, so no later drop can reach
+        // the count before this header leaves, and the count is exact here.
+        if (dropped_segments != dropped_before && int'(fifo_drop_count) != dropped_segments) begin
+          $display("FAIL: fifo drop count %0d after %0d segments passed over at %0t",
+                   fifo_drop_count, dropped_segments, $time);
+          failures++;
         end
         if (expected.size() == 0) begin
           $display("FAIL: unexpected entry %h at %0t", out_entry, $time);
@@ -674,6 +690,10 @@ module tb_rx_link;
       $display("FAIL: the segment fifo never filled");
       failures++;
     end
+    if (int'(fifo_drop_count) != dropped_segments) begin
+      $display("FAIL: fifo drop count %0d, %0d segments passed over", fifo_drop_count, dropped_segments);
+      failures++;
+    end
     if (seen_discards != 0) begin
       $display("FAIL: %0d entries discarded, expected none", seen_discards);
       failures++;
@@ -685,8 +705,8 @@ module tb_rx_link;
     end
     $display("entries %0d, header errors %0d, payload errors %0d, sync errors %0d, cuts %0d",
              seen_entries, seen_header_errors, seen_payload_errors, sync_error_count, seen_cuts);
-    $display("segments passed over for lack of fifo room %0d, cycles a control entry waited %0d",
-             dropped_segments, control_waits);
+    $display("segments passed over for lack of fifo room %0d (fifo drop count %0d), cycles a control entry waited %0d",
+             dropped_segments, fifo_drop_count, control_waits);
     $display("worst time from last bit to end entry %0d ps (%0d.%0d words)", worst_end_latency,
              worst_end_latency / (4 * BIT_PS), (10 * worst_end_latency / (4 * BIT_PS)) % 10);
     if (failures == 0) begin
