@@ -4,7 +4,7 @@ BUILD ?= build
 PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all ci release model-test pins-test flow-test host-test rx-test pack-check timing-check crossings-check hold-check \
+.PHONY: all ci release model-test pins-test flow-test host-test rx-test staging-test pack-check timing-check crossings-check hold-check \
   gearbox-phase-check release-seeds
 
 all: ci
@@ -95,8 +95,16 @@ rx-test:
 	@$(MAKE) --no-print-directory -C tb/unit/rx BUILD=$(abspath $(BUILD))/rx ci > $(BUILD)/rx/test.log 2>&1; code=$$?; \
 	  tail -n 1 $(BUILD)/rx/test.log; test $$code -eq 0 || tail -n 30 $(BUILD)/rx/test.log; exit $$code
 
-CI_CHECKS := lint model-test pins-test tb-ci lane-model-test tx-fifo-test host-test rx-test flow-ci cross-unit flow-test \
-  mutants
+# channel staging and its drop filter on their own: four seeds, the frame
+# aligner, and the planted faults of tb/unit/staging/faults.txt, each of
+# which must fail
+staging-test:
+	@mkdir -p $(BUILD)/staging
+	@$(MAKE) --no-print-directory -C tb/unit/staging BUILD=$(abspath $(BUILD))/staging ci > $(BUILD)/staging/test.log 2>&1; \
+	  code=$$?; tail -n 1 $(BUILD)/staging/test.log; test $$code -eq 0 || tail -n 30 $(BUILD)/staging/test.log; exit $$code
+
+CI_CHECKS := lint model-test pins-test tb-ci lane-model-test tx-fifo-test host-test rx-test staging-test flow-ci \
+  cross-unit flow-test mutants
 
 ci: ci-all
 

@@ -411,6 +411,11 @@ Running
                         checks the FIFO drop count against the segments
                         passed over, and a planted double count that must
                         fail)
+   ``staging-test``     the channel staging testbench of ``tb/unit/staging``
+                        on four seeds, the frame aligner testbench, and the
+                        planted faults of ``tb/unit/staging/faults.txt`` in
+                        the drop filter, its bypass, sweep and skips, each of
+                        which must fail
    ``ci-all``           the checks of ``CI_CHECKS`` in parallel, one result
                         line each
    ==================== ========================================================

@@ -4,6 +4,13 @@ BUILD  ?= $(ROOT)/build/staging
 SEED   ?= 1
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 4
 
+# C++ optimisation of the model. The fault builds use -O0, which compiles
+# about three times faster, because each of them runs only once.
+CXX_OPT ?=
+ifneq ($(CXX_OPT),)
+VFLAGS += -MAKEFLAGS "OPT_FAST=$(CXX_OPT) OPT_SLOW=$(CXX_OPT) OPT_GLOBAL=$(CXX_OPT)"
+endif
+
 PKG     := $(ROOT)/rtl/pkg/splitter_pkg.sv
 STAGING := $(ROOT)/rtl/staging/small_fifo.sv $(ROOT)/rtl/staging/drop_table.sv $(ROOT)/rtl/staging/channel_staging.sv
 ALIGNER := $(ROOT)/rtl/staging/small_fifo.sv $(ROOT)/rtl/aligner/block_fifo.sv $(ROOT)/rtl/aligner/frame_aligner.sv
@@ -25,6 +32,55 @@ staging: $(BUILD)/staging_tb/Vstaging_tb
 
 aligner: $(BUILD)/aligner_tb/Valigner_tb
 	$< +verilator+seed+$(SEED)
+
+# planted faults, each of which the staging testbench must catch
+FAULT_JOBS ?= 4
+
+.PHONY: faults ci ci-staging ci-aligner ci-faults
+faults:
+	python3 faults.py --build $(BUILD)/faults --seed $(SEED) --jobs $(FAULT_JOBS)
+
+# ci: staging seeds 1 to 4, aligner seed 1 and the faults side by side, with
+# every line that is not a pass and one summary line, logs in $(BUILD)/ci
+CI_SEEDS ?= 1 2 3 4
+
+ci:
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 ci-staging ci-aligner ci-faults > $(BUILD)/ci/make.log 2>&1; \
+	for check in staging aligner faults; do \
+	  test -s $(BUILD)/ci/$$check.result || echo "FAIL $$check: no result, see $(BUILD)/ci/make.log" > $(BUILD)/ci/$$check.result; \
+	  cat $(BUILD)/ci/$$check.result; \
+	done > $(BUILD)/ci/results; \
+	grep -v '^PASS' $(BUILD)/ci/results; \
+	faults=$$(sed -n 's/^[A-Z]* faults: \([0-9]* of [0-9]* caught\).*/\1/p' $(BUILD)/ci/results); \
+	echo "$$(grep -q -v '^PASS' $(BUILD)/ci/results && echo FAIL || echo PASS) staging ci:" \
+	  "staging seeds $$(grep -c '^PASS staging seed' $(BUILD)/ci/results) of $(words $(CI_SEEDS)) pass," \
+	  "aligner seed 1 $$(grep -q '^PASS aligner' $(BUILD)/ci/results && echo passes || echo fails)," \
+	  "faults $${faults:-without a result}, $$(( $$(date +%s) - start )) s"; \
+	! grep -q -v '^PASS' $(BUILD)/ci/results
+
+ci-staging: $(BUILD)/staging_tb/Vstaging_tb
+	@for seed in $(CI_SEEDS); do \
+	  $(MAKE) --no-print-directory staging SEED=$$seed > $(BUILD)/ci/staging_$$seed.log 2>&1 \
+	    && grep -q '^PASS staging_tb' $(BUILD)/ci/staging_$$seed.log \
+	    && echo "PASS staging seed $$seed" \
+	    || echo "FAIL staging seed $$seed: $$(grep -m1 -E '^(FAIL|%Error)' $(BUILD)/ci/staging_$$seed.log)"; \
+	done > $(BUILD)/ci/staging.result
+
+ci-aligner: $(BUILD)/aligner_tb/Valigner_tb
+	@$(MAKE) --no-print-directory aligner SEED=1 > $(BUILD)/ci/aligner.log 2>&1 \
+	  && grep -q '^PASS aligner_tb' $(BUILD)/ci/aligner.log \
+	  && echo "PASS aligner seed 1" > $(BUILD)/ci/aligner.result \
+	  || echo "FAIL aligner seed 1: $$(grep -m1 -E '^(FAIL|%Error)' $(BUILD)/ci/aligner.log)" > $(BUILD)/ci/aligner.result
+
+# caught faults stay in the log, and a non-zero exit without a FAIL line is
+# reported as one
+ci-faults:
+	@python3 faults.py --build $(BUILD)/faults --seed 1 --jobs $(FAULT_JOBS) > $(BUILD)/ci/faults.log 2>&1; \
+	code=$$?; \
+	grep -v -E '^(caught|passes) ' $(BUILD)/ci/faults.log > $(BUILD)/ci/faults.result; \
+	[ $$code -eq 0 ] || grep -q '^FAIL' $(BUILD)/ci/faults.result || echo "FAIL faults: exit code $$code" >> $(BUILD)/ci/faults.result
 
 # out-of-context timing: make -C tb/unit/staging ooc UNIT=aligner OOC_SEED=2, or
 # ooc-seeds for seeds 1 to 4 side by side on one synthesis, one thread each

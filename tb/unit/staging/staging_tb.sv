@@ -103,6 +103,7 @@ module staging_tb;
   int markers = 0;
   int segment_events = 0, gap_events = 0, no_space_events = 0;
   int collisions = 0;
+  int headers_in_a_row = 0;
   int grant_refusals = 0;
   int longest_wait = 0;
   int lane_burst = 0;
@@ -113,9 +114,12 @@ module staging_tb;
   bit ready_paused = 0;
   bit stale_releases = 0;
 
+  // a run that has gone wrong is ended early, which keeps runs with a
+  // planted fault short
   task automatic fail(input string text);
     failures++;
     $display("FAIL at cycle %0d: %s", now, text);
+    if (failures >= 10) $fatal(1, "FAIL staging_tb: stopped after %0d failures", failures);
   endtask
 
   // segment generation
@@ -345,6 +349,7 @@ module staging_tb;
     if (event_segment)  segment_events++;
     if (event_gap)      gap_events++;
     if (event_no_space) no_space_events++;
+    if (dut.burst_write && dut.held_free && dut.next_header_kind) headers_in_a_row++;
     if (event_drop) begin
       drop_seen[event_drop_channel]++;
       drop_bytes_seen[event_drop_channel] += int'(event_drop_bytes);
@@ -778,6 +783,24 @@ module staging_tb;
       send_segment(4, 62, 1'b1, 1'b0, 1'b1, -1, 1'b0, 1'b1, sid_other);
       run_until_idle();
       check_occupancy("flush closes bursts");
+
+      // Two headers in a row, which the receive link never sends. The
+      // second is loaded before the first writes its burst state, so it
+      // continues no burst and is judged by its own SID, whatever the
+      // channel's burst was before the first.
+      in_rate = 100;
+      send_segment(2, 50, 1'b1, 1'b1, 1'b0, -1, 1'b0, 1'b1, sid_other);
+      send_segment(4, 50, 1'b1, 1'b1, 1'b0, -1, 1'b0, 1'b1, sid_moved);
+      run_until_idle();
+      headers_in_a_row = 0;
+      send_segment(2, 0, 1'b1, 1'b1, 1'b0, -1, 1'b0, 1'b0, sid_moved);
+      send_segment(2, 40, 1'b1, 1'b0, 1'b1, expected_sequence[2], 1'b0, 1'b1, sid_moved, 0);
+      send_segment(4, 0, 1'b1, 1'b1, 1'b0, -1, 1'b0, 1'b0, sid_other);
+      send_segment(4, 40, 1'b1, 1'b0, 1'b1, expected_sequence[4], 1'b0, 1'b1, sid_other, 1);
+      run_until_idle();
+      in_rate = 90;
+      if (headers_in_a_row != 2) fail($sformatf("%0d headers loaded as a header was taken, expected 2", headers_in_a_row));
+      check_occupancy("headers in a row");
 
       // a skip's header never waits for pages and a skip's END never waits
       // for a full segment queue unless it found a gap
