@@ -91,11 +91,27 @@ module rx_fabric
     .clk(rx_sclk), .async_reset(rx_reset), .reset_in(rx_reset), .reset(deframer_reset)
   );
 
+  // The word crosses from the pins to the deframer in a register stage of
+  // its own. Inside the whole design the aligner's word register drove the
+  // deframer's first logic across 10 to 17 columns and missed 150 MHz, so
+  // this copy is free to be placed at the deframer.
+  logic [15:0] deframer_word;
+  logic        deframer_trained;
+
+  always_ff @(posedge rx_sclk) begin
+    deframer_word <= word;
+  end
+
+  always_ff @(posedge rx_sclk or posedge deframer_reset) begin
+    if (deframer_reset) deframer_trained <= 1'b0;
+    else                deframer_trained <= trained;
+  end
+
   rx_deframer deframer (
     .clk         (rx_sclk),
     .reset       (deframer_reset),
-    .trained     (trained),
-    .word        (word),
+    .trained     (deframer_trained),
+    .word        (deframer_word),
     .lost        (lost),
     .write_en    (fifo_write),
     .write_data  (fifo_write_data),
@@ -104,7 +120,7 @@ module rx_fabric
 
   always_ff @(posedge rx_sclk or posedge rx_reset) begin
     if (rx_reset) rx_aligned <= 1'b0;
-    else          rx_aligned <= trained && !lost;
+    else          rx_aligned <= deframer_trained && !lost;
   end
 
   // segment fifo
