@@ -491,7 +491,8 @@ receive pins.
    ====================================================== ============
    rest of the segment after the request, with CRC        0.89 µs
    (133 words at 150 MHz)
-   receive gearing, deskew and FIFO crossing              0.10 µs
+   receive gearing, deskew, deframer input and FIFO       0.10 µs
+   crossing
    staging write and commit, with the filter lookup       0.06 µs
    lane queue: the other link's segment and this one      0.37 µs
    (two 17-beat segments at 93.75 MHz, plus arbitration)

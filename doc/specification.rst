@@ -257,8 +257,9 @@ Receive link
 
 ``rx_link`` captures each pair with IDDRX2F on rx_eclk[n] and rx_sclk[n],
 finds bit alignment with a 4-position window over two captured nibbles,
-deskews the pairs by 0 to 3 words and assembles 16-bit link words. The
-deframer checks sync, header CRC-8 and payload CRC-16 and packs payload
+deskews the pairs by 0 to 3 words and assembles 16-bit link words. Each
+word passes one register between the aligner, which sits beside the pins,
+and the deframer. The deframer checks sync, header CRC-8 and payload CRC-16 and packs payload
 bytes eight at a time into segment FIFO entries (``rx_entry_t``). A segment
 is a HEADER entry, its DATA entries and an END entry that carries the
 payload CRC result.
