@@ -337,3 +337,19 @@ merge's pop count into a bank's read address and is mostly routing. Each
 queue grew by about 220 LUT4 and 36 TRELLIS_DPR16X4. In the whole design the
 merge's word plan into that read address was late on two of four seeds
 (``runs/pnr_closure.rst``, seventeenth run).
+
+Read addresses and head count ahead of the pop count
+-----------------------------------------------------
+
+Each bank's next read address was ``address_choice`` indexed by the pop
+count plus a constant, so an adder stood behind the late pop count, and the
+next head count subtracted the pop count before its compare. The choices
+are now reordered by pop count at elaboration, and the head count for each
+pop count is formed from ``pushed_count`` before the pop arrives, as the
+almost-full flag already was. ``scripts/prove_equal.py`` proves
+``request_queue`` equal to commit d5f14fd (1,408 equivalence cells). Out of
+context at commit ba47dfb the merge and transmit word path met 125 MHz on
+seeds 1 and 2 at 133.76 and 138.24 MHz. The worst path still runs from
+``head_count`` through the word plan and the pop count into a bank's read
+address, with 1.65 ns of logic and 5.82 ns of routing on seed 1. Seeds 3
+and 4 were not run.
