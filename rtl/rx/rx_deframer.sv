@@ -55,6 +55,37 @@ module rx_deframer
   logic [7:0]  ahead_pair_share, ahead_pair_shift, ahead_check;
   logic [15:0] ahead_share_two, ahead_share_one;
 
+  // The shares are linear in the word, so each bit is the parity of the word
+  // bits that feed it. Written as a loop, the crc functions left xor chains
+  // six look-ups deep behind the word, so the masks are worked out at
+  // elaboration and every bit is one balanced parity tree.
+  function automatic logic [55:0] ahead_terms(input logic [15:0] value);
+    return {crc8_byte(crc8_byte(8'h00, value[7:0]), value[15:8]),
+            crc8_byte(crc8_byte(crc8_byte(8'h00, value[7:0]), value[15:8]), 8'h00),
+            crc8_byte(8'h00, value[7:0]) ^ value[15:8],
+            crc16_byte(crc16_byte(16'h0000, value[7:0]), value[15:8]),
+            crc16_byte(16'h0000, value[7:0])};
+  endfunction
+
+  function automatic logic [55:0][15:0] ahead_masks();
+    logic [55:0][15:0] masks;
+    logic [55:0]       terms;
+    masks = '0;
+    for (int input_bit = 0; input_bit < 16; input_bit++) begin
+      terms = ahead_terms(16'(1) << input_bit);
+      for (int output_bit = 0; output_bit < 56; output_bit++) masks[output_bit][input_bit] = terms[output_bit];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [55:0][15:0] AHEAD_MASKS = ahead_masks();
+
+  logic [55:0] ahead_next;
+
+  for (genvar output_bit = 0; output_bit < 56; output_bit++) begin : g_parity
+    assign ahead_next[output_bit] = ^(word & AHEAD_MASKS[output_bit]);
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       ahead            <= '0;
@@ -73,11 +104,7 @@ module rx_deframer
       ahead_training   <= (word == RX_IDLE_WORD) || (word == RX_MARKER_WORD);
       ahead_length_ok  <= (word[7:0] >= 8'(MIN_PAYLOAD - 1));
       trained_ahead    <= trained;
-      ahead_pair_share <= crc8_byte(crc8_byte(8'h00, word[7:0]), word[15:8]);
-      ahead_pair_shift <= crc8_byte(crc8_byte(crc8_byte(8'h00, word[7:0]), word[15:8]), 8'h00);
-      ahead_check      <= crc8_byte(8'h00, word[7:0]) ^ word[15:8];
-      ahead_share_two  <= crc16_byte(crc16_byte(16'h0000, word[7:0]), word[15:8]);
-      ahead_share_one  <= crc16_byte(16'h0000, word[7:0]);
+      {ahead_pair_share, ahead_pair_shift, ahead_check, ahead_share_two, ahead_share_one} <= ahead_next;
     end
   end
 
