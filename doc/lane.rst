@@ -496,7 +496,7 @@ the model comparison of ``doc/lane_verification.rst``.
                              of the lane (``proc``, ``bwmuxmap``, ``demuxmap``),
                              with data unknown whenever its valid is low, and
                              fails on any difference or unknown control output
-   ``mutants.py``            plants each of 26 bugs in a copy of ``rtl/lane`` and
+   ``mutants.py``            plants each of 33 bugs in a copy of ``rtl/lane`` and
                              fails unless ``run.sh`` fails on every one
    ``output_registers.py``   reads the lane's netlist from ``synth_ecp5`` and
                              fails unless every output bit comes from a

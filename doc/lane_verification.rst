@@ -31,7 +31,9 @@ expectation. The RTL is never the reference.
 ``lane_case.py`` writes ``lane.txt`` for the testbench, ``trace.txt`` with
 the model's decisions in order (every segment with the release point after
 it, every outcome, frame and request), ``parked.txt`` (see Parked starts)
-and ``summary.json``. The traced walk is checked against the model's own
+and ``summary.json``. In ``lane.txt`` a gap-only descriptor is a segment of
+length 0 without payload, followed by a ``G`` line with the channel's eight
+counters and its release point as the model has them after it. The traced walk is checked against the model's own
 counters and records before anything is written, so a tracing error cannot
 pass unnoticed. A case with a core reset is rejected, because a core reset
 also resets the lane.
@@ -131,6 +133,14 @@ Checks
                                         frame that the model still holds open
    released pages                       no lane read falls in a page wholly
                                         below the channel's release point
+   gap-only flush                       64 cycles after the second take behind a
+                                        gap-only descriptor, unless the
+                                        channel's next descriptor was taken, the
+                                        channel has the counters and release
+                                        point of its ``G`` line. No frame at or
+                                        after the gap-only descriptor's start is
+                                        delivered before the channel is released
+                                        to that start
    flush                                one ``flush_done`` per marker and none
                                         without one. When it comes, every
                                         channel of the link has exactly the
@@ -174,8 +184,9 @@ The model's cases that reach the walk run on both lanes:
 ``corrupt_hcs``, ``corrupt_crc``, ``sequence_gap``, ``open_at_eob``,
 ``sob_mid_frame``, ``unsupported``, ``length_elen_over_len``,
 ``disabled_channel``, ``link_cut_clock``, ``link_cut_alignment``,
-``link_cut_crc``, ``link_disable``, ``corrupt_segment`` and
-``request_latency``. Other cases are drawn by ``lane_case.py`` from their
+``link_cut_crc``, ``link_disable``, ``corrupt_segment``,
+``request_latency``, ``filter_gap_at_skip_open_frame``,
+``filter_gap_in_dropped_burst`` and ``filter_first_segment_lost``. Other cases are drawn by ``lane_case.py`` from their
 name through the model's generator, with no training between segments.
 
 .. table:: Drawn cases
@@ -206,6 +217,12 @@ name through the model's generator, with no training between segments.
                         every count of bytes held and the channel's next
                         segment at every offset of its beat, run in
                         throughput mode
+   ``gap_only_N``       12 groups per link of one channel alone or two to five
+                        interleaved, each a passed burst that ends inside a
+                        frame or header, at the end of a PDU with or without
+                        the next frame begun, or with EOB, then a burst of a
+                        dropped SID in which one or two of the first three
+                        segments skip a sequence number, then a passed burst
    ==================== =======================================================
 
 An overrun header is a packet PDU with EHDR_ON, LEN 2 and a good HCS, whose
@@ -346,9 +363,9 @@ testbench fails on exactly that frame.
 
 Every error line is ``ERROR <case>/<lane>: <kind>: <message>``, and at most
 eight lines of each kind are printed. The kinds are deliver, request,
-request order, latency, event, release, release safety, release end,
-released page, flush, reset, overflow, throughput, progress and harness (the
-descriptor taken is not the one the staging model offered). The result line
+request order, latency, event, gap flush, release, release safety, release
+end, released page, flush, reset, overflow, throughput, progress and harness
+(the descriptor taken is not the one the staging model offered). The result line
 is ``PASS <case>/<lane>`` or ``FAIL <case>/<lane> (N errors, <kind> <count>,
 ...)``. A message names the lane, the link, the channel (8 x link +
 channel), the frame or request index within the channel and its stream
@@ -364,3 +381,117 @@ the lane shares its cycles between the two links, and does not check the
 fields of a release descriptor other than its link, channel and
 ``release_to``. Releases between segment ends are checked only for order and
 safety, so a lane that releases late but before the end of a case passes.
+
+Gap-only descriptors
+--------------------
+
+A gap-only descriptor (Splitter lane, Gap-only descriptors) is checked in the
+model comparison above, in the unit testbench ``tb/unit/lane`` and by the
+planted faults of ``tb/unit/lane/mutants.py``.
+
+In the model comparison the staging model queues it like a segment and writes
+no bytes for it. Its ``G`` line gives the gap flush check, which has two
+parts. The first waits until two more descriptors have been taken behind the
+gap-only one, because the lane's port queue holds two and T has then taken
+it even if the lane held in between. When the channel's next descriptor has
+not been taken 64 cycles after that, the channel's counters and release point
+must be the model's, so a frame left open until the channel's next start of
+burst fails. The second part applies when a later frame of the channel is
+delivered, and requires the release to the gap-only descriptor's start to
+have left first. Neither part can see a flush that is late by only a few
+cycles.
+
+.. table:: Gap-only descriptors in the model comparison, seed 1
+
+   ================================= ==== ======== ======= ======== ====== =======
+   Case                              Lane Gap-only Behind  Directly Quiet  Before
+                                                   an open behind   for 64 a later
+                                                   frame   its      cycles frame
+                                                           segment
+   ================================= ==== ======== ======= ======== ====== =======
+   ``filter_gap_at_skip_open_frame`` 0, 1 4        4       4        0      4
+   ``filter_gap_in_dropped_burst``   0, 1 8        2       2        0      8
+   ``filter_first_segment_lost``     0, 1 6        0       0        0      6
+   ``gap_only_1``                    0    85       35      24       22     85
+   ``gap_only_1``                    1    92       35      22       32     92
+   ``gap_only_2``                    0    90       38      25       26     90
+   ``gap_only_2``                    1    89       41      25       27     89
+   ================================= ==== ======== ======= ======== ====== =======
+
+The staging model admits segments without the links' timing, so in the
+filter cases no channel stayed quiet long enough after a gap-only
+descriptor, and only the second part applied there. The gap cases above also
+passed on seeds 2 and 3, and on seeds 1 to 3 with ``+drain=6 +busy=50``.
+
+The unit testbench holds gap-only descriptors in the scenarios listed under
+Splitter lane, Unit testbench, and in two more, one per link, in which a
+segment of two beats or more leaves a frame open and ends one to five bytes
+into a beat. On link 1 the gap-only descriptor follows that segment directly
+and on link 0 it follows a segment of another channel. The channel's next
+burst is held back until the lane is idle, and then starts where the segment
+ended.
+
+.. table:: Gap-only checks of the unit testbench
+
+   ================= =========================================================
+   Check             Rule
+   ================= =========================================================
+   no read           ``read_en`` stays low in the cycle a gap-only token is
+                     issued
+   tail bytes        every byte before ``lo`` that a head beat takes from the
+                     tail, and every byte before the beat that it marks
+                     present, equals the channel's stream at that position,
+                     from the channel's second segment on
+   flush at once     in the two scenarios above, once the lane is idle behind
+                     the gap-only descriptor, the open frame is counted and
+                     the channel is released to the descriptor's start
+   take rate         a descriptor offered in the cycle after a gap-only
+                     descriptor was taken is taken in that cycle, unless the
+                     lane held when the gap-only one was taken
+   ================= =========================================================
+
+The tail bytes check looks inside the lane (the capture stage's window and
+tail bytes), because a tail written by a gap-only token changes no output.
+After the token the channel waits for a start of burst, a segment with SOB
+starts its walk at ``lo`` and uses no byte before it, and the end of that
+segment writes the tail again. The testbench prints how many head beats were
+checked (216, of which 11 follow a gap-only token and 3 take bytes from before
+the beat) and fails when fewer than three of the latter or fewer than eight
+take-rate cases were met.
+
+.. table:: Planted gap-only faults
+
+   ========================================== ===================== ================
+   Fault                                      Unit testbench        Model
+                                                                    comparison
+   ========================================== ===================== ================
+   gap-only token writes the tail             tail bytes            passes
+   gap-only token reads staging               no read               passes
+   gap-only token does not flush the open     flush at once         gap flush
+   frame
+   gap-only flush not counted                 flush at once,        gap flush,
+                                              outcome counts        event
+   gap-only token ends a byte after its start flush at once,        gap flush,
+                                              delivery after        release,
+                                              release               release safety
+   gap-only token takes two cycles            flush at once,        gap flush,
+                                              release going back    release,
+                                                                    release safety
+   gap-only descriptor not ready behind a     take rate             passes
+   one-cycle token
+   ========================================== ===================== ================
+
+``mutants.py`` runs only the unit testbench, and each of these faults fails
+it. The model comparison column comes from the three filter cases,
+``gap_only_1`` and ``gap_only_2`` on both lanes, seed 1. Before the gap flush
+check was added, the model comparison passed with the open frame left
+unflushed, which is the fault of finding F5 (Design review, Drop filter
+review). The tail fault also passed on seeds 2 and 3 with
+``sequence_gap``, ``random_1`` and ``gap_only_1`` to ``gap_only_6``.
+
+The tail and read faults change no output of the lane, so only the unit
+testbench, whose checks look inside the lane, fails on them. The throughput
+cases hold no gap-only descriptors, and the take rate behind a gap-only
+descriptor is checked only in the unit testbench, in the cycle after each
+one. The staging occupancy while a flushed channel carries only dropped SIDs
+is not modelled here beyond the release point.

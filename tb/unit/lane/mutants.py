@@ -63,6 +63,22 @@ MUTATIONS = [
      "({BEAT_BYTES{load_store}} & store_hop_spot)", "({BEAT_BYTES{1'b0}} & store_hop_spot)"),
     ("parked place one byte off", "lane_walk.sv",
      "carry_in[spot][3:0] == 4'(BEAT_BYTES - BACK + place);", "carry_in[spot][3:0] == 4'(BEAT_BYTES - BACK + place - 1);"),
+    ("gap-only token writes the tail", "lane_window.sv",
+     "if (captured.valid && captured.last && !captured.gap_only)", "if (captured.valid && captured.last)"),
+    ("gap-only token reads staging", "lane_issue.sv",
+     "read_en <= {active && !gap_only && link, active && !gap_only && !link};", "read_en <= {active && link, active && !link};"),
+    ("gap-only token does not flush the open frame", "lane_emit.sv",
+     "restart             <= token_1.valid && token_1.first && (token_1.sob || token_1.gap);",
+     "restart             <= token_1.valid && token_1.first && (token_1.sob || token_1.gap && !token_1.gap_only);"),
+    ("gap-only flush not counted", "lane_emit.sv",
+     "events[PARTIAL_FIRST]   = restart && entry.walking && entry.open && !entry.skip;",
+     "events[PARTIAL_FIRST]   = restart && !token.gap_only && entry.walking && entry.open && !entry.skip;"),
+    ("gap-only token ends a byte after its start", "lane_issue.sv",
+     "entry.last_end   = {1'b0, segment.start[3:0]};", "entry.last_end   = {1'b0, segment.start[3:0]} + 5'd1;"),
+    ("gap-only token takes two cycles", "lane_issue.sv",
+     "entry.cycles     = 5'd1;", "entry.cycles     = 5'd2;"),
+    ("gap-only descriptor not ready behind a one-cycle token", "lane_issue.sv",
+     "entry.one_cycle  = 1'b1;", "entry.one_cycle  = 1'b0;"),
 ]
 
 

@@ -399,6 +399,64 @@ module tb_splitter_lane;
     if (!core_reset && dut.issue.issued.valid && dut.issue.issued.gap_only && read_en != 0)
       fail("a gap-only descriptor issued a staging read");
 
+  // a gap-only descriptor takes one cycle of T, so a descriptor offered behind it is taken in the
+  // cycle after it unless the lane holds
+  bit gap_only_taken = 1'b0;
+  int gap_only_followed = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_reset && gap_only_taken && segment_valid != 0) begin
+      gap_only_followed++;
+      if ((segment_valid & segment_ready) == 0) fail("no descriptor taken in the cycle after a gap-only descriptor");
+    end
+    gap_only_taken = 1'b0;
+    for (int link = 0; link < 2; link++)
+      if (!core_reset && segment_valid[link] && segment_ready[link] && !segment_desc[link].marker
+          && segment_desc[link].length == 0 && !dut.hold)
+        gap_only_taken = 1'b1;
+  end
+
+  // bytes that a head beat takes from the tail must be the channel's stream before the segment.
+  // A tail written by a gap-only token changes no output, because the channel then waits for a
+  // start of burst, so only this check sees it.
+  bit tail_written [2][8];
+  bit behind_gap_only [2][8];
+  int tail_heads = 0, tail_heads_behind_gap_only = 0, tail_before_behind_gap_only = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_reset && dut.capture.token_0.valid && dut.capture.token_0.head) begin
+      automatic int link = dut.capture.token_0.link, channel = dut.capture.token_0.channel;
+      automatic int base = {dut.capture.token_0.beat, 4'd0};
+      automatic int compared = 0, back_compared = 0;
+      if (tail_written[link][channel]) begin
+        for (int offset = 0; offset < int'(dut.capture.token_0.lo); offset++)
+          if (dut.capture.present_0[offset]) begin
+            compared++;
+            if (dut.capture.window_0[offset] != stream[link][channel][(base + offset) & 32767])
+              fail($sformatf("head beat on %0d.%0d at %0d takes %h from the tail, the stream holds %h", link, channel,
+                             (base + offset) & 32767, dut.capture.window_0[offset],
+                             stream[link][channel][(base + offset) & 32767]));
+          end
+        for (int place = 0; place < 6; place++)
+          if (dut.capture.back_present_0[place]) begin
+            compared++;
+            back_compared += dut.capture.token_0.lo != 4'd0;
+            if (dut.capture.back_0[place] != stream[link][channel][(base - 6 + place) & 32767])
+              fail($sformatf("head beat on %0d.%0d takes %h for %0d from the tail, the stream holds %h", link,
+                             channel, dut.capture.back_0[place], (base - 6 + place) & 32767,
+                             stream[link][channel][(base - 6 + place) & 32767]));
+          end
+      end
+      if (compared != 0) tail_heads++;
+      if (compared != 0 && behind_gap_only[link][channel]) tail_heads_behind_gap_only++;
+      if (back_compared != 0 && behind_gap_only[link][channel]) tail_before_behind_gap_only++;
+    end
+    if (!core_reset && dut.capture.token_0.valid && dut.capture.token_0.last) begin
+      behind_gap_only[dut.capture.token_0.link][dut.capture.token_0.channel] = dut.capture.token_0.gap_only;
+      if (!dut.capture.token_0.gap_only) tail_written[dut.capture.token_0.link][dut.capture.token_0.channel] = 1'b1;
+    end
+  end
+
   // how often the gap-only paths were taken
   int gap_only_tokens = 0, gap_only_bypasses = 0, gap_only_stored = 0, gap_only_converted = 0;
   int gap_only_partials = 0, gap_only_behind_delivery = 0, gap_only_pairs = 0;
@@ -1037,6 +1095,43 @@ module tb_splitter_lane;
     release_segments(1, 0);
     wait_idle();
 
+    // 1.5 and 0.4: a gap-only descriptor behind a segment of two beats or more that leaves a frame
+    // open and ends one to five bytes into a beat. The open frame must be counted and its pages
+    // released before the channel's next burst is offered. That burst starts where the segment
+    // ended, so its head beat takes bytes from the six before the beat. On link 1 alone the
+    // gap-only descriptor follows its segment directly, and on link 0 it follows a segment of 0.1.
+    for (int link = 1; link >= 0; link--) begin
+      automatic int channel = link ? 5 : 4;
+      write_position[link][channel] = segment_position[link][channel];
+      length = 0;
+      while (((write_position[link][channel] + 20) & 15) == 0 || ((write_position[link][channel] + 20) & 15) > 5) begin
+        void'(append(link, channel, request_frame(length / 6, 600 + 10 * link + length / 6)));
+        expect_request(link, channel, length / 6, 600 + 10 * link + length / 6);
+        length += 6;
+      end
+      frame = pdu_frame(100, '{});
+      void'(append(link, channel, frame[0:19]));
+      expect_partial_behind(link, channel);
+      segment(link, channel, length + 20, 1, 0, 0, 14'h620 + link);
+      gap_only(link, channel, 14'h622 + link);
+      if (link == 0) for (int number = 0; number < 3; number++) request_burst(0, 1, 50 + number, 650 + number);
+      release_segments(link);
+      wait_idle();
+      if (seen_outcome[link][channel][OUTCOME_PARTIAL] != expected_outcome[link][channel][OUTCOME_PARTIAL])
+        fail($sformatf("frame open on %0d.%0d not counted after its gap-only descriptor", link, channel));
+      if (released[link][channel] != (segment_position[link][channel] & 32767))
+        fail($sformatf("%0d.%0d released to %0d after its gap-only descriptor at %0d", link, channel,
+                       released[link][channel], segment_position[link][channel] & 32767));
+
+      for (int number = 0; number < 2; number++) begin
+        void'(append(link, channel, request_frame(24 + number, 624 + 2 * link + number)));
+        expect_request(link, channel, 24 + number, 624 + 2 * link + number);
+      end
+      segment(link, channel, 12, 1, 1, 0, 14'h628 + link);
+      release_segments(link);
+      wait_idle();
+    end
+
     // results
     for (int link = 0; link < 2; link++)
       for (int channel = 0; channel < 8; channel++) begin
@@ -1068,8 +1163,12 @@ module tb_splitter_lane;
              gap_only_tokens, gap_only_bypasses, gap_only_stored, gap_only_converted);
     $display("gap-only descriptors: %0d partial frames, %0d behind a delivery, %0d back to back",
              gap_only_partials, gap_only_behind_delivery, gap_only_pairs);
+    $display("%0d descriptors offered in the cycle after a gap-only descriptor", gap_only_followed);
+    $display("tail bytes checked in %0d head beats, %0d behind a gap-only token, %0d of them before a beat from lo 1 to 5",
+             tail_heads, tail_heads_behind_gap_only, tail_before_behind_gap_only);
     if (gap_only_bypasses < 1 || gap_only_stored < 1 || gap_only_converted < 1 || gap_only_partials < 4
-        || gap_only_behind_delivery < 2 || gap_only_pairs < 2)
+        || gap_only_behind_delivery < 2 || gap_only_pairs < 2 || tail_before_behind_gap_only < 3
+        || gap_only_followed < 8)
       fail("a gap-only path was not exercised");
     if (back_resumes < 3 || mid_beat_resumes < 2 || sid_fills < 2 || walk_bypasses < 6 || residue_forwards < 2
         || marked_errors < 1 || table_hops < 1 || far_hops < 1 || stored_hops < 1)

@@ -157,6 +157,7 @@ class TracedLink(LinkWalk):
                         self.trace.remove(item)
                         continue
                     item[0] = "gap_only"
+                    item[2]["counters"] = list(self.channel_counters[segment.channel])
                 item[2]["release"] = self.channels[segment.channel].release_point(self.write[segment.channel])
                 self.previous = segment.channel
             elif event.kind == "cut":
@@ -225,6 +226,8 @@ def lane_lines(walks):
             elif kind == "gap_only":
                 segment = fields["segment"]
                 lines.append(f"S {local} {channel} {segment.sid} 0 0 1 {segment.stream_start} 0 {fields['enable']} -")
+                counts = " ".join(str(value) for value in fields["counters"])
+                lines.append(f"G {local} {channel} {counts} {fields['release']}")
             elif kind == "marker":
                 lines.append(f"M {local}")
             elif kind == "flushed":

@@ -13,6 +13,7 @@ module tb_lane_model;
   localparam int QUIET_CYCLES = 400;
   localparam int STUCK_CYCLES = 20000;
   localparam int TABLE_SETTLE_CYCLES = 64;
+  localparam int GAP_FLUSH_CYCLES = 64;
   localparam int MAX_ERRORS_SHOWN = 8;
 
   // the lane walk term of the request latency budget, 0.22 us at 93.75 MHz
@@ -65,6 +66,10 @@ module tb_lane_model;
     longint start;
     int     length;
     byte    payload[];
+    // a gap-only descriptor's channel counters and release point, as the model has them after it
+    bit     flush_known;
+    int     flush_counts[8];
+    longint flush_release;
   endclass
 
   class deliver_entry;
@@ -155,6 +160,17 @@ module tb_lane_model;
         entry.payload = new[entry.length];
         for (int i = 0; i < entry.length; i++) entry.payload[i] = byte'(hex.substr(2 * i, 2 * i + 1).atohex());
         segments[link].push_back(entry);
+      end else if (keyword == "G") begin
+        segment_entry entry;
+        count = $fscanf(handle, "%d %d", link, channel);
+        if (count != 2 || segments[link].size() == 0) $fatal(1, "%s: bad gap-only line", file);
+        entry = segments[link][$];
+        if (entry.marker || entry.length != 0 || entry.channel != channel || entry.flush_known)
+          $fatal(1, "%s: gap-only line without its gap-only descriptor", file);
+        for (int outcome = 0; outcome < 8; outcome++) count += $fscanf(handle, "%d", entry.flush_counts[outcome]);
+        count += $fscanf(handle, "%d", entry.flush_release);
+        if (count != 11) $fatal(1, "%s: bad gap-only line", file);
+        entry.flush_known = 1'b1;
       end else if (keyword == "M") begin
         segment_entry entry = new;
         if ($fscanf(handle, "%d", link) != 1) $fatal(1, "%s: bad marker line", file);
@@ -221,6 +237,19 @@ module tb_lane_model;
   longint last_read[LINK_COUNT][8][BEATS];
   longint taken_start[LINK_COUNT][8][$];
   longint taken_cycle[LINK_COUNT][8][$];
+
+  // gap-only descriptors waiting for their flush check
+  class gap_check;
+    segment_entry entry;
+    int           link;
+    int           takes_after;
+    longint       passed;
+  endclass
+
+  segment_entry gap_waiting[LINK_COUNT][8];
+  gap_check     gap_due[$];
+  longint gap_unreleased[LINK_COUNT][8][$];
+  int     gap_only_taken = 0, gap_flushes_checked = 0, gap_releases_checked = 0;
 
   // read pipeline, data two cycles after the request
   logic [1:0]                   stage_valid;
@@ -344,12 +373,32 @@ module tb_lane_model;
                            entry.start, entry.length, entry.sob, entry.eob, entry.gap, entry.enable));
       taken_count[link]++;
       last_activity = cycle;
+      foreach (gap_due[index])
+        if (gap_due[index].takes_after < 2) begin
+          gap_due[index].takes_after++;
+          gap_due[index].passed = cycle;
+        end
       if (entry.marker) begin
         markers_taken[link]++;
         available_since_take = 1'b0;
         continue;
       end
       taken_end[link][entry.channel] = entry.start + entry.length;
+      gap_waiting[link][entry.channel] = null;
+      if (entry.length == 0) begin
+        gap_only_taken++;
+        if (!entry.flush_known) fail("harness", $sformatf("%s: a gap-only descriptor without its expectation",
+                                                          where(link, entry.channel)));
+        else begin
+          gap_check due = new;
+          due.entry = entry;
+          due.link = link;
+          due.takes_after = 0;
+          gap_waiting[link][entry.channel] = entry;
+          gap_due.push_back(due);
+        end
+        gap_unreleased[link][entry.channel].push_back(entry.start);
+      end
       if (entry.length != 0) begin
         taken_start[link][entry.channel].push_back(entry.start);
         taken_cycle[link][entry.channel].push_back(cycle);
@@ -492,6 +541,14 @@ module tb_lane_model;
       fail("request order", $sformatf("%s: frame %0d at position %0d is delivered after %0d of the %0d requests ahead of it",
                      where(link, channel), index, want.start, request_seen[link][channel],
                      want.requests_before));
+    // the release of a gap-only descriptor leaves ahead of every frame behind it
+    while (gap_unreleased[link][channel].size() > 0 && gap_unreleased[link][channel][0] <= want.start) begin
+      longint gap_start = gap_unreleased[link][channel].pop_front();
+      gap_releases_checked++;
+      if (release_at[link][channel] < gap_start)
+        fail("gap flush", $sformatf("%s: frame %0d at position %0d delivered with the channel released to %0d, behind a gap-only descriptor at %0d",
+                       where(link, channel), index, want.start, release_at[link][channel], gap_start));
+    end
     if (unwrap(release_at[link][channel], int'(desc.release_to)) < want.start + 6 + want.len)
       fail("release", $sformatf("%s: frame %0d at position %0d has release_to 0x%04x before its end %0d",
                      where(link, channel), index, want.start, desc.release_to, want.start + 6 + want.len));
@@ -543,6 +600,34 @@ module tb_lane_model;
       end
       flushes_seen[link]++;
       awaiting_flush[link] = 1'b0;
+    end
+  endtask
+
+  // A gap-only descriptor flushes and counts the open frame and releases its pages at once. The
+  // lane's port queue holds two descriptors, so the beat stage has taken a gap-only descriptor
+  // when two more have been taken behind it, even while the lane holds. GAP_FLUSH_CYCLES after
+  // that, unless the channel's next descriptor was taken, the lane must have the model's counts
+  // and release point of the channel as they stood after the gap-only one. The checks wait in
+  // one queue rather than in a loop over the channels, which Verilator unrolls into a build
+  // twice as long.
+  task automatic check_gap_flushes();
+    while (gap_due.size() > 0 && gap_due[0].takes_after == 2 && cycle - gap_due[0].passed >= GAP_FLUSH_CYCLES) begin
+      gap_check     due = gap_due.pop_front();
+      segment_entry want = due.entry;
+      int           link = due.link, channel = want.channel, wrong = -1;
+      if (gap_waiting[link][channel] != want) continue;
+      gap_waiting[link][channel] = null;
+      gap_flushes_checked++;
+      for (int outcome = 7; outcome >= 0; outcome--)
+        if (counts[link][channel][outcome] != want.flush_counts[outcome]) wrong = outcome;
+      if (wrong >= 0)
+        fail("gap flush", $sformatf("%s: gap-only descriptor at %0d passed on %0d cycles ago, %0d events of outcome %0d, expected %0d",
+                       where(link, channel), want.start, GAP_FLUSH_CYCLES, counts[link][channel][wrong], wrong,
+                       want.flush_counts[wrong]));
+      if (release_at[link][channel] != want.flush_release)
+        fail("gap flush", $sformatf("%s: gap-only descriptor at %0d passed on %0d cycles ago, released to %0d, expected %0d",
+                       where(link, channel), want.start, GAP_FLUSH_CYCLES, release_at[link][channel],
+                       want.flush_release));
     end
   endtask
 
@@ -663,6 +748,9 @@ module tb_lane_model;
                name, real'(span) / real'(take_count - 1), real'(beat_count - last_beats) / real'(span),
                small_count > 0 ? real'(small_cycles) / real'(small_count) : 0.0, small_count, interval_worst,
                interval_over);
+    if (gap_only_taken > 0)
+      $display("NOTE %s: %0d gap-only descriptors, %0d with the flush checked before the channel's next descriptor, %0d released ahead of a later frame",
+               name, gap_only_taken, gap_flushes_checked, gap_releases_checked);
     $display("NOTE %s: request latency worst %0d cycles from the HCS beat (%s), limit %0d", name, latency_worst,
              latency_where, request_latency_limit);
     $display("NOTE %s: descriptor queue peak %0d of %0d, request queue peak %0d of %0d, concatenation events %0d",
@@ -733,6 +821,7 @@ module tb_lane_model;
         check_descriptor();
         count_events();
         check_flushes();
+        check_gap_flushes();
       end
       serve_reads();
       drive_sinks();
