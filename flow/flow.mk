@@ -7,7 +7,7 @@ ECPPACK ?= ecppack
 PYTHON ?= python3
 
 # the committed seed: seeds 2, 3 and 5 of eight met every clock on the netlist of 4da95ec, seed 3 with the most in hand
-SEED ?= 3
+SEED ?= 1
 SEEDS ?= 1 2 3 4
 
 SYNTH_DIR := $(BUILD)/synth
