@@ -797,10 +797,21 @@ module tb_top;
 
   // counters at the end
 
-  function automatic int segments_expected(input int link);
+  // segments of a link that took staging pages: its segment count less those the filter dropped on
+  // its channels, or -1 when one of the counts is not known exactly
+  function automatic int paged_segments_expected(input int link);
+    int total;
+    total = -1;
     for (int i = 0; i < counter_count; i++)
-      if (counter_address[i] == 32'h0200 + 16 * link && !counter_skip[i]) return counter_expected[i];
-    return 0;
+      if (counter_address[i] == 32'h0200 + 16 * link) total = counter_skip[i] ? -1 : counter_expected[i];
+    if (total < 0) return -1;
+    for (int channel = 0; channel < 8; channel++)
+      for (int i = 0; i < counter_count; i++)
+        if (counter_address[i] == 32'h0500 + 2 * (8 * link + channel)) begin
+          if (counter_skip[i]) return -1;
+          total -= counter_expected[i];
+        end
+    return total;
   endfunction
 
   task automatic read_counters();
@@ -859,7 +870,7 @@ module tb_top;
     for (int n = 0; n < LINKS; n++) begin
       if (host.read_data[n] > 32768)
         fail($sformatf("STAGING_PEAK[%0d] is %0d, more than the 32 KB of staging", n, host.read_data[n]));
-      if (host.read_data[n] < 256 && segments_expected(n) > 0)
+      if (host.read_data[n] < 256 && paged_segments_expected(n) > 0)
         fail($sformatf("STAGING_PEAK[%0d] is %0d although the link committed segments", n, host.read_data[n]));
       // a training run or a reset lets staging absorb more than the derivation allows for
       if (!resets_in_case && host.read_data[n] > WORST_OCCUPANCY)
