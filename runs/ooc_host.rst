@@ -131,6 +131,26 @@ the code. It has 5,208 cells after synthesis against 4,992 (2,407 LUT4 and
 143.33, 152.30 and 147.78 MHz on seeds 1 to 3 against 135.72, 147.45 and
 142.33 MHz in the table above. Seed 4 was not run.
 
+With the drop filter
+--------------------
+
+The second release adds the filter window to the register bank and the
+drop counters to statistics (four more block RAMs, for 18). ``make -C
+tb/unit/host ooc`` at commit 518ce41 gave, on seeds 1 and 2:
+
+.. table:: Host units with the drop filter, core_clk after routing (MHz), 125 MHz asked
+
+   ============= ====== ====== ============ ==========
+   Unit          Seed 1 Seed 2 TRELLIS_COMB TRELLIS_FF
+   ============= ====== ====== ============ ==========
+   statistics    137.16 128.39 4,627        3,036
+   register_bank 173.94 174.46 622          522
+   qspi_slave    226.86 224.62 183          206
+   ============= ====== ====== ============ ==========
+
+Statistics stays above 125 MHz but has lost most of its margin on seed 2.
+Seeds 3 and 4 were not run, and its worst paths were not read.
+
 Not checked
 -----------
 
@@ -138,6 +158,6 @@ Out of context, the ports have no placement, so the delays from the event
 sources in the lanes, staging units and receive links are not in these
 figures. Every input is registered once on entry to leave room for them in
 the full design. The QSPI pins reach ``sync_bit`` asynchronously and are not
-a timed path. The 14 block RAMs are two more than the architecture's
-statistics estimate. The register bank keeps the channel table in flip-flops
+a timed path. The 14 block RAMs of release 1.0 (18 with the filter counters) are more
+than the architecture's statistics estimate of 12. The register bank keeps the channel table in flip-flops
 and uses none of the two it was given.

@@ -332,3 +332,49 @@ CI at commit 94660fc
 of the seventeenth run as a miss, took 1,706 s and closed with
 ``122 passed, 0 failed`` and 10 listed misses: the nine ``filter_*`` cases
 and the place and route clock check of seed 3.
+
+Second release at commit 518ce41
+--------------------------------
+
+``make release`` and ``.ci/run`` ran side by side on two clean clones of
+commit 518ce41, each with an empty HOME and no standard input. A first
+release run on commit 53f4ba7 stopped ``filter_full_rate_every_sid_dropped``
+at the testbench's staging peak check, which expected a page to be taken by
+every link that counted segments although every segment was dropped and
+took none. Commit 518ce41 counts only the segments that took pages, and the
+case passes. That run was then stopped, and its CI run with it.
+
+.. table:: Release steps on the clean clone of 518ce41
+
+   ================== ==========================================================
+   Step               Result
+   ================== ==========================================================
+   ``tb-full``        10 of 10 full-rate cases pass, with their error capture,
+                      ``filter_full_rate_dropped_share`` and
+                      ``filter_full_rate_every_sid_dropped`` among them
+   latency            worst request 1,934.1 ns over 81,600 requests
+                      (``full_rate_requests``), 1,447.7 ns with a share of SIDs
+                      dropped, against 3,000 ns
+   staging            peak 13,312 bytes (``full_rate_occupancy``), 0 bytes with
+                      every SID dropped, against 32 KB
+   ``coverage``       96.5% of 3,544 RTL lines, bar 90%
+   ``fourstate``      smoke passes in Icarus
+   ``gatesim``        smoke passes on the synthesized netlist
+   ``model``          88 Murphi checks, each with its expected verdict
+   ``pnr-seeds``      seed 1 meets every clock; seeds 2 and 3 miss core_clk
+                      (78.38 and 83.17 MHz), seed 3 also rx_sclk[1]; seed 4 is
+                      stopped at the 2,700 s limit (its overuse fell to 12 wires
+                      at iteration 126 and rose to 6,698 by iteration 261)
+   bitstream          not packed, since only the committed seed meets
+   ================== ==========================================================
+
+``make release`` took 56 min 27 s and ended with exit status 1, because the
+image was not packed. Every seed reproduced the twenty-first run's
+frequencies (``runs/pnr_closure.rst``). ``.ci/run`` took 2,492 s beside the release and
+closed with ``141 passed, 0 failed`` and no listed miss: 41 of 41 top-level
+cases with their error capture and the five wrong expectations failing,
+578 model tests, 71 pin tests, 33 flow tests, the lane's 35 cases and its
+bad expectation, the host, receive link (with its planted fault) and
+staging (14 of 14 planted faults) testbenches, the cross-unit check, and
+the four planted bugs. The place and route of the committed seed 1 met
+every clock and passed the crossing, hold and gearbox phase checks.

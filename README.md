@@ -32,10 +32,11 @@ tables and counters. All RTL is SystemVerilog.
 
 `.ci/run` installs what the machine lacks and calls it. It runs lint, the
 model and pin tests, the flow checkers' own tests, the top-level testbench
-cases, the lane, transmit word FIFO and host port testbenches, the check
-for logic between units, a
-whole-design synthesis, place, route and pack on the committed seed with
-its timing, crossing and hold checks, and the planted bugs, and ends with
+cases, the lane, transmit word FIFO, host port, receive link and channel
+staging testbenches (the last two with their planted faults), the check
+for logic between units, a whole-design synthesis, place, route and pack
+on the committed seed with its timing, crossing, hold and gearbox phase
+checks, and the planted bugs, and ends with
 `N passed, N failed`. A check listed in
 `tests/known_misses.txt` prints as MISS with its reason and does not fail
 the run. Each is in the known issues below. Every top-level case checks the
@@ -66,43 +67,57 @@ empty HOME and no standard input ended `112 passed, 0 failed` with no listed
 miss and no check left without a verdict, in 1,215 s
 (`runs/verification_release.rst`). The tag `release-1.0` names it.
 
-### Second release, in progress
+### Second release
 
-The second release adds a per-SID drop filter ahead of staging and closes
-the image again on the release 1.0 pins. At the head of `main` it has:
+The second release adds the per-SID drop filter ahead of staging. Its
+commit is `518ce41` (the commits after it add only records and
+documents), and it is **not closed**: one place-and-route seed of
+four meets every clock, where the release asks for the committed seed and
+one more (known issue 13), so the image is not packed. Everything else
+the release asks for is met.
 
-* its interface and specification (`doc/interface.rst`, SID drop filter,
-  register map and counters; `doc/specification.rst`, Drop filter, core
-  reset length and Request queue room), with the reset sweep inside the
-  core reset, the write and lookup bypass, skip entries and gap-only
-  descriptors;
-* the reference model of the filter with 574 model tests, and eleven
-  `filter_*` top-level cases written from it;
-* the message model with skip entries and gap-only descriptors, which found
-  that a burst's decision could carry across a lost end and start of burst
-  while no sequence number is expected, now closed in the documents and the
-  model (`doc/protocol_models.rst`, `doc/design_review.rst` row 20);
-* a request queue of 192 entries with an overflow check in simulation and a
-  queue model in the lane testbench, and the case
-  `request_almost_full_burst`;
-* link counter 8 and capture code 0x28 for segments passed over at a full
-  receive FIFO;
-* the two lane clean-ups held back from release 1.0 (logic proven equal,
-  out of context run 53: 133.03-139.18 MHz on eight seeds);
-* a CI check that the LOCATE and IOBUF lines are those of release 1.0
-  (`tests/pins/release_1_0_pins.txt`), and a place and route that counts a
-  seed as meeting core_clk only when the path report finds no late
-  endpoint.
+* The filter is built: one DP16KD table per staging unit with the
+  same-word write bypass, the lookup at the header's load edge, skip
+  entries, gap-only descriptors that the lane flushes at once, the table
+  sweep inside a 1,025-cycle core reset, the register window at
+  0x1000+512n+w, the per-channel drop counters at 0x0500+2c and VERSION
+  0x00020000 (`doc/interface.rst`, `doc/staging_aligner.rst`,
+  `doc/host.rst`).
+* The top-level testbench performs the window writes and reads, the
+  first-cycle accesses after a core reset and the counter sets the model
+  gives. All 12 `filter_*` cases pass against the reference model (10 in CI
+  and the two full-rate ones in the release run), as do the request-queue
+  case `request_almost_full_burst` and the message model's case
+  `filter_lost_end_and_start`.
+* Each staging unit with its filter is within 110% of release 1.0's out of
+  context: 1,617 LUT4+CCU2C, 67 DPR16X4, 1,185 FF and 18 DP16KD against
+  1,540, 64, 1,203 and 17, at 140.51-145.79 MHz
+  (`runs/ooc_staging_aligner.rst`, Drop filter against release 1.0).
+* The pins are release 1.0's, checked in CI against
+  `tests/pins/release_1_0_pins.txt`.
+* The request queue holds 192 entries, at least 167 free when the flag
+  rises against the lane's argued 103, with an overflow check in every
+  top-level case and in the lane testbench. Link counter 8 and capture code
+  0x28 count segments passed over at a full receive FIFO, checked against
+  the receive unit testbench's count. The two lane clean-ups held back
+  from release 1.0 are in.
+* `make release` on a clean clone of `518ce41`: 10 of 10 full-rate cases
+  pass with nothing lost, with a share of SIDs dropped and with every SID
+  dropped; worst request latency 1,934.1 ns; coverage 96.5%; four-state,
+  gate level and 88 Murphi checks pass; seed 1 meets every clock, hold with
+  the routed skew and the gearbox phase, and seeds 2 to 4 do not, so the
+  image is not packed (`runs/verification_release.rst`).
+* `.ci/run` on a clean clone of `518ce41`: `141 passed, 0 failed` with no
+  listed miss, in 2,492 s beside the release run.
 
-The filter itself is not built in the RTL, the lane does not yet take a
-gap-only descriptor, and the testbench does not yet perform the model's
-window writes and reads; the nine `filter_*` cases in CI fail and are
-listed misses (known issue 8). The netlist at the head of `main` differs
-from release 1.0 (request queue, FIFO drop counter, lane clean-ups) and has
-not been through a release run; the figures below are release 1.0's unless
-a row says otherwise. `.ci/run` on a clean clone of `94660fc` ended
-`122 passed, 0 failed` with 10 listed misses (the nine filter cases and the
-clock check of known issue 13) in 1,706 s (`runs/verification_release.rst`).
+Four place-and-route attempts were made on the full image
+(`runs/pnr_closure.rst`, eighteenth to twenty-first runs): the merged
+filter, two late paths shortened with their logic proven equal, a
+register ahead of the deframer, and the deframer's CRC shares as balanced
+parity trees, with a merge box and the HeAP placer tried beside them. The
+best is one seed of four each time. The committed seed 1 meets core_clk at
+96.43 MHz, every rx_sclk at 167.84 MHz or more, tx_sclk at 202.18 and
+tx_left_sclk at 187.76 MHz.
 
 The lane walks one beat a cycle. A header parked in the six bytes before a
 segment's head beat is walked on from that beat itself, through its first
@@ -118,61 +133,68 @@ walks such a channel a second time.
 
 ### Met
 
-| Check | Result | Run |
-|---|---|---|
-| every clock met on the committed seed and on at least one of the three others | seeds 2 and 3; seed 3 (committed): core_clk 102.54 MHz against 93.76, rx_sclk 154.27-196.58 against 150.01, tx_sclk 234.52, tx_left_sclk 204.62; seed 2: core_clk 94.38, rx_sclk 175.87 at worst (see known issue 1) | release |
-| release target packing the committed seed unattended | packed from seed 3 by `make release` (1,556,760 bytes), every other step passing | release |
-| edge clocks (seven at 300 MHz) | each reaches only gearboxes, its ECLKSYNCB and its divider, so there is no fabric path to time (checked on the netlist) | release, CI |
-| hold | 95,363 endpoints of every seed hold against the Trellis speed-8 hold figures, each charged its routed clock skew (up to 0.334 ns), worst slack +0.159 ns (seed 2), +0.203 ns on seed 3; +0.407 ns without skew (see known issue 2) | release, CI |
-| transmit gearbox phase, slow clock against edge clock | 20 of 20 gearboxes within the 1.667 ns window on every seed, worst margin +1.567 ns, offset -0.100 to +0.100 ns (window and clock delays assumed, known issue 6) | release, CI |
-| routed clock-domain crossings | 216 crossing endpoints on every seed, counted through the gates in front of each, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | release, CI |
-| no core_clk path with logic in two units | 0 nets (44 before the unit boundaries) | CI, `runs/cross_unit.rst` |
-| lint (`verilator -Wall`, waivers with reasons) | clean | CI |
-| reference model tests, own and independent | 393 pass at release 1.0; 574 at `94660fc`, with the drop filter | CI |
-| pin plan against the Trellis database, bad LPFs rejected | 67 pass at release 1.0; 71 at `94660fc`, with the check against release 1.0's pins | CI |
-| flow checkers on good and bad inputs, and the clock arrival script on a small routed design | 33 pass | CI |
-| top-level testbench, cases against the model, with boundary checks | 30 of 30 at release 1.0; at `94660fc` 31 of 31 outside the filter (with `request_almost_full_burst`) and the nine `filter_*` cases as listed misses (known issue 8) | tb-ci |
-| host port, register bank and statistics testbench, three seeds, with the capture's SID, position, priority, re-arm and timing; a planted counter fault caught | pass | CI |
-| error capture registers against the model | valid, code, channel, SID and stream position equal an allowed capture in 30 of 30 cases and in the 8 full-rate cases (40 of 40 CI cases at `94660fc`); a wrong expectation in each of the five fields fails the check | tb-ci, release |
-| protocol counterexamples as top-level cases | 3 of 3 pass (`flush_behind_last_beat`, `release_behind_record`, `partial_frames_hold_pages`) | CI |
-| request burst with the merge stopped | 4,096 requests emitted and delivered in order (`request_burst`) | CI |
-| lane testbench, 29 cases against the model, and a check that must fail | 29 pass, `rate_line_1`, `rate_replay_1` and `rate_parked_1` at 1.000 beats a cycle; the failing check fails | lane-model-test |
-| lane smoke testbench, its four-state replay and 26 planted lane faults | pass, pass, 26 of 26 caught | `tb/unit/lane` |
-| planted bugs (LPF frequency, two sign swaps, an inverted reset) | 4 of 4 caught | CI |
-| full-rate Verilator cases at 1.2 GB/s | 8 of 8 pass, nothing lost | release |
-| worst request latency, 3,000 ns limit | 1,933.1 ns over 81,600 requests (`full_rate_requests`) | release |
-| peak staging occupancy, 32 KB per link | 13,312 bytes (`full_rate_occupancy`) | release |
-| line coverage of the RTL over the CI cases, bar 90% | 96.7% | release |
-| four-state smoke run (Icarus), no unknown control output after reset | pass | release |
-| smoke case on the synthesized netlist | pass | release |
-| Murphi message, pipeline and context store models, 65 checks with their expected verdicts | pass | release |
-| out-of-context timing at a third over each clock | lane 130.82-139.33 on eight seeds (median 135.95), staging 149.6-155.7, aligner 156.5-163.6, receive link rx_sclk 250.63-271.15 and core side 168.49-173.37, merge and transmit word path core_clk 126.76-140.88, tx_sclk 310.27-336.13, tx_left_sclk 236.63-249.00, statistics 143.3-152.3 (three seeds), register bank 178.5-189.9 (four seeds each otherwise) | `runs/ooc_*.rst` |
-| resources (synthesis) | 48,208 LUT4, 3,228 CCU2C, 1,048 distributed RAMs, 42,202 FFs, 114 of 208 EBRs; 63,854 logic cells placed (76%) | release |
+Release 1.0 is `df63fa2`; the second release is `518ce41`.
+
+| Check | Release 1.0 | Second release | Run |
+|---|---|---|---|
+| every clock met on the committed seed and on at least one of the three others | seeds 2 and 3; seed 3 (committed): core_clk 102.54 MHz against 93.76, rx_sclk 154.27-196.58 against 150.01, tx_sclk 234.52, tx_left_sclk 204.62; seed 2: core_clk 94.38 | **not met**: seed 1 (committed) only, core_clk 96.43, rx_sclk 167.84-214.64, tx_sclk 202.18, tx_left_sclk 187.76; seeds 2 and 3 miss core_clk (78.38, 83.17), seed 4's router does not converge (known issues 1, 13) | release |
+| release target packing the committed seed unattended | packed from seed 3 (1,556,760 bytes) | not packed, since only one seed meets | release |
+| edge clocks (seven at 300 MHz) | each reaches only gearboxes, its ECLKSYNCB and its divider, so there is no fabric path to time | same | release, CI |
+| hold, routed clock skew charged to each endpoint | 95,363 endpoints, worst +0.159 ns (seed 2), +0.203 ns on seed 3 | 100,281 endpoints on every routed seed, worst +0.185 ns (seed 3), +0.203 ns on seed 1 (known issue 2) | release, CI |
+| transmit gearbox phase, slow clock against edge clock | 20 of 20 within the 1.667 ns window on every seed, worst margin +1.567 ns | same (window and clock delays assumed, known issue 6) | release, CI |
+| routed clock-domain crossings | 216 endpoints on every seed, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | same | release, CI |
+| pins | the plan in `doc/pinout.rst` | every LOCATE and IOBUF line is release 1.0's (`tests/pins/release_1_0_pins.txt`) | CI |
+| each staging unit with its filter, at most 110% of release 1.0 out of context | not part of release 1.0 | 1,617 LUT4+CCU2C, 67 DPR16X4, 1,185 FF, 18 DP16KD against 1,540, 64, 1,203, 17 | `runs/ooc_staging_aligner.rst` |
+| no core_clk path with logic in two units | 0 nets | 0 nets | CI |
+| lint (`verilator -Wall`, waivers with reasons) | clean | clean | CI |
+| reference model tests, own and independent | 393 pass | 578 pass | CI |
+| pin plan against the Trellis database, bad LPFs rejected | 67 pass | 71 pass | CI |
+| flow checkers on good and bad inputs, and the clock arrival script on a small routed design | 33 pass | 33 pass | CI |
+| top-level testbench, cases against the model, with boundary checks | 30 of 30 | 41 of 41, ten of them `filter_*` | tb-ci |
+| error capture registers against the model, and a wrong expectation in each of the five fields that must fail | 30 of 30 cases and 8 full-rate; 5 of 5 fail | 41 of 41 cases and 10 full-rate; 5 of 5 fail | tb-ci, release |
+| host port, register bank and statistics testbench with a planted counter fault | pass, caught | pass, caught | CI |
+| receive link testbench, FIFO drop count against the segments passed over, with a planted double count | not part of release 1.0 | 4 seeds pass, fault caught | CI |
+| channel staging testbench with the drop filter, and its planted faults | not part of release 1.0 | 4 seeds pass, 14 of 14 caught | CI |
+| protocol counterexamples as top-level cases | 3 of 3 | 4 of 4 (with `filter_lost_end_and_start`) | CI |
+| lane testbench, cases against the model, and a check that must fail | 29 pass, the failing check fails | 35 pass, the failing check fails | lane-model-test |
+| lane smoke testbench and planted lane faults | pass, 26 of 26 caught | pass, 33 of 33 caught | `tb/unit/lane` |
+| planted bugs (LPF frequency, two sign swaps, an inverted reset) | 4 of 4 caught | 4 of 4 caught | CI |
+| full-rate Verilator cases at 1.2 GB/s | 8 of 8 pass, nothing lost | 10 of 10 pass, nothing lost, with a share of SIDs dropped and with every SID dropped | release |
+| worst request latency, 3,000 ns limit | 1,933.1 ns over 81,600 requests | 1,934.1 ns over 81,600 requests (`full_rate_requests`); 1,447.7 ns with a share of SIDs dropped | release |
+| peak staging occupancy, 32 KB per link | 13,312 bytes | 13,312 bytes (`full_rate_occupancy`) | release |
+| line coverage of the RTL over the CI cases, bar 90% | 96.7% | 96.5% of 3,544 lines | release |
+| four-state smoke run (Icarus), no unknown control output after reset | pass | pass | release |
+| smoke case on the synthesized netlist | pass | pass | release |
+| Murphi message, pipeline and context store models with their expected verdicts | 65 checks pass | 88 checks pass | release |
+| out-of-context timing at a third over each clock | lane 130.82-139.33 on eight seeds, staging 149.6-155.7, aligner 156.5-163.6, receive link rx_sclk 250.63-271.15 and core side 168.49-173.37, merge and transmit word path core_clk 126.76-140.88, statistics 143.3-152.3, register bank 178.5-189.9 | lane 125.79-137.74 on four seeds, staging 140.51-145.79 (at 140), merge and transmit word path 133.76-138.24, statistics 128.39-137.16 and register bank 173.94-174.46 on two seeds; the others as release 1.0 | `runs/ooc_*.rst` |
+| resources (synthesis) | 48,208 LUT4, 3,228 CCU2C, 1,048 distributed RAMs, 42,202 FFs, 114 of 208 EBRs; 63,854 logic cells placed (76%) | 49,846 LUT4, 3,458 CCU2C, 1,132 distributed RAMs, 43,302 FFs, 122 of 208 EBRs; 66,588 logic cells placed (79.6%, known issue 5) | release |
 
 ### Open
 
-No target of the specification is open at release 1.0. The second
-release's drop filter is open: specified and modelled, not built (known
-issues 8 and 13). The known issues below list what else remains: weaknesses
-and the figures that rest on assumptions.
+No target of the specification is open at release 1.0. The second release
+misses one: every clock met on a second seed (known issue 13). The known
+issues below list what else remains: weaknesses and the figures that rest
+on assumptions.
 
 ## Known issues
 
 Each entry is a missed target, a failing test, an unbuilt part or a
 weakness, with its reason.
 
-1. **Seed margin.** Two seeds of four meet every clock in the fifteenth
-   run, and three of eight did on the same netlist in its trial (seeds 2, 3
-   and 5). The committed seed 3 has 0.92 ns in hand on core_clk. Seed 2
-   passes on nextpnr's figure (94.38 MHz), but the flow's path report, which
-   adds the 0.10 ns setup into a flip-flop's data input that nextpnr leaves
-   out, finds one endpoint 0.03 ns late. The misses of the other seeds move
-   between the lanes' check stages, the aligner, staging, the receive links
-   and one transmit gearbox's reset hop. Logic fills 76% of the cells, and
-   most of each failing path is routing (lane 1's Z2 on one trial seed had a
-   single route of 7.94 ns), so a small change to the design can move which
-   seeds meet. A box beside each output gearbox for its reset registers
-   stalled the placer's legalisation and was not kept.
+1. **Seed margin.** In release 1.0 two seeds of four meet every clock
+   (seeds 2 and 3, the committed seed 3 with 0.92 ns in hand on core_clk).
+   With the drop filter one seed of four meets in each of the four attempts
+   of the second release, and one or two seeds of four end in a router
+   that does not converge (`runs/pnr_closure.rst`, eighteenth to
+   twenty-first runs). Logic fills 79.6% of the cells. The misses move
+   between the lanes' check stages, the merge's pop loop, one aligner entry
+   and the receive links, and most of each failing path is routing: single
+   routes of 4 to 7 ns over a few columns around congested tiles, while
+   each unit alone keeps its margin out of context. A small change to the
+   design moves which seeds meet. Boxes for the gearbox reset registers and
+   for the merge stalled the placer's legalisation, and the HeAP placer at
+   a peak density of 0.8 left more wire and more overuse than the static
+   placer.
 2. **Clock skew from nextpnr's model.** The hold check charges each
    endpoint the routed arrival of its clock at the capturing cell less that
    at the launching cell, from `flow/clock_arrival.py`. nextpnr gives every
@@ -182,13 +204,16 @@ weakness, with its reason.
    driver, the clock's earliest arrival stands in for the launch. The 20
    gearbox reset inputs have no hold figure and are held to the database's
    largest, with half a period in hand.
-3. **Request bound by argument.** In release 1.0 the lane emits at most 103
-   requests after `request_almost_full` rises, against 103 entries of room
-   in the merge's 128-entry queue, so the bound has no margin. It is a hand
-   argument in `doc/lane.rst`, not a proof. At the head of `main` the queue
-   has 192 entries (at least 167 free when the flag rises) and an overflow
-   check; `request_almost_full_burst` emits 82 after the flag, the lane's
-   smoke testbench 94. That netlist is not yet released.
+3. **Request bound by argument.** The lane emits at most 103 requests after
+   `request_almost_full` rises. This is a hand argument in `doc/lane.rst`,
+   not a proof. In release 1.0 the merge's 128-entry queue had exactly 103
+   entries of room, so the bound had no margin. In the second release the
+   queue holds 192 entries (at least 167 free when the flag rises) and an
+   overflow check runs in every top-level case and in the lane testbench;
+   `request_almost_full_burst` emits 82 after the flag, the lane's smoke
+   testbench 94. How many that case emits depends on when its requests are
+   written (0 to 82 over a window of 550 words), so a latency change could
+   weaken it without a failure.
 4. **Error capture corners.** SID and position read zero if the capture is
    re-armed while the outcomes of one beat are still leaving a lane and the
    error captured is not that beat's first. The interface document does not
@@ -197,12 +222,13 @@ weakness, with its reason.
    error or a cut inside a re-arm's decision window, so those captures are
    checked only by model tests, and the 32 KB wrap of the position is
    exercised by a model test only.
-5. **Resources over the plan.** 76% of logic cells placed against the plan's
-   56%, the lanes 29,239 and 29,182 placed cells (`flow/draw_placement.py`,
-   seed 3 of the fifteenth run), 17,187 logic cells each alone against an
-   estimate of 11,000 LUTs. Staging takes 17 EBRs and
-   statistics 14 against the plan's 16 and 12; the left word FIFO is in
-   distributed RAM, so the total is the plan's 114.
+5. **Resources over the plan.** In release 1.0, 76% of logic cells placed
+   against the plan's 56%, the lanes 29,239 and 29,182 placed cells
+   (`flow/draw_placement.py`, seed 3 of the fifteenth run), 17,187 logic
+   cells each alone against an estimate of 11,000 LUTs, and the plan's 114
+   EBRs. The second release places 66,588 logic cells (79.6%) and takes 122
+   EBRs: one drop table per staging unit and four more in statistics for
+   the filter counters.
 6. **Assumed device facts.** The GDDRX2 setup, hold and output figures are
    taken at their 400 MHz values, the IDDRX2F Q0..Q3 order from public PHY
    code rather than the vendor's waveform, and the ODDRX2F order and PLL
@@ -214,25 +240,24 @@ weakness, with its reason.
    publishes neither. They are marked in `doc/timing_budget.rst` and
    `doc/ecp5_models.rst`.
 7. **Dropped segments.** In release 1.0 a segment the receive FIFO cannot
-   take is dropped whole and shows only as a sequence gap of its channel. At
-   the head of `main` it is counted in link counter 8 (capture code 0x28),
-   but no case drives a full FIFO: the reference model refuses such traffic,
-   and the receive unit testbench does not check the count.
-8. **Per-SID drop filter not built.** Specified and modelled, but the RTL
-   (staging filter, table, reset sweep, window, filter counters), the lane's
-   gap-only descriptor and the testbench's window accesses are not on
-   `main`, so the nine `filter_*` CI cases fail (listed misses in
-   `tests/known_misses.txt`) and the two `filter_full_rate_*` cases would
-   fail in the release run. The out-of-context staging bar (110% of release
-   1.0), the second release's closure and its release run are not done.
-13. **Head of `main` not closed.** The request queue, the FIFO drop counter
-    and the lane clean-ups change the netlist. Placed on seeds 1 to 4 at
-    820cf7c (`runs/pnr_closure.rst`, seventeenth run), it missed core_clk on
-    every seed (best 92.57 MHz on seed 3, 3 endpoints late in lane 0's
-    checks), while every other clock, hold and the gearbox phase passed.
-    CI's place and route of seed 3 therefore fails its clock check, a listed
-    miss. Release 1.0 (`df63fa2`) is the closed image, and the second
-    release must close again with the filter in.
+   take is dropped whole and shows only as a sequence gap of its channel.
+   In the second release it is counted in link counter 8 (capture code
+   0x28), and the receive unit testbench checks the count against the
+   segments it passed over (four seeds, with a planted double count that
+   must fail). No top-level case drives a full FIFO, because the reference
+   model refuses such traffic, so the counter and the capture code are not
+   checked through the register bus, and the ten drops of the unit test
+   all fall together at the end of one stall.
+8. **Drop filter checks that rest on chance or reach only part of it.** A
+   missing write bypass shows in the staging testbench only through the
+   random data the simulation model returns on a collision, so each case
+   that meets it has an even chance of hiding it (it was caught on eight
+   seeds). The sweep's faults are caught only at the first reset, from the
+   table's random start. A tail-store write by a gap-only token cannot
+   change any lane output, so only a check inside the lane catches it. The
+   reference model gives sets where a lookup's cycle against a write
+   cannot be known, and the spec-side filter model shares its author with
+   the model, so it is only partly independent.
 9. **Context store model simplifications.** The context store model
    (`formal/murphi/lane_stores.m`) lines the five stores up on one stream
    of four tokens, walks two channels in a flush instead of eight, and
@@ -250,3 +275,10 @@ weakness, with its reason.
     stop, as the interface allows. A receiver that dropped five would still
     pass, because the model marks everything near a reset as possibly lost,
     over windows of microseconds.
+13. **Second release not closed.** One seed of four (the committed seed 1)
+    meets every clock on the second release's netlist, where the release
+    asks for the committed seed and at least one other, so `make release`
+    does not pack the image. Seeds 2 and 3 miss core_clk (78.38 and 83.17
+    MHz) and seed 3 also rx_sclk[1] (140.19 MHz); seed 4's router does not
+    converge and is stopped at the 45-minute limit (see known issue 1).
+    Release 1.0 (`df63fa2`) remains the closed image.
