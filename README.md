@@ -104,9 +104,10 @@ the release asks for is met.
 * `make release` on a clean clone of `518ce41`: 10 of 10 full-rate cases
   pass with nothing lost, with a share of SIDs dropped and with every SID
   dropped; worst request latency 1,934.1 ns; coverage 96.5%; four-state,
-  gate level and 88 Murphi checks pass; seed 1 meets every clock, hold with
-  the routed skew and the gearbox phase, and seeds 2 to 4 do not, so the
-  image is not packed (`runs/verification_release.rst`).
+  gate level and 88 Murphi checks pass; seed 1 meets every clock, hold
+  with the routed skew and the gearbox phase pass on every seed that
+  routed, seeds 2 and 3 miss core_clk and seed 4 is stopped at the time
+  limit, so the image is not packed (`runs/verification_release.rst`).
 * `.ci/run` on a clean clone of `518ce41`: `141 passed, 0 failed` with no
   listed miss, in 2,492 s beside the release run.
 
@@ -114,8 +115,9 @@ Four place-and-route attempts were made on the full image
 (`runs/pnr_closure.rst`, eighteenth to twenty-first runs): the merged
 filter, two late paths shortened with their logic proven equal, a
 register ahead of the deframer, and the deframer's CRC shares as balanced
-parity trees, with a merge box and the HeAP placer tried beside them. The
-best is one seed of four each time. The committed seed 1 meets core_clk at
+parity trees, with a merge box and the HeAP placer tried beside them. At
+best one seed of four met every clock (eighteenth and twenty-first runs),
+and none in the nineteenth and twentieth. The committed seed 1 meets core_clk at
 96.43 MHz, every rx_sclk at 167.84 MHz or more, tx_sclk at 202.18 and
 tx_left_sclk at 187.76 MHz.
 
