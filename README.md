@@ -185,9 +185,9 @@ weakness, with its reason.
 
 1. **Seed margin.** In release 1.0 two seeds of four meet every clock
    (seeds 2 and 3, the committed seed 3 with 0.92 ns in hand on core_clk).
-   With the drop filter one seed of four meets in each of the four attempts
-   of the second release, and one or two seeds of four end in a router
-   that does not converge (`runs/pnr_closure.rst`, eighteenth to
+   With the drop filter at most one seed of four meets in the four attempts
+   of the second release (none in two of them), and one or two seeds of
+   four end in a router that does not converge (`runs/pnr_closure.rst`, eighteenth to
    twenty-first runs). Logic fills 79.6% of the cells. The misses move
    between the lanes' check stages, the merge's pop loop, one aligner entry
    and the receive links, and most of each failing path is routing: single
