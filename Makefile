@@ -88,20 +88,24 @@ flow-ci:
 	  else echo "FAIL gearbox phase"; fi; \
 	  sed 's/^/  /' $(PACK_DIR)/gearbox_phase.txt
 
+# a unit testbench's own ci target, its log kept and only its summary line
+# shown unless it fails
+define unit_ci
+	@mkdir -p $(BUILD)/$(1)
+	@$(MAKE) --no-print-directory -C tb/unit/$(1) BUILD=$(abspath $(BUILD))/$(1) ci > $(BUILD)/$(1)/test.log 2>&1; \
+	  code=$$?; tail -n 1 $(BUILD)/$(1)/test.log; test $$code -eq 0 || tail -n 30 $(BUILD)/$(1)/test.log; exit $$code
+endef
+
 # the receive link on its own: lint, four seeds with the FIFO filled, and a
 # planted fault in the FIFO drop count that must fail
 rx-test:
-	@mkdir -p $(BUILD)/rx
-	@$(MAKE) --no-print-directory -C tb/unit/rx BUILD=$(abspath $(BUILD))/rx ci > $(BUILD)/rx/test.log 2>&1; code=$$?; \
-	  tail -n 1 $(BUILD)/rx/test.log; test $$code -eq 0 || tail -n 30 $(BUILD)/rx/test.log; exit $$code
+	$(call unit_ci,rx)
 
 # channel staging and its drop filter on their own: four seeds, the frame
 # aligner, and the planted faults of tb/unit/staging/faults.txt, each of
 # which must fail
 staging-test:
-	@mkdir -p $(BUILD)/staging
-	@$(MAKE) --no-print-directory -C tb/unit/staging BUILD=$(abspath $(BUILD))/staging ci > $(BUILD)/staging/test.log 2>&1; \
-	  code=$$?; tail -n 1 $(BUILD)/staging/test.log; test $$code -eq 0 || tail -n 30 $(BUILD)/staging/test.log; exit $$code
+	$(call unit_ci,staging)
 
 CI_CHECKS := lint model-test pins-test tb-ci lane-model-test tx-fifo-test host-test rx-test staging-test flow-ci \
   cross-unit flow-test mutants

@@ -6,7 +6,8 @@ NEXTPNR ?= nextpnr-ecp5
 ECPPACK ?= ecppack
 PYTHON ?= python3
 
-# the committed seed: seeds 2, 3 and 5 of eight met every clock on the netlist of 4da95ec, seed 3 with the most in hand
+# the committed seed: seed 1 is the one of four that meets every clock on the second release's netlist
+# (runs/pnr_closure.rst, twenty-first run)
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
