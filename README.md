@@ -70,8 +70,8 @@ miss and no check left without a verdict, in 1,215 s
 ### Second release
 
 The second release adds the per-SID drop filter ahead of staging. Its
-commit is `518ce41` (the commits after it add only records and
-documents), and it is **not closed**: one place-and-route seed of
+commit is `518ce41` (the commits after it add records and documents,
+and share one make macro between two unit test targets, rerun since), and it is **not closed**: one place-and-route seed of
 four meets every clock, where the release asks for the committed seed and
 one more (known issue 13), so the image is not packed. Everything else
 the release asks for is met.
