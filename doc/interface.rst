@@ -556,9 +556,9 @@ A transaction ends when ``qspi_cs_n`` is deasserted. The host drives
 ``qspi_io`` during command, address and write data. The port drives it only
 during read data, changing each nibble within 60 ns of the SCK rising edge
 that ends the previous nibble, and the host samples on the next rising edge.
-The port never drives ``qspi_io`` while ``qspi_cs_n`` is high, and releases
-it within 11 ns of the rising edge at the pins, so the lines are free before
-the next transaction can begin.
+The port releases ``qspi_io`` within 11 ns of ``qspi_cs_n`` rising at the
+pins and does not drive it again before the read data of the next
+transaction, so the lines are free before the next transaction can begin.
 An unknown command is ignored until ``qspi_cs_n`` rises. A write that ends
 before its eighth data nibble is discarded.
 

@@ -738,10 +738,14 @@ A data record whose last byte falls from 20 µs before a transmit reset, left
 PLL unlock or core reset up to the end of that event may be lost, and so may
 a request whose last byte falls from 3.5 µs before one of them up to its
 end. TX_CONTROL training loses nothing, because it starts after the record
-in flight and behind the words already in the FIFOs. A request that
-arrives before the transmit link has finished training after such an event,
-or after power-up, has its deadline moved to 3 µs after the end of that
-training.
+in flight and behind the words already in the FIFOs. Each of these
+events and power-up ends with a training. A request whose last byte falls
+from 3.5 µs before the event until the requests held by the training have
+left, at most 10.5 µs after the training ends (the interface document's
+Request latency), may be later than 3 µs by the time the requests queued
+ahead of it take to leave. The held requests leave from the end of the
+training at 300 million a second, and a request that arrives before they
+have all left joins them.
 
 Decisions
 ---------

@@ -164,7 +164,7 @@ The latency of a request is the time from the end of the last bit of its
 ``last_word`` at the receive pins to the end of the last bit of its request
 word at the transmit pins. It must not exceed the line's ``deadline_ns``.
 The model gives 3,000 ns, and a longer deadline for requests that meet a
-reset or training. The worst latency of the case is reported.
+reset or training or the backlog that one leaves. The worst latency of the case is reported.
 
 At ``end_ns`` the testbench reads every counter through the host port in
 bursts and compares it with ``counters.json``: the nine counters of each

@@ -211,6 +211,8 @@ class Prediction:
             varying.update(set.union(*seen) - set.intersection(*seen))
         ordered = sorted(lines.items(), key=lambda item: (item[1][1].channel, item[1][1].last_word,
                                                           item[1][0] == "data"))
+        deadlines = self.timeline.deadlines([timing.ns_of(record.last_word) for _, (kind, record) in ordered
+                                             if kind == "request"])
         out = []
         data_index = {}
         request_index = {}
@@ -226,7 +228,7 @@ class Prediction:
                 request_index[record.channel] = index + 1
                 line = {"kind": "request", "channel": record.channel, "index": index,
                         "slot": f"{record.slot:09x}", "link": record.link, "last_word": record.last_word,
-                        "deadline_ns": self.timeline.deadline(time)}
+                        "deadline_ns": deadlines[time]}
             if key in varying or self.timeline.may_lose(time, kind == "request"):
                 line["may_lose"] = True
             out.append(line)

@@ -1,3 +1,4 @@
+import collections
 from dataclasses import dataclass
 
 from . import timing
@@ -270,13 +271,25 @@ class Timeline:
                 return True
         return False
 
-    def deadline(self, time):
-        deadline = timing.REQUEST_DEADLINE_NS
-        margin = timing.margin_ns(time)
+    def deadlines(self, times):
+        """Deadline of each request time. The requests held by a pause leave from its end at
+        300 million a second, and so does every request that joins them before they have all left,
+        up to 10.5 us after the pause. Each of them may take 3 us plus the time until its place in
+        that queue has left."""
+        deadline = {time: timing.REQUEST_DEADLINE_NS for time in times}
+        arrivals = sorted(set(times))
+        counts = collections.Counter(times)
         for disruption in self.disruptions:
-            if disruption.start - timing.REQUEST_DRAIN_NS - margin <= time < disruption.ready:
-                deadline = max(deadline, disruption.ready + timing.REQUEST_DEADLINE_NS - time + margin)
-        return int(round(deadline))
+            finish = disruption.ready
+            for time in arrivals:
+                if time < disruption.start - timing.REQUEST_DRAIN_NS - timing.margin_ns(time):
+                    continue
+                if time >= finish or time > disruption.ready + timing.BACKLOG_NS + timing.margin_ns(time):
+                    break
+                finish += counts[time] * timing.REQUEST_LEAVE_NS
+                deadline[time] = max(deadline[time],
+                                     finish - time + timing.REQUEST_DEADLINE_NS + timing.margin_ns(time))
+        return {time: int(round(value)) for time, value in deadline.items()}
 
     def output_events(self):
         out = []

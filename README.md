@@ -353,9 +353,3 @@ weakness, with its reason.
     Each rejoin takes 0.35 µs longer, inside the model's 4 µs bound. A sync
     count that waits for room in a segment FIFO with fewer than 8 free
     entries is still lost at a cut.
-17. **Request latency after training taken as 3 µs by the model.** The
-    interface derives that after a full-rate training pause the 3 µs limit
-    holds again only 10.5 µs after training ends, while the reference model
-    gives a request that arrives after training the 3 µs deadline at once.
-    No case drives back-to-back request frames across a training run, so
-    the difference is not exercised.
