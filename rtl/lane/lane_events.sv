@@ -212,25 +212,37 @@ module lane_events
     end
   end
 
-  row_t       queue [DEPTH];
-  logic [5:0] write_pointer, read_pointer, count;
-  row_t       current;
+  // The rows sit in block RAM, read a cycle ahead into head from the next
+  // read pointer, so current is loaded from head through no logic. A row
+  // written at one edge is read at the next, so it counts as filled a cycle
+  // later than the write pointer shows. The round count of the head has a
+  // distributed copy, read at once for the last-round flag.
+  (* ram_style = "block", no_rw_check *) row_t queue [DEPTH];
+  (* ram_style = "distributed" *) logic [1:0] queue_rounds [DEPTH];
+
+  logic [5:0] write_pointer, read_pointer, read_next, count;
+  row_t       head, current;
   logic       current_valid;
   logic [1:0] turn;
   logic       current_done, take;
   logic       last_round, filled;
-  row_t       head;
+  logic [1:0] head_rounds;
 
   // The last round and a non-empty queue are kept as flags, so take is one
   // gate from flip-flops ahead of its wide clock enable.
   assign count        = write_pointer - read_pointer;
-  assign head         = queue[read_pointer[4:0]];
+  assign read_next    = read_pointer + 6'(take);
+  assign head_rounds  = queue_rounds[read_pointer[4:0]];
   assign current_done = current_valid && last_round;
   assign take         = (!current_valid || last_round) && filled;
 
   always_ff @(posedge core_clk) begin
-    if (placed) queue[write_pointer[4:0]] <= queued_row;
-    if (take)    current <= head;
+    if (placed) begin
+      queue[write_pointer[4:0]]        <= queued_row;
+      queue_rounds[write_pointer[4:0]] <= queued_row.rounds;
+    end
+    head <= queue[read_next[4:0]];
+    if (take) current <= head;
   end
 
   // the outcomes of this round, one source per place
@@ -292,9 +304,9 @@ module lane_events
       if (take)    read_pointer <= read_pointer + 1'b1;
       if (take || current_done) current_valid <= take;
       turn <= (take || current_done) ? 2'd0 : current_valid ? turn + 1'b1 : turn;
-      filled <= (write_pointer + 6'(placed)) != (read_pointer + 6'(take));
+      filled <= write_pointer != read_next;
 
-      if (take)               last_round <= head.rounds == 2'd0;
+      if (take)               last_round <= head_rounds == 2'd0;
       else if (current_valid) last_round <= turn + 2'd1 == current.rounds;
       frame_event <= leaving;
       flush_done  <= current_done ? current.flush : 2'b00;
@@ -311,12 +323,19 @@ module lane_events
 
   initial clocked = 1'b0;
 
+  // rows as the block RAM's read sees them, a cycle behind the writes
+  logic [5:0] written;
+
   always @(posedge core_clk) begin
     clocked <= 1'b1;
+    written <= write_pointer;
     if (clocked && current_valid && last_round != (turn == current.rounds))
       $error("lane_events: last_round flag disagrees with turn");
-    if (clocked && filled != (count != 6'd0))
+    if (clocked && filled != (written != read_pointer))
       $error("lane_events: filled flag disagrees with the pointers");
+    // a write into a full queue would also meet the read of its row
+    if (clocked && placed && count == 6'(DEPTH))
+      $error("lane_events: row written into a full queue");
   end
 `endif
 

@@ -86,13 +86,17 @@ module request_queue
     assign head[k] = bank_head[2'(read_pointer[1:0] + 2'(k))];
   end
 
-  // pointers wrap at DEPTH, and the read pointer's wrapped choices are formed
-  // from registers ahead of the late pop count
+  // pointers wrap at DEPTH, and the wrapped choices of both pointers are
+  // formed from registers ahead of the late push and pop counts
   logic [7:0] write_next;
+  logic [3:0][7:0] write_choice;
   logic [4:0][7:0] read_choice;
 
-  assign write_next = (write_pointer + 8'(push_count) >= 8'(DEPTH)) ? write_pointer + 8'(push_count) - 8'(DEPTH)
-                                                                   : write_pointer + 8'(push_count);
+  for (genvar k = 0; k < 4; k++) begin : g_write_choice
+    assign write_choice[k] = (write_pointer >= 8'(DEPTH - k)) ? write_pointer - 8'(DEPTH - k) : write_pointer + 8'(k);
+  end
+
+  assign write_next = write_choice[push_count];
 
   for (genvar k = 0; k < 5; k++) begin : g_read_choice
     assign read_choice[k] = (read_pointer >= 8'(DEPTH - k)) ? read_pointer - 8'(DEPTH - k) : read_pointer + 8'(k);

@@ -34,6 +34,8 @@ MUTATIONS = [
      "forward         <= token_5.valid && token_5.last &&", "forward         <= 1'b0 && token_5.last &&"),
     ("residue read ahead misses the write", "lane_checks.sv",
      "assign ahead          = ahead_pending ?", "assign ahead          = 1'b0 ?"),
+    ("event row taken before its block RAM read", "lane_events.sv",
+     "filled <= write_pointer != read_next;", "filled <= (write_pointer + 6'(placed)) != read_next;"),
     ("backlog never holds", "lane_events.sv",
      "backlog     <= count >= 6'd4;", "backlog     <= count >= 6'd63;"),
     ("resume beat ignores a full last beat", "lane_walk.sv",
