@@ -245,7 +245,7 @@ The handshakes between units follow from the rule:
   ``table_sweep_address`` come from flip-flops beside the core reset
   synchronizer.
 - **Staging to lane.** ``segment_valid`` and ``segment_desc`` come from
-  staging flip-flops (an output register behind the 64-entry segment queue),
+  staging flip-flops (the output stage of the 64-entry segment queue),
   ``segment_ready`` from a lane flip-flop, with the same two-entry buffer in
   the lane.
 - **Lane reads.** ``read_en``, ``read_channel`` and ``read_beat`` come from

@@ -9,7 +9,8 @@ lane's descriptors in order, reads delivered frames from its two staging
 units and packs them, with their tags, into whole records for the output
 merge. Both units run on core_clk and have the ports of the specification.
 ``small_fifo`` (distributed RAM, head read asynchronously) and ``block_fifo``
-(block RAM with a two-register output stage) are shared modules. Each keeps
+(block RAM with a two-register output stage, left to synthesis unless
+``BLOCK_RAM`` is set) are shared modules. Each keeps
 its flags in registers beside its count: ``small_fifo`` has ``any`` (not
 empty) and ``block_fifo`` has ``above`` (more than ``ABOVE`` entries stored,
 set in reset).
@@ -144,14 +145,15 @@ after the allocation, behind an END and a header, so the wait never happens
 in normal operation. It lasts one cycle when a header drops the segment
 right after its allocation.
 
-The segment queue holds 64 descriptors, in an input register and a 64-entry
-distributed RAM whose write enables come from that register, and one more in
-an output register, which drives ``segment_valid`` and ``segment_desc``. The
-queue is full when its count, which includes the input register, reaches 64.
-The output register is refilled in the cycle it is taken (``segment_ready``
-from the lane), so the lane can take one descriptor a cycle. A marker enters
-the queue behind the last committed segment of the link. A commit reaches
-``segment_valid`` three cycles after its END entry is worked on.
+The segment queue holds 64 descriptors, in an input register whose write
+enable comes from a flip-flop, a ``block_fifo`` in one DP16KD and its
+two-register output stage, the last of which drives ``segment_valid`` and
+``segment_desc``. The queue is full when its count, which covers the input
+register, the memory and the output stage, reaches 64. The output stage is
+refilled in the cycle it is taken (``segment_ready`` from the lane), so the
+lane can take one descriptor a cycle. A marker enters the queue behind the
+last committed segment of the link. A commit reaches ``segment_valid`` four
+cycles after its END entry is worked on.
 
 Drop filter
 ~~~~~~~~~~~

@@ -323,18 +323,31 @@ module lane_events
 
   initial clocked = 1'b0;
 
-  // rows as the block RAM's read sees them, a cycle behind the writes
+  // rows as the block RAM's read sees them, a cycle behind the writes; the
+  // core clock can run before the first reset, so the checks start from it
   logic [5:0] written;
+  logic       armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      written <= '0;
+      armed   <= 1'b0;
+    end else begin
+      written <= write_pointer;
+      armed   <= 1'b1;
+    end
+  end
 
   always @(posedge core_clk) begin
     clocked <= 1'b1;
-    written <= write_pointer;
     if (clocked && current_valid && last_round != (turn == current.rounds))
       $error("lane_events: last_round flag disagrees with turn");
-    if (clocked && filled != (written != read_pointer))
+    if (armed && filled != (written != read_pointer))
       $error("lane_events: filled flag disagrees with the pointers");
     // a write into a full queue would also meet the read of its row
-    if (clocked && placed && count == 6'(DEPTH))
+    if (armed && placed && count == 6'(DEPTH))
       $error("lane_events: row written into a full queue");
   end
 `endif

@@ -232,30 +232,30 @@ module channel_staging
     end
   end
 
-  // segment queue to the lane, with an output register in front
+  // segment queue to the lane, in block RAM with its own output stage
   logic          queue_write;
   segment_desc_t queue_desc;
   logic          queue_full;
   logic          queue_store;
   segment_desc_t queue_store_desc;
   logic [QUEUE_DEPTH_LOG2:0] queue_count;
+  logic          queue_pop;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [QUEUE_DEPTH_LOG2:0] queue_level;
+  logic          queue_above;
   /* verilator lint_on UNUSEDSIGNAL */
-  segment_desc_t queue_head;
-  logic          queue_any;
-  logic          queue_move;
 
-  // Descriptors are registered before the queue, so the write enables of
-  // its distributed RAM come from flip-flops. The count covers the queue
-  // and that register, so full still means 64.
+  // Descriptors are registered before the queue, so its write enable comes
+  // from a flip-flop. The count covers that register, the memory and the
+  // output stage, so full still means 64.
+  assign queue_pop = segment_valid && segment_ready;
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       queue_store <= 1'b0;
       queue_count <= '0;
     end else begin
       queue_store <= queue_write;
-      queue_count <= queue_count + (QUEUE_DEPTH_LOG2+1)'(queue_write) - (QUEUE_DEPTH_LOG2+1)'(queue_move);
+      queue_count <= queue_count + (QUEUE_DEPTH_LOG2+1)'(queue_write) - (QUEUE_DEPTH_LOG2+1)'(queue_pop);
     end
   end
 
@@ -263,24 +263,14 @@ module channel_staging
     queue_store_desc <= queue_desc;
   end
 
-  small_fifo #(.WIDTH($bits(segment_desc_t)), .DEPTH_LOG2(QUEUE_DEPTH_LOG2)) segment_queue (
+  block_fifo #(.WIDTH($bits(segment_desc_t)), .DEPTH_LOG2(QUEUE_DEPTH_LOG2), .BLOCK_RAM(1'b1)) segment_queue (
     .core_clk, .core_reset,
     .write_en(queue_store), .write_data(queue_store_desc),
-    .read_en(queue_move), .read_data(queue_head),
-    .level(queue_level), .any(queue_any)
+    .read_en(segment_ready), .head_valid(segment_valid), .head_data(segment_desc),
+    .above(queue_above)
   );
 
   assign queue_full = queue_count[QUEUE_DEPTH_LOG2];
-  assign queue_move = queue_any && (!segment_valid || segment_ready);
-
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset)                           segment_valid <= 1'b0;
-    else if (!segment_valid || segment_ready) segment_valid <= queue_any;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (queue_move) segment_desc <= queue_head;
-  end
 
   // data entry placement
   logic [3:0]          offset;

@@ -12,8 +12,8 @@ VFLAGS += -MAKEFLAGS "OPT_FAST=$(CXX_OPT) OPT_SLOW=$(CXX_OPT) OPT_GLOBAL=$(CXX_O
 endif
 
 PKG     := $(ROOT)/rtl/pkg/splitter_pkg.sv
-STAGING := $(ROOT)/rtl/staging/small_fifo.sv $(ROOT)/rtl/staging/drop_table.sv $(ROOT)/rtl/staging/channel_staging.sv
-ALIGNER := $(ROOT)/rtl/staging/small_fifo.sv $(ROOT)/rtl/aligner/block_fifo.sv $(ROOT)/rtl/aligner/frame_aligner.sv
+STAGING := $(ROOT)/rtl/staging/small_fifo.sv $(ROOT)/rtl/common/block_fifo.sv $(ROOT)/rtl/staging/drop_table.sv $(ROOT)/rtl/staging/channel_staging.sv
+ALIGNER := $(ROOT)/rtl/staging/small_fifo.sv $(ROOT)/rtl/common/block_fifo.sv $(ROOT)/rtl/aligner/frame_aligner.sv
 
 .PHONY: all staging aligner
 all: staging aligner

@@ -11,7 +11,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
-COPIED = ["rtl/pkg", "rtl/staging"]
+COPIED = ["rtl/pkg", "rtl/common", "rtl/staging"]
 
 
 class ListError(Exception):

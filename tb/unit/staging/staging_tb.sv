@@ -670,7 +670,7 @@ module staging_tb;
     ready_paused = 1;
     for (int i = 0; i < 70; i++) send_segment(6, 6 + ($urandom % 20), 1'b1);
     repeat (600) step();
-    if (entries.size() == 0 || dut.queue_level != 7'd64) fail("segment queue did not fill to 64");
+    if (entries.size() == 0 || dut.queue_count != 7'd64) fail("segment queue did not fill to 64");
     ready_paused = 0;
     run_until_idle();
     check_occupancy("queue full");

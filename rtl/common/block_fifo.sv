@@ -1,7 +1,8 @@
 module block_fifo #(
   parameter int WIDTH      = 72,
   parameter int DEPTH_LOG2 = 9,
-  parameter int ABOVE      = (1 << DEPTH_LOG2) - 1
+  parameter int ABOVE      = (1 << DEPTH_LOG2) - 1,
+  parameter bit BLOCK_RAM  = 1'b0
 ) (
   input  logic                  core_clk,
   input  logic                  core_reset,
@@ -17,7 +18,6 @@ module block_fifo #(
 
   // a fetch and a write never meet on one address: equal pointers mean
   // empty, when nothing is fetched, or full, when nothing is written
-  (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
   logic [DEPTH_LOG2-1:0] write_pointer, read_pointer;
   logic [WIDTH-1:0]      memory_data;
   logic                  memory_valid;
@@ -62,12 +62,28 @@ module block_fifo #(
     endcase
   end
 
-  always_ff @(posedge core_clk) begin
-    if (write) memory[write_pointer] <= write_data;
-  end
+  // a shallow queue is left to synthesis, which would put it in
+  // distributed RAM, unless block RAM is asked for
+  if (BLOCK_RAM) begin : g_block
+    (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
-  always_ff @(posedge core_clk) begin
-    if (fetch) memory_data <= memory[read_pointer];
+    always_ff @(posedge core_clk) begin
+      if (write) memory[write_pointer] <= write_data;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (fetch) memory_data <= memory[read_pointer];
+    end
+  end else begin : g_any
+    (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge core_clk) begin
+      if (write) memory[write_pointer] <= write_data;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (fetch) memory_data <= memory[read_pointer];
+    end
   end
 
   always_ff @(posedge core_clk) begin
