@@ -5,18 +5,24 @@ module rx_deframer
   input  logic        reset,
   input  logic        trained,
   input  logic [15:0] word,
+  input  logic [7:0]  crc_error_limit,
   output logic        lost,
 
   output logic        write_en,
-  output logic [71:0] write_data,
-  input  logic [9:0]  write_level
+  output logic [70:0] write_data,
+  input  logic [9:0]  write_level,
+
+  output logic [2:0]  sync_error_gray,
+  output logic [1:0]  header_error_gray,
+  output logic [1:0]  payload_error_gray,
+  output logic [1:0]  fifo_drop_gray
 );
 
-  // free entries needed before a segment is accepted: 34 for the largest
-  // segment, the rest covers the entries in flight and the pointer lag
+  // Free entries needed before a segment is accepted: 34 for the largest
+  // segment, up to four in flight that the registered level misses, and the
+  // cut entry, which is written without a room check.
   localparam int SEGMENT_ROOM = 40;
   localparam int FIFO_DEPTH   = 512;
-  localparam int SYNC_BATCH   = 16;
 
   function automatic logic [7:0] crc8_byte(input logic [7:0] crc, input logic [7:0] data);
     logic [7:0] value;
@@ -130,11 +136,10 @@ module rx_deframer
     end
   end
 
-  // the walk runs while trained and not lost, and active is kept as a
+  // the walk runs while trained and not stopped, and active is kept as a
   // register of its own
   state_t      state;
   logic        active;
-  logic        quiet;
   logic [7:0]  byte_low, byte_high;
   logic [7:0]  ahead_low, ahead_high;
   logic [8:0]  bytes_left;
@@ -160,20 +165,30 @@ module rx_deframer
   logic            header_good;
   segment_header_t header;
 
-  // control entry waiting for room
-  logic        pending_write;
+  // The walk stops for good at alignment loss or at the crc error limit,
+  // and the word after the deciding one is never counted. The payload check
+  // is registered, so its cut is decided a word after the segment's last
+  // word, and that word is left out of the sync errors by hand.
+  logic lost_now, limit_now, stopped;
+  logic at_limit;
+  logic end_held, crc_good;
+  logic header_limit_now, payload_error_now, payload_limit_now;
 
-  logic lost_now;
-
-  assign lost_now = active && (state == SCAN) && current_unexpected && run_at_lost;
+  assign lost_now          = active && (state == SCAN) && current_unexpected && run_at_lost;
+  assign header_limit_now  = active && (state == HEADER_2) && !header_good && at_limit;
+  assign payload_error_now = end_held && !crc_good;
+  assign payload_limit_now = payload_error_now && at_limit;
+  assign limit_now         = header_limit_now || payload_limit_now;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      active <= 1'b0;
-      lost   <= 1'b0;
+      active  <= 1'b0;
+      lost    <= 1'b0;
+      stopped <= 1'b0;
     end else begin
-      active <= trained_ahead && !lost && !lost_now;
+      active <= trained_ahead && !stopped && !lost_now && !limit_now;
       if (lost_now) lost <= 1'b1;
+      if (lost_now || limit_now) stopped <= 1'b1;
     end
   end
 
@@ -203,20 +218,18 @@ module rx_deframer
     end
   end
 
-  // room in the segment fifo, from a registered level, so a flag misses up
+  // room in the segment fifo, from a registered level, so the flag misses up
   // to four entries in flight besides the one being decided
   logic [9:0] level;
-  logic       room_segment, room_control;
+  logic       room_segment;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       level        <= '0;
       room_segment <= 1'b0;
-      room_control <= 1'b0;
     end else begin
       level        <= write_level;
       room_segment <= (level <= 10'(FIFO_DEPTH - SEGMENT_ROOM));
-      room_control <= (level <= 10'(FIFO_DEPTH - 8));
     end
   end
 
@@ -227,7 +240,7 @@ module rx_deframer
   rx_entry_t segment_entry;
 
   assign data_write   = pack_last_lane || last_payload;
-  assign header_taken = header_good && room_segment && !pending_write;
+  assign header_taken = header_good && room_segment;
 
   always_comb begin
     segment_write = 1'b0;
@@ -254,94 +267,109 @@ module rx_deframer
     end
   end
 
-  // Control entries: sync errors, header errors, segments passed over for
-  // lack of room and alignment loss. Events are registered first and
-  // gathered in the pending registers, which are written only in states that
-  // write no segment entry (quiet), so the two kinds never meet at the fifo.
-  logic event_unexpected, event_run_end, event_header_error, event_fifo_drop, event_lost;
+  // Crc error limit. Its bits cross apart, so for a cycle or two after a
+  // write the limit can mix the old and new values. An error that close to a
+  // write is outside what is specified.
+  logic [7:0] limit;
+  logic [7:0] limit_less_one;
+  logic       limit_enabled;
+  logic [7:0] crc_errors;
+  logic [$clog2(CRC_GOOD_RUN)-1:0] good_run;
+  logic       event_header_error;
+
+  sync_bit #(.WIDTH(8)) limit_crossing (
+    .clk(clk), .reset(reset), .async_in(crc_error_limit), .sync_out(limit)
+  );
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      limit_less_one <= '0;
+      limit_enabled  <= 1'b0;
+      at_limit       <= 1'b0;
+      crc_errors     <= '0;
+      good_run       <= '0;
+    end else begin
+      limit_less_one <= limit - 1'b1;
+      limit_enabled  <= (limit != 8'd0);
+      at_limit       <= limit_enabled && (crc_errors >= limit_less_one);
+      if (event_header_error || payload_error_now) begin
+        if (crc_errors != 8'hFF) crc_errors <= crc_errors + 1'b1;
+        good_run <= '0;
+      end else if (end_held) begin
+        // cleared by 64 good segments in a row
+        good_run <= good_run + 1'b1;
+        if (good_run == $bits(good_run)'(CRC_GOOD_RUN - 1)) crc_errors <= '0;
+      end
+    end
+  end
+
+  // Link counts for the core, which samples them every cycle. Each is a
+  // gray code that steps at most once a cycle. A sample can find up to three
+  // sync errors since the last one, which three bits tell apart, and at most
+  // one of any other count, whose steps are at least four words apart.
+  function automatic logic [1:0] gray_step_two(input logic [1:0] code);
+    return {code[0], !code[1]};
+  endfunction
+
+  function automatic logic [2:0] gray_step_three(input logic [2:0] code);
+    if (!(^code)) return {code[2:1], !code[0]};
+    if (code[0])  return {code[2], !code[1], code[0]};
+    return {!code[2], code[1:0]};
+  endfunction
+
+  logic event_unexpected, event_fifo_drop;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       event_unexpected   <= 1'b0;
-      event_run_end      <= 1'b0;
       event_header_error <= 1'b0;
       event_fifo_drop    <= 1'b0;
-      event_lost         <= 1'b0;
     end else begin
-      event_unexpected   <= active && (state == SCAN) && current_unexpected;
-      event_run_end      <= active && (state == SCAN) && !current_unexpected;
+      event_unexpected   <= active && (state == SCAN) && current_unexpected && !payload_limit_now;
       event_header_error <= active && (state == HEADER_2) && !header_good;
       event_fifo_drop    <= active && (state == HEADER_2) && header_good && !header_taken;
-      event_lost         <= lost_now;
     end
   end
-
-  logic [15:0] pending_sync, pending_drop;
-  logic        pending_any, pending_header, pending_lost;
-  logic        control_write;
-  logic        control_new, control_more;
-
-  // Sync errors go out when their run of unexpected words ends, at a sync,
-  // idle or marker word, or reaches the batch size. Holding them for the next
-  // segment would let them miss the error window or be lost at a cut.
-  assign control_write = pending_write && room_control && quiet;
-  assign control_new   = event_header_error || event_fifo_drop || event_lost;
-  assign control_more  = (event_run_end && pending_any) || pending_sync[$clog2(SYNC_BATCH)];
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      pending_sync   <= '0;
-      pending_drop   <= '0;
-      pending_any    <= 1'b0;
-      pending_header <= 1'b0;
-      pending_lost   <= 1'b0;
-      pending_write  <= 1'b0;
-    end else if (control_write) begin
-      pending_sync   <= 16'(event_unexpected);
-      pending_drop   <= 16'(event_fifo_drop);
-      pending_any    <= event_unexpected;
-      pending_header <= event_header_error;
-      pending_lost   <= event_lost;
-      pending_write  <= control_new;
+      sync_error_gray    <= '0;
+      header_error_gray  <= '0;
+      payload_error_gray <= '0;
+      fifo_drop_gray     <= '0;
     end else begin
-      pending_sync   <= pending_sync + 16'(event_unexpected);
-      pending_drop   <= pending_drop + 16'(event_fifo_drop);
-      pending_any    <= pending_any || event_unexpected;
-      pending_header <= pending_header || event_header_error;
-      pending_lost   <= pending_lost || event_lost;
-      pending_write  <= pending_write || control_new || control_more;
+      if (event_unexpected)   sync_error_gray    <= gray_step_three(sync_error_gray);
+      if (event_header_error) header_error_gray  <= gray_step_two(header_error_gray);
+      if (payload_error_now)  payload_error_gray <= gray_step_two(payload_error_gray);
+      if (event_fifo_drop)    fifo_drop_gray     <= gray_step_two(fifo_drop_gray);
     end
   end
 
-  // two write stages: segment and control entries are registered apart, so
-  // the decision never drives the select of the 72-bit mux. The crc result
-  // of an end entry is registered on its own and put in at the second stage.
-  logic        segment_valid, control_valid;
-  rx_entry_t   segment_held;
-  logic [33:0] control_held;
-  logic        crc_good;
-  logic        end_held;
+  // Two write stages. The crc result of an end entry is registered on its
+  // own and put in at the second stage. The only control entry is the cut,
+  // bit 70, and no segment entry can be in the stage beside it because the
+  // walk writes none in the cycle that stops it. Its other bits are left as
+  // they come.
+  logic      segment_valid, control_valid;
+  rx_entry_t segment_held;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       segment_valid <= 1'b0;
       control_valid <= 1'b0;
       segment_held  <= '0;
-      control_held  <= '0;
       crc_good      <= 1'b0;
       end_held      <= 1'b0;
       write_en      <= 1'b0;
       write_data    <= '0;
     end else begin
       segment_valid <= segment_write;
-      control_valid <= control_write;
+      control_valid <= lost_now || limit_now;
       segment_held  <= segment_entry;
-      control_held  <= {pending_lost, pending_drop, pending_header, pending_sync};
       crc_good      <= (payload_crc == {byte_low, byte_high});
-      end_held      <= (state == CHECK);
+      end_held      <= active && (state == CHECK);
       write_en      <= segment_valid || control_valid;
-      if (segment_valid) write_data <= {2'b00, segment_held[69:1], segment_held[0] || (end_held && crc_good)};
-      else               write_data <= {1'b1, control_held[33], 37'd0, control_held[32:0]};
+      write_data    <= {control_valid, segment_held[69:1], segment_held[0] || (end_held && crc_good)};
     end
   end
 
@@ -376,14 +404,8 @@ module rx_deframer
   end
 
   always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      state <= SCAN;
-      quiet <= 1'b1;
-    end else if (active) begin
-      state <= state_next;
-      quiet <= (state == SCAN) || (state == HEADER_0) || (state == CHECK) || (state == SKIP)
-            || ((state == HEADER_2) && !header_taken);
-    end
+    if (reset)       state <= SCAN;
+    else if (active) state <= state_next;
   end
 
   always_ff @(posedge clk or posedge reset) begin

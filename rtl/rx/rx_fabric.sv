@@ -68,8 +68,10 @@ module rx_fabric
   logic        lost;
   logic        rx_aligned;
   logic        fifo_write;
-  logic [71:0] fifo_write_data;
+  logic [70:0] fifo_write_data;
   logic [9:0]  fifo_write_level;
+  logic [2:0]  sync_error_gray;
+  logic [1:0]  header_error_gray, payload_error_gray, fifo_drop_gray;
 
   // the aligner sits at the pins, away from the deframer and the fifo, so it
   // takes a copy of the reset that can be placed between them
@@ -110,15 +112,29 @@ module rx_fabric
     else                deframer_trained <= trained;
   end
 
+  // the limit leaves the core from a register beside the link, so its
+  // crossing into the deframer stays short
+  logic [7:0] crc_limit_held;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) crc_limit_held <= '0;
+    else            crc_limit_held <= crc_error_limit;
+  end
+
   rx_deframer deframer (
-    .clk         (rx_sclk),
-    .reset       (deframer_reset),
-    .trained     (deframer_trained),
-    .word        (deframer_word),
-    .lost        (lost),
-    .write_en    (fifo_write),
-    .write_data  (fifo_write_data),
-    .write_level (fifo_write_level)
+    .clk                (rx_sclk),
+    .reset              (deframer_reset),
+    .trained            (deframer_trained),
+    .word               (deframer_word),
+    .crc_error_limit    (crc_limit_held),
+    .lost               (lost),
+    .write_en           (fifo_write),
+    .write_data         (fifo_write_data),
+    .write_level        (fifo_write_level),
+    .sync_error_gray    (sync_error_gray),
+    .header_error_gray  (header_error_gray),
+    .payload_error_gray (payload_error_gray),
+    .fifo_drop_gray     (fifo_drop_gray)
   );
 
   always_ff @(posedge rx_sclk or posedge rx_reset) begin
@@ -128,7 +144,7 @@ module rx_fabric
 
   // segment fifo
   logic        fifo_read;
-  logic [71:0] fifo_read_data;
+  logic [70:0] fifo_read_data;
   logic        fifo_empty;
   logic [9:0]  fifo_read_level;
   // the deframer keeps room from write_level, so the full flag is not used
@@ -136,7 +152,7 @@ module rx_fabric
   logic        fifo_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) segment_fifo (
+  async_fifo #(.WIDTH(71), .DEPTH_LOG2(9)) segment_fifo (
     .write_clk   (rx_sclk),
     .write_reset (rx_reset),
     .write_en    (fifo_write),
@@ -158,11 +174,21 @@ module rx_fabric
     .clk(core_clk), .reset(core_reset), .async_in(rx_aligned), .sync_out(aligned_sync)
   );
 
+  // link counts, gray codes that step once at a time
+  logic [2:0] sync_error_core;
+  logic [1:0] header_error_core, payload_error_core, fifo_drop_core;
+
+  sync_bit #(.WIDTH(9)) count_crossing (
+    .clk      (core_clk),
+    .reset    (core_reset),
+    .async_in ({fifo_drop_gray, payload_error_gray, header_error_gray, sync_error_gray}),
+    .sync_out ({fifo_drop_core, payload_error_core, header_error_core, sync_error_core})
+  );
+
   rx_link_manager manager (
     .core_clk            (core_clk),
     .core_reset          (core_reset),
     .link_enable         (link_enable),
-    .crc_error_limit     (crc_error_limit),
     .flush_done          (flush_done),
     .fifo_reset          (fifo_read_reset),
     .fifo_data           (fifo_read_data),
@@ -171,6 +197,10 @@ module rx_fabric
     .fifo_read           (fifo_read),
     .aligned_sync        (aligned_sync),
     .activity_sync       (activity_sync),
+    .sync_error_gray     (sync_error_core),
+    .header_error_gray   (header_error_core),
+    .payload_error_gray  (payload_error_core),
+    .fifo_drop_gray      (fifo_drop_core),
     .link_reset_request  (link_reset_request),
     .edge_stop           (edge_stop),
     .edge_reset          (edge_reset),

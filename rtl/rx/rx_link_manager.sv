@@ -4,17 +4,20 @@ module rx_link_manager
   input  logic        core_clk,
   input  logic        core_reset,
   input  logic        link_enable,
-  input  logic [7:0]  crc_error_limit,
   input  logic        flush_done,
 
   input  logic        fifo_reset,
-  input  logic [71:0] fifo_data,
+  input  logic [70:0] fifo_data,
   input  logic        fifo_empty,
   input  logic [9:0]  fifo_level,
   output logic        fifo_read,
 
   input  logic        aligned_sync,
   input  logic        activity_sync,
+  input  logic [2:0]  sync_error_gray,
+  input  logic [1:0]  header_error_gray,
+  input  logic [1:0]  payload_error_gray,
+  input  logic [1:0]  fifo_drop_gray,
   output logic        link_reset_request,
   output logic        edge_stop,
   output logic        edge_reset,
@@ -82,58 +85,19 @@ module rx_link_manager
   logic        is_control;
   rx_entry_t   arriving;
 
-  // the entry's kind is decoded in the same register, one look-up level after
-  // the block ram, so the cut decision starts from flip-flops
-  logic fetched_end;
-  logic arrival_header_error, arrival_lost, arrival_payload_error, arrival_good;
-
-  assign fetched_end = !fifo_data[71] && (entry_kind_t'(fifo_data[69:68]) == ENTRY_END);
-
   always_ff @(posedge core_clk) begin
     if (fetched) begin
-      is_control            <= fifo_data[71];
-      arriving              <= fifo_data[69:0];
-      arrival_header_error  <= fifo_data[71] && fifo_data[16];
-      arrival_lost          <= fifo_data[71] && fifo_data[70];
-      arrival_payload_error <= fetched_end && !fifo_data[0];
-      arrival_good          <= fetched_end &&  fifo_data[0];
+      is_control <= fifo_data[70];
+      arriving   <= fifo_data[69:0];
     end
   end
 
-  assign processing = arrival_valid && !discarding;
+  // the only control entry is the cut, in order behind the last segment
+  // before the cut point
+  logic ordered_cut;
 
-  logic header_error_in, payload_error_in, lost_in, good_in;
-
-  assign header_error_in  = processing && arrival_header_error;
-  assign lost_in          = processing && arrival_lost;
-  assign payload_error_in = processing && arrival_payload_error;
-  assign good_in          = processing && arrival_good;
-
-  // crc error count, compared with the limit less one (taken a cycle late)
-  // so that no adder sits in the cut decision
-  logic [7:0] crc_errors;
-  logic [7:0] crc_errors_incremented;
-  logic [6:0] good_run;
-  logic [7:0] limit_less_one;
-  logic       limit_enabled;
-  logic       error_in;
-  logic       limit_cut;
-  logic       ordered_cut;
-
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) begin
-      limit_less_one <= '0;
-      limit_enabled  <= 1'b0;
-    end else begin
-      limit_less_one <= crc_error_limit - 1'b1;
-      limit_enabled  <= (crc_error_limit != 8'd0);
-    end
-  end
-
-  assign error_in               = header_error_in || payload_error_in;
-  assign crc_errors_incremented = (crc_errors == 8'hFF) ? crc_errors : crc_errors + 1'b1;
-  assign limit_cut              = error_in && limit_enabled && (crc_errors >= limit_less_one);
-  assign ordered_cut            = limit_cut || lost_in;
+  assign processing  = arrival_valid && !discarding;
+  assign ordered_cut = processing && is_control;
 
   // output buffer, then the output register that staging sees
   rx_entry_t  buffer [4];
@@ -244,48 +208,22 @@ module rx_link_manager
       discarding          <= 1'b0;
       reads_left          <= '0;
       dropped             <= '0;
-      crc_errors          <= '0;
-      good_run            <= '0;
       buffer_head         <= '0;
       buffer_tail         <= '0;
       buffer_count        <= '0;
-      sync_error_count    <= '0;
-      fifo_drop_count     <= '0;
       discard_count       <= '0;
       link_up             <= 1'b0;
-      event_header_error  <= 1'b0;
-      event_payload_error <= 1'b0;
       event_cut           <= 1'b0;
       event_discard       <= 1'b0;
     end else begin
       fetched             <= fifo_read;
       arrival_valid       <= fetched;
-      event_header_error  <= header_error_in;
-      event_payload_error <= payload_error_in;
       event_cut           <= 1'b0;
       event_discard       <= 1'b0;
       link_up             <= (state == RUN) && aligned_sync;
 
       if (flush_done) flush_pending <= 1'b0;
-
-      // counts carried in order through the fifo
-      if (processing && is_control) begin
-        sync_error_count <= sync_error_count + arriving.data[15:0];
-        fifo_drop_count  <= fifo_drop_count + arriving.data[32:17];
-      end
       if (arrival_valid && discarding) dropped <= dropped + 1'b1;
-
-      if (error_in) begin
-        crc_errors <= crc_errors_incremented;
-        good_run   <= '0;
-      end else if (good_in) begin
-        if (good_run == 7'(CRC_GOOD_RUN - 1)) begin
-          crc_errors <= '0;
-          good_run   <= '0;
-        end else begin
-          good_run <= good_run + 1'b1;
-        end
-      end
 
       if (push) buffer_tail <= buffer_tail + 1'b1;
       if (pop) buffer_head <= buffer_head + 1'b1;
@@ -308,8 +246,6 @@ module rx_link_manager
                 was_up     <= 1'b0;
                 discarding <= 1'b0;
                 dropped    <= '0;
-                crc_errors <= '0;
-                good_run   <= '0;
               end
             end
           end
@@ -354,6 +290,61 @@ module rx_link_manager
     end
   end
 
+  // Link counts, sampled every cycle from their synchronizers, a step being
+  // the difference from the last sample. A count arrives ahead of any cut
+  // entry written after it, so it is taken before the link is held. While
+  // held, the receive domain is in reset and its codes return to zero, which
+  // is no count, so the last samples are cleared instead.
+  logic       holding;
+  logic [2:0] sync_error_binary, sync_error_last, sync_error_step;
+  logic [1:0] fifo_drop_binary, fifo_drop_last, fifo_drop_step;
+  logic [1:0] header_error_last, payload_error_last;
+
+  assign holding           = (state == HOLD);
+  assign sync_error_binary = {sync_error_gray[2], ^sync_error_gray[2:1], ^sync_error_gray};
+  assign fifo_drop_binary  = {fifo_drop_gray[1], ^fifo_drop_gray};
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      sync_error_last     <= '0;
+      sync_error_step     <= '0;
+      fifo_drop_last      <= '0;
+      fifo_drop_step      <= '0;
+      header_error_last   <= '0;
+      payload_error_last  <= '0;
+      event_header_error  <= 1'b0;
+      event_payload_error <= 1'b0;
+    end else if (holding) begin
+      sync_error_last     <= '0;
+      sync_error_step     <= '0;
+      fifo_drop_last      <= '0;
+      fifo_drop_step      <= '0;
+      header_error_last   <= '0;
+      payload_error_last  <= '0;
+      event_header_error  <= 1'b0;
+      event_payload_error <= 1'b0;
+    end else begin
+      sync_error_last     <= sync_error_binary;
+      sync_error_step     <= sync_error_binary - sync_error_last;
+      fifo_drop_last      <= fifo_drop_binary;
+      fifo_drop_step      <= fifo_drop_binary - fifo_drop_last;
+      header_error_last   <= header_error_gray;
+      payload_error_last  <= payload_error_gray;
+      event_header_error  <= (header_error_gray != header_error_last);
+      event_payload_error <= (payload_error_gray != payload_error_last);
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      sync_error_count <= '0;
+      fifo_drop_count  <= '0;
+    end else begin
+      sync_error_count <= sync_error_count + 16'(sync_error_step);
+      fifo_drop_count  <= fifo_drop_count + 16'(fifo_drop_step);
+    end
+  end
+
 `ifndef SYNTHESIS
   // nothing is checked at the first edge, which falls in reset
   logic clocked;
@@ -364,6 +355,11 @@ module rx_link_manager
     clocked <= 1'b1;
     if (clocked && arrival_valid && buffer_count == 3'd4)
       $error("rx_link_manager: arrival with the output buffer full");
+    if (clocked && !holding && (header_error_gray == ~header_error_last || payload_error_gray == ~payload_error_last))
+      $error("rx_link_manager: an error count stepped twice between samples");
+    if (clocked && holding && starting && (&start_count)
+        && ({sync_error_gray, header_error_gray, payload_error_gray, fifo_drop_gray} != '0))
+      $error("rx_link_manager: link counts not at zero when the link reset is released");
   end
 `endif
 

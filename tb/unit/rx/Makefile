@@ -44,7 +44,7 @@ verilator: $(BUILD)/verilator/Vtb_rx_link
 
 # the same test on a copy of the receive RTL with one planted fault, which
 # must fail on the drop count: every segment passed over is counted twice
-DROP_FAULT_EDIT ?= s/fifo_drop_count + arriving.data\[32:17\]/fifo_drop_count + 2 * arriving.data[32:17]/
+DROP_FAULT_EDIT ?= s/fifo_drop_count + 16.(fifo_drop_step)/fifo_drop_count + 2 * fifo_drop_step/
 DROP_FAULT_FILE ?= rx_link_manager.sv
 DROP_FAULT_DIR  ?= $(BUILD)/drop_fault
 

@@ -306,11 +306,6 @@ module tb_rx_link;
     items.push_back({ITEM_CONTROL, 16'h0003, 15'd0, value});
   endtask
 
-  // white-box: the deframer sees no room for control entries for a while
-  task automatic hold_control_room(input int cycles);
-    items.push_back({ITEM_CONTROL, 16'h0004, 16'(cycles)});
-  endtask
-
   // counters read a set time after the item, each value written at build time
   int    count_sync [$];
   int    count_header [$];
@@ -437,7 +432,6 @@ module tb_rx_link;
     training(8);
     garbage(37);
     training(3);
-    hold_control_room(30);
     garbage(40);
     training(20);
     for (int index = 0; index < 12; index++) random_segment(GOOD);
@@ -490,16 +484,16 @@ module tb_rx_link;
     training(40);
     set_stall(1'b1);
     for (int index = 0; index < 24; index++) begin
-      // from the 15th segment on every one is passed over, so holding back
-      // control entries here makes one entry carry several drops
-      if (index == 16) hold_control_room(600);
       segment(GOOD, 1, 1, 3'(index), 14'(100 + index), 8'(index), 256);
       training(2);
       if (index % 6 == 5) garbage(12);
       training(2);
     end
     set_stall(1'b0);
-    training(40);
+
+    // the fifo is left with fewer than 40 free entries, so the next segment
+    // comes once staging has drained it
+    training(160);
     for (int index = 0; index < 4; index++) random_segment(GOOD);
 
     // Runts of both polarities inside clock stops, and each time the link
@@ -521,9 +515,6 @@ module tb_rx_link;
     core_clk = 1'b0;
     forever #(CORE_HALF_PS) core_clk = ~core_clk;
   end
-
-  int   room_hold_cycles;
-  event room_hold;
 
   // receive driver: bit slots, pair skew by delay lines
   int   skew [4];
@@ -575,10 +566,6 @@ module tb_rx_link;
           if (item[31:16] == 16'h0001) crc_error_limit = item[7:0];
           if (item[31:16] == 16'h0002) link_enable     = item[0];
           if (item[31:16] == 16'h0003) stall           = item[0];
-          if (item[31:16] == 16'h0004) begin
-            room_hold_cycles = int'(item[15:0]);
-            -> room_hold;
-          end
           if (item[31:16] == 16'h0005) begin
             count_index = int'(item[15:0]);
             -> count_read;
@@ -612,7 +599,7 @@ module tb_rx_link;
   // time from a segment's last bit at the pins to its end entry entering
   // the segment fifo, which bounds the clock-stop window
   always @(posedge dut.fabric.rx_sclk) begin
-    if (!stall && dut.fabric.fifo_write && !dut.fabric.fifo_write_data[71]
+    if (!stall && dut.fabric.fifo_write && !dut.fabric.fifo_write_data[70]
         && (dut.fabric.fifo_write_data[69:68] == ENTRY_END)) begin
       if (segment_end_times.size() == 0) begin
         $display("FAIL: end entry written with no segment ending at %0t", $time);
@@ -660,22 +647,6 @@ module tb_rx_link;
                seen_header_errors);
     end
   endtask
-
-  // control entries that had to wait for room, reported to show the path ran
-  int   control_waits;
-
-  initial begin
-    forever begin
-      @(room_hold);
-      force dut.fabric.deframer.room_control = 1'b0;
-      repeat (room_hold_cycles) @(posedge dut.fabric.rx_sclk);
-      release dut.fabric.deframer.room_control;
-    end
-  end
-
-  always @(posedge dut.fabric.rx_sclk) begin
-    if (dut.fabric.deframer.pending_write && !dut.fabric.deframer.room_control) control_waits++;
-  end
 
   // when the link comes up, measured from the release of its reset
   logic   link_reset_seen;
@@ -725,9 +696,9 @@ module tb_rx_link;
           end while (expected.size() != 0 && head_kind(expected[0]) != ENTRY_HEADER);
         end
 
-        // The drop count crosses in a control entry ahead of the next accepted
-        // header. The stalled segments are long, so no later drop can reach
-        // the count before this header leaves, and the count is exact here.
+        // Every drop is counted long before the next accepted header leaves,
+        // and the stall ends only after the last drop, so the count is exact
+        // here.
         if (dropped_segments != dropped_before && int'(fifo_drop_count) != dropped_segments) begin
           $display("FAIL: fifo drop count %0d after %0d segments passed over at %0t",
                    fifo_drop_count, dropped_segments, $time);
@@ -754,7 +725,6 @@ module tb_rx_link;
     int seed;
     failures = 0;
     dropped_segments   = 0;
-    control_waits      = 0;
     segments_droppable = 1'b0;
     stall              = 1'b0;
     seen_header_errors = 0; seen_payload_errors = 0; seen_cuts = 0; seen_discards = 0; seen_entries = 0;
@@ -853,8 +823,8 @@ module tb_rx_link;
     end
     $display("entries %0d, header errors %0d, payload errors %0d, sync errors %0d, cuts %0d",
              seen_entries, seen_header_errors, seen_payload_errors, sync_error_count, seen_cuts);
-    $display("segments passed over for lack of fifo room %0d (fifo drop count %0d), cycles a control entry waited %0d",
-             dropped_segments, fifo_drop_count, control_waits);
+    $display("segments passed over for lack of fifo room %0d (fifo drop count %0d)",
+             dropped_segments, fifo_drop_count);
     $display("worst time from last bit to end entry %0d ps (%0d.%0d words)", worst_end_latency,
              worst_end_latency / (4 * BIT_PS), (10 * worst_end_latency / (4 * BIT_PS)) % 10);
     if (failures == 0) begin
