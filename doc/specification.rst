@@ -157,13 +157,17 @@ clocks.
    ================= =============== ==========================================
    From              To              Structure
    ================= =============== ==========================================
-   rx_sclk[n]        core_clk        segment FIFO ``async_fifo`` 512 x 72,
-                                     which also carries alignment loss and
-                                     the sync error, header error and FIFO
-                                     drop counts in control entries
+   rx_sclk[n]        core_clk        segment FIFO ``async_fifo`` 512 x 71,
+                                     which also carries the cut entry
    rx_sclk[n]        core_clk        status bits (aligned) and a clock
                                      activity toggle through ``sync_bit``
+   rx_sclk[n]        core_clk        link counts, four Gray codes of 9 bits
+                                     in all, through ``sync_bit`` (`Link
+                                     counts`_)
    core_clk          rx_sclk[n]      link reset through ``cross_reset``
+   core_clk          rx_sclk[n]      CRC_ERROR_LIMIT, quasi-static, from a
+                                     register of ``rx_fabric`` through
+                                     ``sync_bit`` (`CRC error limit`_)
    core_clk          rx_eclk[n],     ``edge_stop`` and ``edge_reset``, link
                      rx_sclk[n]      manager registers straight into
                                      ECLKSYNCB STOP, CLKDIVF RST and the
@@ -297,25 +301,17 @@ bytes eight at a time into segment FIFO entries (``rx_entry_t``). A segment
 is a HEADER entry, its DATA entries and an END entry that carries the
 payload CRC result.
 
+The deframer also counts the link's errors and keeps the CRC error limit.
 The link manager sits on the core side of the segment FIFO. It passes
-entries to staging, counts CRC errors against the limit, watches clock
-activity and the aligned flag, and cuts the link (see `Link loss and
-rejoin`_).
+entries to staging, keeps the link counts, watches clock activity and cuts
+the link (see `Link loss and rejoin`_).
 
 The deframer accepts a segment only when the FIFO has at least 40 free
-entries at its header, and otherwise passes over the whole segment. Its
-counts cross in control entries, so they reach the core in order with the
-segments, and the link manager keeps the running counts
-(``sync_error_count``, ``fifo_drop_count``). A header error, a segment
-passed over and alignment loss ask for a control entry at once. Sync errors
-are gathered while a run of unexpected words lasts, and the entry is asked
-for when the run ends at a sync, idle or marker word or reaches 16 words. An
-entry is written when no segment entry is being written and the FIFO has 8
-free entries. A run's count then reaches the FIFO three words later than an
-END entry does after its segment's last word, under 15 words after the last
-unexpected word leaves the pins, inside the 32 words that the interface
-document leaves before a clock stop. A count still waiting in the receive
-domain when the link is cut is lost with that domain's reset.
+entries at its header, and otherwise passes over the whole segment. The 40
+entries cover the 34 of the largest segment, up to four in flight that the
+deframer's registered FIFO level does not yet show, and one cut entry. The
+FIFO therefore holds at most 510 entries after an accepted segment, and the
+cut entry, which is written without a room check, always fits.
 
 .. table:: ``rx_link`` ports
 
@@ -344,6 +340,94 @@ domain when the link is cut is lost with that domain's reset.
    discard_count[9:0],    out   core_clk        entries discarded by a cut
    event_discard
    ====================== ===== =============== ==============================
+
+Link counts
+~~~~~~~~~~~
+
+Link counters 1, 2, 4 and 8 are decided in the deframer and reach the core
+apart from the segment FIFO, so they never wait for FIFO room or for
+staging. The deframer keeps a Gray-coded running count of each, which steps
+at most once an rx_sclk cycle, and the codes cross to core_clk through
+``sync_bit``. The link manager samples every code in every cycle. It adds
+the difference from its last sample to ``sync_error_count`` or
+``fifo_drop_count``, and raises ``event_header_error`` or
+``event_payload_error`` for one cycle when that code has stepped.
+
+.. table:: Link counts in the receive domain
+
+   ==================== ==== ============================= ====================
+   Count                Bits Stepped in the cycle after    Closest steps
+   ==================== ==== ============================= ====================
+   sync errors          3    the unexpected word           every word
+   header errors        2    the last header word          4 words
+   payload CRC errors   2    the word after the segment's  8 words
+                             last word
+   segments passed over 2    the last header word          8 words
+   ==================== ==== ============================= ====================
+
+A core sample comes every 10.67 ns, and the crossing check holds each code
+bit's routed delay below one rx_sclk period (6.67 ns), so the steps that one
+sample finds since the last fall within 17.3 ns. That is at most three sync
+errors, which a 3-bit code tells apart, and at most one step of any other
+count, whose steps are at least 26.7 ns apart. A simulation check in the
+link manager fails when a header or payload error code moves two steps
+between samples. A code steps no later than an END entry for a segment
+ending on the same word would enter the FIFO, which the unit testbench
+holds within 16 words of the word leaving the pins, and the count leaves
+the manager at most five core cycles later.
+
+Every count before a cut is taken. A code steps at least one rx_sclk cycle
+before a cut entry behind it is written, and the entry passes the FIFO's own
+pointer synchronizer, its two-cycle read and the CUT and FLUSH states before
+the link is held. After a cut for a stopped clock or a LINK_ENABLE clear the
+codes no longer move and cross within two core cycles, long before the
+link is held.
+
+While the link manager holds the link (HOLD) the receive domain is in reset
+and every code returns to zero, which is not a count. The manager clears its
+last samples and takes no step in HOLD. The reset asserts asynchronously as
+HOLD begins, the synchronizers read zero two core cycles later, and HOLD
+lasts at least 49 cycles (16 cycles and the 33-cycle edge clock start-up),
+so at the release the last samples and the codes both read zero. The
+deframer counts nothing until the link has trained again, and a simulation
+check in the manager fails if a code is not zero when the link reset is
+released.
+
+CRC error limit
+~~~~~~~~~~~~~~~
+
+The deframer counts header errors and payload CRC errors against
+CRC_ERROR_LIMIT in an 8-bit count that stops at 255. Sixty-four good
+segments in a row clear the count. A segment passed over at a full FIFO is
+neither good nor an error, because its payload is not checked. A register
+in ``rx_fabric`` takes the limit from the register bank, and it crosses into
+the deframer through ``sync_bit``. The limit is quasi-static: its bits cross
+apart, so for a cycle or two after a write the deframer can see a mixture of
+the old and the new value, and an error that close to a write can be
+judged against neither. The interface leaves an error near a CRC_ERROR_LIMIT write
+unspecified, and the reference model refuses one. The comparison (count at
+or above the limit less one, limit not zero) is registered and is ready
+within three rx_sclk cycles of an error, before the next error can be
+decided four words later.
+
+At the limit the deframer stops its walk for good, as at alignment loss, so
+no word after the cut point is walked or counted. A header error is decided
+in the cycle of the last header word and the walk stops there. The payload
+check is registered, so a payload error is decided one cycle after the
+segment's last word, when the next word is already being scanned. That word
+is kept out of the sync errors, and the walk stops after it. The deframer
+then writes one control entry (bit 70 of the 71-bit FIFO entry set, the
+other bits undefined) behind the segment's last entry. The walk writes no
+segment entry in the cycle that stops it, so the cut entry never meets one
+at the FIFO's write stage. Alignment loss writes the same entry. The link
+manager cuts the link when the entry arrives, in order behind every segment
+before the cut point.
+
+The cut itself is therefore still decided in order through the FIFO. While
+staging holds the stream, a cut entry waits behind the segments ahead of it,
+and so do the link cut count, the count of FIFO entries discarded and the
+partial frames flushed by that cut, which can then be decided later than
+12 µs after their deciding word. The counts above do not wait.
 
 Channel staging
 ---------------
@@ -746,9 +830,9 @@ is not needed and stop the lane more often.
 Link loss and rejoin
 --------------------
 
-The link manager cuts a link when its aligned flag falls, when the CRC
-error limit is reached, when no receive clock activity is seen for 64 core
-cycles, or when LINK_ENABLE is cleared. It then:
+The link manager cuts a link when the deframer's cut entry arrives (for
+alignment loss or the CRC error limit), when no receive clock activity is
+seen for 64 core cycles, or when LINK_ENABLE is cleared. It then:
 
 1. passes on every entry up to the cut point and drops the rest;
 2. emits a FLUSH entry, which staging turns into a flush marker behind the
@@ -817,7 +901,7 @@ Memories
    ========================= ====== ==================== ======================
    Memory                    Count  Size                 Derivation
    ========================= ====== ==================== ======================
-   segment FIFO              4      512 x 72, 2 EBRs     a 256-byte segment is
+   segment FIFO              4      512 x 71, 2 EBRs     a 256-byte segment is
                                                          34 entries
    staging                   4      2,048 x 128 and page worst occupancy above
                                     table, 17 EBRs
