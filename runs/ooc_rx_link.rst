@@ -290,3 +290,83 @@ registered windows of the bit alignment.
 Not checked here: the IDDRX2F to fabric paths and the edge clock tree,
 which only the full design with its pins can time, and hold, which the
 full place and route reports.
+
+Counts apart from the segment FIFO
+----------------------------------
+
+Header errors, segments passed over at a full FIFO and sync errors used to
+cross in control entries, which the deframer wrote only when the FIFO had 8
+free entries and no segment entry was being written. While staging stood
+still the FIFO stayed full, so the counts waited in the deframer, and a
+written entry waited behind segments. A cut resets the link's domain and
+discards the FIFO, so every count still waiting was lost. Commit fb3db9d
+sends the four link counts as Gray codes through ``sync_bit`` instead, and
+moves the CRC error limit into the deframer, which stops its walk at the
+limit as at alignment loss. The only control entry left is the cut, and the
+FIFO entry is 71 bits.
+
+A copy of the unit testbench, not committed, read the counts while staging
+held the stream with the FIFO full, and after a clock stop in that state.
+At fe95ce5 the sync errors stayed at their value from before the stall
+(372 against 384 to 423 expected on seed 1) until the FIFO drained, and
+two or three FIFO entries were discarded at the cut. At fb3db9d every read
+matched on seeds 1 to 4. The same copy cut the link at the limit on a
+header error and on two payload errors, each followed at once by
+unexpected words, and passed at both commits. With the deframer's exclusion
+of the word after a payload error removed, it read two sync errors too
+many.
+
+.. table:: Maximum frequency, MHz, targets 125 and 200
+
+   ==== ================= =================
+   Seed fe95ce5           fb3db9d
+        core_clk rx_sclk  core_clk rx_sclk
+   ==== ================= =================
+   1    175.47   265.75   192.64   246.91
+   2    175.19   262.47   190.15   257.53
+   3    177.62   269.61   188.68   265.67
+   4    177.21   250.38   195.39   259.61
+   ==== ================= =================
+
+Every seed meets both targets. core_clk gains because the entry decode and
+the limit compare have left the link manager. The worst rx_sclk path of
+seed 1 runs from the read pointer's synchronizer into the FIFO's full flag
+(three look-up tables, 1.12 ns of logic and 2.93 ns of routing), that of
+seed 3 from the deframer's write enable into the same flag, and those of
+seeds 2 and 4 inside the deframer's walk registers. At fe95ce5 they lay in
+the aligner (seeds 1 and 4) and in the walk registers (seeds 2 and 3).
+
+The segment entry path keeps its logic. Counted by source block in the
+synthesized netlist, the write stage has 8 register inputs at four look-up
+levels and 54 at three, as before, and the 70 bits of the write data that
+passed through the control entry mux now come straight from registers.
+Its latest routed arrival over the four seeds is 3.46 to 3.71 ns against
+3.34 to 3.69 ns, which follows the placement. ``make -C tb/unit/rx levels``
+reports 4 levels at both commits.
+
+.. table:: Resources, one link
+
+   ===================================== ======= =======
+   Cell                                  fe95ce5 fb3db9d
+   ===================================== ======= =======
+   LUT4, ``rx_link`` synthesized          1,118   1,003
+   CCU2C, ``rx_link`` synthesized         135     115
+   TRELLIS_FF, ``rx_link`` synthesized    1,213   1,200
+   TRELLIS_COMB, ``rx_fabric`` placed     1,610   1,452
+   TRELLIS_FF, ``rx_fabric`` placed       1,213   1,200
+   ===================================== ======= =======
+
+The whole design synthesizes to 50,153 LUT4, 3,392 CCU2C and 43,669
+TRELLIS_FF against 50,577, 3,460 and 43,721. It was not placed.
+
+``flow/check_crossings.py``, run on seed 1's routed report with the
+synthesized ``rx_fabric`` in place of the whole design, passes 48 crossing
+endpoints against 31 at fe95ce5::
+
+  core_clk -> rx_sclk: 19 endpoints, worst routed delay 1.22 ns against 5.00 ns
+  rx_sclk -> core_clk: 21 endpoints, worst routed delay 1.13 ns against 5.00 ns
+  core_clk -> rx_sclk: 8 asynchronous reset inputs of synchronizers
+
+The 17 new endpoints of each link are the 9 bits of the counts and the 8 of
+CRC_ERROR_LIMIT, so the whole design should have 68 more. The whole-design
+crossing check was not run.
