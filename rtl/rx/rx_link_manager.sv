@@ -291,16 +291,18 @@ module rx_link_manager
   end
 
   // Link counts, sampled every cycle from their synchronizers, a step being
-  // the difference from the last sample. A count arrives ahead of any cut
-  // entry written after it, so it is taken before the link is held. While
-  // held, the receive domain is in reset and its codes return to zero, which
-  // is no count, so the last samples are cleared instead.
-  logic       holding;
+  // the difference from the last sample. Steps are taken in RUN only. A
+  // count before an ordered cut arrives ahead of the cut entry, while words
+  // that reach a link still running after a drain cut are past its cut
+  // point. Outside RUN the last samples are held at zero, because in HOLD
+  // the receive domain is reset and its codes return to zero, which is no
+  // count.
+  logic       running;
   logic [2:0] sync_error_binary, sync_error_last, sync_error_step;
   logic [1:0] fifo_drop_binary, fifo_drop_last, fifo_drop_step;
   logic [1:0] header_error_last, payload_error_last;
 
-  assign holding           = (state == HOLD);
+  assign running           = (state == RUN);
   assign sync_error_binary = {sync_error_gray[2], ^sync_error_gray[2:1], ^sync_error_gray};
   assign fifo_drop_binary  = {fifo_drop_gray[1], ^fifo_drop_gray};
 
@@ -314,7 +316,7 @@ module rx_link_manager
       payload_error_last  <= '0;
       event_header_error  <= 1'b0;
       event_payload_error <= 1'b0;
-    end else if (holding) begin
+    end else if (!running) begin
       sync_error_last     <= '0;
       sync_error_step     <= '0;
       fifo_drop_last      <= '0;
@@ -355,9 +357,9 @@ module rx_link_manager
     clocked <= 1'b1;
     if (clocked && arrival_valid && buffer_count == 3'd4)
       $error("rx_link_manager: arrival with the output buffer full");
-    if (clocked && !holding && (header_error_gray == ~header_error_last || payload_error_gray == ~payload_error_last))
+    if (clocked && running && (header_error_gray == ~header_error_last || payload_error_gray == ~payload_error_last))
       $error("rx_link_manager: an error count stepped twice between samples");
-    if (clocked && holding && starting && (&start_count)
+    if (clocked && (state == HOLD) && starting && (&start_count)
         && ({sync_error_gray, header_error_gray, payload_error_gray, fifo_drop_gray} != '0))
       $error("rx_link_manager: link counts not at zero when the link reset is released");
   end
