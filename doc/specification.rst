@@ -376,22 +376,27 @@ ending on the same word would enter the FIFO, which the unit testbench
 holds within 16 words of the word leaving the pins, and the count leaves
 the manager at most five core cycles later.
 
-Every count before a cut is taken. A code steps at least one rx_sclk cycle
-before a cut entry behind it is written, and the entry passes the FIFO's own
-pointer synchronizer, its two-cycle read and the CUT and FLUSH states before
-the link is held. After a cut for a stopped clock or a LINK_ENABLE clear the
-codes no longer move and cross within two core cycles, long before the
-link is held.
+The link manager takes steps in RUN only, so every count before a cut
+point is taken and none after it. A code steps at least one rx_sclk cycle
+before a cut entry behind it is written, and each code bit's routed delay
+is below one rx_sclk period, so the code reaches its synchronizer before the
+entry's write pointer reaches the FIFO's. Its step is then taken at least
+one core cycle before the entry, after its read and the two-cycle read
+latency, can take the manager out of RUN, even when the code's synchronizer
+resolves a cycle late. A cut for a stopped clock comes 64 quiet core cycles
+after the last word, and the reference model refuses words other than
+training around a LINK_ENABLE clear, so their counts are in by then. Words that reach the
+deframer after such a cut, while the manager waits in CUT for staging, are
+past the cut point and are not counted.
 
-While the link manager holds the link (HOLD) the receive domain is in reset
-and every code returns to zero, which is not a count. The manager clears its
-last samples and takes no step in HOLD. The reset asserts asynchronously as
-HOLD begins, the synchronizers read zero two core cycles later, and HOLD
-lasts at least 49 cycles (16 cycles and the 33-cycle edge clock start-up),
-so at the release the last samples and the codes both read zero. The
-deframer counts nothing until the link has trained again, and a simulation
-check in the manager fails if a code is not zero when the link reset is
-released.
+Outside RUN the manager holds its last samples at zero. In HOLD the receive
+domain is in reset and every code returns to zero, which is not a count.
+The reset asserts asynchronously as HOLD begins, the synchronizers read zero
+two core cycles later, and HOLD lasts at least 49 cycles (16 cycles and the
+33-cycle edge clock start-up), so at the release the last samples and the
+codes both read zero. The deframer counts nothing until the link has
+trained again, and a simulation check in the manager fails if a code is not
+zero when the link reset is released.
 
 CRC error limit
 ~~~~~~~~~~~~~~~
@@ -404,8 +409,8 @@ in ``rx_fabric`` takes the limit from the register bank, and it crosses into
 the deframer through ``sync_bit``. The limit is quasi-static: its bits cross
 apart, so for a cycle or two after a write the deframer can see a mixture of
 the old and the new value, and an error that close to a write can be
-judged against neither. The interface leaves an error near a CRC_ERROR_LIMIT write
-unspecified, and the reference model refuses one. The comparison (count at
+judged against neither. The interface leaves an error near a
+CRC_ERROR_LIMIT write unspecified, and the reference model refuses one. The comparison (count at
 or above the limit less one, limit not zero) is registered and is ready
 within three rx_sclk cycles of an error, before the next error can be
 decided four words later.
