@@ -409,8 +409,9 @@ in ``rx_fabric`` takes the limit from the register bank, and it crosses into
 the deframer through ``sync_bit``. The limit is quasi-static: its bits cross
 apart, so for a cycle or two after a write the deframer can see a mixture of
 the old and the new value, and an error that close to a write can be
-judged against neither. The interface leaves an error near a
-CRC_ERROR_LIMIT write unspecified, and the reference model refuses one. The comparison (count at
+judged against neither. A header or payload error near a CRC_ERROR_LIMIT
+write is therefore outside what is specified, and the reference model
+rejects a description with one inside the write's window. The comparison (count at
 or above the limit less one, limit not zero) is registered and is ready
 within three rx_sclk cycles of an error, before the next error can be
 decided four words later.
