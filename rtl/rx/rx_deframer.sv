@@ -167,8 +167,8 @@ module rx_deframer
 
   // The walk stops for good at alignment loss or at the crc error limit,
   // and the word after the deciding one is never counted. The payload check
-  // is registered, so its cut is decided a word after the segment's last
-  // word, and that word is left out of the sync errors by hand.
+  // is registered, so its cut is decided one word after the segment's last
+  // word, and that word is kept out of the sync errors.
   logic lost_now, limit_now, stopped;
   logic at_limit;
   logic end_held, crc_good;
