@@ -303,70 +303,75 @@ discards the FIFO, so every count still waiting was lost. Commit fb3db9d
 sends the four link counts as Gray codes through ``sync_bit`` instead, and
 moves the CRC error limit into the deframer, which stops its walk at the
 limit as at alignment loss. The only control entry left is the cut, and the
-FIFO entry is 71 bits.
+FIFO entry is 71 bits. Commit 35773ce has the link manager take count steps
+in RUN only.
 
 A copy of the unit testbench, not committed, read the counts while staging
 held the stream with the FIFO full, and after a clock stop in that state.
 At fe95ce5 the sync errors stayed at their value from before the stall
 (372 against 384 to 423 expected on seed 1) until the FIFO drained, and
-two or three FIFO entries were discarded at the cut. At fb3db9d every read
+two or three FIFO entries were discarded at the cut. At 35773ce every read
 matched on seeds 1 to 4. The same copy cut the link at the limit on a
 header error and on two payload errors, each followed at once by
 unexpected words, and passed at both commits. With the deframer's exclusion
 of the word after a payload error removed, it read two sync errors too
-many.
+many. At fb3db9d, which took steps until HOLD, four unexpected words sent
+while the clock-stop cut still waited for staging were counted, on every
+seed.
 
 .. table:: Maximum frequency, MHz, targets 125 and 200
 
-   ==== ================= =================
-   Seed fe95ce5           fb3db9d
-        core_clk rx_sclk  core_clk rx_sclk
-   ==== ================= =================
-   1    175.47   265.75   192.64   246.91
-   2    175.19   262.47   190.15   257.53
-   3    177.62   269.61   188.68   265.67
-   4    177.21   250.38   195.39   259.61
-   ==== ================= =================
+   ==== ================= ================= =================
+   Seed fe95ce5           fb3db9d           35773ce
+        core_clk rx_sclk  core_clk rx_sclk  core_clk rx_sclk
+   ==== ================= ================= =================
+   1    175.47   265.75   192.64   246.91   192.27   257.20
+   2    175.19   262.47   190.15   257.53   194.33   261.51
+   3    177.62   269.61   188.68   265.67   195.35   261.10
+   4    177.21   250.38   195.39   259.61   189.25   261.92
+   ==== ================= ================= =================
 
 Every seed meets both targets. core_clk gains because the entry decode and
-the limit compare have left the link manager. The worst rx_sclk path of
-seed 1 runs from the read pointer's synchronizer into the FIFO's full flag
-(three look-up tables, 1.12 ns of logic and 2.93 ns of routing), that of
-seed 3 from the deframer's write enable into the same flag, and those of
-seeds 2 and 4 inside the deframer's walk registers. At fe95ce5 they lay in
-the aligner (seeds 1 and 4) and in the walk registers (seeds 2 and 3).
+the limit compare have left the link manager. At 35773ce the worst rx_sclk
+path of seeds 1 and 4 runs from the deframer's write enable into the FIFO's
+full flag, that of seed 2 inside the deframer's walk registers and that of
+seed 3 inside the aligner. At fe95ce5 they lay in the aligner (seeds 1 and
+4) and in the walk registers (seeds 2 and 3).
 
 The segment entry path keeps its logic. Counted by source block in the
-synthesized netlist, the write stage has 8 register inputs at four look-up
-levels and 54 at three, as before, and the 70 bits of the write data that
-passed through the control entry mux now come straight from registers.
-Its latest routed arrival over the four seeds is 3.46 to 3.71 ns against
-3.34 to 3.69 ns, which follows the placement. ``make -C tb/unit/rx levels``
+synthesized netlist, the write stage has 8 data inputs at four look-up
+levels at both commits (8 bits of the packed payload), and the 70 bits of
+the write data that passed through the control entry mux now come straight
+from registers. At 35773ce a ninth input reaches four levels, the payload
+CRC compare, whose logic did not change and which sat at three levels at
+fb3db9d. The write stage's latest routed arrival over the four seeds is
+3.42 to 3.66 ns against 3.34 to 3.69 ns. ``make -C tb/unit/rx levels``
 reports 4 levels at both commits.
 
 .. table:: Resources, one link
 
    ===================================== ======= =======
-   Cell                                  fe95ce5 fb3db9d
+   Cell                                  fe95ce5 35773ce
    ===================================== ======= =======
-   LUT4, ``rx_link`` synthesized          1,118   1,003
+   LUT4, ``rx_link`` synthesized          1,118   1,008
    CCU2C, ``rx_link`` synthesized         135     115
    TRELLIS_FF, ``rx_link`` synthesized    1,213   1,200
-   TRELLIS_COMB, ``rx_fabric`` placed     1,610   1,452
+   TRELLIS_COMB, ``rx_fabric`` placed     1,610   1,460
    TRELLIS_FF, ``rx_fabric`` placed       1,213   1,200
    ===================================== ======= =======
 
-The whole design synthesizes to 50,153 LUT4, 3,392 CCU2C and 43,669
-TRELLIS_FF against 50,577, 3,460 and 43,721. It was not placed.
+The whole design synthesizes to 50,157 LUT4, 3,392 CCU2C and 43,669
+TRELLIS_FF against 50,577, 3,460 and 43,721. Placed at fb3db9d on seed 2,
+it takes 67,255 of the 83,640 logic cells (80.4%) against 67,851 (81.1%)
+in the twenty-second run of the whole design.
 
-``flow/check_crossings.py``, run on seed 1's routed report with the
+``flow/check_crossings.py``, run on each seed's routed report with the
 synthesized ``rx_fabric`` in place of the whole design, passes 48 crossing
-endpoints against 31 at fe95ce5::
+endpoints against 31 at fe95ce5. On seed 1::
 
-  core_clk -> rx_sclk: 19 endpoints, worst routed delay 1.22 ns against 5.00 ns
-  rx_sclk -> core_clk: 21 endpoints, worst routed delay 1.13 ns against 5.00 ns
+  core_clk -> rx_sclk: 19 endpoints, worst routed delay 1.14 ns against 5.00 ns
+  rx_sclk -> core_clk: 21 endpoints, worst routed delay 1.18 ns against 5.00 ns
   core_clk -> rx_sclk: 8 asynchronous reset inputs of synchronizers
 
 The 17 new endpoints of each link are the 9 bits of the counts and the 8 of
-CRC_ERROR_LIMIT, so the whole design should have 68 more. The whole-design
-crossing check was not run.
+CRC_ERROR_LIMIT, so the whole design should have 68 more.
