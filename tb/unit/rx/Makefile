@@ -1,4 +1,4 @@
-# developer checks of rx_link: make -C tb/unit/rx [ci|lint|models|verilator|drop-fault|edge-order-fault|icarus|synth|levels|ooc]
+# developer checks of rx_link: make -C tb/unit/rx [ci|lint|models|verilator|stall-counts|drop-fault|edge-order-fault|icarus|synth|levels|ooc]
 ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/rx
 SEEDS ?= 1 2 3 4
@@ -19,7 +19,7 @@ RTL := $(ROOT)/rtl/pkg/splitter_pkg.sv \
 MODELS := $(ROOT)/sim/ecp5/ECLKSYNCB.sv $(ROOT)/sim/ecp5/CLKDIVF.sv $(ROOT)/sim/ecp5/IDDRX2F.sv
 TB := tb_rx_link.sv
 
-.PHONY: all ci models verilator drop-fault edge-order-fault icarus lint synth levels ooc
+.PHONY: all ci models verilator stall-counts stall-counts-icarus drop-fault edge-order-fault icarus lint synth levels ooc
 
 all: lint verilator icarus
 
@@ -41,6 +41,35 @@ verilator: $(BUILD)/verilator/Vtb_rx_link
 	  grep -E "^(seed|PASS|FAIL)" $(BUILD)/verilator/seed$$seed.log | head -8; \
 	  grep -q "^PASS" $(BUILD)/verilator/seed$$seed.log && [ $$rc -eq 0 ] || exit 1; \
 	done
+
+# staging standing still while the segment fifo fills: every count decided
+# within 12 us of its deciding word, none lost or added at a cut, and
+# nothing after a limit cut point counted
+STALL_TB    := tb_rx_stall_counts.sv
+STALL_SEEDS ?= 1 2
+
+$(BUILD)/stall/Vtb_rx_stall_counts: $(RTL) $(MODELS) $(STALL_TB)
+	mkdir -p $(BUILD)/stall
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --Mdir $(BUILD)/stall \
+	  --top-module tb_rx_stall_counts $(RTL) $(MODELS) $(STALL_TB) > $(BUILD)/stall/build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/stall/build.log; exit 1; }
+
+stall-counts: $(BUILD)/stall/Vtb_rx_stall_counts
+	@for seed in $(STALL_SEEDS); do \
+	  echo "stall-counts seed $$seed"; \
+	  $(BUILD)/stall/Vtb_rx_stall_counts +seed=$$seed > $(BUILD)/stall/seed$$seed.log 2>&1; rc=$$?; \
+	  grep -E "^(seed|PASS|FAIL)" $(BUILD)/stall/seed$$seed.log | head -30; \
+	  grep -q "^PASS" $(BUILD)/stall/seed$$seed.log && [ $$rc -eq 0 ] || exit 1; \
+	done
+
+$(BUILD)/stall/tb_rx_stall_counts.vvp: $(RTL) $(MODELS) $(STALL_TB)
+	mkdir -p $(BUILD)/stall
+	iverilog -g2012 -o $@ -s tb_rx_stall_counts $(RTL) $(MODELS) $(STALL_TB)
+
+stall-counts-icarus: $(BUILD)/stall/tb_rx_stall_counts.vvp
+	@vvp -n $< +seed=1 > $(BUILD)/stall/icarus.log 2>&1; rc=$$?; \
+	  grep -E "^(seed|PASS|FAIL)" $(BUILD)/stall/icarus.log | head -20; \
+	  grep -q "^PASS" $(BUILD)/stall/icarus.log && [ $$rc -eq 0 ]
 
 # the same test on a copy of the receive RTL with one planted fault, which
 # must fail on the drop count: every segment passed over is counted twice
@@ -104,11 +133,11 @@ models: $(BUILD)/models/Vtb_edge_start $(BUILD)/models/tb_edge_start.vvp
 # lint, every seed and the planted faults, with one line at the end
 ci:
 	@start=$$(date +%s); failed=; \
-	  for step in lint models verilator drop-fault edge-order-fault; do \
+	  for step in lint models verilator stall-counts drop-fault edge-order-fault; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	  done; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  if [ -z "$$failed" ]; then echo "rx ci: PASS (lint, models, seeds $(SEEDS), drop-fault, edge-order-fault) in $$seconds s"; \
+	  if [ -z "$$failed" ]; then echo "rx ci: PASS (lint, models, seeds $(SEEDS), stall-counts, drop-fault, edge-order-fault) in $$seconds s"; \
 	  else echo "rx ci: FAIL in$$failed after $$seconds s"; exit 1; fi
 
 $(BUILD)/icarus/tb_rx_link.vvp: $(RTL) $(MODELS) $(TB)
