@@ -18,6 +18,7 @@ module tb_rx_stall_counts;
   localparam int PAYLOAD_BYTES   = 252;
   localparam int SEGMENTS        = 80;
   localparam int BAD_HEADER_AT   = 40;
+  localparam int BAD_HEADER_NEXT = 44;
   localparam int SCAN_WORDS      = 4;
   localparam int STALLED_LIMIT   = 2;
   localparam int LATER_SEGMENTS  = 3;
@@ -404,7 +405,8 @@ module tb_rx_stall_counts;
     // held on the core side may let one more in, so from then on a segment
     // may be passed over, and after that one every segment is.
     for (int number = 0; number < SEGMENTS; number++) begin
-      if (number == BAD_HEADER_AT) segment(BAD_HEADER, 3'd7, 8'hFF, PAYLOAD_BYTES, 32'hFFFF, 1'b0);
+      if (number == BAD_HEADER_AT || number == BAD_HEADER_NEXT)
+        segment(BAD_HEADER, 3'd7, 8'hFF, PAYLOAD_BYTES, 32'hFFFF, 1'b0);
       segment((number == fifo_alone() - 1) ? BAD_PAYLOAD : GOOD, 3'(number % 8), 8'(number / 8),
               PAYLOAD_BYTES, number, number >= fifo_alone());
     end
