@@ -429,11 +429,15 @@ at the FIFO's write stage. Alignment loss writes the same entry. The link
 manager cuts the link when the entry arrives, in order behind every segment
 before the cut point.
 
-The cut itself is therefore still decided in order through the FIFO. While
-staging holds the stream, a cut entry waits behind the segments ahead of it,
-and so do the link cut count, the count of FIFO entries discarded and the
-partial frames flushed by that cut, which can then be decided later than
-12 µs after their deciding word. The counts above do not wait.
+The cut is therefore still made in order through the FIFO, but it is
+counted when the deframer stops. The deframer's ``stopped`` flag crosses
+through ``sync_bit``, and the manager counts the cut (``event_cut``) the
+first time it sees the flag in RUN, within five core cycles of the stop. The
+cut entry that follows is not counted again, nor is a cut for a stopped
+clock or a LINK_ENABLE clear that comes before it. While staging holds the
+stream, a cut entry waits behind the segments ahead of it, and so do the
+count of FIFO entries discarded and the partial frames flushed by that cut,
+which can then be decided later than 12 µs after their deciding word.
 
 Channel staging
 ---------------

@@ -7,6 +7,7 @@ module rx_deframer
   input  logic [15:0] word,
   input  logic [7:0]  crc_error_limit,
   output logic        lost,
+  output logic        stopped,
 
   output logic        write_en,
   output logic [70:0] write_data,
@@ -169,7 +170,7 @@ module rx_deframer
   // and the word after the deciding one is never counted. The payload check
   // is registered, so its cut is decided one word after the segment's last
   // word, and that word is kept out of the sync errors.
-  logic lost_now, limit_now, stopped;
+  logic lost_now, limit_now;
   logic at_limit;
   logic end_held, crc_good;
   logic header_limit_now, payload_error_now, payload_limit_now;

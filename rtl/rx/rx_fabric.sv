@@ -66,6 +66,7 @@ module rx_fabric
   logic [15:0] word;
   logic        trained;
   logic        lost;
+  logic        stopped;
   logic        rx_aligned;
   logic        fifo_write;
   logic [70:0] fifo_write_data;
@@ -128,6 +129,7 @@ module rx_fabric
     .word               (deframer_word),
     .crc_error_limit    (crc_limit_held),
     .lost               (lost),
+    .stopped            (stopped),
     .write_en           (fifo_write),
     .write_data         (fifo_write_data),
     .write_level        (fifo_write_level),
@@ -169,6 +171,14 @@ module rx_fabric
 
   // core side
   logic aligned_sync;
+  logic stopped_sync;
+
+  // a stop at alignment loss or at the error limit is counted as a cut when
+  // it is decided, while the cut itself waits in order behind the segments
+  sync_bit stopped_crossing (
+    .clk(core_clk), .reset(core_reset), .async_in(stopped), .sync_out(stopped_sync)
+  );
+
 
   sync_bit aligned_crossing (
     .clk(core_clk), .reset(core_reset), .async_in(rx_aligned), .sync_out(aligned_sync)
@@ -196,6 +206,7 @@ module rx_fabric
     .fifo_level          (fifo_read_level),
     .fifo_read           (fifo_read),
     .aligned_sync        (aligned_sync),
+    .stopped_sync        (stopped_sync),
     .activity_sync       (activity_sync),
     .sync_error_gray     (sync_error_core),
     .header_error_gray   (header_error_core),

@@ -13,6 +13,7 @@ module rx_link_manager
   output logic        fifo_read,
 
   input  logic        aligned_sync,
+  input  logic        stopped_sync,
   input  logic        activity_sync,
   input  logic [2:0]  sync_error_gray,
   input  logic [1:0]  header_error_gray,
@@ -166,6 +167,7 @@ module rx_link_manager
   logic       start_ready;
   logic       flush_pending;
   logic       was_up;
+  logic       cut_counted;
   logic [9:0] dropped;
   logic       flush_taken;
 
@@ -203,6 +205,7 @@ module rx_link_manager
       start_count         <= '0;
       flush_pending       <= 1'b0;
       was_up              <= 1'b0;
+      cut_counted         <= 1'b0;
       fetched             <= 1'b0;
       arrival_valid       <= 1'b0;
       discarding          <= 1'b0;
@@ -242,8 +245,9 @@ module rx_link_manager
             if (&start_count) begin
               starting <= 1'b0;
               if (clock_present && link_enable) begin
-                state      <= RUN;
-                was_up     <= 1'b0;
+                state       <= RUN;
+                was_up      <= 1'b0;
+                cut_counted <= 1'b0;
                 discarding <= 1'b0;
                 dropped    <= '0;
               end
@@ -251,17 +255,25 @@ module rx_link_manager
           end
         end
 
+        // A stop at alignment loss or at the error limit is counted as soon
+        // as it crosses, because its cut entry can wait behind a stalled
+        // staging for longer than the decision window. The cut then comes
+        // in order and is not counted again.
         RUN: begin
           if (aligned_sync) was_up <= 1'b1;
+          if (stopped_sync && !cut_counted) begin
+            cut_counted <= 1'b1;
+            event_cut   <= was_up || aligned_sync;
+          end
           if (ordered_cut) begin
             state      <= CUT;
             discarding <= 1'b1;
             reads_left <= '0;
-            event_cut  <= was_up || aligned_sync;
+            event_cut  <= (was_up || aligned_sync) && !cut_counted;
           end else if (drain_cut) begin
             state      <= CUT;
             reads_left <= fifo_level;
-            event_cut  <= was_up || aligned_sync;
+            event_cut  <= (was_up || aligned_sync) && !cut_counted;
           end
         end
 
