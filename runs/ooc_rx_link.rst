@@ -364,8 +364,8 @@ The whole design synthesizes to 50,157 LUT4, 3,392 CCU2C and 43,669
 TRELLIS_FF against 50,577, 3,460 and 43,721. Placed at fb3db9d on seed 2,
 it takes 67,255 of the 83,640 logic cells (80.4%) against 67,851 (81.1%)
 in the twenty-second run of the whole design. Its router did not converge
-and was stopped at the 45-minute limit, its overused wires down to 2,222
-at iteration 23 and back up to 7,900 at iteration 50, so no routed figure,
+and was stopped at the 45-minute limit, its overused wires down to 1,463
+at iteration 16 and back up to 7,900 at iteration 50, so no routed figure,
 crossing check or hold check of the whole design was made. The other seeds
 were not run.
 
