@@ -696,9 +696,9 @@ to link counter 0. A dropped segment that fails a check, or that is lost at
 a cut, adds nothing to either. Link counter 8 adds one for each segment
 whose header passed its CRC and which the receiver passed over whole
 because the segment FIFO had fewer than 40 free entries. Link counters 1,
-2, 4 and 8 never wait for room in the segment FIFO, so each count is made
-within its decision window however full the FIFO is, and a later cut of the
-link loses none of them.
+2, 4, 5 and 8 never wait for room in the segment FIFO, so each count is
+made within its decision window however full the FIFO is, and a later cut
+of the link loses none of them.
 
 Error capture
 ~~~~~~~~~~~~~
