@@ -215,18 +215,6 @@ module lane_checks
     else            token_1 <= token_in;
   end
 
-  // Each slot bit selects 64 header bits. The head multiplexers take copies of their own, one
-  // per two header bytes, so no single register drives them all across the lane.
-  localparam int HEAD_COPIES = 4;
-
-  logic [HEAD_COPIES-1:0][SLOTS-1:0][BEAT_BYTES-1:0] slot_head_1;
-  logic [HEAD_COPIES-1:0][BACK-1:0]                  back_slot_head_1;
-
-  for (genvar copy = 0; copy < HEAD_COPIES; copy++) begin : g_slot_copy
-    (* keep *) always_ff @(posedge core_clk) slot_head_1[copy] <= slot_in;
-    (* keep *) always_ff @(posedge core_clk) back_slot_head_1[copy] <= back_slot_in;
-  end
-
   always_ff @(posedge core_clk) begin
     slot_1     <= slot_in;
     parked_1   <= parked_in;
@@ -254,10 +242,9 @@ module lane_checks
       index_1[number]        = '0;
       base_1[number]         = '0;
       for (int spot = 0; spot < BEAT_BYTES; spot++) begin
-        for (int position = 0; position < 8; position++)
-          if (slot_head_1[position / 2][number][spot])
-            head_1[number][position] = head_1[number][position] | window_1[spot + position];
         if (slot_1[number][spot]) begin
+          for (int position = 0; position < 8; position++)
+            head_1[number][position] = head_1[number][position] | window_1[spot + position];
           tail_present_1[number] = tail_present_1[number] | {present_1[spot + 7], present_1[spot + 6]};
           index_1[number]        = index_1[number] | 4'(spot);
           base_1[number]         = base_1[number] | 5'(spot + 6);
@@ -282,10 +269,9 @@ module lane_checks
     back_tail_present_1 = '0;
     back_base_1         = '0;
     for (int spot = 0; spot < BACK; spot++) begin
-      for (int position = 0; position < 8; position++)
-        if (back_slot_head_1[position / 2][spot])
-          back_head_1[position] = back_head_1[position] | bytes_1[spot + position];
       if (back_slot_1[spot]) begin
+        for (int position = 0; position < 8; position++)
+          back_head_1[position] = back_head_1[position] | bytes_1[spot + position];
         back_tail_present_1 = back_tail_present_1 | {present_all_1[spot + 7], present_all_1[spot + 6]};
         back_base_1         = back_base_1 | 5'(spot);
       end
