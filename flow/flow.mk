@@ -6,9 +6,10 @@ NEXTPNR ?= nextpnr-ecp5
 ECPPACK ?= ecppack
 PYTHON ?= python3
 
-# the committed seed: seed 2 is the one of four whose router converges on the netlist with the
-# edge clock start-up and the per-round error marks (runs/pnr_closure.rst, twenty-second run)
-SEED ?= 2
+# the committed seed: no seed meets every clock on the present netlist, and seed 3 is the one of
+# four whose router converges with the fewest and smallest late endpoints (runs/pnr_closure.rst,
+# twenty-third run)
+SEED ?= 3
 SEEDS ?= 1 2 3 4
 
 SYNTH_DIR := $(BUILD)/synth
