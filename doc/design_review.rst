@@ -167,3 +167,32 @@ through it, and its message model found one more.
       would re-place the design.                                                  (out-of-context record, run 53),
                                                                                   and the second release run.
    == =============================== ======== ================================== ==================================
+
+Receive link counts review
+--------------------------
+
+The link counts that leave the receive domain as Gray codes, the CRC error
+limit decided in the deframer and the cut counted at the deframer's stop
+were reviewed by working cases through them cycle by cycle, with a model of
+the code crossing over random routed delays, drift and core clock phases,
+and with eleven added cases in the receive link testbench.
+
+.. table:: Findings on the receive link counts
+
+   == =============================== ======== ================================== ==================================
+   #  Failing case                    Severity Fix                                Covered by
+   == =============================== ======== ================================== ==================================
+   R1 With staging stalled beyond 12  moderate None in the design: the interface  README known issue 17. No
+      µs, a cut's discarded entries            orders these behind the segments   top-level case cuts a link
+      and the partial frames it                before the cut point, which the    during a stall.
+      flushes are counted after their          stall holds.
+      decision window.
+   R2 A CRC_ERROR_LIMIT written at    minor    None yet: the reference model      The receive link testbench's
+      or below the running count is            refuses such a description where   case for that write (the RTL
+      refused by the reference model,          the interface says the next error  cuts at the next error and
+      while the interface defines it.          cuts the link.                     counts nothing after it).
+   R3 The specification's crossing    minor    ``stopped`` added to the table.    ``flow/check_crossings.py`` on
+      table left out the stop flag.                                               every seed.
+   R4 The payload count's row gave    minor    Row corrected; the ordering        Receive link testbench payload
+      its step a cycle late.                   argument is unchanged.             limit cases.
+   == =============================== ======== ================================== ==================================

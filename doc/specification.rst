@@ -159,8 +159,9 @@ clocks.
    ================= =============== ==========================================
    rx_sclk[n]        core_clk        segment FIFO ``async_fifo`` 512 x 71,
                                      which also carries the cut entry
-   rx_sclk[n]        core_clk        status bits (aligned) and a clock
-                                     activity toggle through ``sync_bit``
+   rx_sclk[n]        core_clk        status bits (aligned, stopped) and a
+                                     clock activity toggle through
+                                     ``sync_bit``
    rx_sclk[n]        core_clk        link counts, four Gray codes of 9 bits
                                      in all, through ``sync_bit`` (`Link
                                      counts`_)
@@ -360,8 +361,7 @@ the difference from its last sample to ``sync_error_count`` or
    ==================== ==== ============================= ====================
    sync errors          3    the unexpected word           every word
    header errors        2    the last header word          4 words
-   payload CRC errors   2    the word after the segment's  8 words
-                             last word
+   payload CRC errors   2    the segment's last word       8 words
    segments passed over 2    the last header word          8 words
    ==================== ==== ============================= ====================
 

@@ -207,6 +207,7 @@ module tb_rx_link;
     logic [63:0]     data;
     segment_header_t fields;
     int              fill;
+    logic            was_up_here;
 
     header[0] = {sob, eob, 3'b000, channel};
     if (mode == BAD_RESERVED) header[0][4] = 1'b1;
@@ -245,6 +246,7 @@ module tb_rx_link;
       end
     end while (retry);
 
+    was_up_here = up;
     // expected entries
     if (up && (mode == GOOD || mode == BAD_PAYLOAD)) begin
       unexpected_run = 0;
@@ -277,7 +279,7 @@ module tb_rx_link;
 
     for (int index = 0; index < segment_length; index += 2) begin
       value = {segment_bytes[index + 1], segment_bytes[index]};
-      if (index + 2 == segment_length && (mode == GOOD || mode == BAD_PAYLOAD) && !segments_droppable)
+      if (index + 2 == segment_length && (mode == GOOD || mode == BAD_PAYLOAD) && !segments_droppable && was_up_here)
         push_last_word(value);
       else                                                                    push_word(value);
       if (scan_from >= 0 && index >= scan_from) scan_word(value);
@@ -508,12 +510,71 @@ module tb_rx_link;
     rejoin();
     for (int index = 0; index < 6; index++) random_segment(GOOD);
     training(64);
+    // review cases: payload error at the limit with the next word unexpected
+    training(2048);
+    set_limit(2);
+    training(64);
+    segment(BAD_PAYLOAD, 1, 1, 3'd1, 14'h0101, 8'h01, 20);
+    training(30);
+    segment(BAD_PAYLOAD, 1, 1, 3'd1, 14'h0101, 8'h02, 21);
+    garbage(5);
+    training(30);
+    rejoin();
+    // payload error at the limit, next segment back to back
+    segment(BAD_PAYLOAD, 1, 1, 3'd1, 14'h0101, 8'h03, 20);
+    segment(BAD_PAYLOAD, 1, 1, 3'd1, 14'h0101, 8'h04, 6);
+    segment(GOOD, 1, 1, 3'd1, 14'h0101, 8'h05, 6);
+    garbage(3);
+    training(30);
+    rejoin();
+    // payload error below the limit, next word unexpected
+    segment(BAD_PAYLOAD, 1, 1, 3'd2, 14'h0101, 8'h06, 9);
+    garbage(2);
+    training(40);
+    // header error at the limit with unexpected words after
+    segment(BAD_HEADER_CRC, 1, 1, 3'd2, 14'h0101, 8'h07, 12);
+    garbage(6);
+    training(30);
+    rejoin();
+    // limit written at the running count
+    set_limit(8);
+    training(64);
+    segment(BAD_PAYLOAD, 1, 1, 3'd3, 14'h0101, 8'h08, 9);
+    training(20);
+    segment(BAD_RESERVED, 1, 1, 3'd3, 14'h0101, 8'h09, 9);
+    training(20);
+    segment(BAD_PAYLOAD, 1, 1, 3'd3, 14'h0101, 8'h0A, 9);
+    training(400);
+    set_limit(3);
+    training(400);
+    segment(GOOD, 1, 1, 3'd3, 14'h0101, 8'h0B, 9);
+    training(4);
+    segment(BAD_LENGTH, 1, 1, 3'd3, 14'h0101, 8'h0C, 5);
+    garbage(3);
+    training(30);
+    rejoin();
+    set_limit(0);
+    training(64);
+    for (int index = 0; index < 10; index++) begin
+      segment(BAD_HEADER_CRC, 1, 1, 3'd4, 14'h0101, 8'h10, 6);
+      training(3);
+    end
+    training(64);
+    set_limit(8);
+    training(64);
+    for (int index = 0; index < 4; index++) random_segment(GOOD);
+    training(64);
   endtask
 
+  always @(posedge dut.fabric.rx_sclk) begin
+    if ($time > 173000000 && $time < 173520000 && (dut.fabric.deframer.state != 0 || dut.fabric.deframer.event_header_error || dut.fabric.deframer.limit_now || dut.fabric.deframer.at_limit))
+      $display("DF %0t st %0d act %0d hg %0d at %0d lim %0d errs %0d ehe %0d stop %0d cur %h", $time, dut.fabric.deframer.state, dut.fabric.deframer.active,
+        dut.fabric.deframer.header_good, dut.fabric.deframer.at_limit, dut.fabric.deframer.limit, dut.fabric.deframer.crc_errors, dut.fabric.deframer.event_header_error, dut.fabric.deframer.stopped, dut.fabric.deframer.current);
+  end
   // clocks
   initial begin
     core_clk = 1'b0;
-    forever #(CORE_HALF_PS) core_clk = ~core_clk;
+    begin int half; if (!$value$plusargs("core_half=%d", half)) half = CORE_HALF_PS; forever #(half) core_clk = ~core_clk; end
   end
 
   // receive driver: bit slots, pair skew by delay lines
@@ -557,13 +618,14 @@ module tb_rx_link;
         end
         ITEM_STOP: #(4 * BIT_PS * int'(item[31:0]));
         ITEM_CHECK: begin
+          $display("DBG %0t check_up link_up=%0d", $time, link_up);
           if (!link_up) begin
             $display("FAIL: link not up at %0t", $time);
             failures++;
           end
         end
         default: begin
-          if (item[31:16] == 16'h0001) crc_error_limit = item[7:0];
+          if (item[31:16] == 16'h0001) begin crc_error_limit = item[7:0]; $display("DBG %0t limit %0d", $time, item[7:0]); end
           if (item[31:16] == 16'h0002) link_enable     = item[0];
           if (item[31:16] == 16'h0003) stall           = item[0];
           if (item[31:16] == 16'h0005) begin
@@ -676,7 +738,9 @@ module tb_rx_link;
 
     if (event_header_error)  seen_header_errors++;
     if (event_payload_error) seen_payload_errors++;
-    if (event_cut)           seen_cuts++;
+    if (event_cut) begin seen_cuts++; $display("DBG %0t event_cut state-was %0d", $time, dut.fabric.manager.state); end
+    if (out_valid && out_ready && out_entry.kind == ENTRY_FLUSH) $display("DBG %0t flush out", $time);
+    if (dut.fabric.manager.ordered_cut) $display("DBG %0t ordered cut", $time);
     if (event_discard)       seen_discards += int'(discard_count);
 
     if (out_valid && out_ready) begin
