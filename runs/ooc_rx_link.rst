@@ -379,3 +379,14 @@ endpoints against 31 at fe95ce5. On seed 1::
 
 The 17 new endpoints of each link are the 9 bits of the counts and the 8 of
 CRC_ERROR_LIMIT, so the whole design should have 68 more.
+
+The stop flag's crossing
+------------------------
+
+The deframer's ``stopped`` flag crosses to the link manager through one
+more ``sync_bit``, so that a stop at alignment loss or at the CRC error
+limit is counted as a cut when it is decided. ``make -C tb/unit/rx ooc``
+on seeds 1 to 4 at commit 1c3cdaa gave core_clk 194.93, 194.89, 191.46 and
+187.72 MHz and rx_sclk 271.52, 265.11, 267.24 and 267.24 MHz, against 125
+and 200. The crossing check was not run on these out-of-context reports; in
+the whole design it passes 288 endpoints on seeds 2 to 4.

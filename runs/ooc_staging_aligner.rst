@@ -443,3 +443,24 @@ selects the ring address, ``segment_ready`` refills the segment queue's
 output register, ``read_grant`` enters the aligner's issue and load decision,
 and ``record_read`` enables the record output register and the record
 FIFO's output stage. The logs carry no hold report.
+
+Segment queue in block RAM
+--------------------------
+
+The staging unit's 64-entry segment queue moved from distributed RAM into a
+``block_fifo`` with ``BLOCK_RAM`` set, whose two-register output stage
+drives ``segment_valid`` and ``segment_desc``. ``make -C tb/unit/staging
+ooc-seeds`` on the unit at commit 1c3cdaa:
+
+.. table:: channel_staging out of context, core_clk constrained at 140 MHz
+
+   ========================= ================================ ========== ===== ====
+   Staging                   Seeds 1 to 4 (MHz)               LUT4+CCU2C DPR   EBR
+   ========================= ================================ ========== ===== ====
+   with the filter           140.51-145.79                    1,617      67    18
+   segment queue in EBR      138.03, 137.27, 136.97, 146.67   1,486      19    20
+   ========================= ================================ ========== ===== ====
+
+The unit keeps more than a third over core_clk (125 MHz) on every seed, but
+three seeds fall under its own 140 MHz bar. The two block RAMs put it at
+118% of release 1.0's 17. The worst paths were not read.

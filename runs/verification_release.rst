@@ -419,3 +419,46 @@ capture rounds), receive link, transmit status and staging testbenches with
 their planted faults, the cross-unit check and the four planted bugs. The
 pack of seed 2 passed the crossing (216 and 24 start-up endpoints), hold and
 gearbox phase checks.
+
+Second release at commit 9e043fb
+--------------------------------
+
+``make release`` ran on a clean clone of commit 9e043fb and ``.ci/run`` on a
+clean clone of commit 1c3cdaa, which adds only receive link test cases and
+documents, each with an empty HOME and no standard input. The netlist keeps
+the lanes' event queue rows and the staging segment queues in block RAM and
+has the link counts apart from the segment FIFO (``runs/pnr_closure.rst``,
+twenty-third run).
+
+.. table:: Release steps on the clean clone of 9e043fb
+
+   ================== ==========================================================
+   Step               Result
+   ================== ==========================================================
+   ``tb-full``        10 of 10 full-rate cases pass, with their error capture
+   latency            worst request 1,991.5 ns over 81,600 requests
+                      (``full_rate_requests``), 1,465.8 ns with a share of SIDs
+                      dropped, against 3,000 ns
+   staging            peak 13,312 bytes (``full_rate_occupancy``), against 32 KB
+   ``coverage``       96.5% of 3,589 RTL lines, bar 90%
+   ``fourstate``      smoke passes in Icarus
+   ``gatesim``        smoke passes on the synthesized netlist
+   ``model``          88 Murphi checks, each with its expected verdict
+   ``pnr-seeds``      no seed meets every clock: seeds 2, 3 and 4 route at
+                      core_clk 84.33, 91.58 and 87.35 MHz, each with one
+                      rx_sclk endpoint late by the path report; seed 1 is
+                      stopped at the 2,700 s limit
+   bitstream          not packed
+   ================== ==========================================================
+
+``make release`` took 53 minutes and ended with exit status 2. Seeds 2 to 4
+reproduced the trial figures of the same netlist. On each of them the
+crossing check passed 288 crossing endpoints and 24 start-up endpoints,
+hold passed on 93,603 endpoints, and every gearbox phase margin was +1.567
+ns. ``.ci/run`` took 1,833 s and closed with ``145 passed, 0 failed`` and
+one listed miss, the clock check of the committed seed 3: 43 of 43
+top-level cases with their error capture and the five wrong expectations
+failing, 608 model tests, 71 pin tests, 57 flow tests, the lane's 35 cases
+and its bad expectation, the host, receive link (with the stalled-staging
+test and the eleven limit cases), transmit status and staging testbenches
+with their planted faults, the cross-unit check and the four planted bugs.

@@ -76,7 +76,7 @@ miss and no check left without a verdict, in 1,215 s
 ### Second release
 
 The second release adds the per-SID drop filter ahead of staging. Its
-layout is commit `a2185cf`, and it is **not closed**: no place-and-route
+layout is commit `9e043fb`, and it is **not closed**: no place-and-route
 seed of four meets every clock, where the release asks for the committed
 seed and one more (known issue 13), so the image is not packed. Everything
 else the release asks for is met.
@@ -94,10 +94,12 @@ else the release asks for is met.
   and the two full-rate ones in the release run), as do the request-queue
   case `request_almost_full_burst` and the message model's case
   `filter_lost_end_and_start`.
-* Each staging unit with its filter is within 110% of release 1.0's out of
-  context: 1,617 LUT4+CCU2C, 67 DPR16X4, 1,185 FF and 18 DP16KD against
-  1,540, 64, 1,203 and 17, at 140.51-145.79 MHz
-  (`runs/ooc_staging_aligner.rst`, Drop filter against release 1.0).
+* Each staging unit with its filter takes out of context 1,486
+  LUT4+CCU2C, 19 DPR16X4, 1,186 FF and 20 DP16KD against release 1.0's
+  1,540, 64, 1,203 and 17, at 136.97-146.67 MHz. With the filter alone it
+  was within 110% (1,617, 67, 1,185 and 18, `runs/ooc_staging_aligner.rst`,
+  Drop filter against release 1.0); its segment queue has since moved from
+  48 distributed RAMs into two block RAMs, which puts the block RAMs at 118%.
 * The pins are release 1.0's, checked in CI against
   `tests/pins/release_1_0_pins.txt`.
 * The request queue holds 192 entries, at least 167 free when the flag
@@ -105,10 +107,18 @@ else the release asks for is met.
   top-level case and in the lane testbench. Link counter 8 and capture code
   0x28 count segments passed over at a full receive FIFO, checked against
   the receive unit testbench's count.
-* A run of unexpected words is counted when it ends at an idle or marker
-  word, not at the link's next segment, so sync errors are counted within
-  their decision window and survive a later cut (`sync_errors_in_window`
-  and the receive link testbench read 3, 7 and 9).
+* The deframer keeps the sync error, header error, payload error and
+  passed-over counts as Gray codes that the link manager samples every
+  core cycle, and decides the CRC error limit itself, stopping the walk at
+  the cut point. A stop at alignment loss or at the limit is counted as a
+  cut when it crosses. None of these counts waits for room in the segment
+  FIFO or for staging, and a cut loses none of them:
+  `sync_errors_in_window` and the receive link testbench read 3, 7 and 9
+  sync errors, and the stalled-staging testbench (`tb_rx_stall_counts`, 80
+  segments into a FIFO that staging never reads) finds every sync error,
+  segment passed over, header and payload error and cut counted within
+  12 µs of its deciding word, none lost at a clock stop and none counted
+  after a limit cut point. It fails on the earlier receive link.
 * Each receive link runs the edge clock start-up (ECLKSYNCB STOP, CLKDIVF
   and IDDRX2F reset, release, restart, 8 core cycles a step) before every
   release of its link reset, so a runt pulse that put a divider and a
@@ -127,19 +137,24 @@ else the release asks for is met.
   and position (`tb/unit/host/tb_capture_rounds.sv`, the lane testbenches).
 * The flow's path report judges every clock, adding the data setup that
   nextpnr leaves out, in each seed's verdict and in CI's clock check.
-* `make release` on a clean clone of `a2185cf`: 10 of 10 full-rate cases
-  pass with nothing lost; worst request latency 1,953.8 ns; coverage
+* Each lane's event queue rows (224 bits, 32 deep) and each staging
+  unit's 64-entry segment queue sit in block RAM, read ahead into a
+  register so that no logic follows the block RAM's output. This took the
+  placed design from 67,851 to 63,877 logic cells (81.1% to 76.4%).
+* `make release` on a clean clone of `9e043fb`: 10 of 10 full-rate cases
+  pass with nothing lost; worst request latency 1,991.5 ns; coverage
   96.5%; four-state, gate level and 88 Murphi checks pass; no seed meets
   every clock, so the image is not packed (`runs/verification_release.rst`).
-* `.ci/run` on a clean clone of `a2185cf`: `145 passed, 0 failed`, with the
-  clock check as the one listed miss (known issue 13), in 2,217 s beside
-  the release run.
+* `.ci/run` on a clean clone of `1c3cdaa` (the layout's RTL with eleven
+  more receive link test cases): `145 passed, 0 failed`, with the clock
+  check as the one listed miss (known issue 13), in 1,833 s beside the
+  release run.
 
-Five place-and-route attempts were made on the full image with the filter
-(`runs/pnr_closure.rst`, eighteenth to twenty-second runs). At best one
-seed of four met every clock, and on the present netlist, with 81% of the
-logic cells used, the routers of seeds 1, 3 and 4 do not converge and the
-committed seed 2 misses core_clk (90.27 MHz) and rx_sclk[0] (142.05 MHz).
+Nine place-and-route attempts were made on the full image with the filter
+(`runs/pnr_closure.rst`, eighteenth to twenty-third runs). At best one
+seed of four met every clock, in the first attempts. On the present
+netlist, at 76.4% of the logic cells, seeds 2 to 4 route and miss by 0.35
+to 1.3 ns, and the router of seed 1 does not converge.
 
 The lane walks one beat a cycle. A header parked in the six bytes before a
 segment's head beat is walked on from that beat itself, through its first
@@ -155,50 +170,53 @@ walks such a channel a second time.
 
 ### Met
 
-Release 1.0 is `df63fa2`; the second release's layout is `a2185cf`.
+Release 1.0 is `df63fa2`; the second release's layout is `9e043fb`.
 
 | Check | Release 1.0 | Second release | Run |
 |---|---|---|---|
-| every clock met on the committed seed and on at least one of the three others, by the path report on every clock | **not met**: seed 3 (committed) only, core_clk 102.54 MHz against 93.76, rx_sclk 154.27-196.58 against 150.01, tx_sclk 234.52, tx_left_sclk 204.62; seed 2 passes nextpnr's figure (core_clk 94.38) but one core_clk endpoint is 0.03 ns late (known issue 1) | **not met**: no seed; the committed seed 2 routes with core_clk 90.27 and rx_sclk[0] 142.05, rx_sclk[1..3] 178.19-195.58, tx_sclk 215.15, tx_left_sclk 170.71; the routers of seeds 1, 3 and 4 do not converge (known issues 1, 13) | release |
+| every clock met on the committed seed and on at least one of the three others, by the path report on every clock | **not met**: seed 3 (committed) only, core_clk 102.54 MHz against 93.76, rx_sclk 154.27-196.58 against 150.01, tx_sclk 234.52, tx_left_sclk 204.62; seed 2 passes nextpnr's figure (core_clk 94.38) but one core_clk endpoint is 0.03 ns late (known issue 1) | **not met**: no seed; the committed seed 3 routes with core_clk 91.58 (2 of 7 clocks late by the path report: core_clk endpoints at 11.02 ns in both lanes and the merge, one rx_sclk[1] endpoint at 6.77 ns), seeds 2 and 4 at 84.33 and 87.35, and the router of seed 1 does not converge (known issues 1, 13) | release |
 | release target packing the committed seed unattended | packed from seed 3 (1,556,760 bytes) | not packed, since no seed meets | release |
 | edge clocks (seven at 300 MHz) | each reaches only gearboxes, its ECLKSYNCB and its divider, so there is no fabric path to time | same | release, CI |
-| hold, routed clock skew charged to each endpoint | 95,363 endpoints, worst +0.159 ns (seed 2), +0.203 ns on seed 3 | 102,643 endpoints on seed 2, the one routed seed, none failing (known issue 2) | release, CI |
+| hold, routed clock skew charged to each endpoint | 95,363 endpoints, worst +0.159 ns (seed 2), +0.203 ns on seed 3 | 93,603 endpoints on each of seeds 2 to 4, skew up to 0.334 ns, none failing (known issue 2) | release, CI |
 | transmit gearbox phase, slow clock against edge clock | 20 of 20 within the 1.667 ns window on every seed, worst margin +1.567 ns | same (window and clock delays assumed, known issue 6) | release, CI |
-| routed clock-domain crossings | 216 endpoints on every seed, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | 216, and 24 edge clock start-up endpoints each driven straight by a link manager flip-flop, worst route 4.73 ns against a core_clk period | release, CI |
+| routed clock-domain crossings | 216 endpoints on every seed, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | 288 (the receive links' count codes, stop flags and error limits add 72), and 24 edge clock start-up endpoints each driven straight by a link manager flip-flop, worst route 4.26 ns against a core_clk period, on seeds 2 to 4 | release, CI |
 | pins | the plan in `doc/pinout.rst`; the transmit pairs are **not** all grouped with their clock, tx_data[15..17] are on the left side (known issue 14) | every LOCATE and IOBUF line is release 1.0's (`tests/pins/release_1_0_pins.txt`), the same three pairs on the left | CI |
-| each staging unit with its filter, at most 110% of release 1.0 out of context | not part of release 1.0 | 1,617 LUT4+CCU2C, 67 DPR16X4, 1,185 FF, 18 DP16KD against 1,540, 64, 1,203, 17 | `runs/ooc_staging_aligner.rst` |
+| each staging unit with its filter, at most 110% of release 1.0 out of context | not part of release 1.0 | **not met** for block RAMs since the segment queue moved into them: 1,486 LUT4+CCU2C, 19 DPR16X4, 1,186 FF, 20 DP16KD against 1,540, 64, 1,203, 17 (with the filter alone 1,617, 67, 1,185, 18) | `runs/ooc_staging_aligner.rst` |
 | no core_clk path with logic in two units | 0 nets | 0 nets | CI |
 | lint (`verilator -Wall`, waivers with reasons) | clean | clean | CI |
-| reference model tests, own and independent | 393 pass | 605 pass | CI |
+| reference model tests, own and independent | 393 pass | 608 pass | CI |
 | pin plan against the Trellis database, bad LPFs rejected | 67 pass | 71 pass | CI |
 | flow checkers on good and bad inputs, the seed verdict with every clock's path report, and the clock arrival script on a small routed design | 33 pass | 57 pass | CI |
 | top-level testbench, cases against the model, with boundary checks and the QSPI pads checked for contention | 30 of 30 | 43 of 43, ten of them `filter_*` | tb-ci |
 | error capture registers against the model, and a wrong expectation in each of the five fields that must fail | 30 of 30 cases and 8 full-rate; 5 of 5 fail | 43 of 43 cases and 10 full-rate; 5 of 5 fail | tb-ci, release |
 | host port, register bank and statistics testbench with a planted counter fault, release before CS can fall again, and a re-arm swept across one beat's error rounds | pass, caught (release and rounds not checked) | pass, caught | CI |
-| receive link testbench: FIFO drop count with a planted double count, sync counts in their window, runts in two clock stops, a planted start-up order fault | not part of release 1.0 | 4 seeds pass, both faults caught | CI |
+| receive link testbenches: FIFO drop count with a planted double count, sync counts in their window, runts in two clock stops, a planted start-up order fault, eleven CRC error limit cases, and every count in its window with staging stalled | not part of release 1.0 | 4 seeds pass, both faults caught; the stalled-staging test passes 2 seeds and fails on the earlier receive link | CI |
 | transmit status crossing with a synchronizer model, and two planted faults | not part of release 1.0 | 4 seeds pass, 2 of 2 caught | CI |
 | channel staging testbench with the drop filter, and its planted faults | not part of release 1.0 | 4 seeds pass, 14 of 14 caught | CI |
 | protocol counterexamples as top-level cases | 3 of 3 | 4 of 4 (with `filter_lost_end_and_start`) | CI |
 | lane testbench, cases against the model, and a check that must fail | 29 pass, the failing check fails | 35 pass, the failing check fails | lane-model-test |
-| lane smoke and event queue testbenches and planted lane faults | pass, 26 of 26 caught | pass, 36 of 36 caught | `tb/unit/lane` |
+| lane smoke and event queue testbenches and planted lane faults | pass, 26 of 26 caught | pass; on the present lane only the six event queue and emit faults and the new block RAM read fault were run, 7 of 7 caught (36 of 36 on the lane before the event rows moved) | `tb/unit/lane` |
 | planted bugs (LPF frequency, two sign swaps, an inverted reset) | 4 of 4 caught | 4 of 4 caught | CI |
 | full-rate Verilator cases at 1.2 GB/s | 8 of 8 pass, nothing lost | 10 of 10 pass, nothing lost, with a share of SIDs dropped and with every SID dropped | release |
-| worst request latency, 3,000 ns limit | 1,933.1 ns over 81,600 requests | 1,953.8 ns over 81,600 requests (`full_rate_requests`); 1,452.5 ns with a share of SIDs dropped | release |
+| worst request latency, 3,000 ns limit | 1,933.1 ns over 81,600 requests | 1,991.5 ns over 81,600 requests (`full_rate_requests`); 1,465.8 ns with a share of SIDs dropped | release |
 | peak staging occupancy, 32 KB per link | 13,312 bytes | 13,312 bytes (`full_rate_occupancy`) | release |
-| line coverage of the RTL over the CI cases, bar 90% | 96.7% | 96.5% of 3,567 lines | release |
+| line coverage of the RTL over the CI cases, bar 90% | 96.7% | 96.5% of 3,589 lines | release |
 | four-state smoke run (Icarus), no unknown control output after reset | pass | pass | release |
 | smoke case on the synthesized netlist | pass | pass | release |
 | Murphi message, pipeline and context store models with their expected verdicts | 65 checks pass | 88 checks pass | release |
-| out-of-context timing at a third over each clock | lane 130.82-139.33 on eight seeds, staging 149.6-155.7, aligner 156.5-163.6, receive link rx_sclk 250.63-271.15 and core side 168.49-173.37, merge and transmit word path core_clk 126.76-140.88, statistics 143.3-152.3, register bank 178.5-189.9 | lane 134.30-139.18 on four seeds, receive link rx_sclk 250.38-269.61 and core side 175.19-177.62 on four, staging 140.51-145.79 (at 140), merge and transmit word path core_clk 140.00-146.20, statistics 137.74-139.76, register bank 169.35-175.96 and QSPI port 214.36-222.82 on two seeds; the aligner as release 1.0 | `runs/ooc_*.rst` |
-| resources (synthesis) | 48,208 LUT4, 3,228 CCU2C, 1,048 distributed RAMs, 42,202 FFs, 114 of 208 EBRs; 63,854 logic cells placed (76%) | 50,577 LUT4, 3,460 CCU2C, 1,220 distributed RAMs, 43,721 FFs, 122 of 208 EBRs; 67,851 logic cells placed (81%, known issue 5) | release |
+| out-of-context timing at a third over each clock | lane 130.82-139.33 on eight seeds, staging 149.6-155.7, aligner 156.5-163.6, receive link rx_sclk 250.63-271.15 and core side 168.49-173.37, merge and transmit word path core_clk 126.76-140.88, statistics 143.3-152.3, register bank 178.5-189.9 | lane 132.70-139.43 on four seeds, receive link rx_sclk 265.11-271.52 and core side 187.72-194.93 on four, staging 136.97-146.67 (three seeds of four under the unit's own 140 bar, all over 125), merge and transmit word path core_clk 140.00-146.20, statistics 137.74-139.76, register bank 169.35-175.96 and QSPI port 214.36-222.82 on two seeds; the aligner as release 1.0 | `runs/ooc_*.rst` |
+| resources (synthesis) | 48,208 LUT4, 3,228 CCU2C, 1,048 distributed RAMs, 42,202 FFs, 114 of 208 EBRs; 63,854 logic cells placed (76%) | 49,219 LUT4, 3,404 CCU2C, 808 distributed RAMs, 43,685 FFs, 144 of 208 EBRs; 63,877 logic cells placed (76.4%, known issue 5) | release |
 
 ### Open
 
 Release 1.0 misses two targets: every clock met on a second seed by the
 path report (known issue 1), and the transmit pairs grouped with their
 clock (known issue 14); it also carries the receive gearbox hazard of known
-issue 15. The second release misses the same two (known issues 13 and 14)
-and runs the edge clock start-up that corrects the hazard.
+issue 15. The second release misses the same two (known issues 13 and 14),
+with no seed meeting every clock, and runs the edge clock start-up that
+corrects the hazard. Its staging units exceed the 110% bound on block RAMs
+(known issue 5), and errors ordered behind a stalled staging can miss their
+decision window (known issue 17).
 The known issues below list what else remains: weaknesses and the figures
 that rest on assumptions.
 
@@ -212,14 +230,14 @@ weakness, with its reason.
    Seed 2 passes nextpnr's own check, but one core_clk endpoint (lane 1's S
    stage) arrives at 10.70 ns against 10.67 once the 0.10 ns data setup
    that nextpnr leaves out is added, so release 1.0 misses the second seed.
-   With the drop filter at most one seed of four meets in the five attempts
-   of the second release (none in three of them). On the present netlist
-   logic fills 81% of the cells and three routers of four do not converge
-   (`runs/pnr_closure.rst`, eighteenth to twenty-second runs). The misses move
-   between the lanes' check stages, the merge's pop loop, one aligner entry
-   and the receive links, and most of each failing path is routing: single
-   routes of 4 to 7 ns over a few columns around congested tiles, while
-   each unit alone keeps its margin out of context. A small change to the
+   With the drop filter at most one seed of four meets in the nine
+   attempts of the second release (none in seven of them), and taking
+   3,974 logic cells out of the die (81.1% to 76.4%) did not change that
+   (`runs/pnr_closure.rst`, eighteenth to twenty-third runs). The misses
+   move between the lanes' S stage and check stages, the merge, staging, one
+   aligner entry and the receive links' deframers, and most of each failing
+   path is routing: single routes of 4 to 9 ns over a few columns around
+   congested tiles, while each unit alone keeps its margin out of context. A small change to the
    design moves which seeds meet. Boxes for the gearbox reset registers and
    for the merge stalled the placer's legalisation, and the HeAP placer at
    a peak density of 0.8 left more wire and more overuse than the static
@@ -256,11 +274,14 @@ weakness, with its reason.
    against the plan's 56%, the lanes 29,239 and 29,182 placed cells
    (`flow/draw_placement.py`, seed 3 of the fifteenth run), 17,187 logic
    cells each alone against an estimate of 11,000 LUTs, and the plan's 114
-   EBRs. The second release places 67,851 logic cells (81%), the lanes
-   30,039 and 30,012 (seed 2 of the twenty-second run), and takes 122 EBRs:
-   one drop table per staging unit and four more in statistics for the
-   filter counters. The per-round error marks added about 690 cells to each
-   lane.
+   EBRs. The second release places 63,877 logic cells (76.4%) and takes
+   144 EBRs: one drop table per staging unit, four more in statistics for
+   the filter counters, seven per lane for the event queue rows and two
+   per staging unit for its segment queue. A staging unit therefore takes
+   20 block RAMs out of context against release 1.0's 17 (118%), over the
+   110% that the drop filter was held to, and times at 136.97 MHz on its
+   worst seed of four against the unit's own 140 MHz bar (125 MHz is a
+   third over core_clk).
 6. **Assumed device facts.** The GDDRX2 setup, hold and output figures are
    taken at their 400 MHz values, the IDDRX2F Q0..Q3 order from public PHY
    code rather than the vendor's waveform, and the ODDRX2F order and PLL
@@ -278,12 +299,12 @@ weakness, with its reason.
 7. **Dropped segments.** In release 1.0 a segment the receive FIFO cannot
    take is dropped whole and shows only as a sequence gap of its channel.
    In the second release it is counted in link counter 8 (capture code
-   0x28), and the receive unit testbench checks the count against the
-   segments it passed over (four seeds, with a planted double count that
-   must fail). No top-level case drives a full FIFO, because the reference
-   model refuses such traffic, so the counter and the capture code are not
-   checked through the register bus, and the ten drops of the unit test
-   all fall together at the end of one stall.
+   0x28). The receive unit testbenches check the count against the
+   segments passed over (four seeds with a planted double count that must
+   fail, and 65 of 80 segments passed over with staging stalled). No
+   top-level case drives a full FIFO, because the reference model refuses
+   such traffic, so the counter and the capture code are not checked
+   through the register bus.
 8. **Drop filter checks that rest on chance or reach only part of it.** A
    missing write bypass shows in the staging testbench only through the
    random data the simulation model returns on a collision, so each case
@@ -312,13 +333,16 @@ weakness, with its reason.
     pass, because the model marks everything near a reset as possibly lost,
     over windows of microseconds.
 13. **Second release not closed.** No seed of four meets every clock on the
-    second release's netlist (`a2185cf`), where the release asks for the
-    committed seed and at least one other, so `make release` does not pack
-    the image and CI's clock check is a listed miss. The committed seed 2,
-    the only one whose router converges, misses core_clk (90.27 MHz, 16
-    endpoints late in the merge's request queue, lane 0's S stage and the
-    capture position) and rx_sclk[0] (142.05 MHz, link 0's deframer); seeds
-    1, 3 and 4 are stopped at the 45-minute limit (see known issue 1).
+    second release's netlist (`9e043fb`), where the release asks for the
+    committed seed and at least one other, and where before the last round
+    of repairs the committed seed met, so `make release` does not pack the
+    image and CI's clock check is a listed miss. The committed seed 3
+    routes with core_clk at 91.58 MHz (late endpoints at up to 11.02 ns in
+    both lanes' S stage and checks and in the merge) and one rx_sclk[1]
+    endpoint at 6.77 ns in its deframer; seeds 2 and 4 route at 84.33 and
+    87.35 MHz and the router of seed 1 is stopped at the 45-minute limit.
+    The image therefore also falls below the figure before those repairs
+    (see known issue 1).
 14. **Transmit pairs not grouped with their clock.** The requirements ask
     that the transmit pairs stay grouped with their clock so that their
     skew can be budgeted. The link needs 20 true LVDS outputs (tx_clk,
@@ -350,6 +374,20 @@ weakness, with its reason.
     routing measured on one seed. A transmit-only reset clears the training
     bit's synchronizer asynchronously, so the register bank's status flop
     can go metastable then, although it reads the state before or after.
-    Each rejoin takes 0.35 µs longer, inside the model's 4 µs bound. A sync
-    count that waits for room in a segment FIFO with fewer than 8 free
-    entries is still lost at a cut.
+    Each rejoin takes 0.35 µs longer, inside the model's 4 µs bound.
+17. **Errors that wait behind a stalled staging.** While staging holds a
+    link's stream longer than the 12 µs decision window (a transmit link
+    kept training by TX_CONTROL writes can do so without end), the errors
+    that the specification orders behind the segments ahead of them are
+    decided late: the FIFO entries discarded by a cut and the partial
+    frames it flushes, which are counted once the segments before the cut
+    point have been passed on, and every channel error of a segment still
+    waiting in the FIFO. Only the link counts that the receive domain
+    decides (1, 2, 4, 5 and 8) are independent of staging. The CRC error
+    limit's register crosses into each receive domain bit by bit, so an
+    error within a few cycles of a CRC_ERROR_LIMIT write can be judged
+    against a mixture of the old and new limits, which the reference model
+    refuses and the specification leaves open. The model also refuses a
+    limit written at or below the running count, which the interface
+    defines (the next error cuts the link); only the receive link
+    testbench checks that case.
