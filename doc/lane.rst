@@ -291,7 +291,12 @@ that the beat's last header carries on is its own tree's value, picked in S.
 S has one more HCS tree for a carried header. A carried header that goes on
 past the beat has every byte from ``lo`` on below its end, and bytes past the
 segment's end count as zero, so that tree also gives the residue it carries
-on. S has one CRC-32 tree for a PDU that starts behind the beat's last header
+on. The contributions of the bytes before ``lo`` are cleared as they are
+registered into S, so each term of that tree is one contribution and one mask
+bit. The carried header's check leaves S in two halves, the stepped residue
+with its end constant and this tree's sum, and Z1 compares the two halves
+instead of testing their XOR for zero, so the tree is not added into the check
+in S. S has one CRC-32 tree for a PDU that starts behind the beat's last header
 or behind a carried header's end, with its mask and start constant chosen a
 cycle early. X4 has one CRC-32 tree for the carried PDU, summed to its end or
 over the whole beat. At most two PDUs touch a beat, because a checked PDU is

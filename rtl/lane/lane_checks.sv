@@ -27,6 +27,7 @@ module lane_checks
   output logic [POS_BITS-1:0]              carry,
   output logic                             continuing_resolves,
   output logic [15:0]                      continuing_hcs,
+  output logic [15:0]                      continuing_hcs_tree,
   output logic                             continuing_ends,
   output logic [31:0]                      continuing_fcs,
   output logic [1:0][7:0]                  lo_bytes
@@ -605,8 +606,7 @@ module lane_checks
   logic [SLOTS:0]         last_pick_5;
   logic [31:0]            pdu_sum_5;
   logic [ENDS-1:0]        limit_mask_5;
-  logic [BEAT_BYTES-1:0]  from_lo_5;
-  hcs_parts_t             hcs_part_5;
+  hcs_parts_t             hcs_lo_part_5;
   fcs_parts_t             fcs_part_5;
   logic [1:0][7:0]        lo_bytes_5;
   slot_t                  back_5;
@@ -688,8 +688,8 @@ module lane_checks
     last_pick_5       <= last_pick_4;
     pdu_sum_5         <= pdu_end_4;
     limit_mask_5      <= limit_mask_4;
-    from_lo_5         <= from_lo_4;
-    hcs_part_5        <= hcs_part_4;
+    for (int offset = 0; offset < BEAT_BYTES; offset++)
+      hcs_lo_part_5[offset] <= hcs_part_4[offset] & {16{from_lo_4[offset]}};
     fcs_part_5        <= fcs_part_4;
     lo_bytes_5        <= lo_bytes_4;
   end
@@ -877,9 +877,10 @@ module lane_checks
 
     // a header that goes on past the beat has every byte from lo on below its end, and
     // bytes past the segment's end count as zero, so one tree serves the check and the
-    // residue carried on
-    hcs_header = hcs_tree(hcs_part_5, remaining_below & from_lo_5);
-    hcs_check  = hcs_in ^ hcs_header ^ hcs_pick(HCS_FINAL, ends_here);
+    // residue carried on; the bytes before lo are taken out of the parts as they are
+    // registered, so each term of the tree is a part and one mask bit
+    hcs_header = hcs_tree(hcs_lo_part_5, remaining_below);
+    hcs_check  = hcs_in ^ hcs_pick(HCS_FINAL, ends_here);
     fcs_check  = fcs_in ^ pdu_sum_5;
 
     state_next.hcs       = hcs_gated_step(state.hcs, hcs_step, hcs_plain)
@@ -938,7 +939,9 @@ module lane_checks
   end
 
   // a header carried in from before the beat is checked in full here, and an untrusted one
-  // is judged without its hcs
+  // is judged without its hcs. A header that goes on from an earlier beat leaves its check in
+  // two halves, the residue carried in with the end term and the tree of this beat, which the
+  // emit stage compares, so the tree is not summed in again here.
   logic back_untrusted;
 
   assign back_untrusted = back_5.kind == KIND_UNTRUSTED;
@@ -954,6 +957,7 @@ module lane_checks
     carry               <= carry_5;
     continuing_resolves <= back_5.present ? back_5.resolves || back_untrusted : resolves_here;
     continuing_hcs      <= back_5.present ? (back_untrusted ? '0 : back_sum_5) : hcs_check;
+    continuing_hcs_tree <= back_5.present ? '0 : hcs_header;
     continuing_ends     <= ends_5;
     continuing_fcs      <= fcs_check;
     lo_bytes            <= lo_bytes_5;

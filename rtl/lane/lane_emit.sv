@@ -15,6 +15,7 @@ module lane_emit
   input  logic [POS_BITS-1:0]    carry_in,
   input  logic                   continuing_resolves_in,
   input  logic [15:0]            continuing_hcs_in,
+  input  logic [15:0]            continuing_hcs_tree_in,
   input  logic                   continuing_ends_in,
   input  logic [31:0]            continuing_fcs_in,
   input  logic [1:0][7:0]        lo_bytes_in,
@@ -163,7 +164,7 @@ module lane_emit
     at_limit_1            <= at_limit_in;
     carry_1               <= carry_in;
     continuing_resolves_1 <= continuing_resolves_in;
-    continuing_hcs_ok_1   <= continuing_hcs_in == '0;
+    continuing_hcs_ok_1   <= continuing_hcs_in == continuing_hcs_tree_in;
     continuing_ends_1     <= continuing_ends_in;
     crc_ok_1              <= continuing_fcs_in == '0;
     lo_bytes_1            <= lo_bytes_in;

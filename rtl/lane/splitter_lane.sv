@@ -140,7 +140,7 @@ module splitter_lane
   logic                check_parked, check_at_limit;
   logic [POS_BITS-1:0] check_carry;
   logic                continuing_resolves, continuing_ends;
-  logic [15:0]         continuing_hcs;
+  logic [15:0]         continuing_hcs, continuing_hcs_tree;
   logic [31:0]         continuing_fcs;
   logic [1:0][7:0]     check_lo_bytes;
 
@@ -150,8 +150,8 @@ module splitter_lane
     .at_limit_in(walk_at_limit), .end_spot_in(end_spot), .carry_in(carry_out),
     .window_in(walk_bytes), .present_in(walk_present), .back_in(walk_back), .back_present_in(walk_back_present),
     .token(check_token), .slots, .last, .back_header, .back_frame, .parked(check_parked),
-    .at_limit(check_at_limit), .carry(check_carry), .continuing_resolves, .continuing_hcs, .continuing_ends,
-    .continuing_fcs, .lo_bytes(check_lo_bytes)
+    .at_limit(check_at_limit), .carry(check_carry), .continuing_resolves, .continuing_hcs, .continuing_hcs_tree,
+    .continuing_ends, .continuing_fcs, .lo_bytes(check_lo_bytes)
   );
 
   // descriptors, requests, rows of outcomes and the flush
@@ -171,7 +171,8 @@ module splitter_lane
     .back_frame_in(back_frame), .parked_in(check_parked),
     .at_limit_in(check_at_limit), .carry_in(check_carry),
     .continuing_resolves_in(continuing_resolves), .continuing_hcs_in(continuing_hcs),
-    .continuing_ends_in(continuing_ends), .continuing_fcs_in(continuing_fcs), .lo_bytes_in(check_lo_bytes),
+    .continuing_hcs_tree_in(continuing_hcs_tree), .continuing_ends_in(continuing_ends),
+    .continuing_fcs_in(continuing_fcs), .lo_bytes_in(check_lo_bytes),
     .desc_valid, .desc, .request_valid, .request,
     .row_link, .row_channel, .row_events, .row_outcome, .row_flush,
     .row_carried_sid, .row_carried_start, .row_slot_sid, .row_slot_start, .row_open_sid, .row_open_start,
