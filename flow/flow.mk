@@ -6,10 +6,9 @@ NEXTPNR ?= nextpnr-ecp5
 ECPPACK ?= ecppack
 PYTHON ?= python3
 
-# the committed seed: no seed meets every clock on the present netlist, and seed 3 is the one of
-# four whose router converges with the fewest and smallest late endpoints (runs/pnr_closure.rst,
-# twenty-third run)
-SEED ?= 3
+# the committed seed: seed 2 is the one of the four that meets every clock on the present
+# netlist (runs/pnr_closure.rst, twenty-fourth run)
+SEED ?= 2
 SEEDS ?= 1 2 3 4
 
 SYNTH_DIR := $(BUILD)/synth
