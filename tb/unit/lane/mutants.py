@@ -89,6 +89,12 @@ MUTATIONS = [
     ("round's sid and position from every origin with an error in it", "lane_events.sv",
      "round_first[round][origin] = round_origins[round][origin] && !origin_so_far;",
      "round_first[round][origin] = round_origins[round][origin];"),
+    ("bytes before lo kept in the carried header's tree", "lane_checks.sv",
+     "hcs_lo_part_5[offset] <= hcs_part_4[offset] & {16{from_lo_4[offset]}};",
+     "hcs_lo_part_5[offset] <= hcs_part_4[offset];"),
+    ("carried check without its tree half", "lane_emit.sv",
+     "continuing_hcs_ok_1   <= continuing_hcs_in == continuing_hcs_tree_in;",
+     "continuing_hcs_ok_1   <= continuing_hcs_in == '0;"),
 ]
 
 
