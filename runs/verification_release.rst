@@ -462,3 +462,51 @@ failing, 608 model tests, 71 pin tests, 57 flow tests, the lane's 35 cases
 and its bad expectation, the host, receive link (with the stalled-staging
 test and the eleven limit cases), transmit status and staging testbenches
 with their planted faults, the cross-unit check and the four planted bugs.
+
+Second release at commit 40ddf47
+--------------------------------
+
+``make release`` ran on a clean clone of commit 40ddf47 and ``.ci/run`` on a
+clean clone of commit 8a43785, which adds two planted lane faults and run
+records, each with an empty HOME and no standard input. The netlist has the
+lanes' carried header check in two halves and the HCS contributions before
+``lo`` cleared as they enter S (``runs/pnr_closure.rst``, twenty-fourth
+run), and seed 2 is committed.
+
+.. table:: Release steps on the clean clone of 40ddf47
+
+   ================== ==========================================================
+   Step               Result
+   ================== ==========================================================
+   ``tb-full``        10 of 10 full-rate cases pass, with their error capture
+   latency            worst request 1,991.5 ns over 81,600 requests
+                      (``full_rate_requests``), 1,465.8 ns with a share of SIDs
+                      dropped, against 3,000 ns
+   staging            peak 13,312 bytes, against 32 KB
+   ``coverage``       96.5% of 3,590 RTL lines, bar 90%
+   ``fourstate``      smoke passes in Icarus
+   ``gatesim``        smoke passes on the synthesized netlist
+   ``model``          88 Murphi checks, each with its expected verdict
+   ``pnr-seeds``      seed 2 meets every clock (core_clk 98.07 MHz); seed 3
+                      misses by one staging endpoint (10.69 ns) by the path
+                      report, seed 4 routes at core_clk 86.59 MHz, seed 1 is
+                      stopped at the 2,700 s limit
+   bitstream          not packed, since only the committed seed meets
+   ================== ==========================================================
+
+``make release`` took 52 minutes and ended with exit status 2, since the
+image is not packed. Seeds 2 to 4 reproduced the trial figures of the same
+netlist. On each of seeds 2 to 4 the crossing check passed 288
+crossing endpoints and 24 start-up endpoints, hold passed on 93,721
+endpoints, and every gearbox phase margin was +1.567 ns. ``.ci/run``
+took 1,891 s beside the release run and closed with ``146 passed, 0
+failed`` and no listed miss: the committed seed 2 passes the pack, clock,
+crossing, hold and gearbox phase checks; 43 of 43 top-level cases pass with
+their error capture and the five wrong expectations fail; 608 model tests,
+71 pin tests, 57 flow tests, the lane's 35 cases and its bad expectation,
+the host, receive link, transmit status and staging testbenches with their
+planted faults, the cross-unit check and the four planted bugs pass.
+
+The lane's planted faults (``tb/unit/lane/mutants.py``, 39 with the two
+new ones) were run on the present lane outside these runs, and all 39 are
+caught.

@@ -76,10 +76,12 @@ miss and no check left without a verdict, in 1,215 s
 ### Second release
 
 The second release adds the per-SID drop filter ahead of staging. Its
-layout is commit `9e043fb`, and it is **not closed**: no place-and-route
-seed of four meets every clock, where the release asks for the committed
-seed and one more (known issue 13), so the image is not packed. Everything
-else the release asks for is met.
+layout is commit `40ddf47`, and it is **not closed**: the committed seed 2
+meets every clock, hold too, by the path report on every clock, but none of
+the other three seeds does, where the release asks for the committed seed
+and one more (known issue 13), so `make release` does not pack the image.
+CI packs the committed seed and its clock check passes. Everything else the
+release asks for is met.
 
 * The filter is built: one DP16KD table per staging unit with the
   same-word write bypass, the lookup at the header's load edge, skip
@@ -141,20 +143,29 @@ else the release asks for is met.
   unit's 64-entry segment queue sit in block RAM, read ahead into a
   register so that no logic follows the block RAM's output. This took the
   placed design from 67,851 to 63,877 logic cells (81.1% to 76.4%).
-* `make release` on a clean clone of `9e043fb`: 10 of 10 full-rate cases
+* The lanes' check nets held 87% of the router's last overused wires
+  (`runs/pnr_closure.rst`, twenty-fourth run). The carried header's HCS
+  check now leaves S in two halves that Z1 compares, and the HCS
+  contributions enter S with the bytes before `lo` cleared, which takes a
+  level out of the S stage's tree (proven equal with
+  `scripts/prove_equal.py`, `runs/ooc_splitter_lane.rst` run 60).
+* `make release` on a clean clone of `40ddf47`: 10 of 10 full-rate cases
   pass with nothing lost; worst request latency 1,991.5 ns; coverage
-  96.5%; four-state, gate level and 88 Murphi checks pass; no seed meets
-  every clock, so the image is not packed (`runs/verification_release.rst`).
-* `.ci/run` on a clean clone of `1c3cdaa` (the layout's RTL with eleven
-  more receive link test cases): `145 passed, 0 failed`, with the clock
-  check as the one listed miss (known issue 13), in 1,833 s beside the
-  release run.
+  96.5%; four-state, gate level and 88 Murphi checks pass; seed 2 meets
+  every clock and seeds 1, 3 and 4 do not, so the image is not packed
+  (`runs/verification_release.rst`).
+* `.ci/run` on a clean clone of `8a43785` (the layout with two more
+  planted lane faults and run records): `146 passed, 0 failed` with no
+  listed miss, the committed seed's clock check passing, in 1,891 s beside
+  the release run.
 
-Nine place-and-route attempts were made on the full image with the filter
-(`runs/pnr_closure.rst`, eighteenth to twenty-third runs). At best one
-seed of four met every clock, in the first attempts. On the present
-netlist, at 76.4% of the logic cells, seeds 2 to 4 route and miss by 0.35
-to 1.3 ns, and the router of seed 1 does not converge.
+Thirteen place-and-route attempts were made on the full image with the
+filter (`runs/pnr_closure.rst`, eighteenth to twenty-fourth runs). In each
+at most one of seeds 1 to 4 met every clock: one did in two of the first
+attempts and in the last, none in the ten others. On the present netlist (64,300 logic cells, 76.9%), seed 2 meets
+every clock with core_clk at 98.07 MHz; seed 3 misses by one staging
+endpoint at 10.69 ns against 10.67, seed 4 routes at 86.59 MHz and the
+router of seed 1 does not converge.
 
 The lane walks one beat a cycle. A header parked in the six bytes before a
 segment's head beat is walked on from that beat itself, through its first
@@ -170,16 +181,16 @@ walks such a channel a second time.
 
 ### Met
 
-Release 1.0 is `df63fa2`; the second release's layout is `9e043fb`.
+Release 1.0 is `df63fa2`; the second release's layout is `40ddf47`.
 
 | Check | Release 1.0 | Second release | Run |
 |---|---|---|---|
-| every clock met on the committed seed and on at least one of the three others, by the path report on every clock | **not met**: seed 3 (committed) only, core_clk 102.54 MHz against 93.76, rx_sclk 154.27-196.58 against 150.01, tx_sclk 234.52, tx_left_sclk 204.62; seed 2 passes nextpnr's figure (core_clk 94.38) but one core_clk endpoint is 0.03 ns late (known issue 1) | **not met**: no seed; the committed seed 3 routes with core_clk 91.58 (2 of 7 clocks late by the path report: core_clk endpoints at 11.02 ns in both lanes and the merge, one rx_sclk[1] endpoint at 6.77 ns), seeds 2 and 4 at 84.33 and 87.35, and the router of seed 1 does not converge (known issues 1, 13) | release |
-| release target packing the committed seed unattended | packed from seed 3 (1,556,760 bytes) | not packed, since no seed meets | release |
+| every clock met on the committed seed and on at least one of the three others, by the path report on every clock | **not met**: seed 3 (committed) only, core_clk 102.54 MHz against 93.76, rx_sclk 154.27-196.58 against 150.01, tx_sclk 234.52, tx_left_sclk 204.62; seed 2 passes nextpnr's figure (core_clk 94.38) but one core_clk endpoint is 0.03 ns late (known issue 1) | **not met**: seed 2 (committed) only, core_clk 98.07 MHz, rx_sclk 155.04-193.12, tx_sclk 163.13, tx_left_sclk 170.07, no late endpoint on any clock by the path report; seed 3 passes nextpnr's figures (core_clk 94.41) but one staging endpoint is 0.02 ns late, seed 4 routes at 86.59 and the router of seed 1 does not converge (known issues 1, 13) | release, CI |
+| release target packing the committed seed unattended | packed from seed 3 (1,556,760 bytes) | not packed by `make release`, since only the committed seed meets; CI packs seed 2 | release, CI |
 | edge clocks (seven at 300 MHz) | each reaches only gearboxes, its ECLKSYNCB and its divider, so there is no fabric path to time | same | release, CI |
-| hold, routed clock skew charged to each endpoint | 95,363 endpoints, worst +0.159 ns (seed 2), +0.203 ns on seed 3 | 93,603 endpoints on each of seeds 2 to 4, skew up to 0.334 ns, none failing (known issue 2) | release, CI |
+| hold, routed clock skew charged to each endpoint | 95,363 endpoints, worst +0.159 ns (seed 2), +0.203 ns on seed 3 | 93,721 endpoints on each of seeds 2 to 4, skew up to 0.334 ns, none failing (known issue 2) | release, CI |
 | transmit gearbox phase, slow clock against edge clock | 20 of 20 within the 1.667 ns window on every seed, worst margin +1.567 ns | same (window and clock delays assumed, known issue 6) | release, CI |
-| routed clock-domain crossings | 216 endpoints on every seed, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | 288 (the receive links' count codes, stop flags and error limits add 72), and 24 edge clock start-up endpoints each driven straight by a link manager flip-flop, worst route 4.26 ns against a core_clk period, on seeds 2 to 4 | release, CI |
+| routed clock-domain crossings | 216 endpoints on every seed, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | 288 (the receive links' count codes, stop flags and error limits add 72), and 24 edge clock start-up endpoints each driven straight by a link manager flip-flop, worst route 4.47 ns against a core_clk period, on seeds 2 to 4 | release, CI |
 | pins | the plan in `doc/pinout.rst`; the transmit pairs are **not** all grouped with their clock, tx_data[15..17] are on the left side (known issue 14) | every LOCATE and IOBUF line is release 1.0's (`tests/pins/release_1_0_pins.txt`), the same three pairs on the left | CI |
 | each staging unit with its filter, at most 110% of release 1.0 out of context | not part of release 1.0 | **not met** for block RAMs since the segment queue moved into them: 1,486 LUT4+CCU2C, 19 DPR16X4, 1,186 FF, 20 DP16KD against 1,540, 64, 1,203, 17 (with the filter alone 1,617, 67, 1,185, 18) | `runs/ooc_staging_aligner.rst` |
 | no core_clk path with logic in two units | 0 nets | 0 nets | CI |
@@ -195,7 +206,7 @@ Release 1.0 is `df63fa2`; the second release's layout is `9e043fb`.
 | channel staging testbench with the drop filter, and its planted faults | not part of release 1.0 | 4 seeds pass, 14 of 14 caught | CI |
 | protocol counterexamples as top-level cases | 3 of 3 | 4 of 4 (with `filter_lost_end_and_start`) | CI |
 | lane testbench, cases against the model, and a check that must fail | 29 pass, the failing check fails | 35 pass, the failing check fails | lane-model-test |
-| lane smoke and event queue testbenches and planted lane faults | pass, 26 of 26 caught | pass; on the present lane only the six event queue and emit faults and the new block RAM read fault were run, 7 of 7 caught (36 of 36 on the lane before the event rows moved) | `tb/unit/lane` |
+| lane smoke and event queue testbenches and planted lane faults | pass, 26 of 26 caught | pass, 39 of 39 caught on the present lane (two new: the bytes before `lo` kept in the carried header's tree, and the carried check compared without its tree half) | `tb/unit/lane` |
 | planted bugs (LPF frequency, two sign swaps, an inverted reset) | 4 of 4 caught | 4 of 4 caught | CI |
 | full-rate Verilator cases at 1.2 GB/s | 8 of 8 pass, nothing lost | 10 of 10 pass, nothing lost, with a share of SIDs dropped and with every SID dropped | release |
 | worst request latency, 3,000 ns limit | 1,933.1 ns over 81,600 requests | 1,991.5 ns over 81,600 requests (`full_rate_requests`); 1,465.8 ns with a share of SIDs dropped | release |
@@ -204,8 +215,8 @@ Release 1.0 is `df63fa2`; the second release's layout is `9e043fb`.
 | four-state smoke run (Icarus), no unknown control output after reset | pass | pass | release |
 | smoke case on the synthesized netlist | pass | pass | release |
 | Murphi message, pipeline and context store models with their expected verdicts | 65 checks pass | 88 checks pass | release |
-| out-of-context timing at a third over each clock | lane 130.82-139.33 on eight seeds, staging 149.6-155.7, aligner 156.5-163.6, receive link rx_sclk 250.63-271.15 and core side 168.49-173.37, merge and transmit word path core_clk 126.76-140.88, statistics 143.3-152.3, register bank 178.5-189.9 | lane 132.70-139.43 on four seeds, receive link rx_sclk 265.11-271.52 and core side 187.72-194.93 on four, staging 136.97-146.67 (three seeds of four under the unit's own 140 bar, all over 125), merge and transmit word path core_clk 140.00-146.20, statistics 137.74-139.76, register bank 169.35-175.96 and QSPI port 214.36-222.82 on two seeds; the aligner as release 1.0 | `runs/ooc_*.rst` |
-| resources (synthesis) | 48,208 LUT4, 3,228 CCU2C, 1,048 distributed RAMs, 42,202 FFs, 114 of 208 EBRs; 63,854 logic cells placed (76%) | 49,219 LUT4, 3,404 CCU2C, 808 distributed RAMs, 43,685 FFs, 144 of 208 EBRs; 63,877 logic cells placed (76.4%, known issue 5) | release |
+| out-of-context timing at a third over each clock | lane 130.82-139.33 on eight seeds, staging 149.6-155.7, aligner 156.5-163.6, receive link rx_sclk 250.63-271.15 and core side 168.49-173.37, merge and transmit word path core_clk 126.76-140.88, statistics 143.3-152.3, register bank 178.5-189.9 | lane 128.58-141.50 on four seeds, receive link rx_sclk 265.11-271.52 and core side 187.72-194.93 on four, staging 136.97-146.67 (three seeds of four under the unit's own 140 bar, all over 125), merge and transmit word path core_clk 140.00-146.20, statistics 137.74-139.76, register bank 169.35-175.96 and QSPI port 214.36-222.82 on two seeds; the aligner as release 1.0 | `runs/ooc_*.rst` |
+| resources (synthesis) | 48,208 LUT4, 3,228 CCU2C, 1,048 distributed RAMs, 42,202 FFs, 114 of 208 EBRs; 63,854 logic cells placed (76%) | 49,646 LUT4, 3,402 CCU2C, 808 distributed RAMs, 43,765 FFs, 144 of 208 EBRs; 64,300 logic cells placed (76.9%, known issue 5) | release |
 
 ### Open
 
@@ -213,8 +224,8 @@ Release 1.0 misses two targets: every clock met on a second seed by the
 path report (known issue 1), and the transmit pairs grouped with their
 clock (known issue 14); it also carries the receive gearbox hazard of known
 issue 15. The second release misses the same two (known issues 13 and 14),
-with no seed meeting every clock, and runs the edge clock start-up that
-corrects the hazard. Its staging units exceed the 110% bound on block RAMs
+with the committed seed meeting every clock and no other, and runs the edge
+clock start-up that corrects the hazard. Its staging units exceed the 110% bound on block RAMs
 (known issue 5), and errors ordered behind a stalled staging can miss their
 decision window (known issue 17).
 The known issues below list what else remains: weaknesses and the figures
@@ -230,15 +241,20 @@ weakness, with its reason.
    Seed 2 passes nextpnr's own check, but one core_clk endpoint (lane 1's S
    stage) arrives at 10.70 ns against 10.67 once the 0.10 ns data setup
    that nextpnr leaves out is added, so release 1.0 misses the second seed.
-   With the drop filter at most one seed of four meets in the nine
-   attempts of the second release (none in seven of them), and taking
-   3,974 logic cells out of the die (81.1% to 76.4%) did not change that
-   (`runs/pnr_closure.rst`, eighteenth to twenty-third runs). The misses
-   move between the lanes' S stage and check stages, the merge, staging, one
-   aligner entry and the receive links' deframers, and most of each failing
-   path is routing: single routes of 4 to 9 ns over a few columns around
-   congested tiles, while each unit alone keeps its margin out of context. A small change to the
-   design moves which seeds meet. Boxes for the gearbox reset registers and
+   With the drop filter at most one of seeds 1 to 4 meets in the thirteen
+   attempts of the second release (none in ten of them), and taking 3,974
+   logic cells out of the die (81.1% to 76.4%) did not change that
+   (`runs/pnr_closure.rst`, eighteenth to twenty-fourth runs). Most of each
+   failing path is routing: single routes of 4 to 9 ns over a few columns
+   around congested tiles, while each unit alone keeps its margin out of
+   context. Router2's congestion map puts 87% of the last overused wires on
+   the lanes' check nets (the masked HCS and CRC-32 trees); taking a level
+   out of the S stage's carried-header tree moved the worst endpoints of
+   most seeds out of the lanes into staging's burst and lookup decisions and
+   the counters, where seed 3 now misses by 0.02 ns. Copies of the
+   registers that drive whole trees, and synthesis without `-nowidelut`,
+   made routing worse on every seed tried. A small change to the design
+   moves which seeds meet. Boxes for the gearbox reset registers and
    for the merge stalled the placer's legalisation, and the HeAP placer at
    a peak density of 0.8 left more wire and more overuse than the static
    placer.
@@ -332,17 +348,17 @@ weakness, with its reason.
     stop, as the interface allows. A receiver that dropped five would still
     pass, because the model marks everything near a reset as possibly lost,
     over windows of microseconds.
-13. **Second release not closed.** No seed of four meets every clock on the
-    second release's netlist (`9e043fb`), where the release asks for the
-    committed seed and at least one other, and where before the last round
-    of repairs the committed seed met, so `make release` does not pack the
-    image and CI's clock check is a listed miss. The committed seed 3
-    routes with core_clk at 91.58 MHz (late endpoints at up to 11.02 ns in
-    both lanes' S stage and checks and in the merge) and one rx_sclk[1]
-    endpoint at 6.77 ns in its deframer; seeds 2 and 4 route at 84.33 and
-    87.35 MHz and the router of seed 1 is stopped at the 45-minute limit.
-    The image therefore also falls below the figure before those repairs
-    (see known issue 1).
+13. **Second release not closed.** On the second release's netlist
+    (`40ddf47`) the committed seed 2 meets every clock by the path report
+    on every clock (core_clk 98.07 MHz), as the committed seed did before
+    the last round of repairs, but none of the three other seeds does,
+    where the release asks for the committed seed and at least one other,
+    so `make release` does not pack the image; CI packs the committed seed
+    and its clock check passes. Seed 3 misses by one endpoint in link 2's
+    staging (the burst state read into the header's lookup decision,
+    10.69 ns against 10.67 ns), seed 4 routes at 86.59 MHz (the counters' error position and
+    lane 1's S stage) and the router of seed 1 is stopped at the 45-minute
+    limit (see known issue 1).
 14. **Transmit pairs not grouped with their clock.** The requirements ask
     that the transmit pairs stay grouped with their clock so that their
     skew can be budgeted. The link needs 20 true LVDS outputs (tx_clk,
