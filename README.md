@@ -159,10 +159,11 @@ release asks for is met.
   listed miss, the committed seed's clock check passing, in 1,891 s beside
   the release run.
 
-Thirteen place-and-route attempts were made on the full image with the
+Fourteen place-and-route attempts were made on the full image with the
 filter (`runs/pnr_closure.rst`, eighteenth to twenty-fourth runs). In each
 at most one of seeds 1 to 4 met every clock: one did in two of the first
-attempts and in the last, none in the ten others. On the present netlist (64,300 logic cells, 76.9%), seed 2 meets
+attempts and in the one that became the present layout, none in the eleven
+others. On the present netlist (64,300 logic cells, 76.9%), seed 2 meets
 every clock with core_clk at 98.07 MHz; seed 3 misses by one staging
 endpoint at 10.69 ns against 10.67, seed 4 routes at 86.59 MHz and the
 router of seed 1 does not converge.
@@ -241,8 +242,8 @@ weakness, with its reason.
    Seed 2 passes nextpnr's own check, but one core_clk endpoint (lane 1's S
    stage) arrives at 10.70 ns against 10.67 once the 0.10 ns data setup
    that nextpnr leaves out is added, so release 1.0 misses the second seed.
-   With the drop filter at most one of seeds 1 to 4 meets in the thirteen
-   attempts of the second release (none in ten of them), and taking 3,974
+   With the drop filter at most one of seeds 1 to 4 meets in the fourteen
+   attempts of the second release (none in eleven of them), and taking 3,974
    logic cells out of the die (81.1% to 76.4%) did not change that
    (`runs/pnr_closure.rst`, eighteenth to twenty-fourth runs). Most of each
    failing path is routing: single routes of 4 to 9 ns over a few columns
@@ -253,7 +254,9 @@ weakness, with its reason.
    most seeds out of the lanes into staging's burst and lookup decisions and
    the counters, where seed 3 now misses by 0.02 ns. Copies of the
    registers that drive whole trees, and synthesis without `-nowidelut`,
-   made routing worse on every seed tried. A small change to the design
+   made routing worse on every seed tried, and forming staging's burst
+   terms for both candidate entries left none of seeds 1 to 4 meeting, so
+   none of the three was kept. A small change to the design
    moves which seeds meet. Boxes for the gearbox reset registers and
    for the merge stalled the placer's legalisation, and the HeAP placer at
    a peak density of 0.8 left more wire and more overuse than the static
