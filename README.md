@@ -226,9 +226,9 @@ path report (known issue 1), and the transmit pairs grouped with their
 clock (known issue 14); it also carries the receive gearbox hazard of known
 issue 15. The second release misses the same two (known issues 13 and 14),
 with the committed seed meeting every clock and no other, and runs the edge
-clock start-up that corrects the hazard. Its staging units exceed the 110% bound on block RAMs
-(known issue 5), and errors ordered behind a stalled staging can miss their
-decision window (known issue 17).
+clock start-up that corrects the hazard. Its staging units exceed the 110%
+bound on block RAMs (known issue 5), and errors ordered behind a stalled
+staging can miss their decision window (known issue 17).
 The known issues below list what else remains: weaknesses and the figures
 that rest on assumptions.
 
@@ -248,16 +248,17 @@ weakness, with its reason.
    (`runs/pnr_closure.rst`, eighteenth to twenty-fourth runs). Most of each
    failing path is routing: single routes of 4 to 9 ns over a few columns
    around congested tiles, while each unit alone keeps its margin out of
-   context. Router2's congestion map puts 87% of the last overused wires on
-   the lanes' check nets (the masked HCS and CRC-32 trees); taking a level
+   context. Router2's congestion map (seed 3 of `9e043fb`) puts 87% of the
+   overused wires left at iteration 40 on the lanes' check nets (the masked
+   HCS and CRC-32 trees); taking a level
    out of the S stage's carried-header tree moved the worst endpoints of
    most seeds out of the lanes into staging's burst and lookup decisions and
    the counters, where seed 3 now misses by 0.02 ns. Copies of the
    registers that drive whole trees, and synthesis without `-nowidelut`,
    made routing worse on every seed tried, and forming staging's burst
    terms for both candidate entries left none of seeds 1 to 4 meeting, so
-   none of the three was kept. A small change to the design
-   moves which seeds meet. Boxes for the gearbox reset registers and
+   none of the three was kept. A small change to the design moves which
+   seeds meet. Boxes for the gearbox reset registers and
    for the merge stalled the placer's legalisation, and the HeAP placer at
    a peak density of 0.8 left more wire and more overuse than the static
    placer.
@@ -359,9 +360,9 @@ weakness, with its reason.
     so `make release` does not pack the image; CI packs the committed seed
     and its clock check passes. Seed 3 misses by one endpoint in link 2's
     staging (the burst state read into the header's lookup decision,
-    10.69 ns against 10.67 ns), seed 4 routes at 86.59 MHz (the counters' error position and
-    lane 1's S stage) and the router of seed 1 is stopped at the 45-minute
-    limit (see known issue 1).
+    10.69 ns against 10.67 ns), seed 4 routes at 86.59 MHz (the counters'
+    error position and lane 1's S stage) and the router of seed 1 is
+    stopped at the 45-minute limit (see known issue 1).
 14. **Transmit pairs not grouped with their clock.** The requirements ask
     that the transmit pairs stay grouped with their clock so that their
     skew can be budgeted. The link needs 20 true LVDS outputs (tx_clk,
