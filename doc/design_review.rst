@@ -182,9 +182,9 @@ and with eleven added cases in the receive link testbench.
    == =============================== ======== ================================== ==================================
    #  Failing case                    Severity Fix                                Covered by
    == =============================== ======== ================================== ==================================
-   R1 With staging stalled beyond 12  moderate None in the design: the interface  README known issue 17. No
-      µs, a cut's discarded entries            orders these behind the segments   top-level case cuts a link
-      and the partial frames it                before the cut point, which the    during a stall.
+   R1 With staging stalled beyond 12  moderate None in the design: the interface  The interface's Error capture
+      µs, a cut's discarded entries            orders these behind the segments   states it. No top-level case
+      and the partial frames it                before the cut point, which the    cuts a link during a stall.
       flushes are counted after their          stall holds.
       decision window.
    R2 A CRC_ERROR_LIMIT written at    minor    None yet: the reference model      The receive link testbench's

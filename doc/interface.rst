@@ -727,9 +727,13 @@ every field, and an error decided in that cycle or later is captured.
 
 Every error has a deciding word at the receive pins. The device decides the
 error, counts it and offers it to the capture after the end of that word and
-within 12 µs of it. This span is the error's decision window. Two errors
-whose windows overlap can be decided in either order, even when they belong
-to one link or one channel.
+within 12 µs of it. This span is the error's decision window. An error
+that staging or a lane decides, which is every error but those of link
+counters 1, 2, 4, 5 and 8, is decided behind the segments ahead of it, so
+while they wait in the segment FIFO for staging it can come later than 12 µs
+after its deciding word; none is lost. Two errors whose windows overlap can
+be decided in either order, even when they belong to one link or one
+channel.
 
 .. list-table:: Deciding word of each error
    :header-rows: 1

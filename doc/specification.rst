@@ -434,10 +434,10 @@ counted when the deframer stops. The deframer's ``stopped`` flag crosses
 through ``sync_bit``, and the manager counts the cut (``event_cut``) the
 first time it sees the flag in RUN, within five core cycles of the stop. The
 cut entry that follows is not counted again, nor is a cut for a stopped
-clock or a LINK_ENABLE clear that comes before it. While staging holds the
-stream, a cut entry waits behind the segments ahead of it, and so do the
-count of FIFO entries discarded and the partial frames flushed by that cut,
-which can then be decided later than 12 µs after their deciding word.
+clock or a LINK_ENABLE clear that comes before it. The cut entry waits
+behind the segments ahead of it, and the count of FIFO entries discarded and
+the partial frames flushed by the cut follow the interface's rule for errors
+decided behind those segments (Error capture).
 
 Channel staging
 ---------------

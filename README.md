@@ -227,8 +227,7 @@ clock (known issue 14); it also carries the receive gearbox hazard of known
 issue 15. The second release misses the same two (known issues 13 and 14),
 with the committed seed meeting every clock and no other, and runs the edge
 clock start-up that corrects the hazard. Its staging units exceed the 110%
-bound on block RAMs (known issue 5), and errors ordered behind a stalled
-staging can miss their decision window (known issue 17).
+bound on block RAMs (known issue 5).
 The known issues below list what else remains: weaknesses and the figures
 that rest on assumptions.
 
@@ -395,19 +394,10 @@ weakness, with its reason.
     bit's synchronizer asynchronously, so the register bank's status flop
     can go metastable then, although it reads the state before or after.
     Each rejoin takes 0.35 µs longer, inside the model's 4 µs bound.
-17. **Errors that wait behind a stalled staging.** While staging holds a
-    link's stream longer than the 12 µs decision window (a transmit link
-    kept training by TX_CONTROL writes can do so without end), the errors
-    that the specification orders behind the segments ahead of them are
-    decided late: the FIFO entries discarded by a cut and the partial
-    frames it flushes, which are counted once the segments before the cut
-    point have been passed on, and every channel error of a segment still
-    waiting in the FIFO. Only the link counts that the receive domain
-    decides (1, 2, 4, 5 and 8) are independent of staging. The CRC error
-    limit's register crosses into each receive domain bit by bit, so an
-    error within a few cycles of a CRC_ERROR_LIMIT write can be judged
-    against a mixture of the old and new limits, which the reference model
-    refuses and the specification leaves open. The model also refuses a
-    limit written at or below the running count, which the interface
-    defines (the next error cuts the link); only the receive link
-    testbench checks that case.
+17. **CRC error limit writes.** The CRC error limit's register crosses
+    into each receive domain bit by bit, so an error within a few cycles of
+    a CRC_ERROR_LIMIT write can be judged against a mixture of the old and
+    new limits, which the reference model refuses and the specification
+    leaves open. The model also refuses a limit written at or below the
+    running count, which the interface defines (the next error cuts the
+    link); only the receive link testbench checks that case.
