@@ -9,8 +9,9 @@ lane's descriptors in order, reads delivered frames from its two staging
 units and packs them, with their tags, into whole records for the output
 merge. Both units run on core_clk and have the ports of the specification.
 ``small_fifo`` (distributed RAM, head read asynchronously) and ``block_fifo``
-(block RAM with a two-register output stage, left to synthesis unless
-``BLOCK_RAM`` is set) are shared modules. Each keeps
+(a registered memory read with a two-register output stage, in block RAM
+with ``BLOCK_RAM``, in distributed RAM with ``LUT_RAM`` and otherwise where
+synthesis puts it) are shared modules. Each keeps
 its flags in registers beside its count: ``small_fifo`` has ``any`` (not
 empty) and ``block_fifo`` has ``above`` (more than ``ABOVE`` entries stored,
 set in reset).
@@ -146,7 +147,7 @@ in normal operation. It lasts one cycle when a header drops the segment
 right after its allocation.
 
 The segment queue holds 64 descriptors, in an input register whose write
-enable comes from a flip-flop, a ``block_fifo`` in one DP16KD and its
+enable comes from a flip-flop, a ``block_fifo`` in 48 DPR16X4 and its
 two-register output stage, the last of which drives ``segment_valid`` and
 ``segment_desc``. The queue is full when its count, which covers the input
 register, the memory and the output stage, reaches 64. The output stage is
@@ -458,16 +459,18 @@ out-of-context timing".
    Version                  LUT4+CCU2C DPR16X4 FF    DP16KD
    ======================== ========== ======= ===== ======
    release 1.0, same tools  1,540      64      1,203 17
-   with the drop filter     1,617      67      1,185 18
+   second release           1,623      67      1,231 18
    limit                    1,648      70      1,299 18
    ======================== ========== ======= ===== ======
 
-The filter takes 77 LUT4 (1,515 against 1,438, with 102 CCU2C in both),
-three DPR16X4 and one block RAM. The flip-flop
-count falls by 18, because the eight expected sequence numbers moved into
-distributed RAM, which more than pays for the filter's own registers.
-``make -C tb/unit/staging ooc-seeds`` synthesizes the unit once and places
-and routes it on seeds 1 to 4 side by side at 140 MHz, one thread each.
+The second release adds the drop filter, which takes three DPR16X4 and the
+drop table's block RAM, and the segment queue's two-register output stage.
+The eight expected sequence numbers moved into distributed RAM, which more
+than pays for the filter's own registers. ``make -C tb/unit/staging
+resources`` synthesizes the unit and fails when a count is over the limit
+row, and the staging CI runs it. ``make -C tb/unit/staging ooc-seeds``
+synthesizes the unit once and places and routes it on seeds 1 to 4 side by
+side at 140 MHz, one thread each.
 
 Smoke tests
 -----------

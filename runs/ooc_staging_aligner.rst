@@ -464,3 +464,42 @@ ooc-seeds`` on the unit at commit 1c3cdaa:
 The unit keeps more than a third over core_clk (125 MHz) on every seed, but
 three seeds fall under its own 140 MHz bar. The two block RAMs put it at
 118% of release 1.0's 17. The worst paths were not read.
+
+Segment queue back in distributed RAM
+-------------------------------------
+
+The two block RAMs of the segment queue put the unit over the drop filter's
+limit of 18 (specification, Channel staging). The queue keeps its
+``block_fifo`` with the input register and two-register output stage, now
+with ``LUT_RAM`` set, so its memory is 48 DPR16X4 read into a register. The
+descriptor still leaves a flip-flop and a commit still reaches
+``segment_valid`` four cycles after its END entry. ``make -C tb/unit/staging
+ooc-seeds`` on the unit before and after the change:
+
+.. table:: channel_staging out of context, core_clk constrained at 140 MHz
+
+   ========================= ================================ ========== ===== ===== ====
+   Staging                   Seeds 1 to 4 (MHz)               LUT4+CCU2C DPR   FF    EBR
+   ========================= ================================ ========== ===== ===== ====
+   segment queue in EBR      138.03, 137.27, 136.97, 146.67   1,486      19    1,186 20
+   segment queue in DPR16X4  135.83, 136.07, 131.63, 138.01   1,623      67    1,231 18
+   limit                                                      1,648      70    1,299 18
+   ========================= ================================ ========== ===== ===== ====
+
+Every seed's worst path in the new unit starts at the drop table's block RAM
+output (4.26 ns clock-to-output) and ends at ``pass`` or ``is_skip``; none
+passes through the segment queue. Every seed stays above 125 MHz, a third
+over core_clk, and every seed is under the unit's own 140 MHz bar, as three
+of four were before.
+
+``make -C tb/unit/staging resources`` counts the cells of the netlist that
+``ooc`` places and holds them to the limit row. On the unit with the queue
+in block RAM it fails::
+
+  FAIL channel_staging DP16KD+PDPW16KD: 20, limit 18
+  FAIL resources: 1 of 4 counts of channel_staging over their limits
+
+and on the present unit it passes (1,623, 67, 1,231 and 18). The staging CI
+runs it beside the four staging seeds, the aligner and the planted faults,
+and passes: ``PASS staging ci: staging seeds 4 of 4 pass, aligner seed 1
+passes, faults 14 of 14 caught, resources within the drop filter's limit``.

@@ -2,7 +2,8 @@ module block_fifo #(
   parameter int WIDTH      = 72,
   parameter int DEPTH_LOG2 = 9,
   parameter int ABOVE      = (1 << DEPTH_LOG2) - 1,
-  parameter bit BLOCK_RAM  = 1'b0
+  parameter bit BLOCK_RAM  = 1'b0,
+  parameter bit LUT_RAM    = 1'b0
 ) (
   input  logic                  core_clk,
   input  logic                  core_reset,
@@ -62,10 +63,20 @@ module block_fifo #(
     endcase
   end
 
-  // a shallow queue is left to synthesis, which would put it in
-  // distributed RAM, unless block RAM is asked for
+  // the memory is left to synthesis unless block RAM or distributed RAM
+  // is asked for
   if (BLOCK_RAM) begin : g_block
     (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge core_clk) begin
+      if (write) memory[write_pointer] <= write_data;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (fetch) memory_data <= memory[read_pointer];
+    end
+  end else if (LUT_RAM) begin : g_lut
+    (* ram_style = "distributed", no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
     always_ff @(posedge core_clk) begin
       if (write) memory[write_pointer] <= write_data;

@@ -232,7 +232,7 @@ module channel_staging
     end
   end
 
-  // segment queue to the lane, in block RAM with its own output stage
+  // segment queue to the lane, in distributed RAM with its own output stage
   logic          queue_write;
   segment_desc_t queue_desc;
   logic          queue_full;
@@ -263,7 +263,7 @@ module channel_staging
     queue_store_desc <= queue_desc;
   end
 
-  block_fifo #(.WIDTH($bits(segment_desc_t)), .DEPTH_LOG2(QUEUE_DEPTH_LOG2), .BLOCK_RAM(1'b1)) segment_queue (
+  block_fifo #(.WIDTH($bits(segment_desc_t)), .DEPTH_LOG2(QUEUE_DEPTH_LOG2), .LUT_RAM(1'b1)) segment_queue (
     .core_clk, .core_reset,
     .write_en(queue_store), .write_data(queue_store_desc),
     .read_en(segment_ready), .head_valid(segment_valid), .head_data(segment_desc),

@@ -36,19 +36,20 @@ aligner: $(BUILD)/aligner_tb/Valigner_tb
 # planted faults, each of which the staging testbench must catch
 FAULT_JOBS ?= 4
 
-.PHONY: faults ci ci-staging ci-aligner ci-faults
+.PHONY: faults ci ci-staging ci-aligner ci-faults ci-resources
 faults:
 	python3 faults.py --build $(BUILD)/faults --seed $(SEED) --jobs $(FAULT_JOBS)
 
-# ci: staging seeds 1 to 4, aligner seed 1 and the faults side by side, with
-# every line that is not a pass and one summary line, logs in $(BUILD)/ci
+# ci: staging seeds 1 to 4, aligner seed 1, the faults and the staging unit's
+# resources side by side, with every line that is not a pass and one summary
+# line, logs in $(BUILD)/ci
 CI_SEEDS ?= 1 2 3 4
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 3 ci-staging ci-aligner ci-faults > $(BUILD)/ci/make.log 2>&1; \
-	for check in staging aligner faults; do \
+	$(MAKE) --no-print-directory -k -j 4 ci-staging ci-aligner ci-faults ci-resources > $(BUILD)/ci/make.log 2>&1; \
+	for check in staging aligner faults resources; do \
 	  test -s $(BUILD)/ci/$$check.result || echo "FAIL $$check: no result, see $(BUILD)/ci/make.log" > $(BUILD)/ci/$$check.result; \
 	  cat $(BUILD)/ci/$$check.result; \
 	done > $(BUILD)/ci/results; \
@@ -57,7 +58,9 @@ ci:
 	echo "$$(grep -q -v '^PASS' $(BUILD)/ci/results && echo FAIL || echo PASS) staging ci:" \
 	  "staging seeds $$(grep -c '^PASS staging seed' $(BUILD)/ci/results) of $(words $(CI_SEEDS)) pass," \
 	  "aligner seed 1 $$(grep -q '^PASS aligner' $(BUILD)/ci/results && echo passes || echo fails)," \
-	  "faults $${faults:-without a result}, $$(( $$(date +%s) - start )) s"; \
+	  "faults $${faults:-without a result}," \
+	  "resources $$(grep -q '^PASS resources' $(BUILD)/ci/results && echo within || echo not within) the drop filter's limit," \
+	  "$$(( $$(date +%s) - start )) s"; \
 	! grep -q -v '^PASS' $(BUILD)/ci/results
 
 ci-staging: $(BUILD)/staging_tb/Vstaging_tb
@@ -81,6 +84,25 @@ ci-faults:
 	code=$$?; \
 	grep -v -E '^(caught|passes) ' $(BUILD)/ci/faults.log > $(BUILD)/ci/faults.result; \
 	[ $$code -eq 0 ] || grep -q '^FAIL' $(BUILD)/ci/faults.result || echo "FAIL faults: exit code $$code" >> $(BUILD)/ci/faults.result
+
+# The specification (Channel staging) holds a staging unit with its drop
+# filter to 110% of each release 1.0 figure, synthesized out of context on
+# the same flow: 1,648 LUT4 and CCU2C together, 70 DPR16X4, 1,299 flip-flops
+# and 18 block RAMs. The count is taken from the netlist that ooc places.
+STAGING_LIMITS := LUT4+CCU2C=1648 TRELLIS_DPR16X4=70 TRELLIS_FF=1299 DP16KD+PDPW16KD=18
+
+.PHONY: resources
+resources:
+	@$(MAKE) --no-print-directory UNIT=staging $(BUILD)/staging.json > /dev/null
+	python3 $(ROOT)/flow/check_resources.py $(BUILD)/staging.json --top channel_staging \
+	  $(addprefix --limit ,$(STAGING_LIMITS))
+
+ci-resources:
+	@$(MAKE) --no-print-directory resources > $(BUILD)/ci/resources.log 2>&1; \
+	code=$$?; \
+	grep -E '^(PASS|FAIL) resources' $(BUILD)/ci/resources.log > $(BUILD)/ci/resources.result; \
+	grep '^FAIL channel_staging' $(BUILD)/ci/resources.log >> $(BUILD)/ci/resources.result; \
+	[ $$code -eq 0 ] || grep -q '^FAIL' $(BUILD)/ci/resources.result || echo "FAIL resources: exit code $$code" >> $(BUILD)/ci/resources.result
 
 # out-of-context timing: make -C tb/unit/staging ooc UNIT=aligner OOC_SEED=2, or
 # ooc-seeds for seeds 1 to 4 side by side on one synthesis, one thread each
