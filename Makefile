@@ -111,8 +111,8 @@ rx-test:
 	$(call unit_ci,rx)
 
 # channel staging and its drop filter on their own: four seeds, the frame
-# aligner, and the planted faults of tb/unit/staging/faults.txt, each of
-# which must fail
+# aligner, the planted faults of tb/unit/staging/faults.txt, each of which
+# must fail, and the unit's cell counts against the drop filter's limit
 staging-test:
 	$(call unit_ci,staging)
 

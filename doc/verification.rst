@@ -463,7 +463,8 @@ Running
                         on four seeds, the frame aligner testbench, and the
                         planted faults of ``tb/unit/staging/faults.txt`` in
                         the drop filter, its bypass, sweep and skips, each of
-                        which must fail
+                        which must fail, and the staging unit's cell counts
+                        against the drop filter's limit
    ``tx-test``          the transmit status crossing testbench of
                         ``tb/unit/tx`` on four seeds, and its two planted
                         faults, each of which must fail

@@ -510,3 +510,51 @@ planted faults, the cross-unit check and the four planted bugs pass.
 The lane's planted faults (``tb/unit/lane/mutants.py``, 39 with the two
 new ones) were run on the present lane outside these runs, and all 39 are
 caught.
+
+Second release at commit 27b06be
+--------------------------------
+
+``make release`` and ``.ci/run`` ran side by side on clean clones of commit
+27b06be, each with an empty HOME and no standard input. The staging units'
+segment queues are in distributed RAM (``runs/pnr_closure.rst``,
+twenty-fifth run), and seed 13 is committed, reported with seeds 14 to 16.
+Both runs synthesized the same netlist as the trial (the same MD5 of
+``splitter_top.json``).
+
+.. table:: Release steps on the clean clone of 27b06be
+
+   ================== ==========================================================
+   Step               Result
+   ================== ==========================================================
+   ``tb-full``        10 of 10 full-rate cases pass, with their error capture
+   latency            worst request 1,991.5 ns over 81,600 requests
+                      (``full_rate_requests``), 1,465.8 ns with a share of SIDs
+                      dropped, against 3,000 ns
+   staging            peak 13,312 bytes, against 32 KB
+   ``coverage``       96.5% of 3,590 RTL lines, bar 90%
+   ``fourstate``      smoke passes in Icarus
+   ``gatesim``        smoke passes on the synthesized netlist
+   ``model``          88 Murphi checks, each with its expected verdict
+   ``pnr-seeds``      seed 13 meets every clock (core_clk 100.46 MHz); seed 15
+                      misses by the counters' read data and one staging drop
+                      decision (10.89 and 10.86 ns), seed 16 routes at core_clk
+                      83.78 MHz with rx_sclk[1] and rx_sclk[3] late, seed 14 is
+                      stopped at the 2,700 s limit (overused wires least 53,
+                      13,495 when stopped)
+   bitstream          not packed, since only the committed seed meets
+   ================== ==========================================================
+
+``make release`` took 2,989 s and ended with exit status 2, since the image
+is not packed. Seeds 13, 15 and 16 reproduced the trial figures of the same
+netlist. On each of them the crossing check passed 288 crossing endpoints
+and 24 start-up endpoints (worst start-up route 3.65 ns on seed 13), hold
+passed on 98,343 endpoints with routed skew up to 0.334 ns, and every
+gearbox phase margin was +1.567 ns. ``.ci/run`` took 1,709 s and closed
+with ``146 passed, 0 failed`` and no listed miss: the committed seed 13
+passes the pack (1,644,813 bytes), clock, crossing, hold and gearbox phase
+checks; 43 of 43 top-level cases pass with their error capture and the five
+wrong expectations fail; 608 model tests, 71 pin tests, 71 flow tests, the
+lane's 35 cases and its bad expectation, the host, receive link and
+transmit status testbenches, the staging testbench with its planted faults
+and its resource check, the cross-unit check and the four planted bugs
+pass.

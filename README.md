@@ -34,7 +34,8 @@ tables and counters. All RTL is SystemVerilog.
 model and pin tests, the flow checkers' own tests, the top-level testbench
 cases, the lane and transmit word FIFO testbenches, the transmit status
 crossing, host port, receive link and channel staging testbenches with
-their planted faults, the check for logic between units, a whole-design
+their planted faults, the staging unit's cell counts against the drop
+filter's limit, the check for logic between units, a whole-design
 synthesis, place, route and pack on the committed seed with its timing
 (nextpnr's figures and the path report on every clock), crossing, hold and
 gearbox phase checks, and the planted bugs, and ends with
@@ -76,12 +77,12 @@ miss and no check left without a verdict, in 1,215 s
 ### Second release
 
 The second release adds the per-SID drop filter ahead of staging. Its
-layout is commit `40ddf47`, and it is **not closed**: the committed seed 2
+layout is commit `27b06be`, and it is **not closed**: the committed seed 13
 meets every clock, hold too, by the path report on every clock, but none of
-the other three seeds does, where the release asks for the committed seed
-and one more (known issue 13), so `make release` does not pack the image.
-CI packs the committed seed and its clock check passes. Everything else the
-release asks for is met.
+the three seeds reported with it does, where the release asks for the
+committed seed and one more (known issue 13), so `make release` does not
+pack the image. CI packs the committed seed and its clock check passes.
+Everything else the release asks for is met.
 
 * The filter is built: one DP16KD table per staging unit with the
   same-word write bypass, the lookup at the header's load edge, skip
@@ -96,12 +97,13 @@ release asks for is met.
   and the two full-rate ones in the release run), as do the request-queue
   case `request_almost_full_burst` and the message model's case
   `filter_lost_end_and_start`.
-* Each staging unit with its filter takes out of context 1,486
-  LUT4+CCU2C, 19 DPR16X4, 1,186 FF and 20 DP16KD against release 1.0's
-  1,540, 64, 1,203 and 17, at 136.97-146.67 MHz. With the filter alone it
-  was within 110% (1,617, 67, 1,185 and 18, `runs/ooc_staging_aligner.rst`,
-  Drop filter against release 1.0); its segment queue has since moved from
-  48 distributed RAMs into two block RAMs, which puts the block RAMs at 118%.
+* Each staging unit with its filter takes out of context 1,623
+  LUT4+CCU2C, 67 DPR16X4, 1,231 FF and 18 DP16KD against release 1.0's
+  1,540, 64, 1,203 and 17, within 110% of each
+  (`runs/ooc_staging_aligner.rst`, Segment queue back in distributed RAM).
+  The staging CI synthesizes the unit and fails when a count is over
+  (`make -C tb/unit/staging resources`); it failed on the unit with its
+  segment queue in two block RAMs (20 DP16KD).
 * The pins are release 1.0's, checked in CI against
   `tests/pins/release_1_0_pins.txt`.
 * The request queue holds 192 entries, at least 167 free when the flag
@@ -139,34 +141,31 @@ release asks for is met.
   and position (`tb/unit/host/tb_capture_rounds.sv`, the lane testbenches).
 * The flow's path report judges every clock, adding the data setup that
   nextpnr leaves out, in each seed's verdict and in CI's clock check.
-* Each lane's event queue rows (224 bits, 32 deep) and each staging
-  unit's 64-entry segment queue sit in block RAM, read ahead into a
-  register so that no logic follows the block RAM's output. This took the
-  placed design from 67,851 to 63,877 logic cells (81.1% to 76.4%).
+* Each lane's event queue rows (224 bits, 32 deep) sit in block RAM, read
+  ahead into a register so that no logic follows the block RAM's output.
 * The lanes' check nets held 87% of the router's last overused wires
   (`runs/pnr_closure.rst`, twenty-fourth run). The carried header's HCS
   check now leaves S in two halves that Z1 compares, and the HCS
   contributions enter S with the bytes before `lo` cleared, which takes a
   level out of the S stage's tree (proven equal with
   `scripts/prove_equal.py`, `runs/ooc_splitter_lane.rst` run 60).
-* `make release` on a clean clone of `40ddf47`: 10 of 10 full-rate cases
+* `make release` on a clean clone of `27b06be`: 10 of 10 full-rate cases
   pass with nothing lost; worst request latency 1,991.5 ns; coverage
-  96.5%; four-state, gate level and 88 Murphi checks pass; seed 2 meets
-  every clock and seeds 1, 3 and 4 do not, so the image is not packed
+  96.5%; four-state, gate level and 88 Murphi checks pass; seed 13 meets
+  every clock and seeds 14, 15 and 16 do not, so the image is not packed
   (`runs/verification_release.rst`).
-* `.ci/run` on a clean clone of `8a43785` (the layout with two more
-  planted lane faults and run records): `146 passed, 0 failed` with no
-  listed miss, the committed seed's clock check passing, in 1,891 s beside
+* `.ci/run` on a clean clone of `27b06be`: `146 passed, 0 failed` with no
+  listed miss, the committed seed's clock check passing, in 1,709 s beside
   the release run.
 
-Fourteen place-and-route attempts were made on the full image with the
-filter (`runs/pnr_closure.rst`, eighteenth to twenty-fourth runs). In each
-at most one of seeds 1 to 4 met every clock: one did in two of the first
-attempts and in the one that became the present layout, none in the eleven
-others. On the present netlist (64,300 logic cells, 76.9%), seed 2 meets
-every clock with core_clk at 98.07 MHz; seed 3 misses by one staging
-endpoint at 10.69 ns against 10.67, seed 4 routes at 86.59 MHz and the
-router of seed 1 does not converge.
+Fifteen place-and-route attempts were made on the full image with the
+filter (`runs/pnr_closure.rst`, eighteenth to twenty-fifth runs). In the
+first fourteen at most one of seeds 1 to 4 met every clock, and none did in
+eleven of them. On the present netlist (66,078 logic cells, 79.0%) seed 13
+is the one of seeds 1 to 23 that meets every clock, with core_clk at
+100.46 MHz. Seeds 3, 6, 9 and 15 miss by one to four endpoints, seeds 11
+and 22 only on tx_sclk, seven seeds route well under core_clk and the
+routers of nine were stopped.
 
 The lane walks one beat a cycle. A header parked in the six bytes before a
 segment's head beat is walked on from that beat itself, through its first
@@ -182,29 +181,29 @@ walks such a channel a second time.
 
 ### Met
 
-Release 1.0 is `df63fa2`; the second release's layout is `40ddf47`.
+Release 1.0 is `df63fa2`; the second release's layout is `27b06be`.
 
 | Check | Release 1.0 | Second release | Run |
 |---|---|---|---|
-| every clock met on the committed seed and on at least one of the three others, by the path report on every clock | **not met**: seed 3 (committed) only, core_clk 102.54 MHz against 93.76, rx_sclk 154.27-196.58 against 150.01, tx_sclk 234.52, tx_left_sclk 204.62; seed 2 passes nextpnr's figure (core_clk 94.38) but one core_clk endpoint is 0.03 ns late (known issue 1) | **not met**: seed 2 (committed) only, core_clk 98.07 MHz, rx_sclk 155.04-193.12, tx_sclk 163.13, tx_left_sclk 170.07, no late endpoint on any clock by the path report; seed 3 passes nextpnr's figures (core_clk 94.41) but one staging endpoint is 0.02 ns late, seed 4 routes at 86.59 and the router of seed 1 does not converge (known issues 1, 13) | release, CI |
-| release target packing the committed seed unattended | packed from seed 3 (1,556,760 bytes) | not packed by `make release`, since only the committed seed meets; CI packs seed 2 | release, CI |
+| every clock met on the committed seed and on at least one of the three others, by the path report on every clock | **not met**: seed 3 (committed) only, core_clk 102.54 MHz against 93.76, rx_sclk 154.27-196.58 against 150.01, tx_sclk 234.52, tx_left_sclk 204.62; seed 2 passes nextpnr's figure (core_clk 94.38) but one core_clk endpoint is 0.03 ns late (known issue 1) | **not met**: seed 13 (committed) only, core_clk 100.46 MHz, rx_sclk 169.38-199.76, tx_sclk 212.00, tx_left_sclk 167.00, no late endpoint on any clock by the path report; seed 15 routes at 92.68 (the counters and one staging endpoint), seed 16 at 83.78 with two rx_sclk clocks late, and the router of seed 14 does not converge (known issues 1, 13) | release, CI |
+| release target packing the committed seed unattended | packed from seed 3 (1,556,760 bytes) | not packed by `make release`, since only the committed seed meets; CI packs seed 13 (1,644,813 bytes) | release, CI |
 | edge clocks (seven at 300 MHz) | each reaches only gearboxes, its ECLKSYNCB and its divider, so there is no fabric path to time | same | release, CI |
-| hold, routed clock skew charged to each endpoint | 95,363 endpoints, worst +0.159 ns (seed 2), +0.203 ns on seed 3 | 93,721 endpoints on each of seeds 2 to 4, skew up to 0.334 ns, none failing (known issue 2) | release, CI |
+| hold, routed clock skew charged to each endpoint | 95,363 endpoints, worst +0.159 ns (seed 2), +0.203 ns on seed 3 | 98,343 endpoints on each of seeds 13, 15 and 16, skew up to 0.334 ns, none failing (known issue 2) | release, CI |
 | transmit gearbox phase, slow clock against edge clock | 20 of 20 within the 1.667 ns window on every seed, worst margin +1.567 ns | same (window and clock delays assumed, known issue 6) | release, CI |
-| routed clock-domain crossings | 216 endpoints on every seed, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | 288 (the receive links' count codes, stop flags and error limits add 72), and 24 edge clock start-up endpoints each driven straight by a link manager flip-flop, worst route 4.47 ns against a core_clk period, on seeds 2 to 4 | release, CI |
+| routed clock-domain crossings | 216 endpoints on every seed, each into a synchronizer flip-flop, data straight from a flip-flop within the shorter period | 288 (the receive links' count codes, stop flags and error limits add 72), and 24 edge clock start-up endpoints each driven straight by a link manager flip-flop, worst route 4.54 ns against a core_clk period, on seeds 13, 15 and 16 | release, CI |
 | pins | the plan in `doc/pinout.rst`; the transmit pairs are **not** all grouped with their clock, tx_data[15..17] are on the left side (known issue 14) | every LOCATE and IOBUF line is release 1.0's (`tests/pins/release_1_0_pins.txt`), the same three pairs on the left | CI |
-| each staging unit with its filter, at most 110% of release 1.0 out of context | not part of release 1.0 | **not met** for block RAMs since the segment queue moved into them: 1,486 LUT4+CCU2C, 19 DPR16X4, 1,186 FF, 20 DP16KD against 1,540, 64, 1,203, 17 (with the filter alone 1,617, 67, 1,185, 18) | `runs/ooc_staging_aligner.rst` |
+| each staging unit with its filter, at most 110% of release 1.0 out of context | not part of release 1.0 | 1,623 LUT4+CCU2C, 67 DPR16X4, 1,231 FF, 18 DP16KD against limits of 1,648, 70, 1,299 and 18 (release 1.0 1,540, 64, 1,203, 17) | staging CI, `runs/ooc_staging_aligner.rst` |
 | no core_clk path with logic in two units | 0 nets | 0 nets | CI |
 | lint (`verilator -Wall`, waivers with reasons) | clean | clean | CI |
 | reference model tests, own and independent | 393 pass | 608 pass | CI |
 | pin plan against the Trellis database, bad LPFs rejected | 67 pass | 71 pass | CI |
-| flow checkers on good and bad inputs, the seed verdict with every clock's path report, and the clock arrival script on a small routed design | 33 pass | 57 pass | CI |
+| flow checkers on good and bad inputs, the seed verdict with every clock's path report, the clock arrival script on a small routed design, and the resource check | 33 pass | 71 pass | CI |
 | top-level testbench, cases against the model, with boundary checks and the QSPI pads checked for contention | 30 of 30 | 43 of 43, ten of them `filter_*` | tb-ci |
 | error capture registers against the model, and a wrong expectation in each of the five fields that must fail | 30 of 30 cases and 8 full-rate; 5 of 5 fail | 43 of 43 cases and 10 full-rate; 5 of 5 fail | tb-ci, release |
 | host port, register bank and statistics testbench with a planted counter fault, release before CS can fall again, and a re-arm swept across one beat's error rounds | pass, caught (release and rounds not checked) | pass, caught | CI |
 | receive link testbenches: FIFO drop count with a planted double count, sync counts in their window, runts in two clock stops, a planted start-up order fault, eleven CRC error limit cases, and every count in its window with staging stalled | not part of release 1.0 | 4 seeds pass, both faults caught; the stalled-staging test passes 2 seeds and fails on the earlier receive link | CI |
 | transmit status crossing with a synchronizer model, and two planted faults | not part of release 1.0 | 4 seeds pass, 2 of 2 caught | CI |
-| channel staging testbench with the drop filter, and its planted faults | not part of release 1.0 | 4 seeds pass, 14 of 14 caught | CI |
+| channel staging testbench with the drop filter, its planted faults, and its resources against the filter's limit | not part of release 1.0 | 4 seeds pass, 14 of 14 caught, every count within its limit | CI |
 | protocol counterexamples as top-level cases | 3 of 3 | 4 of 4 (with `filter_lost_end_and_start`) | CI |
 | lane testbench, cases against the model, and a check that must fail | 29 pass, the failing check fails | 35 pass, the failing check fails | lane-model-test |
 | lane smoke and event queue testbenches and planted lane faults | pass, 26 of 26 caught | pass, 39 of 39 caught on the present lane (two new: the bytes before `lo` kept in the carried header's tree, and the carried check compared without its tree half) | `tb/unit/lane` |
@@ -216,8 +215,8 @@ Release 1.0 is `df63fa2`; the second release's layout is `40ddf47`.
 | four-state smoke run (Icarus), no unknown control output after reset | pass | pass | release |
 | smoke case on the synthesized netlist | pass | pass | release |
 | Murphi message, pipeline and context store models with their expected verdicts | 65 checks pass | 88 checks pass | release |
-| out-of-context timing at a third over each clock | lane 130.82-139.33 on eight seeds, staging 149.6-155.7, aligner 156.5-163.6, receive link rx_sclk 250.63-271.15 and core side 168.49-173.37, merge and transmit word path core_clk 126.76-140.88, statistics 143.3-152.3, register bank 178.5-189.9 | lane 128.58-141.50 on four seeds, receive link rx_sclk 265.11-271.52 and core side 187.72-194.93 on four, staging 136.97-146.67 (three seeds of four under the unit's own 140 bar, all over 125), merge and transmit word path core_clk 140.00-146.20, statistics 137.74-139.76, register bank 169.35-175.96 and QSPI port 214.36-222.82 on two seeds; the aligner as release 1.0 | `runs/ooc_*.rst` |
-| resources (synthesis) | 48,208 LUT4, 3,228 CCU2C, 1,048 distributed RAMs, 42,202 FFs, 114 of 208 EBRs; 63,854 logic cells placed (76%) | 49,646 LUT4, 3,402 CCU2C, 808 distributed RAMs, 43,765 FFs, 144 of 208 EBRs; 64,300 logic cells placed (76.9%, known issue 5) | release |
+| out-of-context timing at a third over each clock | lane 130.82-139.33 on eight seeds, staging 149.6-155.7, aligner 156.5-163.6, receive link rx_sclk 250.63-271.15 and core side 168.49-173.37, merge and transmit word path core_clk 126.76-140.88, statistics 143.3-152.3, register bank 178.5-189.9 | lane 128.58-141.50 on four seeds, receive link rx_sclk 265.11-271.52 and core side 187.72-194.93 on four, staging 131.63-138.01 (every seed of four under the unit's own 140 bar, all over 125), merge and transmit word path core_clk 140.00-146.20, statistics 137.74-139.76, register bank 169.35-175.96 and QSPI port 214.36-222.82 on two seeds; the aligner as release 1.0 | `runs/ooc_*.rst` |
+| resources (synthesis) | 48,208 LUT4, 3,228 CCU2C, 1,048 distributed RAMs, 42,202 FFs, 114 of 208 EBRs; 63,854 logic cells placed (76%) | 50,258 LUT4, 3,407 CCU2C, 1,000 distributed RAMs, 43,945 FFs, 136 of 208 EBRs; 66,078 logic cells placed (79.0%, known issue 5) | release |
 
 ### Open
 
@@ -226,8 +225,7 @@ path report (known issue 1), and the transmit pairs grouped with their
 clock (known issue 14); it also carries the receive gearbox hazard of known
 issue 15. The second release misses the same two (known issues 13 and 14),
 with the committed seed meeting every clock and no other, and runs the edge
-clock start-up that corrects the hazard. Its staging units exceed the 110%
-bound on block RAMs (known issue 5).
+clock start-up that corrects the hazard.
 The known issues below list what else remains: weaknesses and the figures
 that rest on assumptions.
 
@@ -241,26 +239,27 @@ weakness, with its reason.
    Seed 2 passes nextpnr's own check, but one core_clk endpoint (lane 1's S
    stage) arrives at 10.70 ns against 10.67 once the 0.10 ns data setup
    that nextpnr leaves out is added, so release 1.0 misses the second seed.
-   With the drop filter at most one of seeds 1 to 4 meets in the fourteen
-   attempts of the second release (none in eleven of them), and taking 3,974
-   logic cells out of the die (81.1% to 76.4%) did not change that
-   (`runs/pnr_closure.rst`, eighteenth to twenty-fourth runs). Most of each
-   failing path is routing: single routes of 4 to 9 ns over a few columns
-   around congested tiles, while each unit alone keeps its margin out of
-   context. Router2's congestion map (seed 3 of `9e043fb`) puts 87% of the
-   overused wires left at iteration 40 on the lanes' check nets (the masked
-   HCS and CRC-32 trees); taking a level
-   out of the S stage's carried-header tree moved the worst endpoints of
-   most seeds out of the lanes into staging's burst and lookup decisions and
-   the counters, where seed 3 now misses by 0.02 ns. Copies of the
-   registers that drive whole trees, and synthesis without `-nowidelut`,
-   made routing worse on every seed tried, and forming staging's burst
-   terms for both candidate entries left none of seeds 1 to 4 meeting, so
-   none of the three was kept. A small change to the design moves which
-   seeds meet. Boxes for the gearbox reset registers and
-   for the merge stalled the placer's legalisation, and the HeAP placer at
-   a peak density of 0.8 left more wire and more overuse than the static
-   placer.
+   With the drop filter at most one of seeds 1 to 4 meets in the first
+   fourteen attempts of the second release (none in eleven of them), and
+   taking 3,974 logic cells out of the die (81.1% to 76.4%) did not change
+   that (`runs/pnr_closure.rst`, eighteenth to twenty-fourth runs). With the
+   segment queues back in distributed RAM (66,078 logic cells, 79.0%), seed
+   13 is the only one of seeds 1 to 23 that meets (twenty-fifth run). Most
+   of each failing path is routing: single routes of 4 to 9 ns over a few
+   columns around congested tiles, while each unit alone keeps a third
+   over its clock out of context. Router2's congestion map (seed 3 of
+   `9e043fb`) puts 87% of the overused wires left at iteration 40 on the
+   lanes' check nets (the masked HCS and CRC-32 trees); taking a level out
+   of the S stage's carried-header tree moved the worst endpoints of most
+   seeds out of the lanes into staging's burst and lookup decisions, the
+   merge's request queues and the counters. Copies of the registers that
+   drive whole trees, and synthesis without `-nowidelut`, made routing
+   worse on every seed tried, and forming staging's burst terms for both
+   candidate entries left none of seeds 1 to 4 meeting, so none of the
+   three was kept. A small change to the design moves which seeds meet.
+   Boxes for the gearbox reset registers and for the merge stalled the
+   placer's legalisation, and the HeAP placer at a peak density of 0.8 left
+   more wire and more overuse than the static placer.
 2. **Clock skew from nextpnr's model.** The hold check charges each
    endpoint the routed arrival of its clock at the capturing cell less that
    at the launching cell, from `flow/clock_arrival.py`. nextpnr gives every
@@ -293,14 +292,13 @@ weakness, with its reason.
    against the plan's 56%, the lanes 29,239 and 29,182 placed cells
    (`flow/draw_placement.py`, seed 3 of the fifteenth run), 17,187 logic
    cells each alone against an estimate of 11,000 LUTs, and the plan's 114
-   EBRs. The second release places 63,877 logic cells (76.4%) and takes
-   144 EBRs: one drop table per staging unit, four more in statistics for
-   the filter counters, seven per lane for the event queue rows and two
-   per staging unit for its segment queue. A staging unit therefore takes
-   20 block RAMs out of context against release 1.0's 17 (118%), over the
-   110% that the drop filter was held to, and times at 136.97 MHz on its
-   worst seed of four against the unit's own 140 MHz bar (125 MHz is a
-   third over core_clk).
+   EBRs. The second release places 66,078 logic cells (79.0%) and takes
+   136 EBRs: one drop table per staging unit, four more in statistics for
+   the filter counters and seven per lane for the event queue rows. A
+   staging unit times at 131.63 MHz on its worst seed of four out of
+   context, against the unit's own 140 MHz bar (125 MHz is a third over
+   core_clk). Each seed's worst path runs from the drop table's block RAM
+   output into the pass decision.
 6. **Assumed device facts.** The GDDRX2 setup, hold and output figures are
    taken at their 400 MHz values, the IDDRX2F Q0..Q3 order from public PHY
    code rather than the vendor's waveform, and the ODDRX2F order and PLL
@@ -352,16 +350,15 @@ weakness, with its reason.
     pass, because the model marks everything near a reset as possibly lost,
     over windows of microseconds.
 13. **Second release not closed.** On the second release's netlist
-    (`40ddf47`) the committed seed 2 meets every clock by the path report
-    on every clock (core_clk 98.07 MHz), as the committed seed did before
-    the last round of repairs, but none of the three other seeds does,
-    where the release asks for the committed seed and at least one other,
-    so `make release` does not pack the image; CI packs the committed seed
-    and its clock check passes. Seed 3 misses by one endpoint in link 2's
-    staging (the burst state read into the header's lookup decision,
-    10.69 ns against 10.67 ns), seed 4 routes at 86.59 MHz (the counters'
-    error position and lane 1's S stage) and the router of seed 1 is
-    stopped at the 45-minute limit (see known issue 1).
+    (`27b06be`) the committed seed 13 meets every clock by the path report
+    on every clock (core_clk 100.46 MHz), but none of seeds 14 to 16,
+    reported with it, does, where the release asks for the committed seed
+    and at least one other, so `make release` does not pack the image; CI
+    packs the committed seed and its clock check passes. Seed 15 misses by
+    three endpoints in the counters' read data (10.89 ns against 10.67 ns)
+    and one in link 1's staging drop decision, seed 16 routes at 83.78 MHz
+    (link 3's staging header take, and two deframers on rx_sclk) and the
+    router of seed 14 is stopped at the 45-minute limit (see known issue 1).
 14. **Transmit pairs not grouped with their clock.** The requirements ask
     that the transmit pairs stay grouped with their clock so that their
     skew can be budgeted. The link needs 20 true LVDS outputs (tx_clk,
