@@ -85,10 +85,10 @@ ci-faults:
 	grep -v -E '^(caught|passes) ' $(BUILD)/ci/faults.log > $(BUILD)/ci/faults.result; \
 	[ $$code -eq 0 ] || grep -q '^FAIL' $(BUILD)/ci/faults.result || echo "FAIL faults: exit code $$code" >> $(BUILD)/ci/faults.result
 
-# The specification (Channel staging) holds a staging unit with its drop
-# filter to 110% of each release 1.0 figure, synthesized out of context on
-# the same flow: 1,648 LUT4 and CCU2C together, 70 DPR16X4, 1,299 flip-flops
-# and 18 block RAMs. The count is taken from the netlist that ooc places.
+# a staging unit with its drop filter takes at most 110% of each release 1.0
+# figure out of context on this flow: 1,648 LUT4 and CCU2C together, 70
+# DPR16X4, 1,299 flip-flops and 18 block RAMs, counted in the netlist that
+# ooc places
 STAGING_LIMITS := LUT4+CCU2C=1648 TRELLIS_DPR16X4=70 TRELLIS_FF=1299 DP16KD+PDPW16KD=18
 
 .PHONY: resources

@@ -211,7 +211,7 @@ Release 1.0 is `df63fa2`; the second release's layout is `27b06be`.
 | full-rate Verilator cases at 1.2 GB/s | 8 of 8 pass, nothing lost | 10 of 10 pass, nothing lost, with a share of SIDs dropped and with every SID dropped | release |
 | worst request latency, 3,000 ns limit | 1,933.1 ns over 81,600 requests | 1,991.5 ns over 81,600 requests (`full_rate_requests`); 1,465.8 ns with a share of SIDs dropped | release |
 | peak staging occupancy, 32 KB per link | 13,312 bytes | 13,312 bytes (`full_rate_occupancy`) | release |
-| line coverage of the RTL over the CI cases, bar 90% | 96.7% | 96.5% of 3,589 lines | release |
+| line coverage of the RTL over the CI cases, bar 90% | 96.7% | 96.5% of 3,590 lines | release |
 | four-state smoke run (Icarus), no unknown control output after reset | pass | pass | release |
 | smoke case on the synthesized netlist | pass | pass | release |
 | Murphi message, pipeline and context store models with their expected verdicts | 65 checks pass | 88 checks pass | release |
